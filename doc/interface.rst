@@ -117,7 +117,7 @@ four bits below it (bits shifted in from below bit 0 are 0). Then::
    TABLE       = 256 241 228 216 205 195 186 178 171 164 158 152 146 141 137 132
 
 ``TABLE[m]`` is ``round(4096 / (16 + m))``, so the error is below 6.5%. A
-1,500-byte packet 30 ns after the previous one gives 13,218 (51.6 byte/ns).
+1,500-byte packet 30 ns after the previous one gives 12,843 (50.2 byte/ns).
 
 Each average ``A`` with sample ``S``, shift ``k`` (0 to 15, register
 ``SHIFTS``) and dither ``u`` is updated as::
@@ -153,6 +153,10 @@ where ``I`` is ``MIN_INTERVAL``:
 * ``valid`` is 0;
 * ``gap`` >= ``I * 1024``;
 * (arrival[24:10] - R.last_notification) modulo 2^15 >= ``I``.
+
+``MIN_INTERVAL`` has 14 bits, so the window in which the 15-bit time
+difference passes is never narrower than the interval itself, and a flow whose
+events are closer than the interval cannot step over it at every wrap.
 
 An event that passes while ``FEEDBACK_ENABLE`` is 1 is eligible. An eligible
 event whose record finds room in the output queue sends a record and counts
@@ -220,7 +224,7 @@ Index  Name             Type  Reset      Function
 0x00   CONTROL          rw    0x1        [0] FEEDBACK_ENABLE
 0x01   SHIFTS           rw    0x040404   [3:0] gradient, [11:8] marked,
                                          [19:16] rate shift
-0x02   MIN_INTERVAL     rw    0x0        [14:0] in units of 1,024 ns
+0x02   MIN_INTERVAL     rw    0x0        [13:0] in units of 1,024 ns
 0x03   STATUS           ro    0x0        [0] INIT_DONE, [1] IDLE
 0x04   EVENT_COUNT      ro    0x0        events accepted
 0x05   RECORD_COUNT     ro    0x0        records queued for the link
@@ -404,6 +408,9 @@ Address  Name               Type  Reset        Function
                                                [2] isolation, [3] event hold,
                                                [4] slice reset, [5] clocks on
 =======  =================  ====  ===========  =================================
+
+Unused bits of rw registers read 0. Writes to ro registers and to unlisted
+addresses are ignored and end with OKAY.
 
 2.6 Power sequences of slices 2 and 3
 ------------------------------------------------------------------------------
