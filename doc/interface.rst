@@ -18,8 +18,10 @@ All times are in cycles of ``clk`` unless a unit is given. Timestamps are
 1.1 Ports
 ------------------------------------------------------------------------------
 
-Every port of the slice is registered inside the slice, and the top registers
-it again on its own side. The slice ports are listed below.
+Every port of the slice is registered inside the slice. The top registers the
+record link, the register bus, ``idle`` and ``init_done`` again on its own
+side, while the event ports run straight between the top's pins and the slice.
+The slice ports are listed below.
 
 =================  ====  =====  ================================================
 Port               Dir   Width  Function
@@ -116,7 +118,8 @@ four bits below it (bits shifted in from below bit 0 are 0). Then::
    rate sample = min(65535, (length * TABLE[m]) >> e)
    TABLE       = 256 241 228 216 205 195 186 178 171 164 158 152 146 141 137 132
 
-``TABLE[m]`` is ``round(4096 / (16 + m))``, so the error is below 6.5%. A
+``TABLE[m]`` is ``round(4096 / (16 + m))``, so the error before the final
+truncation is below 6.5%. A
 1,500-byte packet 30 ns after the previous one gives 12,843 (50.2 byte/ns).
 
 Each average ``A`` with sample ``S``, shift ``k`` (0 to 15, register
@@ -163,7 +166,15 @@ event whose record finds room in the output queue sends a record and counts
 in ``RECORD_COUNT``. One that finds the queue full is dropped, counts in
 ``DROP_COUNT``, and leaves the flow's last notification time as it was. An
 event that is not eligible counts in ``SUPPRESS_COUNT``. The queue holds four
-records, and a record counts until its second beat has left the slice.
+records, and a record counts until its second beat has left the slice. Room is
+judged inside the pipeline, so which record of a burst finds the queue full is
+not visible at the ports. A record is dropped only while four records are
+waiting, which needs the link to have been stalled.
+
+A flow whose first record was not sent (dropped, or sent while
+``FEEDBACK_ENABLE`` was 0) keeps a last notification time of 0 until it sends
+one. Its next events then pass on the time test only when arrival bits
+[24:10] are at least ``I``, or on the gap.
 
 1.4 Feedback record
 ------------------------------------------------------------------------------
@@ -198,16 +209,19 @@ A beat is transferred in every cycle in which ``fb_valid`` is high, since the
 top has promised room for it. The slice may present a beat in cycle ``c`` only
 if ``fb_ready`` was high at its port in cycle ``c - 2``. The top must
 therefore drive ``fb_ready`` high only while it has room for every beat that
-can still arrive: with one register on each side of the boundary that is
-three beats, counted in the cycle in which ``fb_ready`` is driven, plus one
-for each further register between the port and the top's count. With
+can still arrive. With the port registered once on each side, a top that
+decides ``fb_ready`` from its queue count in cycle ``c - 1`` (the register at
+the port shows it in cycle ``c``) must have room for three beats counted in
+cycle ``c - 1``, plus one for each further register between the port and the
+count. With
 ``fb_ready`` held high the slice sends a record's two beats in consecutive
 cycles.
 
 Latency is counted from the cycle of the event's transfer at ``ev_*`` to the
-cycle of its record's second beat at ``fb_*``, with ``fb_ready`` high. It is
-10 cycles for an event that arrives on the even phase, 11 on the odd phase,
-and at most 12 for an event that waited behind another. The limit is 12.
+cycle of its record's second beat at ``fb_*``, with ``fb_ready`` high. The
+slice's internal phase bit is not visible at the ports, so a lone event takes
+10 or 11 cycles, and an event that waited behind another at most 12. The
+limit is 12.
 
 1.6 Registers
 ------------------------------------------------------------------------------
@@ -225,13 +239,15 @@ Index  Name             Type  Reset      Function
 0x01   SHIFTS           rw    0x040404   [3:0] gradient, [11:8] marked,
                                          [19:16] rate shift
 0x02   MIN_INTERVAL     rw    0x0        [13:0] in units of 1,024 ns
-0x03   STATUS           ro    0x0        [0] INIT_DONE, [1] IDLE
+0x03   STATUS           ro    0x0        [0] INIT_DONE, [1] EMPTY
 0x04   EVENT_COUNT      ro    0x0        events accepted
 0x05   RECORD_COUNT     ro    0x0        records queued for the link
 0x06   DROP_COUNT       ro    0x0        eligible records dropped, queue full
 0x07   SUPPRESS_COUNT   ro    0x0        events that were not eligible
 =====  ===============  ====  =========  =======================================
 
+``STATUS.EMPTY`` is high when no event is in flight and the output queue and
+link are empty; unlike the ``idle`` port it leaves register accesses out.
 Unused bits of rw registers read 0. Counters wrap at 2^32 and are cleared only
 by reset. A counter read while events are in flight returns its value in some
 cycle between the request and the acknowledge. A write to ``CONTROL``,
@@ -242,8 +258,10 @@ events in flight see the new value is free.
 1.7 Reset and initialization
 ------------------------------------------------------------------------------
 
-``rst_n`` is synchronous. While it is low, ``ev_ready``, ``fb_valid``,
-``reg_ack``, ``idle`` and ``init_done`` are low and requests are ignored.
+``rst_n`` is synchronous. While it is low every output of the slice is 0 from
+the first clock edge on, and requests are ignored. The outputs stay 0 until
+they are driven, so the top can release isolation four cycles after the
+slice's reset is released.
 After it rises, the slice writes a zero record to every row of both banks in
 256 cycles, then raises ``init_done`` and ``ev_ready``. Register accesses are
 answered during initialization.
@@ -278,12 +296,24 @@ Port                       Dir   Width  Function
 ``m_axis_tlast``           out   1
 ``hclk``                   in    1      AHB clock, 750 MHz, asynchronous
 ``hresetn``                in    1      AHB reset, asynchronous, active low
-``hsel`` ... ``hresp``     --    --     AHB-Lite slave (Section 2.3)
+``hsel``                   in    1      AHB-Lite slave select
+``haddr``                  in    32     address (bits [16:0] decoded)
+``htrans``                 in    2      transfer type
+``hwrite``                 in    1      write
+``hsize``                  in    3      size (2 only)
+``hburst``                 in    3      ignored
+``hprot``                  in    4      ignored
+``hwdata``                 in    32     write data
+``hready``                 in    1      bus ready
+``hreadyout``              out   1      slave ready
+``hrdata``                 out   32     read data
+``hresp``                  out   1      OKAY (0) or ERROR (1)
 ``pmc_p23_off_req``        in    1      power controller asks to cut VDD_P23
 ``pmc_p23_pwr_ok``         in    1      VDD_P23 is up
 ``pmc_p23_off_ack``        out   1      slices 2 and 3 isolated, safe to cut
 ``scan_en``                in    1      scan shift enable
-``scan_in``                in    21     chains 0 to 15 slices, 16 to 20 top
+``scan_in``                in    21     chain 4N+k is slice N's chain k,
+                                        16 to 19 top on ``clk``, 20 on ``hclk``
 ``scan_out``               out   21
 =========================  ====  =====  ========================================
 
@@ -396,7 +426,7 @@ Address  Name               Type  Reset        Function
 =======  =================  ====  ===========  =================================
 0x000    ID                 ro    0x43464501   block identifier
 0x008    SRC_MAC_LOW        rw    0x0          MAC bytes 2 to 5, byte 2 in [31:24]
-0x00C    SRC_MAC_HIGH       rw    0x0          [15:0] MAC bytes 0 and 1
+0x00C    SRC_MAC_HIGH       rw    0x0          MAC byte 0 in [15:8], 1 in [7:0]
 0x010    SRC_IP_0           rw    0x0          IPv6 bytes 0 to 3, byte 0 in [31:24]
 0x014    SRC_IP_1           rw    0x0          bytes 4 to 7
 0x018    SRC_IP_2           rw    0x0          bytes 8 to 11
@@ -404,13 +434,15 @@ Address  Name               Type  Reset        Function
 0x020    UDP_SOURCE_PORT    rw    0xC000       [15:0]
 0x030    NOTIFY_COUNT       ro    0x0          packets sent
 0x034    NO_PATH_COUNT      ro    0x0          records without a valid path
-0x040    POWER_STATUS       ro    --           [0] off request seen, [1] ack,
+0x040    POWER_STATUS       ro    0x1E         [0] off request seen, [1] ack,
                                                [2] isolation, [3] event hold,
                                                [4] slice reset, [5] clocks on
 =======  =================  ====  ===========  =================================
 
 Unused bits of rw registers read 0. Writes to ro registers and to unlisted
-addresses are ignored and end with OKAY.
+addresses are ignored and end with OKAY. ``POWER_STATUS`` bit 0 is the
+synchronized request as it is now, and its reset value is that of OFF with
+the request bit added.
 
 2.6 Power sequences of slices 2 and 3
 ------------------------------------------------------------------------------
@@ -428,8 +460,8 @@ State      Outputs
 OFF        isolation, slice reset, clocks stopped, event hold, register ERROR,
            acknowledge high
 WAKE       acknowledge low, clocks on, reset held 8 cycles, isolation released
-           4 cycles after reset, hold and ERROR kept until both slices show
-           ``init_done``
+           4 cycles after the reset is released, hold and ERROR kept until
+           both slices show ``init_done``
 RUN        normal operation
 DRAIN      event hold and register ERROR, waiting for the slices to drain
 =========  ===================================================================
@@ -444,11 +476,13 @@ before isolation is released. RUN is entered when both slices show
 In RUN a synchronized request high enters DRAIN. The event hold gates both
 ``evN_valid`` into the slice and the slice's ready out to ``evN_ready``. From
 the first cycle of DRAIN new register accesses to the two slices end with
-ERROR. After at least four cycles DRAIN waits until both slices are idle,
+ERROR. From its fourth cycle on, DRAIN waits until both slices are idle,
 their record queues at the top are empty and no register access to them is
 outstanding. It then asserts isolation, then the slices' reset, then stops
 their clocks, and then raises the acknowledge and enters OFF. A request that
-changes during WAKE or DRAIN is acted on when the sequence ends. Isolation
+falls during DRAIN or rises during WAKE is acted on when the sequence ends.
+``pmc_p23_pwr_ok`` is sampled only in OFF, since the handshake forbids cutting
+the supply while the acknowledge is low. Isolation
 clamps every output of slices 2 and 3 to 0. Slices 0 and 1, the builder and
 the top registers run on through every sequence.
 
@@ -462,6 +496,6 @@ is in reset the AHB slave ends every access with ERROR at once, and an access
 that was waiting for the core ends with ERROR. An AHB reset alone resets the
 AHB slave and both halves of the bridge, and the core runs on; a core-side
 access that was in progress completes there and its answer is discarded.
-During either reset ``hreadyout`` is high and ``hresp`` is OKAY, and no
+While ``hresetn`` is asserted ``hreadyout`` is high and ``hresp`` is OKAY. No
 ``evN_ready`` is high while the core is in reset. The first access after
 either reset ends is served normally.

@@ -1,0 +1,220 @@
+==============================================================================
+Noatak-CFE Design Review Record
+==============================================================================
+
+The plan of Noatak-CFE was checked before design work by working concrete
+cases through it: area and pins against the floorplan, timing budgets across
+the boundary and the corners, the clock and power plans, and the slice's
+own hazards. Every fault that could be shown with a failing case is listed
+below with its severity, the fix as built, and the test or run that covers
+it. Sections named in the fix column are those of the Noatak-CFE Interface
+Specification. Runs are named by testbench and run, as listed in the
+Noatak-CFE Block Specification (Section 8.2), and a cover marked planned
+does not exist yet.
+
+1 Findings on the plan
+==============================================================================
+
+The findings on the plan are listed below. Every one was fixed.
+
+===  ==========================  ========  ======================  =============
+No.  Failing case                Severity  Fix as built            Covered by
+===  ==========================  ========  ======================  =============
+R1   On wake the clamp holds     serious   Isolation is released   top power,
+     slice 2's init_done at 0              4 cycles after the      power-off
+     while isolation waits for             slice reset is          simulation
+     it, so isolation never                released, and the hold  (planned)
+     falls and the acknowledge             and ERROR answer stay
+     stays high. Every chip                until both slices show
+     reset ends the same way.              init_done (Section
+                                           2.6).
+
+R2   With ev2_valid held high    serious   The hold gates both     top power
+     and only ev2_ready forced             evN_valid into the
+     low, slice 2 keeps taking             slice and the slice's
+     the same event, never goes            ready out to evN_ready
+     idle and sends duplicate              (Section 2.6).
+     records.
+
+R3   A counter read forwarded    serious   From the first cycle    top power
+     to slice 3 as the                     of DRAIN new accesses
+     sequencer sees idle loses             to slices 2 and 3 end
+     its acknowledge behind the            with ERROR, and
+     clamp, and hreadyout stays            isolation waits until
+     low for ever.                         none is outstanding
+                                           (Section 2.6).
+
+R4   A core reset alone clears   serious   Each reset also resets  top
+     the acknowledge toggle and            the other half of the   core_reset,
+     replays the last write. An            bridge through a        top ahb_reset
+     AHB reset alone during an             synchronized copy, and
+     access leaves every later             the slave answers
+     access one behind.                    ERROR while the core
+                                           is in reset (Section
+                                           2.7).
+
+R5   Shifting ones sets the      serious   The clamp enable is     scan shift
+     isolation register, so the            isolation alone, clock  simulation
+     clamps force the scan                 gates take scan_en on   (planned)
+     outputs of slices 2 and 3             their test pin, and
+     to 0, and a 0 in a                    shift runs with
+     clock-gate enable stops               VDD_P23 on.
+     their clocks.
+
+R6   The kit's SRAM models OR    serious   The testbenches use     every
+     each write into the old               the project's own       testbench
+     word, so the walker's                 models, in which a      run, sign-off
+     zeros leave unknowns and              write replaces the      gate-level
+     0x0070 written over 0x0080            word and read data is   runs
+     reads 0x00F0.                         defined only in the
+                                           cycle after a read.
+
+R7   With fb_ready registered,   serious   Replaced by the rule    slice
+     the slice drives beat 1               of S3 below (Section    link_blip
+     after the top's FIFO has              1.5).
+     filled on beat 0, so one
+     beat is lost and the
+     records run together.
+
+R8   The S6 write stored the     serious   Room is decided in S6   slice
+     new notification time, and            from the count less     link_stall,
+     the record was then                   any pop in that cycle,  model check
+     dropped on a full queue,              and the same decision   (make model)
+     so the flow's next event              gates the notification
+     was suppressed with                   time (Section 1.3.2).
+     nothing sent.
+
+R9   Counted from the port, an   serious   Latency is defined      slice
+     event on the odd phase                with fb_ready high and  workload,
+     takes 11 cycles and one               queueing is measured    slice phase
+     behind another 12, so a               apart. S7 loads the
+     queue stage or                        link register directly
+     backpressure broke the                when the queue is
+     12-cycle limit.                       empty (Section 1.5).
+
+R10  A 370 x 185 um die leaves   serious   Utilization is each     floorplan
+     the top 22,750 um2 for                level's own cells and   check
+     7,490 um2 of cells and                SRAMs over its own      (planned),
+     SRAMs (33%), and no                   area. The die is sized  first
+     single-row 2:1 die reaches            as tight as routing     floorplan run
+     more than about 48%.                  allows and the figure   (planned)
+                                           is reported with its
+                                           arithmetic. The target
+                                           stands.
+
+R11  The plan gave the top       serious   The split is 0.4% in    sign-off IR
+     1.6%, but a top grid reads            the slice and 2.0% in   at both
+     1.3 to 2.7% with each                 the top at peak. The    levels, early
+     rail's bumps 50 um apart,             bump map comes with     static IR
+     and about twice that with             the first floorplan,    (planned)
+     one array shared by the               with straps as wide as
+     rails.                                the pads and feed
+                                           points spread across
+                                           each pad.
+
+R12  Routed up to clamps north   serious   Event buffers, holds    flat timing
+     of the slices and back,               and ready clamps sit    script
+     ev2_ready and ev3_ready               in top rows south of    (planned)
+     cross about 330 um of M7,             the slices, and the
+     about 405 ps of 435 ps,               slices' clock pins are
+     and fail by about 55 ps               balanced against the
+     with the slices' later                top's registers.
+     clock.
+
+R13  Four identical partitions   minor     The slice sends 0 and   top vectors
+     cannot fill the record's              the top inserts the
+     slice field.                          arbiter's grant, which
+                                           also indexes the
+                                           return path (Sections
+                                           1.4 and 2.2).
+
+R14  Register writes of 32 bits  minor     A staging register per  top tables
+     cannot update SRAM rows               table, with the row
+     that have no write mask.              written on its last
+                                           word (Section 2.4).
+
+R15  The 15-bit last             minor     Units of 1,024 ns       slice
+     notification time wraps,              (33.5 ms range), and    idle_wrap
+     so a flow idle past its               an event also passes
+     range can be suppressed.              when its gap reaches
+                                           the interval (Section
+                                           1.3.2).
+
+R16  The slice had two modes     minor     Both levels are signed  sign-off of
+     where the block                       off in func,            the slice in
+     specification names three.            func_p23off and shift,  all three
+                                           and the slice's         modes
+                                           functional modes share
+                                           constraints.
+
+R17  The band north of the       minor     Band height from a      global route
+     slices was too thin for               track count on M4 and   of the top
+     its 615 to 800 wires.                 M6 at 75% use, about    without
+                                           24 to 31 um.            overflow
+                                                                   (planned)
+===  ==========================  ========  ======================  =============
+
+2 Findings on a second reading
+==============================================================================
+
+A second reading of the plan, against the interface specification, found
+the six further cases listed below.
+
+===  ==========================  ========  ======================  =============
+No.  Failing case                Severity  Fix as built            Covered by
+===  ==========================  ========  ======================  =============
+S1   A core reset while VDD_P23  serious   Core reset puts the     top power
+     is off put the sequencer              sequencer in OFF,       (chip reset
+     in its on state, which                which it leaves for     with the
+     released isolation over               WAKE only when the      request high
+     unpowered slices and                  request is low and      and power not
+     waited for their unknown              power is good (Section  good)
+     idle.                                 2.6).
+
+S2   During wake the             serious   The acknowledge falls   top power
+     acknowledge stayed high               first in WAKE, before
+     until init_done, so a new             isolation is released,
+     off request saw request               and the request may
+     and acknowledge both high             rise only while the
+     and power was cut from                acknowledge is low
+     running slices.                       (Section 2.6).
+
+S3   With a register on each     serious   A beat may be sent      link checker
+     side of the link, a third             only if fb_ready was    of every
+     beat can arrive after                 high two cycles         slice run,
+     fb_ready falls, where the             earlier, and the top    slice
+     plan left room for two.               raises fb_ready only    link_blip,
+                                           with room for three     slice
+                                           beats plus one per      link_stall
+                                           further register
+                                           (Section 1.5).
+
+S4   No stage computed the       serious   The rate sample is the  unit test of
+     arrival rate, and its unit            length times a          the reference
+     was open.                             reciprocal table        model on the
+                                           entry, shifted by the   worked
+                                           gap's leading one and   example,
+                                           saturated, in 1/256     slice
+                                           byte per ns. It is      workload, top
+                                           converted in S4 and     vectors,
+                                           averaged in S5 and S6.  model check
+                                           The SRAM write moves
+                                           to S8 and latency is
+                                           unchanged (Section
+                                           1.3.1).
+
+S5   A 16-bit average stops      serious   A dither word from a    unit tests of
+     short or settles with a               specified 16-bit LFSR   the reference
+     bias. At shift 15 it stops            is added before the     model, slice
+     at 50%, and a gradient of             shift, so the update    workload,
+     +10 ns at shift 4 reads 0.            is unbiased and         slice config,
+                                           reaches the sample      top vectors
+                                           (Section 1.3.1).
+
+S6   The off sequence could act  serious   DRAIN waits at least    top power
+     on a stale idle and lose              four cycles before it   (event
+     an event accepted just                trusts idle and the     accepted in
+     before the hold.                      queues (Section 2.6).   the last
+                                                                   cycle before
+                                                                   the hold)
+===  ==========================  ========  ======================  =============
