@@ -35,7 +35,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase",
+      "+test=link_blip",
+      "+test=link_stall",
+      "+test=config",
+      "+test=idle_wrap",
+      "+test=reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
