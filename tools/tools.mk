@@ -1,0 +1,49 @@
+# ============================================================================
+# tools.mk : tool commands and the synthesis recipe
+# ============================================================================
+# Every rule outside tools/ runs these variables, never a tool by name.
+
+THREADS       ?= 4
+TOOLS_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Tool commands
+# ----------------------------------------------------------------------------
+SYNTH_TOOL    := gatesyn
+PNR_TOOL      := laypnr
+SIM_TOOL      := poppy
+EQUIV_TOOL    := eqcheck
+DRAW_TOOL     := openroad
+SIGNOFF       := signoff
+
+# Run a layout script: $(PNR) SCRIPT, with LOG set by the rule
+PNR           = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Draw a layout from DEF; the place-and-route tool draws no picture
+DRAW          = QT_QPA_PLATFORM=offscreen $(DRAW_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Equivalence of a netlist with its RTL: see tools/eqcheck.sh
+EQUIV         = $(TOOLS_DIR)/eqcheck.sh
+
+# Tool versions, for run records
+tool_versions = { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version; } 2>&1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Target-specific variables: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_LIBS
+# (kit cells first, macros last), SYNTH_LEFS, SYNTH_RC, SYNTH_BLACKBOXES,
+# SYNTH_DONT_USE, SYNTH_STAGES. The netlist is the target.
+SYNTH_EFFORT  ?= medium
+
+define synth_recipe
+	@mkdir -p $(dir $@)logs
+	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_FILES='$(SYNTH_FILES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' \
+	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_RC='$(SYNTH_RC)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_STAGES='$(SYNTH_STAGES)' SYNTH_REPORTS='$(dir $@)reports' SYNTH_OUT='$@.tmp' \
+	$(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(dir $@)logs/synth.log 2>&1 \
+	  || { tail -30 $(dir $@)logs/synth.log; exit 1; }
+	mv $@.tmp $@
+endef
