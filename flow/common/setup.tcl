@@ -1,0 +1,112 @@
+# ============================================================================
+# setup.tcl : libraries, constraints and stage files for layout
+# ============================================================================
+# Make passes the platform's files and the level's paths in the environment.
+
+set flow_common_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+set design    $::env(DESIGN)
+file mkdir $build_dir/reports $build_dir/logs
+
+source $::env(SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at SS and FF. The SRAM's one typical view
+# stands in both corners.
+proc read_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set variable [string toupper $corner]_LIBS
+    foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and wires
+# ----------------------------------------------------------------------------
+# scan_en stays free in layout, so shift paths get hold repair too. The
+# sign-off modes hold it by case analysis.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  source $::flow_common_dir/rc.tcl
+}
+
+proc use_libraries {} {
+  set_dont_use $::env(DONT_USE)
+}
+
+# ----------------------------------------------------------------------------
+# Database queries
+# ----------------------------------------------------------------------------
+# Centre of an instance or pin, in database units
+proc box_centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nets that drive flop clock pins, each with its driving instance
+proc leaf_clock_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net]} continue
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { dict set leaves $net [$candidate getInst] }
+    }
+  }
+  return $leaves
+}
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+proc load_stage {name {corners {slow fast}}} {
+  read_libraries $corners
+  read_db $::build_dir/$name.odb
+  read_constraints
+  use_libraries
+}
+
+proc save_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# Setup at SS, hold at both corners, and the design's size
+proc report_stage {name} {
+  set file $::build_dir/reports/$name
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file.setup.rpt
+  report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 > $file.hold_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $file.hold_fast.rpt
+  report_failing_paths -format tsv -max_count 200 -file $file.failing.tsv
+  with_output_to_variable summary {
+    foreach corner {slow fast} {
+      foreach side {max min} {
+        puts "$corner [expr {$side eq {max} ? {setup} : {hold}}]"
+        report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
+      }
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set out [open $file.rpt w]
+  puts $out $summary
+  close $out
+  puts $summary
+}
