@@ -3,17 +3,19 @@ Noatak-CFE Slice Pipeline Model Check
 ==============================================================================
 
 The Murphi model ``model/murphi/cfe_rmw.m`` follows the read-modify-write
-pipeline of one slice cycle by cycle, from the ingress skid buffer to the
-SRAM write in S8. Rumur explores every reachable state. In each cycle the
-port may present an event of either flow or none, and an event in S6 may find
-the output queue full. The model starts at ``init_done`` with every row zero,
-with the phase bit at either value.
+pipeline of one slice cycle by cycle, as built in ``rtl/slice``, from the
+port registers in S0 to the SRAM write in S10. Rumur explores every
+reachable state. In each cycle with ``ev_ready`` high the port may transfer
+an event of either flow or none, and the record of an event in S6 may be
+sent or dropped. The model starts in the first cycle with ``init_done``
+high, with every row zero.
 
-Data values are reduced to versions. Each event reads version v of its
-flow's record and writes v + 1, so an event that sees its flow's latest
-update reads a version equal to the number of older events of the same flow.
-The last notification time is reduced to the version of the event whose
-record was last sent, and the valid flag is kept as it is.
+Data values are reduced to versions, one per field group. Each event reads
+version v of its flow's record and writes v + 1 in every group, so an event
+that sees its flow's latest update reads a version equal to the number of
+older events of the same flow. The last notification time is reduced to the
+version of the event whose record was last sent, and the valid flag is kept
+as it is.
 
 1 Model
 ==============================================================================
@@ -22,51 +24,86 @@ record was last sent, and the valid flag is kept as it is.
 ------------------------------------------------------------------------------
 
 The model's work in each stage is listed below. Stage numbers are cycles
-after the event is registered at the slice input.
+after the event is registered at the slice port. The even phase is made of the
+cycles in which ``ev_ready`` is high.
 
 =====  =====  ================================================================
 Stage  Phase  Model
 =====  =====  ================================================================
-S0     any    ingress register and two-entry skid buffer, event leaves for S1
-              only into an even cycle
-S1     even   newest older unwritten event of the flow found in the tracker,
-              select registered, entry allocated, SRAM read issued
-S2     odd    SRAM data captured, or the record of an event six stages ahead
-              taken from its tracker entry
-S3     even   last arrival, last delay and valid flag taken
-S4     odd    gradient and marked averages taken
-S5     even   rate average taken
-S6     odd    notification fields taken, queue decision, tracker entry filled
-S7     even   no action
-S8     odd    SRAM write, tracker entry marked written
+S0     odd    port registers, read controls registered
+S1     even   flow compared with the events in S3, S5, S7 and S9, newest
+              match registered as the select, tracker slot taken with arrival
+              and delay, SRAM read
+S2     odd    SRAM data or forwarded record registered
+S3     even   last arrival, last delay and valid used, averages and
+              notification time forwarded
+S4     odd    gradient and marked averages used, rate average forwarded
+S5     even   notification time forwarded and used by the interval test
+S6     odd    rate average forwarded, send or drop sets the new notification
+              time, tracker entry filled and named by the store register
+S7     even   rate average used, new notification time in the S7 register
+S8     odd    write record registered from the store and the new rate average
+S9     even   write controls registered
+S10    odd    SRAM write from the write record
 =====  =====  ================================================================
 
-``ev_ready`` is a register, set when S0 will be empty after the cycle's
-departure to S1. It does not see the transfer of the same cycle, so the
-second skid entry holds the one event that lands while ready falls. An entry
-is freed at the end of the cycle in which the second later event passes S1
-after its write, and it can be allocated from the next S1 on. The tracker
-match ignores entries whose write is done, because the SRAM then holds their
-record.
+``ev_ready`` is a register that is high on alternate cycles only, so an
+accepted event leaves S0 after one cycle and S1 always falls on the even
+phase. There is no skid buffer and no stall, and the latency from the
+transfer is fixed. The S1 read and the S10 write fall on opposite phases, so
+one address register serves both.
 
-1.2 Field sources
+1.2 Select and field sources
 ------------------------------------------------------------------------------
 
-Each field group is taken in the first stage that needs it, from the source
-below, by the distance to the newest older event of the same flow. An entry
-is filled at the end of the older event's S6. Distance 8 or more reads the
-SRAM, which was written at least one cycle before the read.
+A record reaches the SRAM at the end of S10, nine cycles after the S1 read.
+The read of an event therefore misses the writes of the older events in S3,
+S5, S7 and S9, which are two, four, six and eight cycles ahead. The newest of
+these with the same flow is selected, and each field group is taken from it
+as listed below. A cell gives the older event's stage register or adder, and
+after "at" the stage of the younger event that takes the value. The use stage
+of each group is given in its heading.
 
-================================  =====  ===========  ==========  ==========
-Field group                       Stage  Two ahead    Four ahead  Six ahead
-================================  =====  ===========  ==========  ==========
-last arrival, last delay, valid   S3     S5 register  entry       S2 capture
-gradient and marked averages      S4     S5 result    entry       S2 capture
-rate average                      S5     S6 result    entry       S2 capture
-valid, last notification time     S6     entry        entry       S2 capture
-================================  =====  ===========  ==========  ==========
+========  ==============  ============  =================  ==============
+Ahead     Arrival, delay  Averages      Notification time  Rate average
+          (S3)            (S4)          (S5)               (S7)
+========  ==============  ============  =================  ==============
+2         S4 at S2        S5 at S3      S7 at S5           S8 at S6
+4         S6 at S2        store at S3   store at S3        S8 at S4
+6         store at S2     store at S2   store at S2        S8 at S2
+8         write record    write record  write record       write record
+          at S2           at S2         at S2              at S2
+none      SRAM at S2      SRAM at S2    SRAM at S2         SRAM at S2
+========  ==============  ============  =================  ==============
 
-1.3 Sizes
+The store is the tracker entry named by the store register, which holds the
+slot of the last event to pass S6. The valid flag is registered in S2 as 1
+for any match, or from the SRAM data or write record. The SRAM data is
+registered for events two and four ahead too, and its averages, time and rate
+are replaced before their use.
+
+1.3 Tracker
+------------------------------------------------------------------------------
+
+Slots are taken in turn, one for each event in S1, and are never freed
+explicitly. An entry receives arrival and delay in S1 and the averages and
+notification time in S6. The rate average is not stored. The entry is read
+through the store by the event four behind in its S3, by the event six behind
+in its S2 and by its own write record in S8, so it is last read in its
+event's S8. The model marks the entry free when its event leaves S8 and
+checks that a slot is never taken while its entry is held.
+
+In an allocation cycle the entries of the events in S3, S5 and S7 are held,
+so four slots are enough. Depths 4, 6, 8 and 12 all pass with the same state
+count, because a free entry holds no data.
+
+The model keeps the slots in allocation order, so slot 0 is always the one
+the counter points at. This merges states that differ only in the counter
+value. Entries are not a scalarset, because allocation in turn is not
+symmetric in the slot numbers. The hold state and flow of each entry are
+ghost state.
+
+1.4 Sizes
 ------------------------------------------------------------------------------
 
 The sizes of the model and the reason for each are given below.
@@ -78,54 +115,52 @@ flows          2 (slice flows 0   both in bank 0, so reads and writes of
                and 2)             different flows meet at one single-port
                                   macro
 banks          1 of 2 used        bank 1 is identical and independent
-tracker depth  6                  smallest accepted depth, and the smallest
-                                  at which an allocation always finds an entry
-                                  (depth 5 overflows)
+stages         S0 to S10          one cycle each, no stall
+tracker depth  6                  smallest depth the specification accepts,
+                                  and 4 or more behaves the same
 versions       -1 to 7            relative to the SRAM copy, older values
                                   merged into -1
-skid buffer    2 entries          as planned
 =============  =================  ============================================
 
-Flows and tracker entries are scalarsets, so Rumur merges states that differ
-only by a renaming of flows or entries. The reduction is sound here because a
-free entry holds no data. An earlier version of the model without it passed
-176 million states in 12 minutes of search.
+Flows are a scalarset, so Rumur merges states that differ only by a renaming
+of the flows. Every stage register is cleared after its last use, so states
+do not differ in dead values.
 
 2 Properties
 ==============================================================================
 
-The properties are listed below. Assertions are checked inside the cycle
-in which the access takes place, and invariants in every state.
+The properties are listed below. Assertions are checked inside the cycle in
+which the access takes place, and invariants in every state.
 
 ==============================  ==============================================
 Property                        Check
 ==============================  ==============================================
-data, S3 to S6                  every field group reads exactly the version
-                                left by the flow's previous event
-valid flag, S3 and S6           set exactly when the flow has an older event
-notification time, S6           version of the flow's last record sent, or
+data                            every field group reads the version
+                                left by the flow's previous event, at its use
+                                stage (S3, S4, S5 and S7)
+valid flag, S3                  set exactly when the flow has an older event
+notification time, S5           version of the flow's last record sent, or
                                 zero when none was sent, so a dropped record
                                 never moves it
+forwarding source               a stage register or adder is read only when
+                                it holds an event of the flow that has
+                                produced the field, the store only when it
+                                names a filled entry of the flow, the write
+                                record only when it holds the flow
 SRAM capture                    read data taken only in the cycle after its
                                 read
-bypass timing                   a stage register is read only after the older
-                                event has produced the field, and it holds
-                                that event
-tracker entry                   forwarded only when filled and of the same
-                                flow, filled once, written after its fill
-write order                     each SRAM write of a flow is exactly one
-                                version newer than the stored record
-phase slots                     S1 only on the even phase, S8 only on the
-                                odd phase, no bank read and written in one
-                                cycle
-tracker size                    every allocation finds a free entry
-tracker ownership               every event past S1 owns its own entry of its
-                                flow, and every unwritten entry has its event
-ingress                         the skid buffer never overflows, and an event
-                                enters S1 within three cycles of S0 (the
-                                12-cycle latency case)
-drain (liveness)                from every state the pipeline and the skid
-                                buffer can empty
+write order                     each SRAM write of a flow is one version
+                                newer than the stored record, and the
+                                write record holds the writing event's record
+phase slots                     S1 only while ``ev_ready`` is high, the SRAM
+                                write only while it is low, no bank read and
+                                written in one cycle, read and write controls
+                                never registered in one cycle
+tracker overwrite               a slot is taken only after its previous event
+                                has left S8, an entry is filled only by its
+                                own event, every event in S2 to S8 holds an
+                                entry of its flow, and no two share one
+drain (liveness)                from every state the pipeline can empty
 deadlock                        Rumur's stuttering check
 ==============================  ==============================================
 
@@ -138,11 +173,11 @@ below. The liveness proof takes most of the time.
 ==========================  ==================================================
 Figure                      Value
 ==========================  ==================================================
-states explored             275,790
-rules fired (cycles)        1,004,748
-state size                  462 bits
-run time, 15 threads        30 s (2 s search, 28 s liveness)
-run time, 1 thread          56 s
+states explored             45,268
+rules fired (cycles)        166,164
+state size                  624 bits
+run time, 15 threads        3 s (1 s search, 2 s liveness)
+run time, 1 thread          7 s
 result                      no error found
 ==========================  ==================================================
 
@@ -151,72 +186,76 @@ Every scenario cover is reached. The counts are listed below.
 =====================================================  ==========
 Cover                                                  Hits
 =====================================================  ==========
-forwarded from two stages ahead                        51,840
-forwarded from four stages ahead                       50,864
-forwarded from six stages ahead                        76,480
-SRAM read in the slot after the same flow's write      68,560
-last free tracker entry taken                          140,288
-record dropped on a full queue                         182,600
-first record of a flow dropped                         56,264
-event held in S0 for a second cycle                    415,768
-event held in S0 for a third cycle                     79,496
+forwarded from two cycles ahead                        12,212
+forwarded from four cycles ahead                       8,212
+forwarded from six cycles ahead                        4,352
+forwarded from eight cycles ahead                      3,264
+nearest of several older events taken                  15,920
+slot taken while three other entries are held          15,936
+record dropped                                         51,210
+first record of a flow dropped                         13,950
+SRAM read in the cycle after the same flow's write     29,904
+events transferred on consecutive ready cycles         16,276
 =====================================================  ==========
 
 4 Counterexamples and decisions
 ==============================================================================
 
-4.1 Entry freed before the S6 of an event six stages ahead
+4.1 As-built RTL
 ------------------------------------------------------------------------------
 
-With every field taken at its use stage, the model failed in 14 cycles on
-``forwarded from a tracker entry that is not filled``. Event A enters S1 in
-cycle 2 and writes the SRAM in cycle 9. Event B of the same flow enters S1
-in cycle 8, six stages behind, so it reads the stale SRAM row and names A's
-entry. Two later events pass S1 in cycles 10 and 12, which frees A's entry
-at the end of cycle 12. B reads the notification time from it in its S6, in
-cycle 13. The retention rule holds the entry for exactly one cycle less than
-B needs it.
+The as-built pipeline passes every property, so no new counterexample was
+written. Each field group is taken in or before its use stage from a source
+that already holds it. The store register still names the older event's
+entry whenever it is read, because S6 is empty in the cycle after the older
+event's S6 and a load in the cycle after that takes effect only at its end.
 
-The repair adopted in the block specification (Section 2.3) is that B
-registers A's whole record from the entry in its S2, as it registers SRAM
-data, since A filled the entry one cycle earlier. The model checks this with
-``FORWARD_AT_S2`` at 1. Two other repairs were weighed. Holding each entry
-for a third pass keeps the late reads, but it overflows at depth 6 and passes
-at depth 7, so it would raise the smallest depth. Keeping a freed entry's
-record until the entry is allocated again was not modelled. The event
-sequence is in ``tests/cases/rmw_counterexample_1.txt``.
-
-4.2 Notification time after a dropped first record
+4.2 Whole record at S2 for an event six ahead
 ------------------------------------------------------------------------------
 
-The model writes the valid flag as 1 for every event and gates only the
-notification time with the queue decision, as the interface specification
-does. A flow whose first record was dropped therefore has the valid flag set
-and a notification time of zero. The model finds no fault in this, because
-the time is still that of the last record sent (none). It is covered by
-``first record of a flow dropped``.
+Counterexample 1 (``tests/cases/rmw_counterexample_1.txt``) was found on an
+earlier schedule, with the write in S8 and entries freed after two later
+events. There, an event six stages ahead lost its entry before the younger
+event's S6. The adopted repair is that the younger event registers the whole
+record in its S2, and the RTL does so from the store and the S8 adder. The
+``late_capture`` mutant shows that the repair is still needed. Taken at the
+use stages instead, the fields would come from the store in S3, when it
+names the entry of the event four ahead or a free entry.
 
-4.3 Mutants
+4.3 Notification time after a dropped first record
+------------------------------------------------------------------------------
+
+The RTL writes the valid flag as 1 for every event and gates only the
+notification time with the send decision. A flow whose first record was
+dropped therefore has the valid flag set and a notification time of zero.
+The model finds no fault in this, because the time is still that of the last
+record sent (none). It is covered by ``first record of a flow dropped``.
+
+4.4 Mutants
 ------------------------------------------------------------------------------
 
 ``make model-mutants`` changes one rule at a time and expects the result
 listed below. The state counts are from one measured run.
 
-==================  ============================  ==================  =========
+==================  ============================  ==================  =======
 Mutant              Change                        Expected result     States
-==================  ============================  ==================  =========
-late_capture        six-ahead fields read at      entry not filled    7,469
-                    their use stages
-notify_on_drop      a dropped record moves the    time not that of    179
+==================  ============================  ==================  =======
+late_capture        six-ahead averages, time and  store holds no      161
+                    rate taken at the four-ahead  record of the flow
+                    stages
+notify_on_drop      a dropped record moves the    time not that of    133
                     notification time             the last one sent
-depth_5             tracker depth 5               tracker full        5,795
-free_after_one      entry freed after one pass    entry not filled    4,915
-no_averages_bypass  averages only from the        field taken before  86
-                    filled entry                  it is produced
-late_depth6         late reads, three passes      tracker full        57,882
-late_depth7         late reads, three passes,     no error, liveness  1,575,034
-                    depth 7                       left out (30 s)
-==================  ============================  ==================  =========
+depth_3             tracker depth 3               slot taken while    173
+                                                  its entry is read
+depth_4             tracker depth 4               no error            45,268
+store_every_cycle   store register loaded when    store holds no      79
+                    S6 is empty                   record of the flow
+no_averages_bypass  averages of the event two     field taken before  37
+                    ahead from its S6 register,   it is produced
+                    without the S5 adder bypass
+write_at_s9         SRAM written in S9            written while       112
+                                                  ``ev_ready`` high
+==================  ============================  ==================  =======
 
 The failing counts vary from run to run, because the threads race to the
 first error.
@@ -229,14 +268,15 @@ The model leaves out the following.
 * Data values and the arithmetic of delays, gradients, averages, dither and
   the rate sample. The minimum-interval test is not modelled, and a
   suppressed record leaves the notification time as a dropped one does.
-* The output queue, the record link, ``fb_ready`` and stages S7 and S9. A
-  full queue is a free input at each S6.
+* The output queue, the record link and ``fb_ready``. Whether the record of
+  the event in S6 is sent is a free input.
 * Reset, the initialization walker, the register bus and the counters.
 * Flows other than two of bank 0, and row addresses beyond the flow.
+* A port valid that is held while ``ev_ready`` is low, which only delays the
+  transfer to the next ready cycle.
 * The registers of the top between the parser and the slice port.
 * Notification times older than the stored record are merged into one value,
   so a fault that only swaps two such times is not seen.
-* Latency after S1, which is fixed by the schedule.
 
 6 Test sequences
 ==============================================================================
@@ -244,26 +284,32 @@ The model leaves out the following.
 ``tests/cases/rmw_collisions.txt`` holds event sequences taken from the
 model's scenarios. Each starts with ``sequence`` and its name and ends with
 ``end``. Each line in between is one port cycle with the cycle, valid and
-flow (``-`` when idle). Cycle 0 has phase 0, so an event transferred in an
-even cycle enters S1 two cycles later. Flows are slice flows 0 and 2, both in
-bank 0. Each sequence was replayed through the model with its inputs fixed,
-and it passed every check and reached the scenario below.
+flow (``-`` when idle). ``ev_ready`` is high in even cycles, so an event
+transferred in cycle c enters S1 in cycle c + 2, and an event presented in an
+odd cycle is held to the next one. Flows are slice flows 0 and 2, both in
+bank 0. Each sequence was replayed once through the model with its inputs fixed
+and every record sent, and it passed every check and reached the scenario
+below. The replay harness is not kept in the project, so that run cannot be
+repeated from the repository.
 
 ====================  ========================================================
 Sequence              Scenario
 ====================  ========================================================
-distance_2            forwarded from two stages ahead
-distance_2_chain      four events of one flow, each two stages behind the
+distance_2            forwarded from two cycles ahead
+distance_2_chain      four events of one flow, each two cycles behind the
                       last
-distance_4            four stages ahead, with the other flow between
-distance_6            six stages ahead, with the other flow between
-sram_after_write      SRAM read in the slot after the same flow's write
-wrong_phase           first event on the odd phase, held one cycle
-wrong_phase_behind    second event held three cycles behind the first
-tracker_full          last free entry taken at depth 6
+distance_4            four cycles ahead, with the other flow between
+distance_6            six cycles ahead, with the other flow between
+distance_8            eight cycles ahead, with the write record not yet
+                      written
+sram_after_write      SRAM read in the cycle after the same flow's write
+nearest_wins          matches four and eight cycles ahead, the nearer taken
+valid_held            valid high through the cycles with ``ev_ready`` low,
+                      one event every two cycles
+tracker_reuse         seven events back to back, slot 0 taken again
 ====================  ========================================================
 
-``tests/cases/rmw_counterexample_1.txt`` lists the events of Section 4.1 as
+``tests/cases/rmw_counterexample_1.txt`` lists the events of Section 4.2 as
 cycle and flow. Its check is that the event of cycle 6, inside the minimum
 interval of the event of cycle 0, is suppressed.
 
@@ -272,5 +318,9 @@ interval of the event of cycle 0, is suppressed.
 
 ``make model`` builds the verifier in ``build/model`` and runs it, and it
 fails when an error is found. The full output is in
-``build/model/cfe_rmw.log``. The model needs the Debian package ``rumur``.
-The verifier is compiled with ``cc -O2 -mcx16``.
+``build/model/cfe_rmw.log``. The verifier is compiled with
+``cc -O2 -mcx16``.
+
+The model needs the Debian package ``rumur``, which CI does not install, so
+``make model`` and ``make model-mutants`` are run outside CI. It is installed
+with ``apt-get install -y rumur``.

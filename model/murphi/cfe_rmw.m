@@ -6,15 +6,17 @@
 -- Constants
 -- ----------------------------------------------------------------------------
 
--- FORWARD_AT_S2 and NOTIFY_ON_SEND select the decided rules. Set to 0, each
--- gives the earlier reading that fails.
+-- The switches are set as the RTL is built. The mutants in Makefile.inc
+-- change one of them at a time.
 const
-  TRACKER_DEPTH     : 6;
-  FREE_AFTER_PASSES : 2;
-  FORWARD_AT_S2     : 1;
-  NOTIFY_ON_SEND    : 1;
-  EARLIER           : -1;
-  ZERO_TIME         : -2;
+  TRACKER_DEPTH  : 6;
+  FORWARD_AT_S2  : 1;
+  NOTIFY_ON_SEND : 1;
+  STORE_HOLD     : 1;
+  WRITE_STAGE    : 10;
+  LAST_STAGE     : 10;
+  EARLIER        : -1;
+  ZERO_TIME      : -2;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -23,76 +25,69 @@ const
 -- Versions are kept relative to the SRAM copy of the flow, so the stored
 -- record is always version 0. Anything older than that reads as EARLIER.
 type
-  Flow     : scalarset(2);
-  Bank     : 0..1;
-  Entry    : scalarset(TRACKER_DEPTH);
-  Stage    : 1..8;
-  Version  : EARLIER..7;
-  Time     : ZERO_TIME..7;
-  Distance : 2..6;
-  Passes   : 0..FREE_AFTER_PASSES;
+  Flow    : scalarset(2);
+  Bank    : 0..1;
+  Stage   : 0..LAST_STAGE;
+  Slot    : 0..TRACKER_DEPTH - 1;
+  Ahead   : 0..8;
+  Version : EARLIER..7;
+  Time    : ZERO_TIME..7;
 
-  Notify : record
-    valid : boolean;
-    time  : Time;
-  end;
+  Group : enum { ARRIVAL, AVERAGES, NOTIFY_TIME, RATE };
 
   Word : record
-    version : Version;
-    notify  : Notify;
+    arrival : Version;
+    average : Version;
+    rate    : Version;
+    valid   : boolean;
+    time    : Time;
   end;
-
-  Source : enum { FROM_SRAM, FROM_TRACKER };
 
   Event : record
-    busy     : boolean;
-    flow     : Flow;
-    entry    : Entry;
-    source   : Source;
-    older    : Entry;
-    distance : Distance;
-    expect   : Version;
-    history  : boolean;
-    word     : Word;
-    notify   : Notify;
+    busy    : boolean;
+    flow    : Flow;
+    slot    : Slot;
+    ahead   : Ahead;
+    expect  : Version;
+    history : boolean;
+    last    : Word;
+    notify  : Time;
   end;
 
-  Slot : enum { FREE, ISSUED, FILLED, WRITTEN };
+  Hold : enum { FREE, ISSUED, FILLED };
 
   TrackerEntry : record
-    slot   : Slot;
-    flow   : Flow;
-    word   : Word;
-    passes : Passes;
-  end;
-
-  Waiting : record
-    flow  : Flow;
-    dwell : 1..3;
+    hold    : Hold;
+    flow    : Flow;
+    arrival : Version;
+    average : Version;
+    time    : Time;
   end;
 
   Pipeline : array [Stage] of Event;
-  Tracker  : array [Entry] of TrackerEntry;
+  Tracker  : array [Slot] of TrackerEntry;
 
 -- ----------------------------------------------------------------------------
 -- State
 -- ----------------------------------------------------------------------------
 
--- issued, seen and sent are ghost state: events of each flow past S1,
+-- Tracker slots are kept in allocation order, so slot 0 is always the one
+-- the allocation counter points at. The hold and flow of each entry, and
+-- issued, seen and sent, are ghost state: events of each flow past S1,
 -- whether any has passed, and the version of the last event of each flow
 -- whose record went out.
 var
-  odd       : boolean;
-  ready     : boolean;
-  waiting   : 0..2;
-  skid      : array [0..1] of Waiting;
-  pipe      : Pipeline;
-  tracker   : Tracker;
-  sram      : array [Flow] of Word;
-  read_data : Word;
-  issued    : array [Flow] of Version;
-  seen      : array [Flow] of boolean;
-  sent      : array [Flow] of Time;
+  ready        : boolean;
+  pipe         : Pipeline;
+  tracker      : Tracker;
+  store        : Slot;
+  write_record : Word;
+  write_flow   : Flow;
+  sram         : array [Flow] of Word;
+  read_data    : Word;
+  issued       : array [Flow] of Version;
+  seen         : array [Flow] of boolean;
+  sent         : array [Flow] of Time;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -105,14 +100,15 @@ begin
   return 0;
 end;
 
--- stage at which the older event's register holds each field group
-function Produced(use : Stage) : Stage;
+-- first stage in which an event's own new value of the group exists
+function Produced(group : Group) : Stage;
 begin
-  switch use
-    case 3: return 4;
-    case 4: return 6;
+  switch group
+    case ARRIVAL:     return 1;
+    case AVERAGES:    return 5;
+    case NOTIFY_TIME: return 6;
   else
-    return 7;
+    return 8;
   endswitch;
 end;
 
@@ -135,14 +131,26 @@ begin
   return value - base;
 end;
 
+procedure AgeVersion(var value : Version; base : Version);
+begin
+  if !isundefined(value) then
+    value := Age(value, base);
+  endif;
+end;
+
+procedure AgeStamp(var value : Time; base : Version);
+begin
+  if !isundefined(value) then
+    value := AgeTime(value, base);
+  endif;
+end;
+
 procedure AgeWord(var word : Word; base : Version);
 begin
-  if !isundefined(word.version) then
-    word.version := Age(word.version, base);
-  endif;
-  if !isundefined(word.notify.time) then
-    word.notify.time := AgeTime(word.notify.time, base);
-  endif;
+  AgeVersion(word.arrival, base);
+  AgeVersion(word.average, base);
+  AgeVersion(word.rate, base);
+  AgeStamp(word.time, base);
 end;
 
 procedure ClearEvent(var event : Event);
@@ -154,45 +162,40 @@ end;
 procedure ClearEntry(var entry : TrackerEntry);
 begin
   undefine entry;
-  entry.slot := FREE;
+  entry.hold := FREE;
 end;
 
--- field group read at a use stage from the source named in S1
--- The event two stages ahead supplies its S3 and S5 results and its S6 rate
--- average from its own stage registers, the bypasses that close the loops.
--- Every other forwarded field comes from the older event's tracker entry.
-procedure Fetch(use : Stage; var event : Event; var past : Pipeline;
-                var entries : Tracker; var result : Word);
-var
-  position : 0..14;
+-- a field group taken from the stage registers or adders of an older event
+function Forward(group : Group; position : Stage; flow : Flow;
+                 var past : Pipeline) : Time;
 begin
-  undefine result;
-  if event.source = FROM_SRAM then
-    result := event.word;
-    return;
+  assert past[position].busy
+    "forwarded from a stage that holds no event";
+  assert past[position].flow = flow
+    "forwarded from a stage that holds another flow";
+  assert position >= Produced(group)
+    "field taken before the older event produced it";
+  if group = NOTIFY_TIME then
+    return past[position].notify;
   endif;
-  if FORWARD_AT_S2 = 1 & event.distance = 6 then
-    result := event.word;
-    return;
-  endif;
+  return past[position].expect + 1;
+end;
 
-  position := use + event.distance;
-  if event.distance = 2 & use < 6 then
-    assert past[position].busy "older event missing from its named stage";
-    assert past[position].entry = event.older
-      "named stage holds another event";
-    assert position >= Produced(use)
-      "field taken before the older event produced it";
-    result.version      := past[position].expect + 1;
-    result.notify.valid := true;
-  else
-    assert entries[event.older].slot = FILLED
-           | entries[event.older].slot = WRITTEN
-      "forwarded from a tracker entry that is not filled";
-    assert entries[event.older].flow = event.flow
-      "forwarded from an entry of another flow";
-    result := entries[event.older].word;
+-- The store port reads the entry named by the slot of the last event to
+-- pass S6. It must name a filled entry of the reading event's flow.
+procedure ReadStore(flow : Flow; var slot : Slot; var entries : Tracker;
+                    var entry : TrackerEntry);
+var
+  holds : boolean;
+begin
+  holds := false;
+  if !isundefined(slot) then
+    if entries[slot].hold = FILLED then
+      holds := entries[slot].flow = flow;
+    endif;
   endif;
+  assert holds "tracker store does not hold a record of the flow";
+  entry := entries[slot];
 end;
 
 -- shift every version of one flow down by the SRAM copy's version
@@ -201,7 +204,7 @@ var
   base : Version;
 begin
   for flow : Flow do
-    base := sram[flow].version;
+    base := sram[flow].arrival;
     if base != 0 then
       AgeWord(sram[flow], base);
       issued[flow] := Age(issued[flow], base);
@@ -210,24 +213,28 @@ begin
       for k : Stage do
         if pipe[k].busy then
           if pipe[k].flow = flow then
-            if !isundefined(pipe[k].expect) then
-              pipe[k].expect := Age(pipe[k].expect, base);
-            endif;
-            AgeWord(pipe[k].word, base);
-            if !isundefined(pipe[k].notify.time) then
-              pipe[k].notify.time := AgeTime(pipe[k].notify.time, base);
-            endif;
+            AgeVersion(pipe[k].expect, base);
+            AgeWord(pipe[k].last, base);
+            AgeStamp(pipe[k].notify, base);
           endif;
         endif;
       endfor;
 
-      for e : Entry do
-        if tracker[e].slot != FREE then
-          if tracker[e].flow = flow then
-            AgeWord(tracker[e].word, base);
+      for s : Slot do
+        if tracker[s].hold != FREE then
+          if tracker[s].flow = flow then
+            AgeVersion(tracker[s].arrival, base);
+            AgeVersion(tracker[s].average, base);
+            AgeStamp(tracker[s].time, base);
           endif;
         endif;
       endfor;
+
+      if !isundefined(write_flow) then
+        if write_flow = flow then
+          AgeWord(write_record, base);
+        endif;
+      endif;
 
       if pipe[2].busy then
         if pipe[2].flow = flow then
@@ -242,142 +249,127 @@ end;
 -- Reset state
 -- ----------------------------------------------------------------------------
 
--- After the walker every row holds zeros, and the phase at init_done is left
--- open.
-ruleset start_odd : boolean do
-  startstate "init_done"
-  begin
-    odd     := start_odd;
-    ready   := true;
-    waiting := 0;
-    undefine skid;
+-- After the walker every row holds zeros. ev_ready is low in the first
+-- cycle with init_done.
+startstate "init_done"
+begin
+  ready := false;
 
-    for k : Stage do
-      ClearEvent(pipe[k]);
-    endfor;
-    for e : Entry do
-      ClearEntry(tracker[e]);
-    endfor;
+  for k : Stage do
+    ClearEvent(pipe[k]);
+  endfor;
+  for s : Slot do
+    ClearEntry(tracker[s]);
+  endfor;
+  undefine store;
+  undefine write_record;
+  undefine write_flow;
 
-    for flow : Flow do
-      sram[flow].version      := 0;
-      sram[flow].notify.valid := false;
-      sram[flow].notify.time  := ZERO_TIME;
-      issued[flow]            := 0;
-      seen[flow]              := false;
-      sent[flow]              := ZERO_TIME;
-    endfor;
-    undefine read_data;
-  end;
-endruleset;
+  for flow : Flow do
+    sram[flow].arrival := 0;
+    sram[flow].average := 0;
+    sram[flow].rate    := 0;
+    sram[flow].valid   := false;
+    sram[flow].time    := ZERO_TIME;
+    issued[flow]       := 0;
+    seen[flow]         := false;
+    sent[flow]         := ZERO_TIME;
+  endfor;
+  undefine read_data;
+end;
 
 -- ----------------------------------------------------------------------------
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 
 -- Every rule firing is one cycle. The inputs are the port's valid and flow
--- and whether the output queue is full for the event in S6.
-ruleset arrive : boolean; arrive_flow : Flow; full : boolean do
+-- and whether the record of the event in S6 is dropped. A full queue and
+-- a failed minimum-interval test act alike on the flow record.
+ruleset arrive : boolean; arrive_flow : Flow; drop : boolean do
 rule "cycle"
-  (!arrive | ready) & (!full | pipe[6].busy)
+  (!arrive | ready) & (!drop | pipe[6].busy)
 ==>
 var
   was_pipe    : Pipeline;
   was_tracker : Tracker;
+  was_store   : Slot;
+  was_record  : Word;
+  was_flow    : Flow;
   was_sram    : array [Flow] of Word;
   was_read    : Word;
   was_sent    : array [Flow] of Time;
   read_bank   : -1..1;
-  found       : boolean;
-  newest      : Stage;
-  chosen      : Entry;
-  owner       : 0..8;
-  fetched     : Word;
+  allocated   : boolean;
+  loaded      : boolean;
+  matches     : 0..4;
+  held        : 0..TRACKER_DEPTH;
+  entry       : TrackerEntry;
   sending     : boolean;
-  depart      : boolean;
+  rotated     : Tracker;
 begin
   was_pipe    := pipe;
   was_tracker := tracker;
+  undefine was_store;
+  if !isundefined(store) then
+    was_store := store;
+  endif;
+  was_record  := write_record;
+  undefine was_flow;
+  if !isundefined(write_flow) then
+    was_flow := write_flow;
+  endif;
   was_sram    := sram;
   was_read    := read_data;
   was_sent    := sent;
   read_bank   := -1;
+  allocated   := false;
+  loaded      := false;
   undefine read_data;
 
-  -- tracker freeing
-  if was_pipe[1].busy then
-    for e : Entry do
-      if was_tracker[e].slot = WRITTEN then
-        if was_tracker[e].passes + 1 >= FREE_AFTER_PASSES then
-          ClearEntry(tracker[e]);
-        else
-          tracker[e].passes := was_tracker[e].passes + 1;
-        endif;
-      endif;
-    endfor;
-  endif;
+  -- bank controls
+  -- One address register serves read and write, registered from S0 for
+  -- the read and from S9 for the write.
+  assert !(was_pipe[0].busy & was_pipe[9].busy)
+    "read and write controls registered in one cycle";
 
-  -- S1 lookup, select, allocation and read
+  -- S1 select, allocation and read
   if was_pipe[1].busy then
     alias event : pipe[1] do
-      assert !odd "event in S1 on an odd phase";
+      assert ready "event in S1 while ev_ready is low";
 
-      found := false;
-      for e : Entry do
-        if (was_tracker[e].slot = ISSUED | was_tracker[e].slot = FILLED)
-           & was_tracker[e].flow = event.flow then
-          owner := 0;
-          for k := 2 to 8 do
-            if was_pipe[k].busy then
-              if was_pipe[k].entry = e then
-                owner := k;
-              endif;
-            endif;
-          endfor;
-          assert owner != 0 "tracker entry in flight without its event";
-          if !found | owner < newest then
-            found  := true;
-            newest := owner;
-            chosen := e;
+      -- newest match wins
+      event.ahead := 0;
+      matches     := 0;
+      for distance := 8 to 2 by -2 do
+        if was_pipe[1 + distance].busy then
+          if was_pipe[1 + distance].flow = event.flow then
+            event.ahead := distance;
+            matches     := matches + 1;
           endif;
         endif;
       endfor;
 
-      if found then
-        assert newest = 3 | newest = 5 | newest = 7
-          "older event at an even stage";
-        event.source   := FROM_TRACKER;
-        event.older    := chosen;
-        event.distance := newest - 1;
-      else
-        event.source := FROM_SRAM;
-      endif;
+      cover event.ahead = 2 "forwarded from two cycles ahead";
+      cover event.ahead = 4 "forwarded from four cycles ahead";
+      cover event.ahead = 6 "forwarded from six cycles ahead";
+      cover event.ahead = 8 "forwarded from eight cycles ahead";
+      cover matches >= 2 "nearest of several older events taken";
 
-      cover found & event.distance = 2 "forwarded from two stages ahead";
-      cover found & event.distance = 4 "forwarded from four stages ahead";
-      cover found & event.distance = 6 "forwarded from six stages ahead";
-      cover !found
-        & exists e : Entry do
-            was_tracker[e].slot = WRITTEN & was_tracker[e].flow = event.flow
-            & was_tracker[e].passes = 0
-          endexists
-        "SRAM read in the slot after the same flow's write";
-
-      found := false;
-      for e : Entry do
-        if !found & was_tracker[e].slot = FREE then
-          found       := true;
-          event.entry := e;
+      assert was_tracker[0].hold = FREE
+        "tracker slot taken while its entry is still read";
+      held := 0;
+      for s : Slot do
+        if was_tracker[s].hold != FREE then
+          held := held + 1;
         endif;
       endfor;
-      assert found "tracker full at allocation";
-      cover forall e : Entry do
-              was_tracker[e].slot != FREE | e = event.entry
-            endforall
-        "last free tracker entry taken";
+      cover held = 3 "slot taken while three other entries are held";
 
-      tracker[event.entry].slot := ISSUED;
-      tracker[event.entry].flow := event.flow;
+      event.slot  := 0;
+      allocated   := true;
+      tracker[0].hold    := ISSUED;
+      tracker[0].flow    := event.flow;
+      tracker[0].arrival := issued[event.flow] + 1;
 
       read_data := was_sram[event.flow];
       read_bank := BankOf(event.flow);
@@ -389,124 +381,203 @@ begin
     endalias;
   endif;
 
-  -- S2 capture
-  -- The event six stages ahead has filled its entry one cycle earlier, and
-  -- the entry can be freed before this event's S6, so its record is
-  -- registered here like SRAM data.
+  -- S2 select
+  -- Read data is registered for every event except those six and eight
+  -- ahead, and the nearer two replace only arrival, delay and valid here.
   if was_pipe[2].busy then
-    alias event : was_pipe[2] do
-      if event.source = FROM_SRAM then
-        assert !isundefined(was_read.version)
+    alias event : pipe[2] do
+      if event.ahead = 6 then
+        ReadStore(event.flow, was_store, was_tracker, entry);
+        event.last.arrival := entry.arrival;
+        if FORWARD_AT_S2 = 1 then
+          event.last.average := entry.average;
+          event.last.time    := entry.time;
+          event.last.rate    := Forward(RATE, 8, event.flow, was_pipe);
+        endif;
+        event.last.valid := true;
+      elsif event.ahead = 8 then
+        assert !isundefined(was_flow) "write record taken when empty";
+        assert was_flow = event.flow "write record holds another flow";
+        event.last := was_record;
+      else
+        assert !isundefined(was_read.arrival)
           "SRAM data taken outside the cycle after its read";
-        pipe[2].word := was_read;
-      elsif FORWARD_AT_S2 = 1 & event.distance = 6 then
-        assert was_tracker[event.older].slot = FILLED
-          "forwarded from a tracker entry that is not filled";
-        assert was_tracker[event.older].flow = event.flow
-          "forwarded from an entry of another flow";
-        pipe[2].word := was_tracker[event.older].word;
+        event.last := was_read;
+        if event.ahead = 2 then
+          event.last.arrival := Forward(ARRIVAL, 4, event.flow, was_pipe);
+          event.last.valid   := true;
+        elsif event.ahead = 4 then
+          event.last.arrival := Forward(ARRIVAL, 6, event.flow, was_pipe);
+          event.last.valid   := true;
+        endif;
       endif;
     endalias;
   endif;
 
-  -- S3 to S5 field groups
-  for use := 3 to 5 do
-    if was_pipe[use].busy then
-      Fetch(use, was_pipe[use], was_pipe, was_tracker, fetched);
-      assert fetched.version = was_pipe[use].expect
-        "field group read a stale version";
-      if use = 3 then
-        assert fetched.notify.valid = was_pipe[use].history
-          "valid flag disagrees with the flow's history";
-      endif;
-    endif;
-  endfor;
+  -- S3 arrival, delay and valid used, averages and time forwarded
+  if was_pipe[3].busy then
+    alias event : pipe[3] do
+      assert event.last.arrival = event.expect
+        "last arrival and delay read a stale version";
+      assert event.last.valid = event.history
+        "valid flag disagrees with the flow's history";
+      undefine event.last.arrival;
+      undefine event.last.valid;
+      undefine event.history;
 
-  -- S6 notification decision and tracker fill
+      if event.ahead = 2 then
+        event.last.average := Forward(AVERAGES, 5, event.flow, was_pipe);
+      elsif event.ahead = 4 | (FORWARD_AT_S2 = 0 & event.ahead = 6) then
+        ReadStore(event.flow, was_store, was_tracker, entry);
+        event.last.average := entry.average;
+        event.last.time    := entry.time;
+      endif;
+    endalias;
+  endif;
+
+  -- S4 averages used, rate forwarded
+  if was_pipe[4].busy then
+    alias event : pipe[4] do
+      assert event.last.average = event.expect
+        "gradient and marked averages read a stale version";
+      undefine event.last.average;
+
+      if event.ahead = 4 | (FORWARD_AT_S2 = 0 & event.ahead = 6) then
+        event.last.rate := Forward(RATE, 8, event.flow, was_pipe);
+      endif;
+    endalias;
+  endif;
+
+  -- S5 notification time forwarded and tested
+  if was_pipe[5].busy then
+    alias event : pipe[5] do
+      if event.ahead = 2 then
+        event.last.time := Forward(NOTIFY_TIME, 7, event.flow, was_pipe);
+      endif;
+      assert event.last.time = was_sent[event.flow]
+        "notification time is not that of the last record sent";
+    endalias;
+  endif;
+
+  -- S6 queue decision, new notification time, tracker fill
   if was_pipe[6].busy then
     alias event : pipe[6] do
-      Fetch(6, was_pipe[6], was_pipe, was_tracker, fetched);
-      assert fetched.version = event.expect "field group read a stale version";
-      assert fetched.notify.time = was_sent[event.flow]
-        "notification time is not that of the last record sent";
-      assert fetched.notify.valid = event.history
-        "valid flag disagrees with the flow's history";
+      if event.ahead = 2 then
+        event.last.rate := Forward(RATE, 8, event.flow, was_pipe);
+      endif;
 
-      sending := !full;
-      cover full "record dropped on a full queue";
-      cover full & was_sent[event.flow] = ZERO_TIME
+      sending := !drop;
+      cover drop "record dropped";
+      cover drop & was_sent[event.flow] = ZERO_TIME
         "first record of a flow dropped";
-      event.notify.valid := true;
       if sending | NOTIFY_ON_SEND = 0 then
-        event.notify.time := event.expect + 1;
+        event.notify := event.expect + 1;
       else
-        event.notify.time := fetched.notify.time;
+        event.notify := event.last.time;
       endif;
       if sending then
         sent[event.flow] := event.expect + 1;
       endif;
+      undefine event.last.time;
+      undefine event.ahead;
 
-      assert was_tracker[event.entry].slot = ISSUED
-        "tracker entry filled twice";
-      tracker[event.entry].slot         := FILLED;
-      tracker[event.entry].word.version := event.expect + 1;
-      tracker[event.entry].word.notify  := event.notify;
+      assert was_tracker[event.slot].hold = ISSUED
+        & was_tracker[event.slot].flow = event.flow
+        "tracker entry filled when not issued to the event";
+      tracker[event.slot].hold    := FILLED;
+      tracker[event.slot].average := event.expect + 1;
+      tracker[event.slot].time    := event.notify;
+      store := event.slot;
+    endalias;
+  elsif STORE_HOLD = 0 then
+    undefine store;
+  endif;
+
+  -- S7 rate average used
+  if was_pipe[7].busy then
+    alias event : pipe[7] do
+      assert event.last.rate = event.expect
+        "rate average read a stale version";
+      undefine event.last.rate;
+      undefine event.notify;
     endalias;
   endif;
 
-  -- S8 SRAM write
+  -- S8 write record registered, last read of the entry
   if was_pipe[8].busy then
-    alias event : was_pipe[8] do
-      assert odd "SRAM written on an even phase";
+    alias event : pipe[8] do
+      ReadStore(event.flow, was_store, was_tracker, entry);
+      write_record.arrival := entry.arrival;
+      write_record.average := entry.average;
+      write_record.time    := entry.time;
+      write_record.rate    := event.expect + 1;
+      write_record.valid   := true;
+      write_flow           := event.flow;
+      loaded               := true;
+
+      ClearEntry(tracker[event.slot]);
+      if !isundefined(store) then
+        if store = event.slot then
+          undefine store;
+        endif;
+      endif;
+      undefine event.slot;
+    endalias;
+  endif;
+
+  -- SRAM write
+  if was_pipe[WRITE_STAGE].busy then
+    alias event : was_pipe[WRITE_STAGE] do
+      assert !ready "SRAM written while ev_ready is high";
       assert read_bank != BankOf(event.flow)
         "bank read and written in one cycle";
-      assert event.expect = was_sram[event.flow].version
+      assert event.expect = was_sram[event.flow].arrival
         "SRAM writes of a flow out of order";
-      sram[event.flow].version := event.expect + 1;
-      sram[event.flow].notify  := event.notify;
+      assert !isundefined(was_flow) "write record empty at the write";
+      assert was_flow = event.flow
+        & was_record.arrival = event.expect + 1
+        & was_record.average = event.expect + 1
+        & was_record.rate = event.expect + 1
+        "write record holds another event's record";
+      sram[event.flow] := was_record;
 
-      assert was_tracker[event.entry].slot = FILLED
-        "SRAM written before the tracker fill";
-      tracker[event.entry].slot   := WRITTEN;
-      tracker[event.entry].passes := 0;
+      cover pipe[0].busy & pipe[0].flow = event.flow
+        "SRAM read in the cycle after the same flow's write";
     endalias;
+    if !loaded then
+      undefine write_record;
+      undefine write_flow;
+    endif;
   endif;
 
-  -- pipeline advance
-  for k := 8 to 2 by -1 do
+  -- pipeline advance and port transfer
+  for k := LAST_STAGE to 1 by -1 do
     pipe[k] := pipe[k - 1];
   endfor;
-
-  depart := odd & waiting > 0;
-  ClearEvent(pipe[1]);
-  if depart then
-    pipe[1].busy := true;
-    pipe[1].flow := skid[0].flow;
-    skid[0] := skid[1];
-    undefine skid[1];
-    waiting := waiting - 1;
-  endif;
-
-  -- S0 hold and ingress
-  for i := 0 to 1 do
-    if i < waiting then
-      assert skid[i].dwell < 3 "event held in S0 past three cycles";
-      cover skid[i].dwell = 1 "event held in S0 for a second cycle";
-      cover skid[i].dwell = 2 "event held in S0 for a third cycle";
-      skid[i].dwell := skid[i].dwell + 1;
-    endif;
-  endfor;
-
-  -- ready is registered, so one more event can land while it falls
-  ready := waiting = 0;
+  ClearEvent(pipe[0]);
   if arrive then
-    assert waiting < 2 "skid buffer overflow";
-    skid[waiting].flow  := arrive_flow;
-    skid[waiting].dwell := 1;
-    waiting := waiting + 1;
+    cover was_pipe[1].busy "events transferred on consecutive ready cycles";
+    pipe[0].busy := true;
+    pipe[0].flow := arrive_flow;
+  endif;
+  ready := !ready;
+
+  -- slot counter step, kept as a rotation of the tracker
+  if allocated then
+    for s : Slot do
+      rotated[s] := tracker[(s + 1) % TRACKER_DEPTH];
+    endfor;
+    tracker := rotated;
+    for k := 2 to 8 do
+      if pipe[k].busy then
+        pipe[k].slot := (pipe[k].slot + TRACKER_DEPTH - 1) % TRACKER_DEPTH;
+      endif;
+    endfor;
+    if !isundefined(store) then
+      store := (store + TRACKER_DEPTH - 1) % TRACKER_DEPTH;
+    endif;
   endif;
 
-  odd := !odd;
   Rebase();
 end;
 endruleset;
@@ -515,21 +586,21 @@ endruleset;
 -- Invariants
 -- ----------------------------------------------------------------------------
 
-invariant "every event past S1 owns a tracker entry of its flow"
+invariant "every event in S2 to S8 holds a tracker entry of its flow"
   forall k : Stage do
-    (pipe[k].busy & k > 1) ->
-      (tracker[pipe[k].entry].slot != FREE
-       & tracker[pipe[k].entry].flow = pipe[k].flow)
+    (pipe[k].busy & k >= 2 & k <= 8) ->
+      (tracker[pipe[k].slot].hold != FREE
+       & tracker[pipe[k].slot].flow = pipe[k].flow)
   endforall;
 
 invariant "no two events share a tracker entry"
   forall j : Stage do forall k : Stage do
-    (j < k & j > 1 & pipe[j].busy & pipe[k].busy)
-      -> pipe[j].entry != pipe[k].entry
+    (j < k & j >= 2 & k <= 8 & pipe[j].busy & pipe[k].busy)
+      -> pipe[j].slot != pipe[k].slot
   endforall endforall;
 
-invariant "S1 holds events only in even cycles"
-  pipe[1].busy -> !odd;
+invariant "S1 holds events only while ev_ready is high"
+  pipe[1].busy -> ready;
 
-liveness "pipeline and skid buffer can drain"
-  waiting = 0 & forall k : Stage do !pipe[k].busy endforall;
+liveness "pipeline can drain"
+  forall k : Stage do !pipe[k].busy endforall;
