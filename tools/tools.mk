@@ -22,6 +22,9 @@ PNR           = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 # Draw a layout from DEF; the place-and-route tool draws no picture
 DRAW          = QT_QPA_PLATFORM=offscreen $(DRAW_TOOL) -exit -no_splash -threads $(THREADS)
 
+# Layout stage log: fails on constraints that match nothing
+STAGE_LOG_CHECK = $(TOOLS_DIR)/stage_log_check.sh
+
 # Equivalence of a netlist with its RTL: see tools/eqcheck.sh
 EQUIV         = $(TOOLS_DIR)/eqcheck.sh
 
