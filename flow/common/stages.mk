@@ -24,5 +24,6 @@ define run_layout
 	@start=$$(date +%s); \
 	$(1) $(PNR) $(3) > $(2)/logs/$(4).log 2>&1 \
 	  || { tail -40 $(2)/logs/$(4).log; exit 1; }; \
+	$(STAGE_LOG_CHECK) $(2)/logs/$(4).log; \
 	echo "$(4) $$(( $$(date +%s) - start )) s" >> $(2)/reports/stage_times.txt
 endef

@@ -2,6 +2,7 @@
 # place.tcl : slice placement repair and legalization
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/gate_checks.tcl
 
 load_stage 3_2_stitch
 
@@ -18,6 +19,9 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Constraints, macros and supplies must hold before the design goes on
+check_flow_gate
 
 estimate_parasitics -placement
 report_stage 3_3_place
