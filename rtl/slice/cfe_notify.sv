@@ -5,7 +5,7 @@ module cfe_notify (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         feedback_enable,
-  input  logic [14:0]  min_interval,
+  input  logic [13:0]  min_interval,
 
   // Event
   input  logic [23:0]  s1_psn,
@@ -83,8 +83,8 @@ module cfe_notify (
   always_ff @(posedge clk) begin
     s6_interval_passed <= ~s5_history
                         | s5_gap_far
-                        | (s5_gap_units >= min_interval)
-                        | (notify_interval >= min_interval);
+                        | (s5_gap_units >= {1'b0, min_interval})
+                        | (notify_interval >= {1'b0, min_interval});
     s6_notify_time     <= s5_notify_time;
   end
 

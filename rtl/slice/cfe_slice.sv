@@ -38,7 +38,7 @@ module cfe_slice #(
   logic [3:0]  shift_gradient;
   logic [3:0]  shift_marked;
   logic [3:0]  shift_rate;
-  logic [14:0] min_interval;
+  logic [13:0] min_interval;
 
   logic        s0_valid;
   logic [8:0]  s0_flow;

@@ -18,7 +18,7 @@ module cfe_slice_regs (
   output logic [3:0]   shift_gradient,
   output logic [3:0]   shift_marked,
   output logic [3:0]   shift_rate,
-  output logic [14:0]  min_interval,
+  output logic [13:0]  min_interval,
 
   // Status and counting
   input  logic         init_done,
@@ -48,7 +48,7 @@ module cfe_slice_regs (
   logic        request;
   logic        request_write;
   logic [7:0]  request_addr;
-  logic [14:0] request_wdata;
+  logic [13:0] request_wdata;
   logic [3:0]  request_rate_shift;
 
   always_ff @(posedge clk) begin
@@ -62,7 +62,7 @@ module cfe_slice_regs (
   always_ff @(posedge clk) begin
     request_write      <= reg_write;
     request_addr       <= reg_addr;
-    request_wdata      <= reg_wdata[14:0];
+    request_wdata      <= reg_wdata[13:0];
     request_rate_shift <= reg_wdata[19:16];
   end
 
@@ -79,7 +79,7 @@ module cfe_slice_regs (
       shift_gradient  <= 4'd4;
       shift_marked    <= 4'd4;
       shift_rate      <= 4'd4;
-      min_interval    <= 15'd0;
+      min_interval    <= 14'd0;
     end else if (write_strobe) begin
       if (request_addr == CONTROL) begin
         feedback_enable <= request_wdata[0];
@@ -90,7 +90,7 @@ module cfe_slice_regs (
         shift_rate     <= request_rate_shift;
       end
       if (request_addr == MIN_INTERVAL) begin
-        min_interval <= request_wdata[14:0];
+        min_interval <= request_wdata;
       end
     end
   end
@@ -126,13 +126,17 @@ module cfe_slice_regs (
   end
 
   // --------------------------------------------------------------------------
-  // Idle
+  // Idle and empty
   // --------------------------------------------------------------------------
+  logic empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle <= 1'b0;
+      idle  <= 1'b0;
+      empty <= 1'b0;
     end else begin
-      idle <= ~(busy | request | reg_ack);
+      idle  <= ~(busy | request | reg_ack);
+      empty <= ~busy;
     end
   end
 
@@ -145,8 +149,8 @@ module cfe_slice_regs (
     case (request_addr)
       CONTROL:        read_value = {31'd0, feedback_enable};
       SHIFTS:         read_value = {12'd0, shift_rate, 4'd0, shift_marked, 4'd0, shift_gradient};
-      MIN_INTERVAL:   read_value = {17'd0, min_interval};
-      STATUS:         read_value = {30'd0, idle, init_done};
+      MIN_INTERVAL:   read_value = {18'd0, min_interval};
+      STATUS:         read_value = {30'd0, empty, init_done};
       EVENT_COUNT:    read_value = event_count;
       RECORD_COUNT:   read_value = record_count;
       DROP_COUNT:     read_value = drop_count;
