@@ -14,4 +14,9 @@ foreach layer {M1 M2 M5 M6} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 lappend hidden -display_option {Misc/Instances/Names false}
-save_image -resolution 0.08 {*}$hidden $::env(IMAGE_FILE)
+# Microns per pixel; coarser for the small pictures kept with the run records
+set resolution 0.08
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(IMAGE_FILE)

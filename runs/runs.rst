@@ -1,0 +1,23 @@
+==============================================================================
+Noatak-CFE Run Table
+==============================================================================
+
+Every layout run that decided something is listed below, with the stage it
+reached and its figures at that stage. Slack is in ps at the corner named,
+area is the level's standard-cell and SRAM area in um2, and a dash marks a
+figure that the run did not produce. Each run has a record of its own in this
+folder where one is named.
+
+========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
+Run       Level       Stage    WNS SS      TNS   Hold (FF)  Overflow  DRC  Area    Record
+========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
+S1        cfe_slice   routed   +18.7       0     +8.4       0         0    5,400   slice_first_pass.rst
+S2        cfe_slice   routed   +29.3       0     +8.0       0         0    5,404   slice_first_pass.rst
+S2-SO     cfe_slice   signoff  +32.2       0     +7.7       --        0    5,368   slice_first_pass.rst
+T1        cfe_top     placed   +49.9       0     -10.4      --        --   8,570   top_early_ir.rst
+========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
+
+S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
+same netlist drawn 2.15 times as tall as wide (68.58 x 142.83 um), which lets
+the top's 2:1 die shrink. S2-SO is the whole sign-off run of S2. T1 is the
+first top placement with ideal clocks, before hold repair.
