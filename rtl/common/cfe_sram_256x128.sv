@@ -1,5 +1,5 @@
 // ============================================================================
-// cfe_sram_256x128.sv : single-port 256x128 state SRAM wrapper
+// cfe_sram_256x128.sv : single-port 256x128 SRAM wrapper
 // ============================================================================
 module cfe_sram_256x128 (
   input  logic         clk,

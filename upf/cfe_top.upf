@@ -1,0 +1,62 @@
+# ============================================================================
+# cfe_top.upf : power domains, supplies and isolation of the top
+# ============================================================================
+upf_version 2.1
+set_design_top cfe_top
+
+# ----------------------------------------------------------------------------
+# Domains
+# ----------------------------------------------------------------------------
+create_power_domain PD_TOP -include_scope
+create_power_domain PD_P23 -elements {u_slice2 u_slice3}
+
+# ----------------------------------------------------------------------------
+# Supply ports and nets
+# ----------------------------------------------------------------------------
+create_supply_port VDD
+create_supply_port VDD_P23
+create_supply_port VSS
+
+create_supply_net VDD
+create_supply_net VDD_P23
+create_supply_net VSS
+
+connect_supply_net VDD     -ports VDD
+connect_supply_net VDD_P23 -ports VDD_P23
+connect_supply_net VSS     -ports VSS
+
+create_supply_set SS_TOP -function {power VDD}     -function {ground VSS}
+create_supply_set SS_P23 -function {power VDD_P23} -function {ground VSS}
+
+associate_supply_set SS_TOP -handle PD_TOP.primary
+associate_supply_set SS_P23 -handle PD_P23.primary
+
+# ----------------------------------------------------------------------------
+# Power states
+# ----------------------------------------------------------------------------
+add_port_state VDD     -state {ON 0.70}
+add_port_state VDD_P23 -state {ON 0.70} -state {OFF off}
+add_port_state VSS     -state {GND 0.00}
+
+create_pst cfe_pst -supplies {VDD VDD_P23 VSS}
+add_pst_state ALL_ON  -pst cfe_pst -state {ON ON  GND}
+add_pst_state P23_OFF -pst cfe_pst -state {ON OFF GND}
+
+# ----------------------------------------------------------------------------
+# Isolation
+# ----------------------------------------------------------------------------
+# The clamps already stand in the RTL as cfe_iso_clamp instances in PD_TOP,
+# one AND gate per output bit of u_slice2 and u_slice3, so the strategy maps
+# onto them and no cell is inserted.
+set_isolation ISO_P23 -domain PD_P23 \
+  -applies_to outputs \
+  -clamp_value 0 \
+  -isolation_supply_set SS_TOP \
+  -isolation_signal u_p23_ctrl/isolate \
+  -isolation_sense high \
+  -location parent
+
+use_interface_cell ISO_P23_CLAMPS -strategy ISO_P23 -domain PD_P23 \
+  -lib_cells {AND2x2_ASAP7_75t_R}
+
+# No level shifters: both supplies run at the same voltage
