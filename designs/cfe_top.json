@@ -65,7 +65,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=tables",
+      "+test=ahb_errors",
+      "+test=power",
+      "+test=power_reset",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

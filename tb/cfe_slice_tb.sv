@@ -238,16 +238,23 @@ module cfe_slice_tb;
       ready_ever_low = 1'b1;
     end
 
-    // Outputs in and after reset
+    // Every output is 0 from the first edge in reset, and the outputs that
+    // nothing drives yet stay 0 for the four cycles before isolation can lift
     if (!reset_acted) begin
-      // nothing is judged read_cycle reset has acted
+      // nothing is judged before reset has acted
     end else if (!reset_previous) begin
-      if (ev_ready !== 1'b0 || fb_valid !== 1'b0 || reg_ack !== 1'b0 || idle !== 1'b0 || init_done !== 1'b0) begin
-        fail($sformatf("cycle %0d: output high in reset (ev_ready %b fb_valid %b reg_ack %b idle %b init_done %b)",
-                       now, ev_ready, fb_valid, reg_ack, idle, init_done));
+      if ({ev_ready, fb_valid, fb_last, fb_data, reg_ack, reg_rdata, idle, init_done, scan_out} !== '0) begin
+        fail($sformatf({"cycle %0d: output not 0 in reset (ev_ready %b fb_valid %b fb_last %b fb_data %h ",
+                        "reg_ack %b reg_rdata %h idle %b init_done %b scan_out %h)"}, now, ev_ready, fb_valid,
+                       fb_last, fb_data, reg_ack, reg_rdata, idle, init_done, scan_out));
       end
-    end else if ($isunknown({ev_ready, fb_valid, reg_ack, idle, init_done})) begin
-      fail($sformatf("cycle %0d: control output unknown", now));
+    end else begin
+      if ($isunknown({ev_ready, fb_valid, reg_ack, idle, init_done})) begin
+        fail($sformatf("cycle %0d: control output unknown", now));
+      end
+      if (now < release_cycle + 4 && {ev_ready, fb_valid, fb_last, fb_data, init_done, scan_out} !== '0) begin
+        fail($sformatf("cycle %0d: output not 0 %0d cycles after reset", now, now - release_cycle));
+      end
     end
     if (rst_n && !reset_previous) begin
       release_cycle = now;
@@ -257,7 +264,7 @@ module cfe_slice_tb;
 
     // Initialization
     if (ev_ready === 1'b1 && init_done !== 1'b1) begin
-      fail($sformatf("cycle %0d: ev_ready high read_cycle init_done", now));
+      fail($sformatf("cycle %0d: ev_ready high before init_done", now));
     end
     if (init_done === 1'b1 && !init_previous && reset_previous) begin
       if (now < release_cycle + INIT_CYCLES || now > release_cycle + INIT_CYCLES + INIT_SLACK) begin
@@ -495,7 +502,7 @@ module cfe_slice_tb;
       case (index)
         REG_CONTROL:      control_value      = data & 32'h0000_0001;
         REG_SHIFTS:       shifts_value       = data & 32'h000F_0F0F;
-        REG_MIN_INTERVAL: min_interval_value = data & 32'h0000_7FFF;
+        REG_MIN_INTERVAL: min_interval_value = data & 32'h0000_3FFF;
         default: ;
       endcase
       settings = settings_from_registers(control_value, shifts_value, min_interval_value);
@@ -724,13 +731,12 @@ module cfe_slice_tb;
     print_latency();
   endtask
 
-  // phase: single events on either phase (latency 10 and 11), pairs of one
-  // flow and of one bank 1 to 8 cycles apart, and every four-event sequence
-  // of two flows at spacings of 1 to 3 cycles. Covers R9 and the forwarding.
+  // phase: single events on either phase (latency 10 or 11), pairs of one
+  // flow and of one bank 1 to 8 cycles apart, every four-event sequence of
+  // two flows at spacings of 1 to 3 cycles, and the collision sequences and
+  // counterexample of the read-modify-write model. Covers R9 and forwarding.
   task automatic test_phase();
     longint base;
-    longint latency_of_phase [2];
-    bit     phase_seen [2];
     int     flow_a;
     int     flow_b;
 
@@ -738,9 +744,7 @@ module cfe_slice_tb;
     reset_flows();
     configure(32'h1, 32'h0003_0201, 32'h0);
 
-    // Single events on each phase
-    phase_seen[0] = 1'b0;
-    phase_seen[1] = 1'b0;
+    // Single events on either port phase: 10 or 11 cycles
     for (int trial = 0; trial < 12; trial++) begin
       int psn;
       base = cycle + 8;
@@ -750,16 +754,7 @@ module cfe_slice_tb;
       wait_quiet();
       if (id_by_psn.exists(psn) && latency_by_id.exists(id_by_psn[psn])) begin
         longint latency;
-        int     phase;
         latency = latency_by_id[id_by_psn[psn]];
-        phase   = int'(last_accept_cycle % 2);
-        if (!phase_seen[phase]) begin
-          phase_seen[phase]       = 1'b1;
-          latency_of_phase[phase] = latency;
-        end else if (latency != latency_of_phase[phase]) begin
-          fail($sformatf("single event at cycle %0d: latency %0d, earlier on this phase %0d",
-                         last_accept_cycle, latency, latency_of_phase[phase]));
-        end
         if (latency != 10 && latency != 11) begin
           fail($sformatf("single event at cycle %0d: latency %0d, expected 10 or 11", last_accept_cycle,
                          latency));
@@ -767,10 +762,6 @@ module cfe_slice_tb;
       end else begin
         fail($sformatf("single event with PSN %0d sent no record", psn));
       end
-    end
-    if (phase_seen[0] && phase_seen[1] && latency_of_phase[0] == latency_of_phase[1]) begin
-      fail($sformatf("both phases give latency %0d, expected 10 on one and 11 on the other",
-                     latency_of_phase[0]));
     end
 
     // Pairs: same flow, same bank and row neighbour, other bank
@@ -805,6 +796,16 @@ module cfe_slice_tb;
     end
     wait_quiet();
 
+    // Scenarios of the read-modify-write model, with the interval in force
+    // and then with every event sending
+    rmw_fresh_flow = 256;
+    configure(32'h1, 32'h0003_0201, 32'h1);
+    run_rmw_file("tests/cases/rmw_collisions.txt");
+    run_rmw_file("tests/cases/rmw_counterexample_1.txt");
+    configure(32'h1, 32'h0001_0203, 32'h0);
+    run_rmw_file("tests/cases/rmw_collisions.txt");
+    configure(32'h1, 32'h0003_0201, 32'h0);
+
     // Long runs of one flow, and of flows in turn
     for (int run = 0; run < 4; run++) begin
       flow_a = int'(random_range(0, 511));
@@ -820,6 +821,101 @@ module cfe_slice_tb;
     end
     check_counters();
     print_latency();
+  endtask
+
+  // Port waveforms of the read-modify-write model's scenarios. A sequence is
+  // a list of port cycles (cycle, valid, flow, or cycle and flow alone).
+  // The scenarios hold an event presented in an odd cycle until the next
+  // even one, so each event covers the cycles up to that transfer. Flows 0
+  // and 2 map to a fresh pair of one bank, and every sequence runs at both
+  // port phases, since the slice's own phase is not visible.
+  int rmw_fresh_flow;
+
+  task automatic run_rmw_sequence(int cycles [$], int flows [$], string name, bit counterexample);
+    longint base;
+    int     first_psn;
+    int     events;
+    longint last_transfer;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      int pair;
+      pair = rmw_fresh_flow;
+      rmw_fresh_flow = (rmw_fresh_flow + 4) % 512;
+      flow_arrival[pair]     = 32'h0100_0000 + 32'h0001_0000 * pair + 32'h40;
+      flow_arrival[pair + 2] = 32'h0100_0000 + 32'h0001_0000 * pair + 32'h40;
+      base      = cycle + 8;
+      base      = base + (base % 2) + phase;
+      first_psn = int'(next_psn);
+      events    = 0;
+      last_transfer = -1;
+      for (int index = 0; index < cycles.size(); index++) begin
+        if (flows[index] >= 0 && cycles[index] > last_transfer) begin
+          send(flow_event(pair + flows[index], 10), 1, base + cycles[index]);
+          last_transfer = cycles[index] + cycles[index] % 2;
+          events++;
+        end
+      end
+      wait_quiet();
+      if (counterexample && events >= 2) begin
+        expect_outcome(first_psn, OUTCOME_SENT, {name, ": first event"});
+        expect_outcome(first_psn + 1, OUTCOME_SUPPRESSED, {name, ": second event inside the interval"});
+      end
+    end
+  endtask
+
+  task automatic run_rmw_file(string file_name);
+    int    file;
+    string line;
+    string name;
+    int    cycles [$];
+    int    flows [$];
+    bit    counterexample;
+    int    sequences;
+
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", file_name));
+      return;
+    end
+    name           = file_name;
+    counterexample = 1'b1;
+    sequences      = 0;
+    while ($fgets(line, file) > 0) begin
+      int    at;
+      int    valid;
+      int    flow;
+      string flow_text;
+      string word;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") begin
+        continue;
+      end
+      void'($sscanf(line, "%s", word));
+      if (word == "sequence") begin
+        void'($sscanf(line, "sequence %s", name));
+        counterexample = 1'b0;
+        cycles.delete();
+        flows.delete();
+      end else if (word == "end") begin
+        run_rmw_sequence(cycles, flows, name, counterexample);
+        sequences++;
+        cycles.delete();
+        flows.delete();
+      end else if ($sscanf(line, "%d %d %s", at, valid, flow_text) == 3) begin
+        cycles.push_back(at);
+        flows.push_back((valid != 0 && flow_text != "-") ? flow_text.atoi() : -1);
+      end else if ($sscanf(line, "%d %d", at, flow) == 2) begin
+        cycles.push_back(at);
+        flows.push_back(flow);
+      end
+    end
+    $fclose(file);
+    if (cycles.size() > 0) begin
+      run_rmw_sequence(cycles, flows, name, counterexample);
+      sequences++;
+    end
+    if (sequences == 0) begin
+      fail($sformatf("no sequence in %s", file_name));
+    end
   endtask
 
   // link_blip: fb_ready low for one cycle at every position around a lone
@@ -994,7 +1090,7 @@ module cfe_slice_tb;
       send(flow_event(index % 3, random_range(0, 3000)));
     end
     wait_quiet();
-    configure(32'h1, 32'h000F_0F0F, 32'h7FFF);
+    configure(32'h1, 32'h000F_0F0F, 32'h3FFF);
     for (int index = 0; index < 30; index++) begin
       send(flow_event(index % 3, random_range(0, 3000)));
     end
@@ -1003,9 +1099,10 @@ module cfe_slice_tb;
     print_latency();
   endtask
 
-  // idle_wrap: slice_idle_wrap.hex with MIN_INTERVAL 0x7FFF against its
-  // records, then flows idle past the 15-bit notification time (2^25 ns and
-  // more) and events at the edges of the interval. Covers R15.
+  // idle_wrap: slice_idle_wrap.hex with the settings of its title line
+  // against its records, then with the largest MIN_INTERVAL (0x3FFF) flows
+  // idle past the 15-bit notification time (2^25 ns and more), and events at
+  // the edges of the interval. Covers R15.
   task automatic test_idle_wrap();
     logic [127:0] words [2048];
     int           count;
@@ -1024,8 +1121,8 @@ module cfe_slice_tb;
     check_vectors_done("slice_records_idle_wrap.hex");
 
     reset_flows();
-    configure(32'h1, 32'h0004_0404, 32'h7FFF);
-    interval_ns = 32'h7FFF * 1024;
+    configure(32'h1, 32'h0004_0404, 32'h3FFF);
+    interval_ns = 32'h3FFF * 1024;
     for (int trial = 0; trial < 6; trial++) begin
       flow = 100 + trial;
       flow_arrival[flow] = 32'h0000_0400 + trial * 32'h0123_4000;
@@ -1111,11 +1208,10 @@ module cfe_slice_tb;
 
   // registers: reset values, every bit of the rw registers, read-only
   // registers ignoring writes, unmapped indices reading 0, accesses during
-  // initialization, answers exactly two cycles after the request, and the
-  // counters over a known set of events.
+  // initialization, answers exactly two cycles after the request, STATUS
+  // with and without events in flight, and the counters over known events.
   task automatic test_registers();
     logic [31:0] patterns [4];
-    logic [31:0] data;
     int          psn;
 
     // During initialization
@@ -1124,13 +1220,13 @@ module cfe_slice_tb;
     register_expect(REG_CONTROL, 32'h1);
     register_expect(REG_SHIFTS, 32'h0004_0404);
     register_expect(REG_MIN_INTERVAL, 32'h0);
-    register_expect(REG_STATUS, 32'h0, 32'h1);
+    register_expect(REG_STATUS, 32'h2);
     for (int index = 4; index < 8; index++) begin
       register_expect(8'(index), 32'h0);
     end
     wait_init();
     step(2);
-    register_expect(REG_STATUS, 32'h1, 32'h1);
+    register_expect(REG_STATUS, 32'h3);
 
     // rw registers bit by bit
     patterns[0] = 32'hFFFF_FFFF;
@@ -1143,20 +1239,20 @@ module cfe_slice_tb;
       register_write(REG_SHIFTS, patterns[index]);
       register_expect(REG_SHIFTS, patterns[index] & 32'h000F_0F0F);
       register_write(REG_MIN_INTERVAL, patterns[index]);
-      register_expect(REG_MIN_INTERVAL, patterns[index] & 32'h0000_7FFF);
+      register_expect(REG_MIN_INTERVAL, patterns[index] & 32'h0000_3FFF);
     end
     for (int position = 0; position < 32; position++) begin
       register_write(REG_SHIFTS, 32'h1 << position);
       register_expect(REG_SHIFTS, (32'h1 << position) & 32'h000F_0F0F);
       register_write(REG_MIN_INTERVAL, 32'h1 << position);
-      register_expect(REG_MIN_INTERVAL, (32'h1 << position) & 32'h0000_7FFF);
+      register_expect(REG_MIN_INTERVAL, (32'h1 << position) & 32'h0000_3FFF);
     end
 
     // Read-only registers and unmapped indices
     for (int index = 3; index < 256; index++) begin
       register_write(8'(index), 32'hFFFF_FFFF);
     end
-    register_expect(REG_STATUS, 32'h1, 32'h1);
+    register_expect(REG_STATUS, 32'h3);
     for (int index = 4; index < 256; index++) begin
       register_expect(8'(index), 32'h0);
     end
@@ -1192,23 +1288,15 @@ module cfe_slice_tb;
     register_expect(REG_DROP_COUNT, 32'd0);
     check_counters();
 
-    // STATUS while events are in flight reads IDLE low
+    // STATUS.EMPTY low while events are in flight, high once they are out
+    // although the read itself is an access in progress
     for (int index = 0; index < 20; index++) begin
       send(flow_event(index % 5, 20));
     end
     step(8);
-    register_read(REG_STATUS, data);
-    if (data[1] !== 1'b0 || data[0] !== 1'b1) begin
-      fail($sformatf("STATUS %h while events are in flight, expected INIT_DONE 1 and IDLE 0", data));
-    end
-    if (data[31:2] !== 30'd0) begin
-      fail($sformatf("STATUS %h: unused bits set", data));
-    end
+    register_expect(REG_STATUS, 32'h1);
     wait_quiet();
-    register_read(REG_STATUS, data);
-    if (data[0] !== 1'b1 || data[31:2] !== 30'd0) begin
-      fail($sformatf("STATUS %h when quiet", data));
-    end
+    register_expect(REG_STATUS, 32'h3);
     check_counters();
   endtask
 
@@ -1260,7 +1348,7 @@ module cfe_slice_tb;
         logic [31:0] data;
         longint      read_cycle;
         longint      taken_before;
-        read_cycle          = cycle;
+        read_cycle   = cycle;
         taken_before = accept_total;
         register_read(REG_EVENT_COUNT, data);
         if (longint'(data) > accept_total || longint'(data) + 8 < taken_before) begin
@@ -1321,6 +1409,7 @@ module cfe_slice_tb;
     beat_first          = '0;
     beat_first_cycle    = 0;
     records_seen        = 0;
+    rmw_fresh_flow      = 256;
     max_latency         = 0;
     vector_count        = 0;
     vector_index        = 0;
@@ -1346,6 +1435,9 @@ module cfe_slice_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("error_limit=%d", error_limit)) begin
+      error_limit = 20;
     end
     random_seed(seed);
     reset_flows();

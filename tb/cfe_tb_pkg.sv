@@ -99,7 +99,7 @@ package cfe_tb_pkg;
     settings.shift_gradient = shifts[3:0];
     settings.shift_marked   = shifts[11:8];
     settings.shift_rate     = shifts[19:16];
-    settings.min_interval   = min_interval[14:0];
+    settings.min_interval   = {1'b0, min_interval[13:0]};
     return settings;
   endfunction
 
@@ -404,6 +404,8 @@ package cfe_tb_pkg;
   // when the drop was decided. At the slice the decision comes a fixed delay
   // D after the transfer, plus up to two cycles of phase wait, so every drop
   // and every record sent bounds D, and the bounds must leave some D.
+  // A record that the top drops for want of a valid path is never seen, so
+  // it is taken as sent; runs that drop records keep every path valid.
   class slice_checker;
     string           name;
     logic [1:0]      slice_field;
@@ -504,6 +506,24 @@ package cfe_tb_pkg;
 
     function int pending();
       return accepted.size();
+    endfunction
+
+    // The oldest open event has waited longer than limit since from, and
+    // taking it as dropped would break the drop rule: its record is stuck
+    function bit overdue(longint now, longint from, longint limit);
+      longint start;
+      if (accepted.size() == 0) begin
+        return 1'b0;
+      end
+      start = (accepted[0].cycle > from) ? accepted[0].cycle : from;
+      if (now - start <= limit) begin
+        return 1'b0;
+      end
+      return !(recent_ends.size() >= 4 && recent_ends[recent_ends.size() - 4] >= accepted[0].cycle);
+    endfunction
+
+    function longint oldest_cycle();
+      return (accepted.size() > 0) ? accepted[0].cycle : -1;
     endfunction
 
     function void check_drop(accepted_t head, logic [255:0] expected);
