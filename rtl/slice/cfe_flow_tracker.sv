@@ -2,7 +2,7 @@
 // cfe_flow_tracker.sv : in-flight events, forwarding select, record store
 // ============================================================================
 module cfe_flow_tracker #(
-  parameter int TRACKER_DEPTH = 8
+  parameter int TRACKER_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

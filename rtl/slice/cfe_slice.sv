@@ -2,7 +2,7 @@
 // cfe_slice.sv : congestion feedback slice for one port
 // ============================================================================
 module cfe_slice #(
-  parameter int TRACKER_DEPTH = 8
+  parameter int TRACKER_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
