@@ -41,10 +41,10 @@ The slice contains the units below, one module per file.
 ====================  =========================================================
 Module                Function
 ====================  =========================================================
-``cfe_ev_ingress``    valid/ready input, skid buffer, phase alignment, decode
+``cfe_ev_ingress``    valid/ready input on the even phase, decode, one-way delay
 ``cfe_flow_tracker``  in-flight record store, older-event match, select
 ``cfe_state_ram``     two bank wrappers (``cfe_sram_256x128``), walker
-``cfe_accum``         delay, gradient, gap, rate sample, dithered averages
+``cfe_accum``         gradient, gap, rate sample, dithered averages, LFSR
 ``cfe_notify``        minimum-interval test, four-record queue, two-beat link
 ``cfe_slice_regs``    register slave, counters and status
 ====================  =========================================================
@@ -54,90 +54,91 @@ Module                Function
 
 The state RAM is two single-port banks, selected by ``flow[0]`` and
 addressed by ``flow[8:1]``. A free-running phase bit toggles every cycle
-after reset. Banks are read only on the even phase and written only on the
-odd phase, and an event enters S1 only on the even phase. SRAM read data is
-captured only in the cycle after the read. The stages are listed below,
-counted from the cycle in which the event is registered at the slice input
-(S0), with the fields of the previous record that each stage needs first.
+after reset. ``ev_ready`` is a register that is high only on alternate
+cycles, so an accepted event never waits at the input and enters S1 on the
+even phase. Banks are read only on the even phase and written only on the
+odd phase, and SRAM read data is captured only in the cycle after the read.
+The stages are listed below, counted from the cycle in which the event is
+registered at the slice input (S0).
 
-=====  =====  ==============================================  =================
-Stage  Phase  Work                                            Needs first
-=====  =====  ==============================================  =================
-S0     any    ingress register and skid buffer
-S1     even   older-event match and select, SRAM read,
-              tracker entry allocated
+=====  =====  =============================================================
+Stage  Phase  Work
+=====  =====  =============================================================
+S0     odd    port registers, one-way delay
+S1     even   SRAM read, match against the events in S3, S5, S7 and S9,
+              select registered, tracker slot taken
 S2     odd    SRAM data or forwarded record registered
-S3     even   one-way delay, gradient, gap, its leading one   last arrival,
-                                                              last delay, valid
-S4     odd    gradient and marked averages step one, rate     gradient and
-              sample                                          marked averages
-S5     even   gradient and marked averages step two, rate     rate average
-              average step one
-S6     odd    rate average step two, interval test, queue     last notification
-              space, new record registered, tracker fill      time
-S7     even   feedback record built, link register loaded
-              when the queue is empty
-S8     odd    SRAM write, beat 0 on the link
+S3     even   gap and gradient, gradient saturation, leading-one search
+              begun, dither words masked, LFSR step
+S4     odd    gradient and marked averages step one, leading one, mantissa
+              and table value
+S5     even   gradient and marked averages step two, rate product in
+              carry-save form, minimum-interval test
+S6     odd    rate sample, queue room, send, drop or suppress, new
+              notification time, tracker fill
+S7     even   rate average step one, beat 0 loaded into the link register
+S8     odd    rate average step two, beat 0 on the link, write record
 S9     even   beat 1 on the link
-=====  =====  ==============================================  =================
+S10    odd    SRAM write from the registered write record
+=====  =====  =============================================================
 
 Step one of an average forms the sample minus the average plus the dither
-and shifts it, and step two adds the result to the average. The arrival rate
-is converted from the gap and the length in S4, after the leading-one search
-of S3, so its average takes S5 and S6 and the new record is complete at the
-end of S6. The write must fall an odd number of cycles after the S1 read,
-because later events read the banks on the even phase. S7 is even, so the
-write takes place in S8, seven cycles after the read, and the second beat
-still leaves in S9.
+and shifts it, and step two adds the result to the average. The rate sample
+needs the gap, its leading one, the table and a 14 by 9 bit product, which
+take S3 to S6 at the slow corner, so the rate average follows in S7 and S8
+and reaches beat 1 directly. The write must fall an odd number of cycles
+after the S1 read, because later events read the banks on the even phase.
+It is made in S10 from a registered write record, so every input of both
+macros comes straight from a flop.
 
 2.3 Forwarding
 ------------------------------------------------------------------------------
 
 An older event of the same flow that has not yet written the SRAM is two,
-four or six stages ahead (in S3, S5 or S7). In S1 the newest such event is
-found and registered as the select. Each field group is taken from that
-event's stage register or tracker entry, at the latest in the first stage
-that needs it, by which time the older event has produced it. For an event
-two stages ahead the gradient and marked averages come straight from its S5
-result and the rate average from its S6 result.
+four, six or eight cycles ahead (in S3, S5, S7 or S9). In S1 the newest such
+event is found and registered as the select. Each field group is taken from
+that event at the stage listed below, by which time the older event has
+produced it.
 
-An event six stages ahead writes the SRAM one cycle after the younger
-event's read, and its tracker entry may be released before the younger event
-reaches S6. The younger event therefore takes that whole record from the
-entry in its S2, as it would take SRAM data. An event eight or more stages
-ahead has already written the SRAM. Every older event writes ``valid`` as 1,
-so a forwarded valid flag is always 1.
+============  ==================================  ===============================
+Older event   In S2                               Later
+============  ==================================  ===============================
+2 ahead       arrival and delay (its S4)          averages from its S5 adders at
+                                                  S4, notification time from its
+                                                  S7 register at S5, rate from
+                                                  its S8 adder at S7
+4 ahead       arrival and delay (its S6)          averages and notification time
+                                                  from its tracker entry at S3,
+                                                  rate from its S8 adder at S4
+6 ahead       whole record (entry and S8 rate)    none
+8 ahead       whole record (write record)         none
+============  ==================================  ===============================
+
+Every older event writes ``valid`` as 1, so a forwarded valid flag is
+always 1. The model check of this pipeline is described in the Noatak-CFE
+Slice Pipeline Model Check.
 
 2.4 Tracker depth
 ------------------------------------------------------------------------------
 
-``TRACKER_DEPTH`` is a parameter, planned as 8 and accepted from 6 to 12.
-An entry must keep its record until at least two later events have passed
-S1 after its write in S8. The write comes seven cycles after S1, so the
-events in S1 at cycles t, t + 2, ..., t + 10 need entries at the same time,
-six at most. Entries are allocated in turn, so any depth from 6 to 12 keeps
-each entry at least that long and a new event never waits for one. The
-event rate stays one per two cycles, and depth changes only area.
+``TRACKER_DEPTH`` is a parameter, accepted from 6 to 12. Slots are taken in
+turn, and an entry is read for the last time in its own event's S8, eight
+cycles after its slot was taken. Events take slots at most every two
+cycles, so four slots are in use at most and any depth from 6 to 12 keeps
+every entry long enough. The event rate stays one per two cycles and the
+latency ten cycles, and depth changes only area. The depth is set to 12,
+which gives 14,714 cells, the nearest of the range to the 26,000-cell
+estimate (13,267 at 8 and 12,634 at 6).
 
 2.5 Latency and output queue
 ------------------------------------------------------------------------------
 
 Latency is counted from the event's transfer at the slice port to the
-transfer of its record's second beat, with ``fb_ready`` high. It is derived
-below with the transfer in cycle 0.
-
-============================  ==  ==  ==  =======
-Case                          S0  S1  S9  Latency
-============================  ==  ==  ==  =======
-arrives on the even phase     1   2   10  10
-arrives on the odd phase      1   3   11  11
-waited behind another event   1   4   12  12
-============================  ==  ==  ==  =======
-
-In the third case the event was transferred one cycle after an event that
-arrived on the odd phase, which takes the S1 slot of cycle 2. The limit is
-12, so no stage can be added. Queueing behind earlier records is measured
-apart.
+transfer of its record's second beat, with ``fb_ready`` high. An event is
+transferred only in a cycle in which ``ev_ready`` is high, is in S0 in the
+next cycle and leaves its second beat in S9, so the latency is ten cycles
+for every event. The limit is 12, which leaves two cycles of margin.
+Queueing behind earlier records is measured apart.
 
 The output queue holds four records, the one on the link included. Room is
 decided in S6 from the queue's count less any pop in that cycle, and the
@@ -282,7 +283,7 @@ runs with ``fb_ready`` high print ``record_latency_cycles``. The runs are:
 Bench  Run               Checks
 =====  ================  ======================================================
 slice  ``workload``      sustained vectors, event interval and latency figures
-slice  ``phase``         latency on each phase, same-flow pairs at every gap
+slice  ``phase``         lone events, same-flow pairs at every gap, model cases
 slice  ``link_blip``     ``fb_ready`` low for one cycle at every beat position
 slice  ``link_stall``    drop on a full queue, next event inside the interval
 slice  ``config``        weights, interval and enable changed between vectors
@@ -303,17 +304,19 @@ top    ``backpressure``  ``m_axis_tready`` stalls, drops, packet completion
 8.3 Model checking
 ------------------------------------------------------------------------------
 
-``make model`` checks the read-modify-write pipeline cycle by cycle, with the
-skid buffer, phase slots, S1 select, a tracker of depth 6 and the S8 write,
-for two flows in one bank. It checks that every field group reads its flow's
-newest version, that SRAM data is taken only in the cycle after its read, that
-no bank is read and written in one cycle, that the tracker never runs out, and
-that the notification time is that of the last record sent. Data values are
-reduced to versions. Registers, reset, the power sequences and the
-link are left out, and a full queue at S6 is a free input. Taking every field
-at its use stage lost the entry of an older event six stages ahead before the
-younger event's S6, which led to the S2 capture of Section 2.3. The slice
-``phase`` run repeats that case.
+``make model`` checks the read-modify-write pipeline as built, cycle by
+cycle, with the alternating ``ev_ready``, phase slots, the S1 select over
+events 2 to 8 cycles ahead, a tracker of depth 6 and the S10 write, for two
+flows in one bank. It checks that every field group reads its flow's newest
+version at the stage where the RTL takes it, that SRAM data is taken only in
+the cycle after its read, that no bank is read and written in one cycle,
+that no live tracker entry is overwritten, and that the notification time is
+that of the last record sent. Data values are reduced to versions.
+Registers, reset, the power sequences and the link are left out, and a full
+queue at S6 is a free input. An earlier model of the planned schedule lost
+the entry of an older event six stages ahead before the younger event's S6,
+which led to the S2 capture of Section 2.3. The slice ``phase`` run repeats
+that case.
 
 8.4 Gate level, power off and sign-off
 ------------------------------------------------------------------------------
