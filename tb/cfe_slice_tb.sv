@@ -238,21 +238,32 @@ module cfe_slice_tb;
       ready_ever_low = 1'b1;
     end
 
+    // Nothing is judged before the first clock edge in reset, because
+    // gate-level runs start from random flop values
+    if (!reset_acted) begin
+      if (!rst_n) begin
+        reset_acted = 1'b1;
+      end
+      reset_previous = rst_n;
+      init_previous  = (init_done === 1'b1);
+      return;
+    end
+
     // Every output is 0 from the first edge in reset, and the outputs that
-    // nothing drives yet stay 0 for the four cycles before isolation can lift
+    // nothing drives yet stay 0 for the four cycles before isolation can lift.
+    // scan_out follows the chains that layout stitches, so it is not judged.
     if (!reset_acted) begin
       // nothing is judged before reset has acted
     end else if (!reset_previous) begin
-      if ({ev_ready, fb_valid, fb_last, fb_data, reg_ack, reg_rdata, idle, init_done, scan_out} !== '0) begin
-        fail($sformatf({"cycle %0d: output not 0 in reset (ev_ready %b fb_valid %b fb_last %b fb_data %h ",
-                        "reg_ack %b reg_rdata %h idle %b init_done %b scan_out %h)"}, now, ev_ready, fb_valid,
-                       fb_last, fb_data, reg_ack, reg_rdata, idle, init_done, scan_out));
+      if ({ev_ready, fb_valid, fb_last, fb_data, reg_ack, reg_rdata, idle, init_done} !== '0) begin
+        fail($sformatf("cycle %0d: output not 0 in reset (ev_ready %b fb_valid %b fb_last %b fb_data %h reg_ack %b reg_rdata %h idle %b init_done %b)",
+                       now, ev_ready, fb_valid, fb_last, fb_data, reg_ack, reg_rdata, idle, init_done));
       end
     end else begin
       if ($isunknown({ev_ready, fb_valid, reg_ack, idle, init_done})) begin
         fail($sformatf("cycle %0d: control output unknown", now));
       end
-      if (now < release_cycle + 4 && {ev_ready, fb_valid, fb_last, fb_data, init_done, scan_out} !== '0) begin
+      if (now < release_cycle + 4 && {ev_ready, fb_valid, fb_last, fb_data, init_done} !== '0) begin
         fail($sformatf("cycle %0d: output not 0 %0d cycles after reset", now, now - release_cycle));
       end
     end
@@ -263,16 +274,16 @@ module cfe_slice_tb;
     end
 
     // Initialization
-    if (ev_ready === 1'b1 && init_done !== 1'b1) begin
+    if (reset_acted && ev_ready === 1'b1 && init_done !== 1'b1) begin
       fail($sformatf("cycle %0d: ev_ready high before init_done", now));
     end
-    if (init_done === 1'b1 && !init_previous && reset_previous) begin
+    if (reset_acted && init_done === 1'b1 && !init_previous && reset_previous) begin
       if (now < release_cycle + INIT_CYCLES || now > release_cycle + INIT_CYCLES + INIT_SLACK) begin
         fail($sformatf("init_done rose %0d cycles after reset, expected %0d to %0d",
                        now - release_cycle, INIT_CYCLES, INIT_CYCLES + INIT_SLACK));
       end
     end
-    if (init_done !== 1'b1 && init_previous && reset_previous) begin
+    if (reset_acted && init_done !== 1'b1 && init_previous && reset_previous) begin
       fail($sformatf("cycle %0d: init_done fell without reset", now));
     end
     if (ev_ready === 1'b1 && !ready_seen) begin
