@@ -14,10 +14,12 @@ Run       Level       Stage    WNS SS      TNS   Hold (FF)  Overflow  DRC  Area 
 S1        cfe_slice   routed   +18.7       0     +8.4       0         0    5,400   slice_first_pass.rst
 S2        cfe_slice   routed   +29.3       0     +8.0       0         0    5,404   slice_first_pass.rst
 S2-SO     cfe_slice   signoff  +32.2       0     +7.7       --        0    5,368   slice_first_pass.rst
+S3-SO     cfe_slice   signoff  +45.1       0     +7.3       0         0    5,666   slice_signoff.rst
 T1        cfe_top     placed   +49.9       0     -10.4      --        --   8,570   top_early_ir.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
 same netlist drawn 2.15 times as tall as wide (68.58 x 142.83 um), which lets
 the top's 2:1 die shrink. S2-SO is the whole sign-off run of S2. T1 is the
-first top placement with ideal clocks, before hold repair.
+first top placement with ideal clocks, before hold repair. S3-SO is the
+slice at TRACKER_DEPTH 12 signed off whole (SIGNOFF PASS).
