@@ -172,6 +172,18 @@ access waits at most one cycle and never stalls the builder. Kit cells are
 named only in the wrappers ``cfe_sram_*``, ``cfe_clock_gate``, ``cfe_sync``,
 ``cfe_reset_sync`` and ``cfe_iso_clamp``.
 
+Each slice's record FIFO holds four records (eight beats). ``fb_ready`` is
+raised only with room for four beats after the cycle in which it is decided.
+Three beats can still arrive under the values already on the link, and one
+more because the landing register counts as held. A record stays in the FIFO
+from its first beat until its return path has been read, so one slice that
+sends a record every two cycles holds up to five beats, and never more than
+four once the pop of that cycle is counted. Eight beats therefore keep
+``fb_ready`` high for one slice alone at the builder's full rate. A FIFO
+without a whole record holds at most two beats, so it always has room for
+four and ``fb_ready`` rises in the next cycle. A slice that stopped after a
+first beat can then always send the second.
+
 4 Clocks, modes and resets
 ==============================================================================
 

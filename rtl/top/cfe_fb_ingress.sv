@@ -20,7 +20,7 @@ module cfe_fb_ingress (
 
   logic [3:0]        head_valid_next;
   logic [3:0]        second_valid_next;
-  logic [3:0]        valid_after_take;
+  logic [3:0][2:0]   take_choice;
   logic [3:0][176:0] head_record;
   logic [3:0]        queue_empty;
   logic [3:0]        pop;
@@ -70,13 +70,22 @@ module cfe_fb_ingress (
     end
   endfunction
 
-  always_comb begin
-    valid_after_take         = head_valid_next;
-    valid_after_take[select] = second_valid_next[select];
+  // The next choice is worked out for each possible selection in parallel
+  // and picked by the selection last, which keeps the wide fan-out of select
+  // off the round-robin logic
+  for (genvar base = 0; base < 4; base++) begin : gen_take
+    logic [3:0] valid_after_take;
+
+    always_comb begin
+      valid_after_take       = head_valid_next;
+      valid_after_take[base] = second_valid_next[base];
+    end
+
+    assign take_choice[base] = round_robin(2'(base), valid_after_take);
   end
 
   assign {idle_found, idle_select} = round_robin(last_taken, head_valid_next);
-  assign {take_found, take_select} = round_robin(select, valid_after_take);
+  assign {take_found, take_select} = take_choice[select];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

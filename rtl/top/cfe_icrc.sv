@@ -82,22 +82,38 @@ module cfe_icrc (
     return message;
   endfunction
 
-  localparam logic [31:0][MESSAGE_BITS-1:0] MATRIX   = crc_matrix();
-  localparam logic [31:0]                   CRC_BASE = crc_of(fixed_message());
+  // Message bit p falls in part p modulo PARTS. Each tree then takes about a
+  // quarter of the variable bits.
+  localparam int PARTS = 4;
 
-  message_t    first_message;
-  message_t    address_message;
-  message_t    source_message;
-  logic [31:0] first_part;
-  logic [31:0] address_part;
-  logic [31:0] source_part;
-  logic [31:0] first_sum;
-  logic [31:0] address_sum;
-  logic [31:0] source_sum;
+  function automatic logic [PARTS-1:0][MESSAGE_BITS-1:0] part_masks();
+    part_masks = '0;
+    for (int position = 0; position < MESSAGE_BITS; position++) begin
+      part_masks[position % PARTS][position] = 1'b1;
+    end
+  endfunction
+
+  localparam logic [31:0][MESSAGE_BITS-1:0]      MATRIX   = crc_matrix();
+  localparam logic [PARTS-1:0][MESSAGE_BITS-1:0] PART     = part_masks();
+  localparam logic [31:0]                        CRC_BASE = crc_of(fixed_message());
+
+  message_t               first_message;
+  message_t               second_message;
+  logic [PARTS-1:0][31:0] first_part;
+  logic [PARTS-1:0][31:0] second_part;
+  logic [PARTS-1:0][31:0] record_sums;
+  logic [PARTS-1:0][31:0] second_sums;
+  logic [31:0]            record_total;
+  logic [31:0]            second_total;
+  logic [31:0]            first_sum;
 
   // --------------------------------------------------------------------------
   // First stage: record, PSN and destination QP
   // --------------------------------------------------------------------------
+  // The parts are summed in every cycle and joined at the load. The record
+  // and QP are held at the inputs for at least one cycle before the load,
+  // because the peer stage and the builder both move only at the end of a
+  // slot, so the sums are always those of the record being loaded.
   always_comb begin
     first_message = '0;
     for (int k = 0; k < 3; k++) begin
@@ -110,47 +126,71 @@ module cfe_icrc (
   end
 
   always_comb begin
-    for (int row = 0; row < 32; row++) begin
-      first_part[row] = ^(first_message & MATRIX[row]);
+    for (int part = 0; part < PARTS; part++) begin
+      for (int row = 0; row < 32; row++) begin
+        first_part[part][row] = ^(first_message & MATRIX[row] & PART[part]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_sums <= first_part;
+  end
+
+  always_comb begin
+    record_total = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      record_total = record_total ^ record_sums[part];
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_load) begin
-      first_sum <= first_part;
+      first_sum <= record_total;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Second stage: destination address, and the source fields apart
+  // Second stage: destination address and source fields
   // --------------------------------------------------------------------------
-  // Two sums keep each tree near half the depth of one over all 272 bits.
-  // They meet in the cycle of the second beat.
+  // The parts meet the first sum in the cycle of the second beat
   always_comb begin
-    address_message = '0;
-    source_message  = '0;
+    second_message = '0;
     for (int k = 0; k < 16; k++) begin
-      source_message[8*(16+k) +: 8]  = src_ip[127-8*k -: 8];
-      address_message[8*(32+k) +: 8] = peer_ip[127-8*k -: 8];
+      second_message[8*(16+k) +: 8] = src_ip[127-8*k -: 8];
+      second_message[8*(32+k) +: 8] = peer_ip[127-8*k -: 8];
     end
-    source_message[8*48 +: 8] = udp_source_port[15:8];
-    source_message[8*49 +: 8] = udp_source_port[7:0];
+    second_message[8*48 +: 8] = udp_source_port[15:8];
+    second_message[8*49 +: 8] = udp_source_port[7:0];
   end
 
   always_comb begin
-    for (int row = 0; row < 32; row++) begin
-      address_part[row] = ^(address_message & MATRIX[row]);
-      source_part[row]  = ^(source_message & MATRIX[row]);
+    for (int part = 0; part < PARTS; part++) begin
+      for (int row = 0; row < 32; row++) begin
+        second_part[part][row] = ^(second_message & MATRIX[row] & PART[part]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (second_load) begin
-      address_sum <= first_sum ^ address_part;
-      source_sum  <= source_part;
+      second_sums <= second_part;
     end
   end
 
-  assign icrc = address_sum ^ source_sum ^ CRC_BASE;
+  always_comb begin
+    second_total = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      second_total = second_total ^ second_sums[part];
+    end
+  end
+
+  assign icrc = first_sum ^ second_total ^ CRC_BASE;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  record_held : assert property (@(posedge clk)
+                                 first_load |-> first_record == $past(first_record) && first_qp == $past(first_qp));
 
 endmodule

@@ -35,6 +35,7 @@ module cfe_lookup (
   localparam logic [1:0] TABLE_MAC  = 2'd2;
 
   logic         phase;
+  logic         path_missing;
   logic         record_moves;
   logic         peer_load;
 
@@ -76,16 +77,18 @@ module cfe_lookup (
   // --------------------------------------------------------------------------
   // The builder owns the SRAMs on even cycles and table accesses own them on
   // odd cycles. Stages move at the end of an odd cycle, right after the read
-  // data of the even cycle arrives.
+  // data of the even cycle arrives. slot_end is a copy of the phase in its
+  // own register, so that the SRAM port multiplexers do not load the take
+  // path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= 1'b0;
+      phase    <= 1'b0;
+      slot_end <= 1'b0;
     end else begin
-      phase <= !phase;
+      phase    <= !phase;
+      slot_end <= !slot_end;
     end
   end
-
-  assign slot_end = phase;
 
   // --------------------------------------------------------------------------
   // Pipeline control
@@ -95,9 +98,19 @@ module cfe_lookup (
   // again in the next even cycle, because read data lasts one cycle only.
   assign packet_load  = slot_end && peer_valid && packet_free;
   assign peer_space   = !peer_valid || packet_load;
-  assign no_path      = slot_end && record_valid && !path_rdata[38];
+  assign path_missing = slot_end && record_valid && !path_rdata[38];
   assign record_moves = slot_end && record_valid && path_rdata[38] && peer_space;
-  assign record_take  = no_path || record_moves;
+  assign record_take  = path_missing || record_moves;
+
+  // A dropped record is counted a cycle later, which keeps the read data off
+  // the counter's carry logic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      no_path <= 1'b0;
+    end else begin
+      no_path <= path_missing;
+    end
+  end
 
   // The peer stage loads whenever it has room, so that its wide enable does
   // not wait for the return path read data. A record without a path leaves
