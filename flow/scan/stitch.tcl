@@ -114,8 +114,8 @@ proc scan::free_port {port} {
 }
 
 # domains: a list of {clock_root chain_count}, chains numbered in that order
-# from first
-proc scan::stitch_chains {domains in_bus out_bus band sync_pattern report {first 0}} {
+# from first_chain
+proc scan::stitch_chains {domains in_bus out_bus band sync_pattern report {first_chain 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set band_dbu [expr {int($band * $dbu)}]
@@ -132,7 +132,7 @@ proc scan::stitch_chains {domains in_bus out_bus band sync_pattern report {first
   }
 
   set out [open $report w]
-  set chain $first
+  set chain $first_chain
   foreach domain $domains {
     lassign $domain root count
     if {![dict exists $groups $root]} continue

@@ -1,0 +1,198 @@
+# ============================================================================
+# top.mk : top level from RTL to GDS, slices as hardened blocks
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+ifndef SYNTH_TOOL
+include tools/tools.mk
+endif
+ifndef PLATFORM_DIR
+include flow/common/platform.mk
+endif
+ifndef run_layout
+include flow/common/stages.mk
+endif
+
+TOP          := build/top
+TOP_DESIGN   := cfe_top
+TOP_JSON     := designs/cfe_top.json
+TOP_SDC      := constraints/cfe_top.sdc
+TOP_MODE_SDC := constraints/cfe_top.sdc constraints/cfe_top_p23off.sdc constraints/cfe_top_shift.sdc
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_RAMS     := fakeram7_2048x39 fakeram_256x128 fakeram_256x64
+TOP_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
+
+# The slice comes as its layout views. Until its flow has written them, a
+# placeholder LEF of the planned size can be given: make top-floorplan
+# SLICE_LEF=FILE.
+SLICE_VIEWS  := build/slice/views
+SLICE_LEF    ?= $(SLICE_VIEWS)/cfe_slice.lef
+SLICE_LIBS_SLOW := $(wildcard $(SLICE_VIEWS)/cfe_slice_slow.lib)
+SLICE_LIBS_FAST := $(wildcard $(SLICE_VIEWS)/cfe_slice_fast.lib)
+
+COMMON_TCL   := flow/common/setup.tcl flow/common/rc.tcl flow/common/platform.mk \
+                flow/common/stages.mk $(TOP_SETTINGS)
+
+TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
+  SETTINGS=$(TOP_SETTINGS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+  MACRO_LEFS='$(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)' \
+  SLOW_LIBS='$(SLOW_LIBS) $(SLICE_LIBS_SLOW)' TYPICAL_LIBS='$(TYPICAL_LIBS)' \
+  FAST_LIBS='$(FAST_LIBS) $(SLICE_LIBS_FAST)' \
+  MACRO_LIBS='$(call macro_libs,$(TOP_RAMS))' \
+  RC_TCL=$(RC_TCL) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE='$(DONT_USE)' \
+  CELL_GDS='$(CELL_GDS)' THREADS=$(THREADS)
+
+.PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-ir top-cts top-grt \
+        top-route top-final top-gds top-image top-routed-image top-check top-early top-early-placed top-flat-timing
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The slices are black boxes here, so their RTL gives only their ports.
+top-synth: $(TOP)/synth.v
+
+$(TOP)/hash/synth.sha: HASH_EXTRA = $(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT)
+$(TOP)/hash/synth.sha: FORCE $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+	$(content_hash)
+
+$(TOP)/synth.v: SYNTH_TOP        = $(TOP_DESIGN)
+$(TOP)/synth.v: SYNTH_FILES      = $(TOP_RTL)
+$(TOP)/synth.v: SYNTH_SDC        = $(TOP_SDC)
+$(TOP)/synth.v: SYNTH_LIBS       = $(SLOW_LIBS) $(call macro_libs,$(TOP_RAMS))
+$(TOP)/synth.v: SYNTH_LEFS       = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS))
+$(TOP)/synth.v: SYNTH_RC         = $(RC_TCL)
+$(TOP)/synth.v: SYNTH_BLACKBOXES = cfe_slice
+$(TOP)/synth.v: SYNTH_DONT_USE   = $(DONT_USE)
+$(TOP)/synth.v: SYNTH_STAGES     = $(TOP)/synth_stages
+$(TOP)/synth.v: $(TOP)/hash/synth.sha
+	$(synth_recipe)
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# Each stage reads the database of the one before and writes its own .odb
+# and .def.
+top_stage = $(call run_layout,$(TOP_ENV),$(TOP),flow/top/$(1).tcl,$(1))
+
+# $(call top_step,STAGE,DATABASE,PREVIOUS,EXTRA INPUTS)
+define top_step
+$(TOP)/hash/$(1).sha: FORCE $(3) flow/top/$(1).tcl $(4) $$(COMMON_TCL)
+	$$(content_hash)
+$(TOP)/$(2).odb: $(TOP)/hash/$(1).sha
+	$$(call top_stage,$(1))
+endef
+
+# The slice views are read, never made, from here: their checksum goes into
+# the hash, so the slice's own flow does not run from a top target.
+$(TOP)/hash/floorplan.sha: HASH_EXTRA = $(shell cat $(SLICE_LEF) $(SLICE_LIBS_SLOW) $(SLICE_LIBS_FAST) | sha256sum)
+$(eval $(call top_step,floorplan,2_1_floorplan,$(TOP)/synth.v))
+$(eval $(call top_step,scan,2_2_scan,$(TOP)/2_1_floorplan.odb,flow/scan/swap.tcl))
+$(eval $(call top_step,grid,2_3_grid,$(TOP)/2_2_scan.odb))
+$(eval $(call top_step,pins,2_4_pins,$(TOP)/2_3_grid.odb))
+$(eval $(call top_step,gplace,3_1_gplace,$(TOP)/2_4_pins.odb,$(TOP_SDC)))
+$(eval $(call top_step,stitch,3_2_stitch,$(TOP)/3_1_gplace.odb,flow/scan/swap.tcl flow/scan/stitch.tcl))
+$(eval $(call top_step,place,3_3_place,$(TOP)/3_2_stitch.odb,$(TOP_SDC)))
+$(eval $(call top_step,cts,4_cts,$(TOP)/3_3_place.odb,$(TOP_SDC)))
+$(eval $(call top_step,grt,5_1_grt,$(TOP)/4_cts.odb,$(TOP_SDC)))
+$(eval $(call top_step,route,5_2_route,$(TOP)/5_1_grt.odb))
+$(eval $(call top_step,final,6_final,$(TOP)/5_2_route.odb,$(TOP_SDC)))
+
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-scan:      $(TOP)/2_2_scan.odb
+top-grid:      $(TOP)/2_3_grid.odb
+top-pins:      $(TOP)/2_4_pins.odb
+top-place:     $(TOP)/3_3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-grt:       $(TOP)/5_1_grt.odb
+top-route:     $(TOP)/5_2_route.odb
+top-final:     $(TOP)/6_final.odb
+
+# Early static drop of the placed grid. The slice's cell power is estimated
+# on the slice's own routed layout, read but never made from here.
+SLICE_POWER_ENV = SLICE_DB=build/slice/6_final.odb SLICE_SDC=constraints/cfe_slice.sdc \
+  SLICE_SPEF=build/slice/final.spef SLICE_MACRO_LIBS='$(call macro_libs,fakeram_256x128)'
+
+$(TOP)/reports/ir_early.rpt: $(TOP)/3_3_place.odb flow/top/ir.tcl flow/top/slice_power.tcl $(COMMON_TCL)
+	$(call run_layout,$(TOP_ENV) $(SLICE_POWER_ENV),$(TOP),flow/top/slice_power.tcl,slice_power)
+	$(call top_stage,ir)
+top-ir: $(TOP)/reports/ir_early.rpt
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The slices come as their own GDS. The SRAMs have no layout in the kit and
+# stay empty cells.
+KLAYOUT      ?= klayout
+TOP_GDS_IN   := $(CELL_GDS) build/slice/final.gds
+
+TOP_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
+
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/top.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(TOP_GDS_LEFS)) --reference-dir $(abspath $(TOP))
+
+$(TOP)/final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt build/slice/final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz \
+	  -rd design_name=$(TOP_DESIGN) -rd in_def=$(TOP)/final.def \
+	  -rd in_files='$(TOP_GDS_IN)' -rd seal_file= -rd out_file=$(TOP)/final.tmp.gds \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	mv $(TOP)/final.tmp.gds $@
+top-gds: $(TOP)/final.gds
+
+# ============================================================================
+# Pictures, floorplan check and early sign-off
+# ============================================================================
+$(TOP)/placed.png: $(TOP)/3_3_place.odb flow/common/image.tcl
+	$(TOP_ENV) IMAGE_DEF=$(TOP)/3_3_place.def IMAGE_FILE=$@ $(DRAW) flow/common/image.tcl \
+	  > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
+top-image: $(TOP)/placed.png
+
+# Routed layout for the run record, small enough to commit
+runs/cfe_top_routed.png: $(TOP)/6_final.odb flow/top/image.tcl
+	$(TOP_ENV) IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=560 $(DRAW) flow/top/image.tcl \
+	  > $(TOP)/logs/image_routed.log 2>&1 || { tail -20 $(TOP)/logs/image_routed.log; exit 1; }
+top-routed-image: runs/cfe_top_routed.png
+
+top-check: $(TOP)/3_3_place.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/3_3_place.def --settings $(TOP_SETTINGS) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
+
+top-early: $(TOP)/synth.v
+	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth.v --out build/signoff_early_top
+
+top-early-placed: $(TOP)/3_3_place.odb
+	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/3_3_place.def --out build/signoff_early_top_placed
+
+# A script of one's own in the top's setting: make top-run SCRIPT=FILE
+.PHONY: top-run
+top-run:
+	$(TOP_ENV) $(PNR) $(SCRIPT)
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+# The top and every slice copy from their final netlists and parasitics, in
+# each mode at the slow and the fast corner, one session each.
+FLAT_DIR     := $(TOP)/flat
+FLAT_MODES   := func func_p23off shift
+FLAT_CORNERS := slow fast
+FLAT_SDC_func        := constraints/cfe_top.sdc
+FLAT_SDC_func_p23off := constraints/cfe_top_p23off.sdc
+FLAT_SDC_shift       := constraints/cfe_top_shift.sdc
+FLAT_LIBS_slow := $(SLOW_LIBS) $(call macro_libs,$(TOP_RAMS))
+FLAT_LIBS_fast := $(FAST_LIBS) $(call macro_libs,$(TOP_RAMS))
+
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP_DESIGN) \
+  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='build/slice/final.v $(TOP)/final.v' \
+  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BLOCK_SPEF=build/slice/final.spef \
+  FLAT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' FLAT_SDC='$(FLAT_SDC_$(1))'
+
+top-flat-timing: $(TOP)/6_final.odb
+	@mkdir -p $(FLAT_DIR)
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  $(call flat_env,$(mode),$(corner)) $(PNR) scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 || { tail -20 $(FLAT_DIR)/$(mode)_$(corner).log; exit 1; }; \
+	  cat $(FLAT_DIR)/$(mode)_$(corner).rpt;))

@@ -1,0 +1,225 @@
+# ============================================================================
+# floorplan.tcl : die, slice row, builder column and keep-out
+# ============================================================================
+source $::env(FLOW_DIR)/common/setup.tcl
+
+read_libraries
+read_physical
+read_verilog $build_dir/synth.v
+link_design $design
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set tech  [$db getTech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc master_size {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: no view of $name"
+  }
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_w     [microns [$site getWidth]]
+set row_h      [microns [$site getHeight]]
+
+lassign [master_size $slice_master]    slice_w slice_h
+lassign [master_size $path_ram_master] path_w  path_h
+lassign [master_size $ipv6_ram_master] ipv6_w  ipv6_h
+lassign [master_size $mac_ram_master]  mac_w   mac_h
+
+# ----------------------------------------------------------------------------
+# Heights
+# ----------------------------------------------------------------------------
+set strip_h [expr {$strip_rows * $row_h}]
+
+# The band carries the record links and register bus on its horizontal
+# layers at the given track use, so its height follows from the wire count.
+set tracks_per_um 0.0
+foreach name $band_layers {
+  set layer [$tech findLayer $name]
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [$layer getPitch]]}]
+}
+set band_h [snap_up [expr {$band_wires / ($band_track_use * $tracks_per_um)}] $row_h]
+
+set row_stack_h [expr {$strip_h + $slice_h + $band_h}]
+set path_stack_h [expr {$path_h + $macro_halo}]
+
+# ----------------------------------------------------------------------------
+# Builder column
+# ----------------------------------------------------------------------------
+set builder_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach unit $builder_units {
+    if {[string match "${unit}\[./\]*" $name] && ![[$inst getMaster] isBlock]} {
+      set builder_area [expr {$builder_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+      break
+    }
+  }
+}
+if {$builder_area == 0.0} {
+  set builder_area $builder_area_estimate
+  puts "floorplan: builder cell area estimated at $builder_area um2"
+}
+set ram_area [expr {$path_w * $path_h + $ipv6_w * $ipv6_h + $mac_w * $mac_h}]
+set keepout_area [expr {$keepout_size * $keepout_size}]
+
+# The column must hold the return-path SRAM west of the keep-out, and the
+# lookup channel, the peer SRAMs and some logic east of it.
+set column_least [expr {$macro_halo + $path_w + $lookup_channel + $ipv6_w + 2 * $macro_halo}]
+set column_least [expr {max($column_least, $macro_halo + $path_w + $macro_halo + $keepout_size)}]
+
+# ----------------------------------------------------------------------------
+# Die
+# ----------------------------------------------------------------------------
+set row_w [expr {4 * $slice_w + 4 * $channel_width}]
+set die_h [snap_up [expr {max($row_stack_h, $path_stack_h)}] $row_h]
+while 1 {
+  set die_w [snap_up [expr {$aspect_ratio * $die_h}] $site_w]
+  set column_w [expr {$die_w - $row_w}]
+  set column_need [expr {($builder_area / $builder_util + $ram_area + $keepout_area) / $die_h}]
+  if {$column_w >= max($column_least, $column_need)} {
+    break
+  }
+  set die_h [expr {$die_h + $row_h}]
+}
+set band_h [expr {$die_h - $strip_h - $slice_h}]
+
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um" $die_w $die_h $slice_w $slice_h]
+puts [format "floorplan: strip %.3f um, band %.3f um, column %.3f um (least %.3f, by area %.3f)" \
+  $strip_h $band_h $column_w $column_least $column_need]
+
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] -site $site_name
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Slice row
+# ----------------------------------------------------------------------------
+# Block pins must fall on the top's tracks. The slices' pins are on M5, so
+# each slice starts on a multiple of the M5 pitch that is also a site edge.
+# The SRAMs' pins are on M4, so their origins keep to multiples of 2.16 um,
+# where rows and M4 tracks meet.
+set pin_step_x [expr {$site_w * 8}]
+set pin_step_y [expr {$row_h * 8}]
+set slice_x {}
+set index 0
+foreach name $slice_instances {
+  set x [snap_up [expr {$index * ($slice_w + $channel_width)}] $pin_step_x]
+  place_macro -macro_name $name -location [list $x $strip_h] -orientation R0 -exact
+  lappend slice_x $x
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Builder column
+# ----------------------------------------------------------------------------
+proc inst_of_master {name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: expected one instance of $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# The return-path SRAM is mirrored so that its pins face the lookup channel.
+set column_x [expr {$die_w - $column_w}]
+set path_x [snap_up [expr {$column_x + $macro_halo}] $site_w]
+place_macro -macro_name [inst_of_master $path_ram_master] -location [list $path_x 0] -orientation MY -exact
+
+# Peer SRAMs keep their pins west, facing the return-path SRAM across the channel.
+set peer_x  [snap_up [expr {$path_x + $path_w + $lookup_channel}] $site_w]
+set ipv6_y  [expr {floor(($die_h - $ipv6_h) / $pin_step_y) * $pin_step_y}]
+set mac_y   [expr {floor(($ipv6_y - $macro_halo - $mac_h) / $pin_step_y) * $pin_step_y}]
+place_macro -macro_name [inst_of_master $ipv6_ram_master] -location [list $peer_x $ipv6_y] -orientation R0 -exact
+place_macro -macro_name [inst_of_master $mac_ram_master]  -location [list $peer_x $mac_y]  -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# Removes the part of every row inside a box, keeping the pieces beside it
+proc cut_rows_in {x0 y0 x1 y1} {
+  set left   [expr {round($x0 * $::dbu)}]
+  set right  [expr {round($x1 * $::dbu)}]
+  set bottom [expr {round($y0 * $::dbu)}]
+  set top    [expr {round($y1 * $::dbu)}]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMin] >= $right || [$box xMax] <= $left} {
+      continue
+    }
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set step   [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set count [expr {($left - $origin_x) / $step}]
+    if {$count > 0} {
+      odb::dbRow_create $::block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $count $step
+    }
+    set start [expr {$origin_x + (($right - $origin_x + $step - 1) / $step) * $step}]
+    set count [expr {($row_end - $start) / $step}]
+    if {$count > 0} {
+      odb::dbRow_create $::block ${name}_e $site $start $origin_y $orient HORIZONTAL $count $step
+    }
+  }
+}
+
+# The process monitor's corner takes no cells and no signal wires on any
+# layer the top routes.
+set keepout_x [expr {$die_w - $keepout_size}]
+create_blockage -region [list $keepout_x 0 $die_w $keepout_size]
+cut_rows_in $keepout_x 0 $die_w $keepout_size
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $name] \
+    [expr {round($keepout_x * $dbu)}] 0 [expr {round($die_w * $dbu)}] [expr {round($keepout_size * $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+# Channels carry supply straps only. Their rows would be too short for taps.
+set slice_top [expr {$strip_h + $slice_h}]
+for {set index 1} {$index <= 4} {incr index} {
+  set x0 [expr {[lindex $slice_x [expr {$index - 1}]] + $slice_w}]
+  set x1 [expr {$index == 4 ? $path_x : [lindex $slice_x $index]}]
+  create_blockage -region [list $x0 $strip_h $x1 $slice_top]
+  cut_rows_in $x0 $strip_h $x1 $slice_top
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# One row stays free above and below each macro for the rails.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $row_h
+
+save_stage 2_1_floorplan

@@ -1,0 +1,109 @@
+# ============================================================================
+# settings.tcl : layout settings of cfe_top by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set slice_master          cfe_slice
+set slice_instances       {u_slice0 u_slice1 u_slice2 u_slice3}
+set switched_slices       {u_slice2 u_slice3}
+set path_ram_master       fakeram7_2048x39
+set ipv6_ram_master       fakeram_256x128
+set mac_ram_master        fakeram_256x64
+set builder_units         {u_fb_ingress u_lookup u_pkt_build u_icrc u_axis_out}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_name             asap7sc7p5t
+set aspect_ratio          2.0
+set strip_rows            12
+set channel_width         5.4
+set band_wires            800
+set band_layers           {M4 M6}
+set band_track_use        0.75
+set keepout_size          30.0
+set builder_util          0.54
+set builder_area_estimate 1750.0
+set lookup_channel        8.1
+set macro_halo            1.08
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_distance          25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+set pin_clock_span        10.0
+
+# ----------------------------------------------------------------------------
+# Power grid and bumps
+# ----------------------------------------------------------------------------
+set bump_pitch            50.0
+set bump_pad              16.0
+set bump_feed_grid        3
+set bump_step             0.5
+set m8_width              0.9
+set m8_pitch_aim          2.9
+set m9_width              2.0
+set m9_pitch_aim          6.25
+set rail_width            0.018
+set m5_width              0.12
+set m5_pitch              4.32
+set m6_width              0.288
+set m6_pitch              4.32
+set m7_width              0.544
+set m7_pitch              4.32
+set supply_voltage        0.70
+set ir_limit_pct          2.0
+set ir_macro_mw           {fakeram7_2048x39 6.0 fakeram_256x128 9.0 fakeram_256x64 5.0}
+set ir_slice_sram_mw      18.0   ;# two 256x128 SRAMs in each slice
+set ir_m8_m9_rc           0.01   ;# kohm per um at least width, 0.4 ohm a square as sign-off takes it
+set ir_activity           0.2    ;# transitions per clock cycle at inputs and registers
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains           5
+set scan_domains          {{clk 4} {hclk 1}}
+set scan_first_chain      16
+set scan_band             5.4
+set scan_sync_pattern     {*sync*stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set min_routing_layer     M2
+set max_routing_layer     M7
+set place_density         0.62
+set port_buffer           BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer     BUFx12_ASAP7_75t_R
+set sram_clock_buffer     BUFx8_ASAP7_75t_R
+set clock_max_skew        30
+set clock_cluster_size    20
+set clock_layer_min       M4
+set clock_layer_max       M7
+set hold_margin           5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments     {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set route_end_iteration   64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells            {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

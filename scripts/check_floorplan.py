@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : floorplan and scan rules on a placed DEF
+# ============================================================================
+"""Holds a placed DEF of cfe_top or cfe_slice and its flow settings to the
+floorplan and scan rules of the plan. Exits 1 on a violation and 2 when an
+input it needs is missing or unreadable."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+ALLOWED_ORIENTS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
+UTIL_TARGET = 0.54
+CHANNEL_LIMIT = 12.0
+KEEPOUT = 30.0
+SLVT_LIMIT = 0.32
+TOP_LAYER = {"top": "M7", "slice": "M6"}
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+
+
+class MissingInput(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise MissingInput(f"{path}: {error.strerror}")
+
+
+def read_settings(path):
+    values = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip("{}")
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)),
+                                         " ".join(k for k in kind.groups() if k) if kind else "")
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    if not match:
+        raise MissingInput(f"DEF has no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise MissingInput(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {"scale": scale, "die": [int(v) / scale for v in die.groups()]}
+
+    design["components"] = []
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            name = name.replace("\\", "")
+            design["components"].append((name, master, int(x) / scale, int(y) / scale, orient, status))
+
+    design["pins"] = {}
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        if name and place and not (use and use.group(1) in ("POWER", "GROUND")):
+            design["pins"][name.group(1).replace("\\", "")] = (int(place.group(1)) / scale, int(place.group(2)) / scale)
+
+    design["blockages"] = []
+    blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+    if blockages:
+        for entry in blockages.group(1).split(";"):
+            layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+            place = re.search(r"-\s+PLACEMENT", entry)
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if rect:
+                kind = layer.group(1) if layer else ("PLACEMENT" if place else "OTHER")
+                design["blockages"].append((kind, [int(v) / scale for v in rect.groups()]))
+
+    design["nets"] = {}
+    nets = section(text, "NETS")
+    for entry in nets.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if name:
+            design["nets"][name.group(1).replace("\\", "")] = [
+                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+def box_of(component, sizes):
+    name, master, x, y, orient, status = component
+    if master not in sizes:
+        raise MissingInput(f"no LEF view of {master}")
+    width, height, kind = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covered(target, boxes):
+    """True when the union of boxes covers the target box."""
+    xs = sorted({target[0], target[2]} | {v for b in boxes for v in (b[0], b[2]) if target[0] < v < target[2]})
+    ys = sorted({target[1], target[3]} | {v for b in boxes for v in (b[1], b[3]) if target[1] < v < target[3]})
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            if not any(b[0] <= cx <= b[2] and b[1] <= cy <= b[3] for b in boxes):
+                return False
+    return True
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def line(self, ok, rule, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {rule:<14} {text}")
+        if not ok:
+            self.failures += 1
+
+    def info(self, rule, text):
+        print(f"      {rule:<14} {text}")
+
+
+def own_area(design, sizes, level):
+    cells = macros = slvt = count = 0.0
+    for component in design["components"]:
+        master = component[1]
+        if master not in sizes:
+            raise MissingInput(f"no LEF view of {master}")
+        width, height, kind = sizes[master]
+        if kind.startswith("BLOCK") and master == "cfe_slice":
+            continue
+        if kind.startswith("BLOCK"):
+            macros += width * height
+        elif kind.startswith("CORE"):
+            if "WELLTAP" in kind or "ENDCAP" in kind or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+                continue
+            cells += width * height
+            count += 1
+            if master.endswith("_SL"):
+                slvt += 1
+    return cells, macros, slvt, count
+
+
+def check_top(design, sizes, settings, report):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.line(abs(width - 2 * height) <= 0.06, "outline", f"{width:.3f} x {height:.3f} um, ratio {width / height:.3f}")
+
+    by_name = {c[0]: c for c in design["components"]}
+    missing = [name for name in SLICES if name not in by_name]
+    if missing:
+        raise MissingInput(f"DEF has no {', '.join(missing)}")
+    slices = [box_of(by_name[name], sizes) for name in SLICES]
+
+    ordered = all(a[0] < b[0] for a, b in zip(slices, slices[1:]))
+    one_row = len({round(b[1], 3) for b in slices}) == 1
+    report.line(ordered and one_row, "slice row", "west to east " + ", ".join(f"{b[0]:.1f}" for b in slices))
+    for index, (a, b) in enumerate(zip(slices, slices[1:])):
+        gap = b[0] - a[2]
+        report.line(0 <= gap <= CHANNEL_LIMIT, "channel", f"u_slice{index} to u_slice{index + 1}: {gap:.3f} um (at most {CHANNEL_LIMIT})")
+
+    keepout = [die[2] - KEEPOUT, die[1], die[2], die[1] + KEEPOUT]
+    inside = [c[0] for c in design["components"] if overlap(box_of(c, sizes), keepout)]
+    report.line(not inside, "keep-out", f"{len(inside)} instances inside" + (f", first {inside[0]}" if inside else ""))
+    placement = [b for kind, b in design["blockages"] if kind == "PLACEMENT"]
+    report.line(covered(keepout, placement), "keep-out", "placement blockage covers it")
+    for layer in SIGNAL_LAYERS[:SIGNAL_LAYERS.index(TOP_LAYER["top"]) + 1]:
+        boxes = [b for kind, b in design["blockages"] if kind == layer]
+        report.line(covered(keepout, boxes), "keep-out", f"routing blockage on {layer} without gaps")
+
+    cells, macros, slvt, count = own_area(design, sizes, "top")
+    slice_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in slices)
+    area = width * height - slice_area - KEEPOUT * KEEPOUT
+    util = (cells + macros) / area
+    report.info("utilization", f"({cells:.1f} cells + {macros:.1f} SRAM) / ({width * height:.1f} die - "
+                f"{slice_area:.1f} slices - {KEEPOUT * KEEPOUT:.0f} keep-out) = {100 * util:.1f}% "
+                f"(target {100 * UTIL_TARGET:.0f}%, out of reach in a 2:1 single-row die)")
+    strip = float(settings["strip_rows"]) * 0.27
+    report.line(abs(slices[0][1] - strip) < 0.01, "south strip", f"slices stand {slices[0][1]:.3f} um above the south edge ({strip:.3f} um planned)")
+
+    pins = design["pins"]
+    for index, box in enumerate(slices):
+        names = [n for n in pins if n.startswith(f"ev{index}_")]
+        bad = [n for n in names if not (abs(pins[n][1] - die[1]) < 1.0 and box[0] <= pins[n][0] <= box[2])]
+        report.line(names and not bad, "pins", f"ev{index}_* south under u_slice{index}: {len(names) - len(bad)} of {len(names)}")
+    names = [n for n in pins if n.startswith("m_axis_")]
+    bad = [n for n in names if not (abs(pins[n][0] - die[2]) < 1.0 and pins[n][1] >= die[1] + KEEPOUT)]
+    report.line(names and not bad, "pins", f"m_axis_* east above the keep-out: {len(names) - len(bad)} of {len(names)}")
+    names = [n for n in pins if re.match(r"(h|pmc_|scan_)", n)]
+    bad = [n for n in names if abs(pins[n][0] - die[0]) >= 1.0]
+    report.line(names and not bad, "pins", f"AHB, power controller and scan west: {len(names) - len(bad)} of {len(names)}")
+    centre = (die[0] + die[2]) / 2
+    span = float(settings.get("pin_clock_span", 10.0))
+    names = ["clk", "rst_n"]
+    bad = [n for n in names if n not in pins or abs(pins[n][1] - die[3]) >= 1.0 or abs(pins[n][0] - centre) > span / 2]
+    report.line(not bad, "pins", f"clk and rst_n north centre: {2 - len(bad)} of 2")
+
+    expected = int(settings.get("scan_chains", 0))
+    chains = count_chains(design, r"scan_in\[(1[6-9]|20)\]")
+    report.line(expected and chains == expected, "scan", f"{chains} top chains stitched ({expected} planned)")
+    return slvt, count
+
+
+def check_slice(design, sizes, settings, report):
+    die = design["die"]
+    cells, macros, slvt, count = own_area(design, sizes, "slice")
+    core = (die[2] - die[0]) * (die[3] - die[1])
+    margin = float(settings.get("core_margin", 0.0))
+    core = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
+    util = (cells + macros) / core
+    report.line(util >= UTIL_TARGET, "utilization", f"({cells:.1f} cells + {macros:.1f} SRAM) / {core:.1f} core = {100 * util:.1f}% (at least {100 * UTIL_TARGET:.0f}%)")
+
+    pins = design["pins"]
+    south = [n for n in pins if n.startswith("ev_")]
+    north = [n for n in pins if n.startswith(("fb_", "reg_"))]
+    bad = [n for n in south if abs(pins[n][1] - die[1]) >= 1.0]
+    report.line(south and not bad, "pins", f"events south: {len(south) - len(bad)} of {len(south)}")
+    bad = [n for n in north if abs(pins[n][1] - die[3]) >= 1.0]
+    report.line(north and not bad, "pins", f"record and register north: {len(north) - len(bad)} of {len(north)}")
+
+    expected = int(settings.get("scan_chains", 0))
+    chains = count_chains(design, r"scan_in\[\d+\]")
+    report.line(expected and chains == expected, "scan", f"{chains} chains stitched ({expected} planned)")
+    return slvt, count
+
+
+def count_chains(design, pattern):
+    """Scan inputs that reach a scan flop's SI pin through buffers and inverters."""
+    masters = {c[0]: c[1] for c in design["components"]}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    count = 0
+    for net, pins in design["nets"].items():
+        if not any(inst == "PIN" and re.fullmatch(pattern, pin) for inst, pin in pins):
+            continue
+        frontier, seen = [net], set()
+        while frontier:
+            current = frontier.pop()
+            seen.add(current)
+            loads = design["nets"][current]
+            if any(pin == "SI" for inst, pin in loads):
+                count += 1
+                break
+            for inst, pin in loads:
+                if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV)", masters.get(inst, "")):
+                    following = net_of.get((inst, "Y"))
+                    if following and following not in seen:
+                        frontier.append(following)
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=("top", "slice"), required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(args.settings)
+        layer_key = "max_routing_layer" if args.level == "top" else "route_layer_max"
+        if layer_key not in settings:
+            raise MissingInput(f"{args.settings}: no {layer_key}")
+        sizes = read_lef_sizes(args.lef)
+        design = read_def(args.def_path)
+
+        print(f"{args.level}: {args.def_path}")
+        layer = settings[layer_key]
+        report.line(layer == TOP_LAYER[args.level], "layers", f"routing up to {layer} ({TOP_LAYER[args.level]} planned)")
+        for component in design["components"]:
+            if sizes.get(component[1], (0, 0, ""))[2].startswith("BLOCK"):
+                orient = component[4]
+                report.line(orient in ALLOWED_ORIENTS, "orientation", f"{component[0]} {ALLOWED_ORIENTS.get(orient, orient)}")
+
+        check = check_top if args.level == "top" else check_slice
+        slvt, count = check(design, sizes, settings, report)
+        share = slvt / count if count else 0.0
+        report.line(share <= SLVT_LIMIT, "slvt", f"{int(slvt)} of {int(count)} cells, {100 * share:.1f}% (at most {100 * SLVT_LIMIT:.0f}%)")
+    except MissingInput as error:
+        print(f"ERROR {error}")
+        return 2
+
+    print(f"{report.failures} violations")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,83 @@
+# ============================================================================
+# flat_timing.tcl : timing across the top and the slices, flat
+# ============================================================================
+# Make passes the libraries, netlists, parasitics, mode and corner in the
+# environment: one session times one mode at one corner.
+
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT)
+file mkdir $out_dir
+set prefix  $out_dir/${mode}_$corner
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $::env(FLAT_BLOCKS) {
+  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set report [open $prefix.rpt w]
+puts $report "mode $mode, corner $corner"
+puts $report [format "worst setup %8.1f ps  tns %10.1f ps" [worst_slack -max] [total_negative_slack -max]]
+puts $report [format "worst hold  %8.1f ps  tns %10.1f ps" [worst_slack -min] [total_negative_slack -min]]
+
+# Event ports in and out, the slices' ready through the clamps to the
+# ports, and the record and register links between each slice and the top
+set groups [list \
+  event_inputs  [list -from [get_ports {ev*_valid ev*_data[*]}]] \
+  event_ready   [list -to [get_ports {ev*_ready}]] \
+  slice_ready   [list -through [get_pins {u_slice*/ev_ready}] -to [get_ports {ev*_ready}]] \
+  record_links  [list -through [get_pins {u_slice*/fb_valid u_slice*/fb_last u_slice*/fb_data[*] u_slice*/fb_ready}]] \
+  register_bus  [list -through [get_pins {u_slice*/reg_*}]]]
+foreach {name selection} $groups {
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side {*}$selection -group_path_count 1]
+    set kind [expr {$side eq "max" ? "setup" : "hold"}]
+    if {[llength $paths] == 0} {
+      puts $report [format "%-14s %-5s no constrained path" $name $kind]
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $report [format "%-14s %-5s %8.1f ps  %s -> %s" $name $kind [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $report
+
+with_output_to_variable detail {
+  foreach {name selection} $groups {
+    puts "==== $name"
+    report_checks -path_delay max {*}$selection -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min {*}$selection -digits 1
+  }
+  puts "==== worst"
+  report_checks -path_delay max -group_path_count 5 -digits 1
+  report_checks -path_delay min -group_path_count 5 -digits 1
+}
+set file [open $prefix.paths.rpt w]
+puts $file $detail
+close $file
+
+puts [exec cat $prefix.rpt]
