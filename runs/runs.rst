@@ -16,10 +16,14 @@ S2        cfe_slice   routed   +29.3       0     +8.0       0         0    5,404
 S2-SO     cfe_slice   signoff  +32.2       0     +7.7       --        0    5,368   slice_first_pass.rst
 S3-SO     cfe_slice   signoff  +45.1       0     +7.3       0         0    5,666   slice_signoff.rst
 T1        cfe_top     placed   +49.9       0     -10.4      --        --   8,570   top_early_ir.rst
+T2        cfe_top     routed   +18.3       0     +8.0       0         0    10,136  top_first_pass.rst
+T2-SO     cfe_top     signoff  +30.1       0     +8.2       --        0    10,136  top_first_pass.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
 same netlist drawn 2.15 times as tall as wide (68.58 x 142.83 um), which lets
-the top's 2:1 die shrink. S2-SO is the whole sign-off run of S2. T1 is the
-first top placement with ideal clocks, before hold repair. S3-SO is the
-slice at TRACKER_DEPTH 12 signed off whole (SIGNOFF PASS).
+the top's 2:1 die shrink. S2-SO is the whole sign-off run of S2. S3-SO is the
+slice at TRACKER_DEPTH 12 signed off whole (SIGNOFF PASS). T1 is the first
+top placement with ideal clocks, before hold repair. T2 is the top routed
+around the slice of S3-SO (70.146 x 146.07 um), and T2-SO its sign-off of
+timing and layout.
