@@ -1311,6 +1311,8 @@ module cfe_top_tb;
         fail($sformatf("slice %0d dropped %0d records with events ten cycles apart", slice, model[slice].drops));
       end
       check_slice_counters(slice);
+      // Drained: STATUS reads INIT_DONE and EMPTY
+      ahb_expect(slice_address(slice, REG_STATUS), 32'h0000_0003, 32'hFFFF_FFFF);
     end
     ahb_read(ADDR_NOTIFY_COUNT, notify);
     ahb_read(ADDR_NO_PATH_COUNT, no_path);

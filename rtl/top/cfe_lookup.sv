@@ -173,13 +173,29 @@ module cfe_lookup (
     end
   end
 
+  // Each staged IPv6 word has its own enable. An indexed part-select here
+  // lost words 1 and 2 in one synthesis front end, so the words are decoded.
+  logic [2:0] ip_word_write;
+
+  assign ip_word_write[0] = config_stage_only && (table_select == TABLE_IP) && (table_word == 2'd0);
+  assign ip_word_write[1] = config_stage_only && (table_select == TABLE_IP) && (table_word == 2'd1);
+  assign ip_word_write[2] = config_stage_only && (table_select == TABLE_IP) && (table_word == 2'd2);
+
   always_ff @(posedge clk) begin
-    if (config_stage_only) begin
-      case (table_select)
-        TABLE_PATH: path_stage <= table_wdata;
-        TABLE_IP:   ip_stage[32*table_word +: 32] <= table_wdata;
-        default:    mac_stage <= table_wdata;
-      endcase
+    if (config_stage_only && table_select == TABLE_PATH) begin
+      path_stage <= table_wdata;
+    end
+    if (ip_word_write[0]) begin
+      ip_stage[31:0] <= table_wdata;
+    end
+    if (ip_word_write[1]) begin
+      ip_stage[63:32] <= table_wdata;
+    end
+    if (ip_word_write[2]) begin
+      ip_stage[95:64] <= table_wdata;
+    end
+    if (config_stage_only && table_select != TABLE_PATH && table_select != TABLE_IP) begin
+      mac_stage <= table_wdata;
     end
   end
 
