@@ -6,12 +6,13 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include flow/slice.mk
--include flow/top.mk
+include flow/top.mk
+-include scripts/gate.mk
 include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-check model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top
 
 # ----------------------------------------------------------------------------
@@ -51,6 +52,36 @@ slice-check: $(SLICE)/3_3_place.odb
 	  --settings $(SLICE_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
 
 floorplan-check: slice-check top-check
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+# Whole runs write to build/signoff/NAME, where the top's levels check finds
+# the slice's verdict.
+signoff-slice: slice-views
+	$(SIGNOFF) run signoff/cfe_slice.toml
+
+signoff-top: top-gds signoff-slice
+	$(SIGNOFF) run signoff/cfe_top.toml
+
+own-checks: gate-sims top-flat-timing floorplan-check
+
+signoff:
+	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top own-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF := build/handoff
+
+handoff: slice-views top-gds
+	mkdir -p $(HANDOFF)/cfe_slice $(HANDOFF)/cfe_top
+	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(HANDOFF)/cfe_slice/
+	cp $(SLICE)/views/* $(HANDOFF)/cfe_slice/
+	cp constraints/cfe_slice*.sdc $(HANDOFF)/cfe_slice/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/cfe_top/
+	cp constraints/cfe_top*.sdc upf/cfe_top.upf $(HANDOFF)/cfe_top/
+	@echo "hand-off views in $(HANDOFF)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
