@@ -174,9 +174,11 @@ module cfe_record_queue (
   entry_underflow : assert property (@(posedge clk) disable iff (!rst_n)
                                      pop |-> holds_one);
 
-  // Without a whole record queued the link must open again at once
+  // Without a whole record queued the link must open again at once. The
+  // first cycle out of reset is left out, since fb_ready leaves its reset
+  // value one cycle later.
   link_open : assert property (@(posedge clk) disable iff (!rst_n)
-                               (records == 3'd0) |=> fb_ready);
+                               (records == 3'd0) && $past(rst_n) |=> fb_ready);
 
   // The registered enables follow the write slot
   enable_slot : assert property (@(posedge clk) disable iff (!rst_n)

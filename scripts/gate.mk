@@ -1,0 +1,89 @@
+# ============================================================================
+# gate.mk : scan, reset and power-off simulations of the netlists
+# ============================================================================
+ifndef gate_sim
+include tools/sim.mk
+endif
+
+PYTHON             ?= python3
+GATE               := build/gate
+GATE_SEED          ?= 1
+GATE_BENCH         := $(PYTHON) scripts/gate/run_bench.py
+
+GATE_SLICE_NETLIST ?= build/slice/final.v
+GATE_SLICE_SYNTH   ?= build/slice/synth.v
+GATE_SLICE_CHAINS  ?= build/slice/reports/scan_chains.txt
+GATE_TOP_NETLIST   ?= build/top/final.v
+GATE_TOP_SYNTH     ?= build/top/synth.v
+GATE_TOP_CHAINS    ?= build/top/reports/scan_chains.txt
+GATE_SLICE_MODELS  := tb/models/fakeram_256x128.sv
+GATE_TOP_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+                      tb/models/fakeram7_2048x39.sv
+
+.PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim scan-shift-top
+
+gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim scan-shift-top
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+scan-shift-slice:
+	@$(PYTHON) scripts/gate/scan_chains.py --netlist $(GATE_SLICE_NETLIST) --report $(GATE_SLICE_CHAINS) \
+	  --out $(GATE)/scan_slice $(addprefix --source ,$(GATE_SLICE_MODELS) tb/gate/scan_shift_tb.sv) \
+	  || { echo "scan-shift-slice: FAIL, no input to run on"; exit 1; }
+	@$(GATE_BENCH) --name scan-shift-slice --log $(GATE)/scan_slice/sim.log \
+	  --check $(GATE)/scan_slice/structure.txt --note $(GATE_SLICE_NETLIST) \
+	  -- $(call gate_sim,$(GATE)/scan_slice/sim.f,scan_shift_tb,$(GATE_SEED))
+
+# ----------------------------------------------------------------------------
+# Reset from X
+# ----------------------------------------------------------------------------
+reset-sim-slice:
+	@$(PYTHON) scripts/gate/prepare.py --out $(GATE)/reset_slice --slice $(GATE_SLICE_NETLIST) $(GATE_SLICE_SYNTH) \
+	  $(addprefix --source ,$(GATE_SLICE_MODELS) tb/gate/reset_slice_tb.sv) \
+	  || { echo "reset-sim-slice: FAIL, no netlist to run on"; exit 1; }
+	@$(GATE_BENCH) --name reset-sim-slice --log $(GATE)/reset_slice/sim.log \
+	  --note @$(GATE)/reset_slice/design.txt \
+	  -- $(call gate_sim,$(GATE)/reset_slice/sim.f,reset_slice_tb,$(GATE_SEED))
+
+# The top falls back to its synthesized netlist, then to its RTL with the
+# slice netlists in place of the slices
+GATE_TOP_RTL       ?= $(wildcard rtl/common/*.sv rtl/top/*.sv)
+
+reset-sim-top:
+	@$(PYTHON) scripts/gate/prepare.py --out $(GATE)/reset_top --slice $(GATE_SLICE_NETLIST) $(GATE_SLICE_SYNTH) \
+	  --top $(GATE_TOP_NETLIST) $(GATE_TOP_SYNTH) --top-rtl $(GATE_TOP_RTL) \
+	  $(addprefix --source ,$(GATE_TOP_MODELS) tb/gate/gate_ahb_master.sv tb/gate/reset_top_tb.sv) \
+	  || { echo "reset-sim-top: FAIL, no netlist to run on"; exit 1; }
+	@$(GATE_BENCH) --name reset-sim-top --log $(GATE)/reset_top/sim.log \
+	  --note @$(GATE)/reset_top/design.txt \
+	  -- $(call gate_sim,$(GATE)/reset_top/sim.f,reset_top_tb,$(GATE_SEED))
+
+# ----------------------------------------------------------------------------
+# Power off and on
+# ----------------------------------------------------------------------------
+# The top's final netlist is used once it exists, else its RTL with the
+# slice netlists. GATE_PLUSARGS=+break_isolation forces every clamp open.
+power-off-sim:
+	@$(PYTHON) scripts/gate/power_off.py --out $(GATE)/power_off --slice $(GATE_SLICE_NETLIST) \
+	  --top $(GATE_TOP_NETLIST) --top-rtl $(GATE_TOP_RTL) \
+	  $(addprefix --model ,$(GATE_TOP_MODELS)) \
+	  $(addprefix --source ,tb/gate/gate_ahb_master.sv tb/gate/power_off_tb.sv) \
+	  || { echo "power-off-sim: FAIL, no design to run on"; exit 1; }
+	@$(GATE_BENCH) --name power-off-sim --log $(GATE)/power_off/sim.log \
+	  --note @$(GATE)/power_off/design.txt \
+	  -- $(call gate_sim,$(GATE)/power_off/sim.f,power_off_tb,$(GATE_SEED)) $(GATE_PLUSARGS)
+
+# ----------------------------------------------------------------------------
+# Scan shift of the top
+# ----------------------------------------------------------------------------
+scan-shift-top:
+	@test -f $(GATE_TOP_NETLIST) || { echo "scan-shift-top: FAIL, $(GATE_TOP_NETLIST) is missing"; exit 1; }
+	@test -f $(GATE_TOP_CHAINS) || { echo "scan-shift-top: FAIL, $(GATE_TOP_CHAINS) is missing"; exit 1; }
+	@$(PYTHON) scripts/gate/scan_chains.py --netlist $(GATE_SLICE_NETLIST) --report $(GATE_SLICE_CHAINS) \
+	  --top-netlist $(GATE_TOP_NETLIST) --top-report $(GATE_TOP_CHAINS) --out $(GATE)/scan_top \
+	  $(addprefix --source ,$(GATE_TOP_MODELS) tb/gate/scan_shift_tb.sv) \
+	  || { echo "scan-shift-top: FAIL, no input to run on"; exit 1; }
+	@$(GATE_BENCH) --name scan-shift-top --log $(GATE)/scan_top/sim.log \
+	  --check $(GATE)/scan_top/structure.txt --note "$(GATE_TOP_NETLIST), $(GATE_SLICE_NETLIST)" \
+	  -- $(call gate_sim,$(GATE)/scan_top/sim.f,scan_shift_tb,$(GATE_SEED))
