@@ -93,11 +93,11 @@ R9   Counted from the port, an   serious   Latency is defined      slice
      12-cycle limit.                       empty (Section 1.5).
 
 R10  A 370 x 185 um die leaves   serious   Utilization is each     floorplan
-     the top 22,750 um2 for                level's own cells and   check
-     7,490 um2 of cells and                SRAMs over its own      (planned),
-     SRAMs (33%), and no                   area. The die is sized  first
-     single-row 2:1 die reaches            as tight as routing     floorplan run
-     more than about 48%.                  allows and the figure   (planned)
+     the top 22,750 um2 for                level's own cells and   check in CI,
+     7,490 um2 of cells and                SRAMs over its own      top runs T1
+     SRAMs (33%), and no                   area. The die is sized  and T2 (46.1%
+     single-row 2:1 die reaches            as tight as routing     routed, still
+     more than about 48%.                  allows and the figure   open)
                                            is reported with its
                                            arithmetic. The target
                                            stands.
@@ -105,8 +105,8 @@ R10  A 370 x 185 um die leaves   serious   Utilization is each     floorplan
 R11  The plan gave the top       serious   The split is 0.4% in    sign-off IR
      1.6%, but a top grid reads            the slice and 2.0% in   at both
      1.3 to 2.7% with each                 the top at peak. The    levels, early
-     rail's bumps 50 um apart,             bump map comes with     static IR
-     and about twice that with             the first floorplan,    (planned)
+     rail's bumps 50 um apart,             bump map comes with     static IR of
+     and about twice that with             the first floorplan,    the top
      one array shared by the               with straps as wide as
      rails.                                the pads and feed
                                            points spread across
@@ -114,7 +114,7 @@ R11  The plan gave the top       serious   The split is 0.4% in    sign-off IR
 
 R12  Routed up to clamps north   serious   Event buffers, holds    flat timing
      of the slices and back,               and ready clamps sit    script
-     ev2_ready and ev3_ready               in top rows south of    (planned)
+     ev2_ready and ev3_ready               in top rows south of    (top runs)
      cross about 330 um of M7,             the slices, and the
      about 405 ps of 435 ps,               slices' clock pins are
      and fail by about 55 ps               balanced against the
@@ -151,7 +151,7 @@ R17  The band north of the       minor     Band height from a      global route
      slices was too thin for               track count on M4 and   of the top
      its 615 to 800 wires.                 M6 at 75% use, about    without
                                            24 to 31 um.            overflow
-                                                                   (planned)
+                                                                   (run T2)
 ===  ==========================  ========  ======================  =============
 
 2 Findings on a second reading

@@ -33,21 +33,21 @@ bits and ``STATUS`` bit 1 became EMPTY, and the tracker depth was raised from
 
 The figures of S2 and S3 are listed below.
 
-=================================  =========  =========
-Figure                             S2         S3
-=================================  =========  =========
-Synthesized cells                  13,267     14,712
-Die (um)                           68.6x142.8 70.1x146.1
-Setup slack, worst mode and corner +32.2 ps   +45.1 ps
-Hold slack, worst                  +7.7 ps    +7.3 ps
-Clock skew                         26 ps      29 ps
-Clock slew at TT (limit 60 ps)     55.0 ps    56.2 ps
-Static IR drop (share 0.4%)        0.26%      0.28%
-Workload power                     35.0 mW    36.0 mW
-Utilization after routing          60.7%      61.2%
-Line and branch coverage           100%       100%
-Mutants caught, all and control    96.7, 90%  96.7, 90%
-=================================  =========  =========
+==================================  ============  ============
+Figure                              S2            S3
+==================================  ============  ============
+Synthesized cells                   13,267        14,712
+Die (um)                            68.6 x 142.8  70.1 x 146.1
+Setup slack, worst mode and corner  +32.2 ps      +45.1 ps
+Hold slack, worst                   +7.7 ps       +7.3 ps
+Clock skew                          26 ps         29 ps
+Clock slew at TT (limit 60 ps)      55.0 ps       56.2 ps
+Static IR drop (share 0.4%)         0.26%         0.28%
+Workload power                      35.0 mW       36.0 mW
+Utilization after routing           60.7%         61.2%
+Line and branch coverage            100%          100%
+Mutants caught, all and control     96.7, 90%     96.7, 90%
+==================================  ============  ============
 
 Power and IR rest on the SRAMs' typical view and the specified 9 mW per
 SRAM, so both are estimates.

@@ -58,15 +58,15 @@ The worst drop of each rail is given below for each grid. M8 and M9 are
 taken at 0.4 ohm a square, as sign-off takes them. The first column has the
 SRAMs alone, the others the SRAMs and the standard cells.
 
-==============  ===========  ===========  ===========  ===========
-Rail            First pass   Checkerboard Mesh         Mesh
-==============  ===========  ===========  ===========  ===========
-Slice (um)      97.9 x 98.3  97.9 x 98.3  98.6 x 98.8  70.1 x 146.1
-Die (um)        466 x 233    466 x 233    469 x 234    357 x 179
-VDD             1.39%        1.90%        0.97%        1.26%
-VDD_P23         2.33%        2.56%        1.32%        1.26%
-VSS             3.95%        3.54%        1.05%        0.98%
-==============  ===========  ===========  ===========  ===========
+==============  ============  ============  ============  ============
+Rail            First pass    Checkerboard  Mesh          Mesh
+==============  ============  ============  ============  ============
+Slice (um)      97.9 x 98.3   97.9 x 98.3   98.6 x 98.8   70.1 x 146.1
+Die (um)        466 x 233     466 x 233     469 x 234     357 x 179
+VDD             1.39%         1.90%         0.97%         1.26%
+VDD_P23         2.33%         2.56%         1.32%         1.26%
+VSS             3.95%         3.54%         1.05%         0.98%
+==============  ============  ============  ============  ============
 
 The last column is the tall slice now in the flow. Its report reads::
 
