@@ -23,7 +23,7 @@ No.  Failing case                Severity  Fix as built            Covered by
 R1   On wake the clamp holds     serious   Isolation is released   top power,
      slice 2's init_done at 0              4 cycles after the      power-off
      while isolation waits for             slice reset is          simulation
-     it, so isolation never                released, and the hold  (planned)
+     it, so isolation never                released, and the hold  (power-off-sim)
      falls and the acknowledge             and ERROR answer stay
      stays high. Every chip                until both slices show
      reset ends the same way.              init_done (Section
@@ -55,7 +55,7 @@ R4   A core reset alone clears   serious   Each reset also resets  top
 
 R5   Shifting ones sets the      serious   The clamp enable is     scan shift
      isolation register, so the            isolation alone, clock  simulation
-     clamps force the scan                 gates take scan_en on   (planned)
+     clamps force the scan                 gates take scan_en on   (scan-shift-top)
      outputs of slices 2 and 3             their test pin, and
      to 0, and a 0 in a                    shift runs with
      clock-gate enable stops               VDD_P23 on.
