@@ -497,5 +497,10 @@ that was waiting for the core ends with ERROR. An AHB reset alone resets the
 AHB slave and both halves of the bridge, and the core runs on; a core-side
 access that was in progress completes there and its answer is discarded.
 While ``hresetn`` is asserted ``hreadyout`` is high and ``hresp`` is OKAY. No
-``evN_ready`` is high while the core is in reset. The first access after
+``evN_ready`` is high while the core is in reset. After ``rst_n`` rises, ``ev0_ready`` and
+``ev1_ready`` first rise on the 260th rising edge of ``clk``, counting the
+first edge at which ``rst_n`` is high: two edges of the reset synchronizer,
+one for the slice's reset register, 256 for the initialization walker and
+one for the ready register. A release close to a clock edge can add one
+cycle in silicon. Slices 2 and 3 follow the power sequencer. The first access after
 either reset ends is served normally.

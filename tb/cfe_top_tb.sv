@@ -122,6 +122,8 @@ module cfe_top_tb;
   localparam logic [63:0] KEEP_LAST            = 64'h0000_3FFF_FFFF_FFFF;
   localparam int          AHB_TIMEOUT          = 3000;
   localparam int          READY_WINDOW         = 400;
+  localparam int          READY_AFTER_RESET    = 260;
+  localparam int          LONG_GAP_FLOW        = 40;
   localparam int          STUCK_LIMIT          = 400;
   localparam longint      WATCHDOG             = 400000;
 
@@ -164,6 +166,8 @@ module cfe_top_tb;
 
   // Core reset and power
   bit              core_reset_acted;
+  int              release_edges;
+  bit              release_pending [2];
   bit              core_reset_previous;
   int              core_reset_cycles;
   bit              ack_previous;
@@ -814,6 +818,27 @@ module cfe_top_tb;
       fail($sformatf("cycle %0d: control output unknown", now));
     end
 
+    // Ready of slices 0 and 1 after the core reset. The count starts at the
+    // first edge that samples rst_n high and is fixed by the design, so it is
+    // checked exactly.
+    if (!rst_n) begin
+      release_edges      = 0;
+      release_pending[0] = 1'b1;
+      release_pending[1] = 1'b1;
+    end else begin
+      release_edges++;
+      for (int slice = 0; slice < 2; slice++) begin
+        if (release_pending[slice] && (ev_ready[slice] === 1'b1 || release_edges > READY_AFTER_RESET + 1)) begin
+          release_pending[slice] = 1'b0;
+          if (release_edges != READY_AFTER_RESET + 1) begin
+            fail($sformatf("cycle %0d: ev%0d_ready %0s %0d clock edges after rst_n rose, expected after %0d",
+                           now, slice, (ev_ready[slice] === 1'b1) ? "high" : "still low", release_edges - 1,
+                           READY_AFTER_RESET));
+          end
+        end
+      end
+    end
+
     // Power handshake
     if (core_reset_acted) begin
       if (pmc_p23_off_ack === 1'b1 && (ev_ready[2] === 1'b1 || ev_ready[3] === 1'b1)) begin
@@ -1165,9 +1190,11 @@ module cfe_top_tb;
   // every event writing state, with MIN_INTERVAL 1 and arrival times staggered
   // per flow so that about one event in sixteen sends a record. Table reads
   // run alongside. Every packet is checked; prints the worst slice's interval.
+  // Ends with a gap of 2^25 ns plus 1,000 ns under MIN_INTERVAL 0x3FFF.
   task automatic test_workload();
     real worst;
     bit  reads_done;
+    int  first_id [4];
 
     start_top();
     reset_flows();
@@ -1225,6 +1252,32 @@ module cfe_top_tb;
     $display("FIGURE event_interval_cycles %0.3f", worst);
     if (worst > 2.0) begin
       fail($sformatf("workload: %0.3f cycles per event on the worst slice", worst));
+    end
+    check_top_counters();
+
+    // Long gap on a fresh flow
+    // A gap of 2^25 ns or more must pass the minimum-interval test, although
+    // both 15-bit differences (gap and notification time, in 1,024 ns units)
+    // wrap to almost nothing. The next event, 1,000 ns later, is suppressed.
+    for (int slice = 0; slice < 4; slice++) begin
+      write_slice(slice, REG_MIN_INTERVAL, 32'h3FFF);
+      write_path(slice * 512 + LONG_GAP_FLOW, {1'b1, 6'(random32()), 8'(random_range(0, 7)), 24'(random32())});
+      first_id[slice] = model[slice].next_id;
+      send(slice, flow_event(slice, LONG_GAP_FLOW, 0), 12);
+      send(slice, flow_event(slice, LONG_GAP_FLOW, 32'h0200_0000 + 1000), 12);
+      send(slice, flow_event(slice, LONG_GAP_FLOW, 1000), 12);
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 4; slice++) begin
+      if (model[slice].outcome_of(first_id[slice]) != OUTCOME_SENT
+          || model[slice].outcome_of(first_id[slice] + 1) != OUTCOME_SENT
+          || model[slice].outcome_of(first_id[slice] + 2) != OUTCOME_SUPPRESSED) begin
+        fail($sformatf("workload: slice %0d first event %0s, long gap %0s, then %0s", slice,
+                       model[slice].outcome_of(first_id[slice]).name(),
+                       model[slice].outcome_of(first_id[slice] + 1).name(),
+                       model[slice].outcome_of(first_id[slice] + 2).name()));
+      end
+      check_slice_counters(slice);
     end
     check_top_counters();
   endtask
@@ -2224,6 +2277,9 @@ module cfe_top_tb;
     hidden_total        = 0;
     hidden_since_reset  = 0;
     core_reset_acted    = 1'b0;
+    release_edges       = 0;
+    release_pending[0]  = 1'b0;
+    release_pending[1]  = 1'b0;
     core_reset_previous = 1'b1;
     core_reset_cycles   = 0;
     ack_previous        = 1'b0;
