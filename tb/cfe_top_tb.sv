@@ -1984,6 +1984,7 @@ module cfe_top_tb;
   // held events taken in the first ready cycle. Covers R1.
   task automatic test_power_reset();
     logic [31:0] data;
+    longint      wake_started;
 
     chip_reset(1'b1, 1'b0);
     supply_cut = 1'b1;
@@ -2033,6 +2034,35 @@ module cfe_top_tb;
       end
     end
     ahb_expect(ADDR_POWER_STATUS, {26'd0, POWER_RUN}, 32'h3F);
+
+    // A new off request raised in WAKE, as soon as the acknowledge falls, is
+    // acted on only when the wake ends: the acknowledge may rise again only
+    // after the walker has run and the slices have been drained and isolated
+    request_off();
+    wait_ack(1'b1);
+    step(100);
+    archive_model(2);
+    archive_model(3);
+    supply_cut = 1'b1;
+    step(40);
+    supply_cut      = 1'b0;
+    pmc_p23_off_req = 1'b0;
+    wait_ack(1'b0);
+    wake_started = cycle;
+    request_off();
+    wait_ack(1'b1);
+    if (cycle - wake_started < 256) begin
+      fail($sformatf("power_reset: acknowledge rose %0d cycles into a wake, before the walker could finish",
+                     cycle - wake_started));
+    end
+    step(100);
+    archive_model(2);
+    archive_model(3);
+    pmc_p23_off_req = 1'b0;
+    wait_ack(1'b0);
+    wait_ready(2);
+    wait_ready(3);
+
     wait_quiet();
     for (int slice = 0; slice < 4; slice++) begin
       check_slice_counters(slice);
