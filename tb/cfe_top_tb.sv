@@ -2047,7 +2047,12 @@ module cfe_top_tb;
     step(40);
     supply_cut      = 1'b0;
     pmc_p23_off_req = 1'b0;
+    wake_started    = cycle;
     wait_ack(1'b0);
+    if (cycle - wake_started > 8) begin
+      fail($sformatf("power_reset: acknowledge fell %0d cycles after the request, not as the wake began",
+                     cycle - wake_started));
+    end
     wake_started = cycle;
     request_off();
     wait_ack(1'b1);
