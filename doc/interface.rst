@@ -258,8 +258,10 @@ events in flight see the new value is free.
 1.7 Reset and initialization
 ------------------------------------------------------------------------------
 
-``rst_n`` is synchronous. While it is low every output of the slice is 0 from
-the first clock edge on, and requests are ignored. The outputs stay 0 until
+``rst_n`` is synchronous. While it is low every output of the slice but
+``scan_out`` is 0 from the first clock edge on, and requests are ignored.
+``scan_out`` shows the last flop of each stitched chain, which need not have
+a reset, and is defined only in shift. The outputs stay 0 until
 they are driven, so the top can release isolation four cycles after the
 slice's reset is released.
 After it rises, the slice writes a zero record to every row of both banks in
