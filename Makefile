@@ -42,7 +42,10 @@ mutants-top:
 # ----------------------------------------------------------------------------
 early-slice: slice-early-placed
 
-early-top: top-early-placed
+# The top reads the slice's views, whose Liberty files are found when make
+# starts, so every top target runs in a second make after the views exist.
+early-top: slice-views
+	$(MAKE) --no-print-directory top-early-placed
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules on the placed levels
@@ -51,7 +54,8 @@ slice-check: $(SLICE)/3_3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level slice --def $(SLICE)/3_3_place.def \
 	  --settings $(SLICE_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
 
-floorplan-check: slice-check top-check
+floorplan-check: slice-check slice-views
+	$(MAKE) --no-print-directory top-check
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
@@ -61,10 +65,12 @@ floorplan-check: slice-check top-check
 signoff-slice: slice-views
 	$(SIGNOFF) run signoff/cfe_slice.toml
 
-signoff-top: top-gds signoff-slice
+signoff-top: signoff-slice
+	$(MAKE) --no-print-directory top-gds
 	$(SIGNOFF) run signoff/cfe_top.toml
 
-own-checks: gate-sims top-flat-timing floorplan-check
+own-checks: floorplan-check
+	$(MAKE) --no-print-directory gate-sims top-flat-timing
 
 signoff:
 	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top own-checks
@@ -74,7 +80,8 @@ signoff:
 # ----------------------------------------------------------------------------
 HANDOFF := build/handoff
 
-handoff: slice-views top-gds
+handoff: slice-views
+	$(MAKE) --no-print-directory top-gds
 	mkdir -p $(HANDOFF)/cfe_slice $(HANDOFF)/cfe_top
 	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(HANDOFF)/cfe_slice/
 	cp $(SLICE)/views/* $(HANDOFF)/cfe_slice/
