@@ -133,7 +133,11 @@ M9     2.0 um, 6.298 um            mesh under the bump pads, the feed layer
 
 M8 and M9 carry no signals, so they are full meshes. Every pad covers two or
 three 2 um straps of its own net, and the feed points lie on those straps at
-three heights across the pad. The M8 and M9 pitches are fitted to the
+three heights across the pad. These points are the sources of the sign-off
+drop analysis. ``make top-power-sources`` writes them into
+``signoff/cfe_top.toml`` from the bump map and the routed M9 straps, and
+``make top-check`` fails when the configuration no longer matches the
+layout. The M8 and M9 pitches are fitted to the
 switched region, so that a gap lies on each of its edges and no strap is cut
 there. The region's grid is built with a ground net of its own, which is
 then moved onto VSS and joined to the core's ground by a piece of M8 or M9

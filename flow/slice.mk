@@ -142,7 +142,7 @@ $(SLICE)/final.png: $(SLICE)/6_final.odb flow/common/image.tcl
 # Equivalence of a layout netlist with the RTL, scan held off
 slice_equiv = $(EQUIV) --top $(SLICE_DESIGN) --netlist $(1) --work $(SLICE)/equiv_$(2) \
   --files '$(SLICE_RTL)' --libs '$(SLOW_LIBS) $(call macro_libs,$(SLICE_MACROS))' \
-  --hints $(SLICE)/synth_stages --clock clk --hold scan_en=0 --drop-output scan_out \
+  --hints $(SLICE)/synth_stages --clock clk --reset rst_n=0 --hold scan_en=0 --drop-output scan_out \
   --threads $(THREADS)
 
 slice-equiv: $(SLICE)/3_3_place.odb

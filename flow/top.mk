@@ -44,7 +44,8 @@ TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
   CELL_GDS='$(CELL_GDS)' THREADS=$(THREADS)
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-ir top-cts top-grt \
-        top-route top-final top-gds top-image top-routed-image top-check top-early top-early-placed top-flat-timing
+        top-route top-final top-gds top-image top-routed-image top-check top-power-sources top-early \
+        top-early-placed top-flat-timing
 
 # ============================================================================
 # Synthesis
@@ -159,6 +160,13 @@ top-routed-image: runs/cfe_top_routed.png
 top-check: $(TOP)/3_3_place.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/3_3_place.def --settings $(TOP_SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
+	python3 scripts/power_sources.py --check --bumps $(TOP)/bumps.csv --def $(TOP)/3_3_place.def \
+	  --config signoff/cfe_top.toml
+
+# Sign-off feed points under the bump pads, written into the configuration
+top-power-sources: $(TOP)/6_final.odb
+	python3 scripts/power_sources.py --bumps $(TOP)/bumps.csv --def $(TOP)/final.def \
+	  --config signoff/cfe_top.toml
 
 top-early: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth.v --out build/signoff_early_top

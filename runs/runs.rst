@@ -18,6 +18,8 @@ S3-SO     cfe_slice   signoff  +45.1       0     +7.3       0         0    5,666
 T1        cfe_top     placed   +49.9       0     -10.4      --        --   8,570   top_early_ir.rst
 T2        cfe_top     routed   +18.3       0     +8.0       0         0    10,136  top_first_pass.rst
 T2-SO     cfe_top     signoff  +30.1       0     +8.2       --        0    10,136  top_first_pass.rst
+T3        cfe_top     routed   +28.4       0     +10.7      0         0    10,132  top_signoff.rst
+T3-SO     cfe_top     signoff  +51.0       0     +8.2       --        0    10,132  top_signoff.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -26,4 +28,6 @@ the top's 2:1 die shrink. S2-SO is the whole sign-off run of S2. S3-SO is the
 slice at TRACKER_DEPTH 12 signed off whole (SIGNOFF PASS). T1 is the first
 top placement with ideal clocks, before hold repair. T2 is the top routed
 around the slice of S3-SO (70.146 x 146.07 um), and T2-SO its sign-off of
-timing and layout.
+timing and layout. T3 is the top rebuilt from the committed RTL with the
+slices' clock pins balanced against the top's registers, and T3-SO its whole
+sign-off, which failed only on gatesim, an RTL assertion.

@@ -41,6 +41,55 @@ lef  = "build/slice/views/cfe_slice.lef"
 gds  = "build/slice/final.gds"
 lib  = { slow = "build/slice/views/cfe_slice_slow.lib", fast = "build/slice/views/cfe_slice_fast.lib", typical = "build/slice/views/cfe_slice_typical.lib" }
 
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]",
+  "m_axis_tdata[125]", "m_axis_tdata[128]", "m_axis_tdata[129]", "m_axis_tdata[130]", "m_axis_tdata[131]",
+  "m_axis_tdata[132]", "m_axis_tdata[133]", "m_axis_tdata[134]", "m_axis_tdata[135]", "m_axis_tdata[136]",
+  "m_axis_tdata[137]", "m_axis_tdata[138]", "m_axis_tdata[139]", "m_axis_tdata[140]", "m_axis_tdata[141]",
+  "m_axis_tdata[142]", "m_axis_tdata[143]", "m_axis_tdata[448]", "m_axis_tdata[450]", "m_axis_tdata[451]",
+  "m_axis_tdata[453]", "m_axis_tdata[454]", "m_axis_tdata[455]", "m_axis_tdata[459]", "m_axis_tdata[462]",
+  "m_axis_tdata[464]", "m_axis_tdata[465]", "m_axis_tdata[466]", "m_axis_tdata[467]", "m_axis_tdata[468]",
+  "m_axis_tdata[469]", "m_axis_tdata[470]", "m_axis_tdata[471]", "m_axis_tdata[472]", "m_axis_tdata[473]",
+  "m_axis_tdata[474]", "m_axis_tdata[478]", "m_axis_tdata[479]", "m_axis_tdata[480]", "m_axis_tdata[481]",
+  "m_axis_tdata[482]", "m_axis_tdata[483]", "m_axis_tdata[484]", "m_axis_tdata[485]", "m_axis_tdata[486]",
+  "m_axis_tdata[487]", "m_axis_tdata[488]", "m_axis_tdata[489]", "m_axis_tdata[490]", "m_axis_tdata[491]",
+  "m_axis_tdata[492]", "m_axis_tdata[493]", "m_axis_tdata[494]", "m_axis_tdata[495]", "m_axis_tdata[497]",
+  "m_axis_tdata[498]", "m_axis_tdata[499]", "m_axis_tdata[500]", "m_axis_tdata[501]", "m_axis_tdata[502]",
+  "m_axis_tdata[504]", "m_axis_tdata[505]", "m_axis_tdata[506]", "m_axis_tdata[507]", "m_axis_tdata[508]",
+  "m_axis_tdata[509]", "m_axis_tdata[510]", "m_axis_tdata[511]"
+]
+reason = "header bits that are the same in both beats of every notification (the IPv6 flow label, the UDP destination port and the fixed BTH fields), sent as constants"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]", "m_axis_tkeep[4]",
+  "m_axis_tkeep[5]", "m_axis_tkeep[6]", "m_axis_tkeep[7]", "m_axis_tkeep[8]", "m_axis_tkeep[9]",
+  "m_axis_tkeep[10]", "m_axis_tkeep[11]", "m_axis_tkeep[12]", "m_axis_tkeep[13]", "m_axis_tkeep[14]",
+  "m_axis_tkeep[15]", "m_axis_tkeep[16]", "m_axis_tkeep[17]", "m_axis_tkeep[18]", "m_axis_tkeep[19]",
+  "m_axis_tkeep[20]", "m_axis_tkeep[21]", "m_axis_tkeep[22]", "m_axis_tkeep[23]", "m_axis_tkeep[24]",
+  "m_axis_tkeep[25]", "m_axis_tkeep[26]", "m_axis_tkeep[27]", "m_axis_tkeep[28]", "m_axis_tkeep[29]",
+  "m_axis_tkeep[30]", "m_axis_tkeep[31]", "m_axis_tkeep[32]", "m_axis_tkeep[33]", "m_axis_tkeep[34]",
+  "m_axis_tkeep[35]", "m_axis_tkeep[36]", "m_axis_tkeep[37]", "m_axis_tkeep[38]", "m_axis_tkeep[39]",
+  "m_axis_tkeep[40]", "m_axis_tkeep[41]", "m_axis_tkeep[42]", "m_axis_tkeep[43]", "m_axis_tkeep[44]",
+  "m_axis_tkeep[45]"
+]
+reason = "bytes 0 to 45 are valid in both beats of a notification, so their tkeep bits are tied high"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]",
+  "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]",
+  "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
+  "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]",
+  "hprot[2]", "hprot[3]", "htrans[0]"
+]
+reason = "AHB-Lite inputs that the slave does not need: address bits above its 128 KiB window (hsel decodes them), burst, protection, and htrans[0], since htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -49,6 +98,21 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
 # Crossings
+# The AHB slave's state takes hresetn as a synchronous reset, and the bridge
+# samples the core reset pin once beside its synchronizer. Both come ahead of
+# the reset entry, which would hold them to a reset synchronizer's form.
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_slave.state"]
+reason = "AHB-Lite releases hresetn after an hclk edge with no transfer on the bus, so the slave's state is IDLE whichever edge first sees the release, and a transfer in the next cycle is served"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reg_bridge.core_pin_sample"]
+reason = "one sample of the core reset pin clears the bridge's reset flag an edge ahead of its synchronizer; it has a whole hclk cycle to settle, and either value is a correct answer to an access that meets the pin's edge"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
@@ -59,9 +123,44 @@ scheme = "synchroniser"
 from   = ["pmc_p23_off_req", "pmc_p23_pwr_ok"]
 reason = "power controller handshake, asynchronous to the core clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.ahb_half_run", "u_reg_bridge.core_half_run", "u_reg_bridge.core_side_down"]
+reason = "run and down flags of the register bridge's two halves, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_bridge.req_toggle"]
+to       = ["u_reg_bridge.u_req_sync.stage1"]
+gated_by = ["u_reg_bridge.core_half_run"]
+reason   = "request toggle into the core, whose synchronizer is cleared while the core half is down"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_bridge.ack_toggle"]
+to       = ["u_reg_bridge.u_ack_sync.stage1"]
+gated_by = ["u_reg_bridge.ahb_half_run"]
+reason   = "acknowledge toggle into the AHB half, whose synchronizer is cleared while that half is down"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.access_addr", "u_ahb_slave.access_wdata", "u_ahb_slave.access_write"]
+reason = "request words that the AHB side holds until the acknowledge toggle returns; the core loads them on the request toggle out of u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_fabric.bus_rdata", "u_reg_fabric.bus_error"]
+reason = "answer words that the core holds until the next request; the AHB side takes them on the acknowledge toggle out of u_ack_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+reason = "scan data into the slices' chains, which move only in shift mode; the functional modes hold scan_en low, so nothing is captured from these pins"
+
 # Power: feed points on the M9 straps under each bump pad, three heights on
-# each of the pad's own straps, as flow/top/grid.tcl writes them for the
-# bump map in build/top/bumps.csv
+# each of the pad's own straps. Written by make top-power-sources from the
+# bump map and the layout, never by hand.
 [power]
 sources.VDD = [
   ["M9", 27.264, 9.167], ["M9", 27.264, 14.500], ["M9", 27.264, 19.833],

@@ -11,9 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 # ----------------------------------------------------------------------------
 # The SRAM clock pins are taken off the tree builder, which would give them
 # a macro tree of their own clocked well ahead of the flops, and are hung on
-# the nearest leaf of the register tree afterwards. The slices stay on: the
-# builder balances their clock pins with the insertion delay of their
-# timing views, so their flops clock with the top's.
+# the nearest leaf of the register tree afterwards. The slices stay on, and
+# their clock pins are balanced against the top's registers below.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -57,15 +56,104 @@ foreach pin $sram_clocks {
 }
 global_connect
 
+# Port budgets now count from the tree's mean arrival, so the constraints
+# are read again. The register that stands for the mean is picked as they
+# are read, so the wires are estimated first, as sign-off extracts first.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slice clock pins
+# ----------------------------------------------------------------------------
+# The builder leaves the slices' flops clocking 10 to 40 ps ahead of the
+# top's at the slow corner, most behind the power gate of slices 2 and 3,
+# and flat timing then loses that on every path between the levels. Each
+# slice clock pin therefore gets delay buffers, one at a time and each
+# sized from a range of buffers, while that brings the mean latency of the
+# slice's flops nearer the mean of the top's registers. The flops' mean is
+# taken from the view, between its earliest and latest insertion delay at
+# the pin's slew. The buffers are kept from repair.
+proc rise_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  expr {($early + $late) / 2}
+}
+
+proc table_value {index values slew} {
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1 && $slew > [lindex $index $i+1]} {incr i} {}
+  lassign [lrange $index $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# Rising min_clock_tree_path and max_clock_tree_path of a view, each as
+# its slew index and values
+proc view_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set tables {}
+  foreach side {min max} {
+    regexp "timing_type : ${side}_clock_tree_path;.*?cell_rise\\((\\w+)\\).*?values\\(\"(\[^\"\]+)\"" \
+      $text -> template values
+    regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"" $text -> index
+    lappend tables [list [split $index ,] [split $values ,]]
+  }
+  return $tables
+}
+
+proc slice_gap {slice} {
+  set pin [get_pins $slice/clk]
+  set slew [get_property $pin slew_max]
+  lassign [lmap table $::slice_insertion { table_value {*}$table $slew }] earliest latest
+  set flops [expr {[rise_arrival $pin slow] + $earliest + $::slice_flop_share * ($latest - $earliest)}]
+  expr {$::register_mean - $flops}
+}
+
+set slice_insertion [view_insertion [lsearch -inline -glob $::env(SLOW_LIBS) *${slice_master}_slow.lib]]
+set register_mean [mean_clock_arrival clk slow]
+set dbu [$block getDefUnits]
+foreach slice $slice_instances {
+  # Buffers go into the band just north of the pin
+  lassign [box_centre [[$block findInst $slice] findITerm clk]] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+  set gap [slice_gap $slice]
+  set count 0
+  while {$count < $slice_delay_most && $gap > 0} {
+    begin_trial
+    set buffer [insert_buffer -buffer_cell [lindex $slice_delay_cells 0] -load_pins [get_pins $slice/clk] \
+      -location $location -buffer_name clkdelay_${slice}_$count -net_name clknet_delay_${slice}_$count]
+    set best ""
+    foreach cell $slice_delay_cells {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set trial [slice_gap $slice]
+      if {$best eq "" || abs($trial) < abs($best_gap)} {
+        set best $cell
+        set best_gap $trial
+      }
+    }
+    if {abs($best_gap) >= abs($gap)} {
+      end_trial -undo
+      break
+    }
+    replace_cell $buffer $best
+    set_dont_touch $buffer
+    end_trial -keep
+    estimate_parasitics -placement
+    set gap [slice_gap $slice]
+    incr count
+  }
+  puts [format "clock: %s behind %d delay buffers, flops %.1f ps from the registers' mean of %.1f ps" \
+    $slice $count [expr {-$gap}] $register_mean]
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Port budgets now count from the tree's mean arrival, so the constraints
-# are read again.
-set ::clock_tree_built 1
-read_constraints
-
-estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal

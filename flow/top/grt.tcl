@@ -13,6 +13,10 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
 
+# The register that stands for the mean arrival is picked again on the
+# routed estimates.
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal

@@ -91,6 +91,12 @@ set clock_cluster_size    20
 set clock_layer_min       M4
 set clock_layer_max       M7
 set hold_margin           5
+set slice_delay_cells     {}
+foreach size {2 3 4 6f 8 12 16f} {
+  lappend slice_delay_cells BUFx${size}_ASAP7_75t_R
+}
+set slice_delay_most      6
+set slice_flop_share      0.27   ;# slice flops' mean between the view's earliest and latest, by flat timing
 
 # ----------------------------------------------------------------------------
 # Routing
