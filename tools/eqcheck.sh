@@ -9,6 +9,7 @@ wall=3600
 holds=()
 drops=()
 clocks=()
+resets=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --top)         top=$2; shift 2 ;;
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
     --hints)       hints=$2; shift 2 ;;
     --clock)       clocks+=("$2"); shift 2 ;;
     --hold)        holds+=("$2"); shift 2 ;;
+    --reset)       resets+=("$2"); shift 2 ;;
     --drop-output) drops+=("$2"); shift 2 ;;
     --threads)     threads=$2; shift 2 ;;
     --wall)        wall=$2; shift 2 ;;
@@ -52,6 +54,8 @@ fi
 quote() { local out="" item; for item in "$@"; do out+="${out:+, }'$item'"; done; echo "[$out]"; }
 constants=""
 for hold in "${holds[@]}"; do constants+="${constants:+, }${hold%%=*}: ${hold#*=}"; done
+reset_map=""
+for reset in "${resets[@]}"; do reset_map+="${reset_map:+, }${reset%%=*}: ${reset#*=}"; done
 
 {
   echo "input_paths:"
@@ -65,6 +69,7 @@ for hold in "${holds[@]}"; do constants+="${constants:+, }${hold%%=*}: ${hold#*=
   echo "coarse_cells: true"
   echo "clock: $(quote "${clocks[@]}")"
   [ -n "$constants" ] && echo "constants: {$constants}"
+  [ -n "$reset_map" ] && echo "reset: {$reset_map}" && echo "reset_cycles: 2"
   [ -d "$work/in/hints" ] && echo "hints: ['in/hints']"
   echo "threads: $threads"
   echo "budget_wall_s: $wall"
