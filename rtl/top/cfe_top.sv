@@ -154,12 +154,18 @@ module cfe_top (
     .sync_rst_n  (ahb_rst_n)
   );
 
-  // Slice resets, one register per slice
-  always_ff @(posedge clk) begin
-    slice_rst_n[0] <= core_rst_n;
-    slice_rst_n[1] <= core_rst_n;
-    slice_rst_n[2] <= core_rst_n && !p23_slice_reset;
-    slice_rst_n[3] <= core_rst_n && !p23_slice_reset;
+  // Slice resets, one register per slice. The synchronized core reset clears
+  // them at once, so that the slices are in reset from power-up and not only
+  // from the first clock edge; they are released on a clock edge.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slice_rst_n <= '0;
+    end else begin
+      slice_rst_n[0] <= 1'b1;
+      slice_rst_n[1] <= 1'b1;
+      slice_rst_n[2] <= !p23_slice_reset;
+      slice_rst_n[3] <= !p23_slice_reset;
+    end
   end
 
   // --------------------------------------------------------------------------
