@@ -31,3 +31,8 @@ around the slice of S3-SO (70.146 x 146.07 um), and T2-SO its sign-off of
 timing and layout. T3 is the top rebuilt from the committed RTL with the
 slices' clock pins balanced against the top's registers, and T3-SO its whole
 sign-off, which failed only on gatesim, an RTL assertion.
+
+RTL freeze was declared at commit 23799b5, after runs S3-SO and T3-SO. One
+RTL change followed it, with the reason from T3-SO's gatesim failure: the
+slice reset registers of the top are now cleared by the core reset at once
+(commit 5f949fc). Run T4 rebuilds the top with it.
