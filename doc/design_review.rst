@@ -59,7 +59,11 @@ R5   Shifting ones sets the      serious   The clamp enable is     scan shift
      outputs of slices 2 and 3             their test pin, and
      to 0, and a 0 in a                    shift runs with
      clock-gate enable stops               VDD_P23 on.
-     their clocks.
+     their clocks.                                                 Open: the
+                                                                   isolation
+                                                                   register
+                                                                   sits on top
+                                                                   chain 18
 
 R6   The kit's SRAM models OR    serious   The testbenches use     every
      each write into the old               the project's own       testbench
@@ -171,12 +175,12 @@ S1   A core reset while VDD_P23  serious   Core reset puts the     top power
      waited for their unknown              power is good (Section  good)
      idle.                                 2.6).
 
-S2   During wake the             serious   The acknowledge falls   top power
-     acknowledge stayed high               first in WAKE, before
-     until init_done, so a new             isolation is released,
-     off request saw request               and the request may
-     and acknowledge both high             rise only while the
-     and power was cut from                acknowledge is low
+S2   During wake the             serious   The acknowledge falls   top
+     acknowledge stayed high               first in WAKE, before   power_reset
+     until init_done, so a new             isolation is released,  (request
+     off request saw request               and the request may     raised again
+     and acknowledge both high             rise only while the     as the wake
+     and power was cut from                acknowledge is low      begins)
      running slices.                       (Section 2.6).
 
 S3   With a register on each     serious   A beat may be sent      link checker
@@ -198,10 +202,12 @@ S4   No stage computed the       serious   The rate sample is the  unit test of
                                            byte per ns. It is      workload, top
                                            converted in S4 and     vectors,
                                            averaged in S5 and S6.  model check
-                                           The SRAM write moves
-                                           to S8 and latency is
-                                           unchanged (Section
-                                           1.3.1).
+                                           As built the sample
+                                           takes S3 to S6, the
+                                           average S7 and S8 and
+                                           the SRAM write S10,
+                                           with latency unchanged
+                                           (Section 1.3.1).
 
 S5   A 16-bit average stops      serious   A dither word from a    unit tests of
      short or settles with a               specified 16-bit LFSR   the reference
