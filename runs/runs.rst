@@ -20,6 +20,7 @@ T2        cfe_top     routed   +18.3       0     +8.0       0         0    10,13
 T2-SO     cfe_top     signoff  +30.1       0     +8.2       --        0    10,136  top_first_pass.rst
 T3        cfe_top     routed   +28.4       0     +10.7      0         0    10,132  top_signoff.rst
 T3-SO     cfe_top     signoff  +51.0       0     +8.2       --        0    10,132  top_signoff.rst
+T4-SO     cfe_top     signoff  +9.9        0     +10.0      --        0    10,102  top_signoff.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -35,4 +36,5 @@ sign-off, which failed only on gatesim, an RTL assertion.
 RTL freeze was declared at commit 23799b5, after runs S3-SO and T3-SO. One
 RTL change followed it, with the reason from T3-SO's gatesim failure: the
 slice reset registers of the top are now cleared by the core reset at once
-(commit 5f949fc). Run T4 rebuilds the top with it.
+(commit 5f949fc). Run T4 rebuilds the top with it, and its whole sign-off
+T4-SO gave SIGNOFF PASS.

@@ -181,3 +181,41 @@ line 147 and the select of one isolation clamp). Both runs read a working
 copy of ``tb/cfe_top_tb.sv`` that was ahead of its last commit. Scan shift
 (``make scan-shift-top``) passed on the final netlists through all 21
 chains.
+
+6 Run T4
+==============================================================================
+
+The registers that drive the slices' ``rst_n`` are now cleared by the
+synchronized core reset at once and released on a clock edge, so the slices
+are in reset from power-up (commit 5f949fc). The flow leaves the four
+registers off the scan chains, since no scan flop has an asynchronous clear.
+Run T4 rebuilt the top from that RTL and its whole sign-off, T4-SO, gave the
+verdict below, with the record rows written by the same run::
+
+   PASS  gatesim      20 of 20 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        69 of 69 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF PASS cfe_top: 29 passed; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+The figures of T3-SO and T4-SO are listed below.
+
+==================================  ============  ============
+Figure                              T3-SO         T4-SO
+==================================  ============  ============
+Synthesized cells                   20,392        20,443
+Setup slack, worst mode and corner  +51.0 ps      +9.9 ps
+Hold slack, worst                   +8.2 ps       +10.0 ps
+Clock skew                          18.5 ps       16.1 ps
+Clock slew at TT (limit 60 ps)      25.8 ps       27.5 ps
+Static IR drop, worst rail (VDD)    1.36%         1.37%
+Workload power                      188.3 mW      188.2 mW
+Line and branch coverage            --            98.8%, 98.3%
+Mutants caught, all and control     28, 20        28 of 30, 20 of 20
+==================================  ============  ============
+
+The setup slack of T4-SO is the least of ``func`` and ``func_p23off`` at SS;
+the tree of this run came out with less margin than T3's, and it was not
+rebuilt for margin. The open points of Section 5 other than gatesim stand.
