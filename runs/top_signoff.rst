@@ -219,3 +219,11 @@ Mutants caught, all and control     28, 20        28 of 30, 20 of 20
 The setup slack of T4-SO is the least of ``func`` and ``func_p23off`` at SS;
 the tree of this run came out with less margin than T3's, and it was not
 rebuilt for margin. The open points of Section 5 other than gatesim stand.
+
+The project's own checks were run on T4's netlists (``make own-checks``, 4.6
+minutes): scan shift through all 21 chains, the four-state reset checks of
+both levels and the power-off simulation passed as in run G1, and flat
+timing met in every mode at SS and FF (+11.7 ps setup in ``func`` at SS,
++7.6 ps hold inside the slices at FF). Flat timing now fails on a negative
+slack; with a setup uncertainty of 300 ps added to a copy of the SDC it
+failed at -263.3 ps, as it should.

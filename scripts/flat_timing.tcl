@@ -81,3 +81,12 @@ puts $file $detail
 close $file
 
 puts [exec cat $prefix.rpt]
+
+# A negative slack fails the check, after the reports are written
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  puts "flat timing: FAIL, setup $setup_slack ps, hold $hold_slack ps"
+  exit 1
+}
+puts "flat timing: PASS"
