@@ -78,9 +78,13 @@ Port      Functional modes        Shift            Relation
 ``hclk``  750 MHz (1.333 ns)      100 MHz (10 ns)  asynchronous to ``clk``
 ========  ======================  ===============  ===========================
 
-``rst_n`` (core) and ``hresetn`` (AHB) are asynchronous, active low, and
-synchronized inside the block, so they may be asserted and released at any
-time and independently of each other. The effect of each reset alone is
+``rst_n`` (core) is asynchronous, active low and synchronized inside the
+block, so it may be asserted and released at any time. ``hresetn`` (AHB)
+may be asserted at any time, and must be released as AHB-Lite requires,
+after a rising edge of ``hclk`` with no transfer on the bus, because the AHB
+slave takes it as the synchronous reset of its own state so that it can
+serve a transfer in the first cycle after reset. The two resets are
+independent of each other. The effect of each reset alone is
 given in the Noatak-CFE Interface Specification, Section 2.7. After
 ``rst_n`` rises, each slice initializes its flow state for 256 cycles with
 its ``evN_ready`` low, and slices 2 and 3 become usable about 280 cycles
