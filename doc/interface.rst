@@ -492,6 +492,9 @@ the top registers run on through every sequence.
 ------------------------------------------------------------------------------
 
 ``rst_n`` and ``hresetn`` are asynchronous and each has its own synchronizer.
+The AHB slave also takes ``hresetn`` directly as the synchronous reset of its
+own state, so ``hresetn`` must be released after a rising edge of ``hclk``
+with no transfer on the bus, as AHB-Lite requires.
 A core reset alone resets the slices, the builder, the core half of the
 register bridge and, through a synchronized copy, its AHB half. While the core
 is in reset the AHB slave ends every access with ERROR at once, and an access
