@@ -32,3 +32,7 @@ max = 2.0
 [[goal]]
 figure = "bench_max_record_latency_cycles" # event accepted to second record beat, worst run
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                    # outline at RTL freeze: 54% starting utilization of the slice
+max = 10250

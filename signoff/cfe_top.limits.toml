@@ -65,3 +65,7 @@ macro_mw.fakeram_256x64 = 5.0
 [[goal]]
 figure = "bench_event_interval_cycles"     # sustained workload, worst slice, cycles per accepted event
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"                    # outline at RTL freeze: top's own cells and SRAMs at 54%, plus four slices and the keep-out
+max = 59800
