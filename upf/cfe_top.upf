@@ -47,12 +47,13 @@ add_pst_state P23_OFF -pst cfe_pst -state {ON OFF GND}
 # ----------------------------------------------------------------------------
 # The clamps already stand in the RTL as cfe_iso_clamp instances in PD_TOP,
 # one AND gate per output bit of u_slice2 and u_slice3, so the strategy maps
-# onto them and no cell is inserted.
+# onto them and no cell is inserted. Their enable is the sequencer's
+# isolation register gated off by scan_en.
 set_isolation ISO_P23 -domain PD_P23 \
   -applies_to outputs \
   -clamp_value 0 \
   -isolation_supply_set SS_TOP \
-  -isolation_signal u_p23_ctrl/isolate \
+  -isolation_signal p23_clamp \
   -isolation_sense high \
   -location parent
 

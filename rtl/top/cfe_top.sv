@@ -86,6 +86,7 @@ module cfe_top (
   logic [3:2][CLAMPED-1:0] clamped_outputs;
 
   logic                    p23_isolate;
+  logic                    p23_clamp;
   logic                    p23_slice_reset;
   logic                    p23_clock_enable;
   logic                    p23_hold;
@@ -308,6 +309,11 @@ module cfe_top (
   // --------------------------------------------------------------------------
   // Isolation of slices 2 and 3
   // --------------------------------------------------------------------------
+  // The clamps pass while scan_en is high, so that a pattern shifted through
+  // the sequencer's isolation register cannot hide the chains of slices 2
+  // and 3. scan_en must therefore stay low while VDD_P23 is off.
+  assign p23_clamp = p23_isolate & ~scan_en;
+
   for (genvar slice = 2; slice < 4; slice++) begin : gen_isolation
     assign raw_outputs[slice] = {raw_ev_ready[slice], raw_fb_valid[slice], raw_fb_last[slice],
                                  raw_fb_data[slice], raw_reg_ack[slice], raw_reg_rdata[slice],
@@ -316,7 +322,7 @@ module cfe_top (
     for (genvar bit_index = 0; bit_index < CLAMPED; bit_index++) begin : gen_clamp
       cfe_iso_clamp u_clamp (
         .data_in  (raw_outputs[slice][bit_index]),
-        .isolate  (p23_isolate),
+        .isolate  (p23_clamp),
         .data_out (clamped_outputs[slice][bit_index])
       );
     end
