@@ -50,6 +50,17 @@ set_design_rules -same_polarity
 
 link_design $top
 
+# Cells kept as instantiated, even where nothing reads their output, such as
+# the isolation clamps on unused outputs of the switched slices
+foreach pattern [setting SYNTH_DONT_TOUCH] {
+  set cells [get_cells -hierarchical $pattern]
+  if {[llength $cells] == 0} {
+    error "synth: SYNTH_DONT_TOUCH pattern $pattern matches no cell"
+  }
+  set_dont_touch $cells
+  puts "synth: $pattern keeps [llength $cells] cells"
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------

@@ -36,7 +36,7 @@ tool_versions = { $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) -
 # ----------------------------------------------------------------------------
 # Target-specific variables: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_LIBS
 # (kit cells first, macros last), SYNTH_LEFS, SYNTH_RC, SYNTH_BLACKBOXES,
-# SYNTH_DONT_USE, SYNTH_STAGES. The netlist is the target.
+# SYNTH_DONT_USE, SYNTH_DONT_TOUCH, SYNTH_STAGES. The netlist is the target.
 SYNTH_EFFORT  ?= medium
 
 define synth_recipe
@@ -44,7 +44,7 @@ define synth_recipe
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_FILES='$(SYNTH_FILES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' \
 	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS='$(SYNTH_LIBS)' \
 	SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_RC='$(SYNTH_RC)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_DONT_TOUCH='$(SYNTH_DONT_TOUCH)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS=$(THREADS) \
 	SYNTH_STAGES='$(SYNTH_STAGES)' SYNTH_REPORTS='$(dir $@)reports' SYNTH_OUT='$@.tmp' \
 	$(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(dir $@)logs/synth.log 2>&1 \
 	  || { tail -30 $(dir $@)logs/synth.log; exit 1; }
