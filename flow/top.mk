@@ -53,7 +53,10 @@ TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
 # The slices are black boxes here, so their RTL gives only their ports.
 top-synth: $(TOP)/synth.v
 
-$(TOP)/hash/synth.sha: HASH_EXTRA = $(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT)
+# Every output of slices 2 and 3 keeps its own clamp, read or not
+TOP_DONT_TOUCH := *u_clamp*
+
+$(TOP)/hash/synth.sha: HASH_EXTRA = $(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(TOP_DONT_TOUCH)
 $(TOP)/hash/synth.sha: FORCE $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 	$(content_hash)
 
@@ -65,6 +68,7 @@ $(TOP)/synth.v: SYNTH_LEFS       = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(
 $(TOP)/synth.v: SYNTH_RC         = $(RC_TCL)
 $(TOP)/synth.v: SYNTH_BLACKBOXES = cfe_slice
 $(TOP)/synth.v: SYNTH_DONT_USE   = $(DONT_USE)
+$(TOP)/synth.v: SYNTH_DONT_TOUCH = $(TOP_DONT_TOUCH)
 $(TOP)/synth.v: SYNTH_STAGES     = $(TOP)/synth_stages
 $(TOP)/synth.v: $(TOP)/hash/synth.sha
 	$(synth_recipe)

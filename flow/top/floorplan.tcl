@@ -8,6 +8,18 @@ read_physical
 read_verilog $build_dir/synth.v
 link_design $design
 
+# ----------------------------------------------------------------------------
+# Isolation clamps
+# ----------------------------------------------------------------------------
+# Repair would merge a clamp into a larger gate or buffer the wire from the
+# slice's pin, so the clamps and the nets into them are kept as synthesized.
+set clamps [get_cells $clamp_pattern]
+if {[llength $clamps] != $clamp_count} {
+  error "floorplan: [llength $clamps] isolation clamps, expected $clamp_count"
+}
+set_dont_touch $clamps
+set_dont_touch [get_nets -of_objects [get_pins $clamp_pattern/A]]
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set tech  [$db getTech]

@@ -23,3 +23,4 @@ estimate_parasitics -placement
 report_stage 3_3_place
 
 save_stage 3_3_place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build_dir/placed.v

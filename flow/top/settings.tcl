@@ -12,6 +12,8 @@ set path_ram_master       fakeram7_2048x39
 set ipv6_ram_master       fakeram_256x128
 set mac_ram_master        fakeram_256x64
 set builder_units         {u_fb_ingress u_lookup u_pkt_build u_icrc u_axis_out}
+set clamp_pattern         {gen_isolation*u_clamp.u_and}
+set clamp_count           340
 
 # ----------------------------------------------------------------------------
 # Floorplan
