@@ -7,12 +7,13 @@ SHELL         := /bin/bash
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include tools/equiv.mk
 -include scripts/gate.mk
 include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-proof slice-check signoff-slice signoff-top own-checks handoff model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top
 
 # ----------------------------------------------------------------------------
@@ -41,12 +42,6 @@ mutants-top:
 # Early sign-off of constraints and taps
 # ----------------------------------------------------------------------------
 early-slice: slice-early-placed
-
-# Equivalence of the routed slice with its synthesized netlist and its RTL,
-# by the sign-off command, while the equivalence tool's own proof of the
-# placed netlist stays inconclusive (signoff/pending)
-slice-proof: slice-final
-	$(SIGNOFF) run signoff/cfe_slice.toml --only equiv,rtl --out build/signoff_proof_slice
 
 # The top reads the slice's views, whose Liberty files are found when make
 # starts, so every top target runs in a second make after the views exist.
@@ -100,7 +95,7 @@ handoff: slice-views
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
-            early-slice early-top slice-proof floorplan-check
+            early-slice early-top slice-equiv top-equiv-placed floorplan-check
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)

@@ -33,8 +33,7 @@ SLICE_ENV = BUILD_DIR=$(SLICE) DESIGN=$(SLICE_DESIGN) SDC=$(SLICE_SDC) \
   CELL_GDS='$(CELL_GDS)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final \
-        slice-views slice-image slice-equiv slice-equiv-final slice-early \
-        slice-early-placed
+        slice-views slice-image slice-early slice-early-placed
 
 # ============================================================================
 # Synthesis
@@ -128,7 +127,7 @@ slice-final:     $(SLICE)/6_final.odb
 slice-views:     $(SLICE)/views/$(SLICE_DESIGN).lef
 
 # ============================================================================
-# Pictures, equivalence and early sign-off
+# Pictures and early sign-off
 # ============================================================================
 $(SLICE)/placed.png: $(SLICE)/3_3_place.odb flow/common/image.tcl
 	$(SLICE_ENV) IMAGE_DEF=$(SLICE)/3_3_place.def IMAGE_FILE=$@ $(DRAW) flow/common/image.tcl \
@@ -138,18 +137,6 @@ slice-image: $(SLICE)/placed.png
 $(SLICE)/final.png: $(SLICE)/6_final.odb flow/common/image.tcl
 	$(SLICE_ENV) IMAGE_DEF=$(SLICE)/final.def IMAGE_FILE=$@ $(DRAW) flow/common/image.tcl \
 	  > $(SLICE)/logs/image_final.log 2>&1 || { tail -20 $(SLICE)/logs/image_final.log; exit 1; }
-
-# Equivalence of a layout netlist with the RTL, scan held off
-slice_equiv = $(EQUIV) --top $(SLICE_DESIGN) --netlist $(1) --work $(SLICE)/equiv_$(2) \
-  --files '$(SLICE_RTL)' --libs '$(SLOW_LIBS) $(call macro_libs,$(SLICE_MACROS))' \
-  --hints $(SLICE)/synth_stages --clock clk --reset rst_n=0 --hold scan_en=0 --drop-output scan_out \
-  --threads $(THREADS)
-
-slice-equiv: $(SLICE)/3_3_place.odb
-	$(call slice_equiv,$(SLICE)/placed.v,placed)
-
-slice-equiv-final: $(SLICE)/6_final.odb
-	$(call slice_equiv,$(SLICE)/final.v,final)
 
 slice-early: $(SLICE)/synth.v
 	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE)/synth.v --out build/signoff_early_slice
