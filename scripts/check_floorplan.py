@@ -3,7 +3,7 @@
 # check_floorplan.py : floorplan and scan rules on a placed DEF
 # ============================================================================
 """Holds a placed DEF of cfe_top or cfe_slice and its flow settings to the
-floorplan and scan rules of the plan. Exits 1 on a violation and 2 when an
+floorplan, scan and isolation rules of the plan. Exits 1 on a violation and 2 when an
 input it needs is missing or unreadable."""
 
 import argparse
@@ -19,6 +19,15 @@ KEEPOUT = 30.0
 SLVT_LIMIT = 0.32
 TOP_LAYER = {"top": "M7", "slice": "M6"}
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+SWITCHED_REGION = "P23"
+ISOLATION_FLOP = r"u_p23_ctrl\.isolate(\$\S*|_reg)?"
+SCAN_ENABLE = "scan_en"
+CLAMP = r"gen_isolation\[(\d)\]\.gen_clamp\[(\d+)\]\.u_clamp\.u_and"
+CLAMP_MASTER = r"AND2x\d+_ASAP7_75t_(R|L|SL)"
+PASSING = r"(BUF|HB\d|INV|CKINVDC)\w*_ASAP7_75t_\w+"
+COMBINING = {"AND2": lambda a, b: a and b, "NAND2": lambda a, b: not (a and b),
+             "OR2": lambda a, b: a or b, "NOR2": lambda a, b: not (a or b)}
+EXAMPLES = 5
 
 
 class MissingInput(Exception):
@@ -55,6 +64,17 @@ def read_lef_sizes(paths):
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)),
                                          " ".join(k for k in kind.groups() if k) if kind else "")
     return sizes
+
+
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            pins = re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", match.group(2), re.S | re.M)
+            outputs[match.group(1)] = {pin.group(1) for pin in pins
+                                       if re.search(r"DIRECTION\s+OUTPUT", pin.group(2))}
+    return outputs
 
 
 def section(text, name):
@@ -105,8 +125,22 @@ def read_def(path):
     for entry in nets.split(";"):
         name = re.match(r"\s*-\s+(\S+)", entry)
         if name:
+            # Routed nets carry their wiring after the first "+", whose
+            # points would read as connections.
+            connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
             design["nets"][name.group(1).replace("\\", "")] = [
-                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+                (inst.replace("\\", ""), pin.replace("\\", ""))
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+
+    design["regions"] = {}
+    regions = re.search(r"^REGIONS\s+\d+\s*;(.*?)^END\s+REGIONS", text, re.S | re.M)
+    if regions:
+        for entry in regions.group(1).split(";"):
+            name = re.match(r"\s*-\s+(\S+)", entry)
+            if name:
+                design["regions"][name.group(1)] = [
+                    [int(v) / scale for v in rect] for rect in
+                    re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
     return design
 
 
@@ -236,6 +270,118 @@ def check_top(design, sizes, settings, report):
     return slvt, count
 
 
+class Unaccepted(Exception):
+    pass
+
+
+def check_clamps(design, sizes, outputs, settings, report):
+    switched = settings.get("switched_slices", "").split()
+    if not switched:
+        raise MissingInput("settings: no switched_slices")
+    masters = {c[0]: c[1] for c in design["components"]}
+    by_name = {c[0]: c for c in design["components"]}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    clamps = {name: re.fullmatch(CLAMP, name) for name in masters if re.fullmatch(CLAMP, name)}
+
+    # One clamp on every switched output
+    enable_pin = {name: "B" for name in clamps}
+    expected = 0
+    for slice_name in switched:
+        if slice_name not in masters or masters[slice_name] not in outputs:
+            raise MissingInput(f"no {slice_name} or no LEF pins of its master")
+        slice_outputs = sorted(outputs[masters[slice_name]])
+        expected += len(slice_outputs)
+        bad = []
+        for pin in slice_outputs:
+            net = net_of.get((slice_name, pin))
+            loads = [(i, p) for i, p in design["nets"].get(net, []) if (i, p) != (slice_name, pin)]
+            clamp = clamps.get(loads[0][0]) if len(loads) == 1 else None
+            if (clamp and loads[0][1] in ("A", "B") and slice_name == f"u_slice{clamp.group(1)}"
+                    and re.fullmatch(CLAMP_MASTER, masters[loads[0][0]])):
+                enable_pin[loads[0][0]] = "B" if loads[0][1] == "A" else "A"
+                continue
+            shown = ", ".join(f"{i} {p} ({masters.get(i, 'port')})" for i, p in loads[:3])
+            bad.append(f"{pin} drives {len(loads)} loads" + (f": {shown}" if loads else "")
+                       + (" ..." if len(loads) > 3 else ""))
+        report.line(not bad, "clamps", f"{slice_name}: {len(slice_outputs) - len(bad)} of {len(slice_outputs)} "
+                    "outputs drive exactly one clamp, on its data input")
+        for text in bad[:EXAMPLES]:
+            report.info("clamps", f"{slice_name} {text}")
+        if len(bad) > EXAMPLES:
+            report.info("clamps", f"{slice_name} and {len(bad) - EXAMPLES} more")
+    report.line(len(clamps) == expected, "clamps", f"{len(clamps)} clamp instances ({expected} switched outputs)")
+
+    # Enable from the isolation register and scan_en. A cone holds the
+    # enable's values for (isolate, scan_en) = 00, 01, 10, 11 and the
+    # two-input gates it passes through.
+    cones = {}
+
+    def cone(net, depth=0):
+        if net in cones:
+            return cones[net]
+        if net is None or depth > 64:
+            raise Unaccepted(f"open or looping enable at {net}")
+        drivers = [(i, p) for i, p in design["nets"][net]
+                   if (i == "PIN" and p == SCAN_ENABLE) or p in outputs.get(masters.get(i), ())]
+        if len(drivers) != 1:
+            raise Unaccepted(f"net {net} has {len(drivers)} drivers")
+        inst, pin = drivers[0]
+        master = masters.get(inst, "port")
+        kind = re.match(r"(N?AND2|N?OR2)x", master)
+        if inst == "PIN":
+            result = ((False, True, False, True), frozenset())
+        elif re.fullmatch(ISOLATION_FLOP, inst) and pin in ("Q", "QN"):
+            result = ((False, False, True, True) if pin == "Q" else (True, True, False, False), frozenset())
+        elif re.fullmatch(PASSING, master):
+            values, gates = cone(net_of.get((inst, "A")), depth + 1)
+            if master.startswith(("INV", "CKINV")):
+                values = tuple(not v for v in values)
+            result = (values, gates)
+        elif kind:
+            (first, gates_a), (second, gates_b) = (cone(net_of.get((inst, p)), depth + 1) for p in ("A", "B"))
+            values = tuple(COMBINING[kind.group(1)](a, b) for a, b in zip(first, second))
+            result = (values, gates_a | gates_b | {inst})
+        else:
+            raise Unaccepted(f"enable reaches {inst} {pin} ({master})")
+        cones[net] = result
+        return result
+
+    names = {(False, False, True, True): "isolate", (True, True, False, False): "!isolate",
+             (True, True, False, True): "!isolate | scan_en", (False, False, True, False): "isolate & !scan_en"}
+    bad, gates = [], set()
+    for clamp in sorted(clamps):
+        try:
+            values, found = cone(net_of.get((clamp, enable_pin[clamp])))
+        except Unaccepted as reason:
+            bad.append(f"{clamp}: {reason}")
+            continue
+        if values != (True, True, False, True) or len(found) != 1:
+            bad.append(f"{clamp}: passes on {names.get(values, values)} through {len(found)} gates")
+            continue
+        gates |= found
+    report.line(clamps and not bad, "clamp enable", f"{len(clamps) - len(bad)} of {len(clamps)} clamps pass on "
+                "!u_p23_ctrl.isolate | scan_en through one gate")
+    for text in bad[:EXAMPLES]:
+        report.info("clamp enable", text)
+    if len(bad) > EXAMPLES:
+        report.info("clamp enable", f"and {len(bad) - EXAMPLES} more")
+    if gates:
+        report.info("clamp enable", "combined in " + ", ".join(f"{g} ({masters[g]})" for g in sorted(gates)))
+
+    # Always-on rows
+    if SWITCHED_REGION not in design["regions"]:
+        raise MissingInput(f"DEF has no region {SWITCHED_REGION}")
+    switched_boxes = design["regions"][SWITCHED_REGION] + [box_of(by_name[name], sizes) for name in switched]
+    inside = [name for name in sorted(clamps)
+              if any(overlap(box_of(by_name[name], sizes), box) for box in switched_boxes)]
+    report.line(clamps and not inside, "clamp rows", f"{len(clamps) - len(inside)} of {len(clamps)} clamps "
+                f"outside region {SWITCHED_REGION} and {', '.join(switched)}"
+                + (f", first inside {inside[0]}" if inside else ""))
+
+
 def check_slice(design, sizes, settings, report):
     die = design["die"]
     cells, macros, slvt, count = own_area(design, sizes, "slice")
@@ -302,6 +448,7 @@ def main():
             raise MissingInput(f"{args.settings}: no {layer_key}")
         sizes = read_lef_sizes(args.lef)
         design = read_def(args.def_path)
+        outputs = read_lef_outputs(args.lef)
 
         print(f"{args.level}: {args.def_path}")
         layer = settings[layer_key]
@@ -313,6 +460,8 @@ def main():
 
         check = check_top if args.level == "top" else check_slice
         slvt, count = check(design, sizes, settings, report)
+        if args.level == "top":
+            check_clamps(design, sizes, outputs, settings, report)
         share = slvt / count if count else 0.0
         report.line(share <= SLVT_LIMIT, "slvt", f"{int(slvt)} of {int(count)} cells, {100 * share:.1f}% (at most {100 * SLVT_LIMIT:.0f}%)")
     except MissingInput as error:

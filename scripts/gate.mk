@@ -20,9 +20,9 @@ GATE_SLICE_MODELS  := tb/models/fakeram_256x128.sv
 GATE_TOP_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
                       tb/models/fakeram7_2048x39.sv
 
-.PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim scan-shift-top
+.PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl scan-shift-top
 
-gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim scan-shift-top
+gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl scan-shift-top
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -73,6 +73,18 @@ power-off-sim:
 	@$(GATE_BENCH) --name power-off-sim --log $(GATE)/power_off/sim.log \
 	  --note @$(GATE)/power_off/design.txt \
 	  -- $(call gate_sim,$(GATE)/power_off/sim.f,power_off_tb,$(GATE_SEED)) $(GATE_PLUSARGS)
+
+# The same run on the top's RTL, whatever netlist exists. The sign-off
+# testbench may not reach inside the top, so the clamps of the RTL are
+# checked here with the slice outputs forced unknown.
+power-off-rtl:
+	@$(PYTHON) scripts/gate/power_off.py --out $(GATE)/power_off_rtl --slice $(GATE_SLICE_NETLIST) \
+	  --top-rtl $(GATE_TOP_RTL) $(addprefix --model ,$(GATE_TOP_MODELS)) \
+	  $(addprefix --source ,tb/gate/gate_ahb_master.sv tb/gate/power_off_tb.sv) \
+	  || { echo "power-off-rtl: FAIL, no design to run on"; exit 1; }
+	@$(GATE_BENCH) --name power-off-rtl --log $(GATE)/power_off_rtl/sim.log \
+	  --note @$(GATE)/power_off_rtl/design.txt \
+	  -- $(call gate_sim,$(GATE)/power_off_rtl/sim.f,power_off_tb,$(GATE_SEED)) $(GATE_PLUSARGS)
 
 # ----------------------------------------------------------------------------
 # Scan shift of the top

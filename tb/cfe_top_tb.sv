@@ -179,6 +179,7 @@ module cfe_top_tb;
   bit              wake_accept_seen [4];
   longint          wake_accept_cycle [4];
   bit              supply_cut;
+  int              clamp_cut_checks;
   bit              power_busy;
   int              request_count;
 
@@ -953,8 +954,34 @@ module cfe_top_tb;
 
   always @(posedge clk) begin
     core_monitor();
+    clamp_monitor();
     cycle++;
   end
+
+  // ==========================================================================
+  // Isolation of slices 2 and 3
+  // ==========================================================================
+  // Isolation clamps every output of slices 2 and 3 to 0, and the
+  // acknowledge is high only while both are isolated (Section 2.6). Of the
+  // clamped outputs, only the slices' scan outputs reach the top's ports.
+  function automatic void clamp_monitor();
+    if (pmc_p23_off_ack !== 1'b1 || scan_en !== 1'b0) begin
+      return;
+    end
+    if (supply_cut) begin
+      clamp_cut_checks++;
+    end
+    if (scan_out[15:8] !== 8'h00) begin
+      fail($sformatf("cycle %0d: scan_out[15:8] of slices 2 and 3 is %b with the acknowledge high%s", cycle,
+                     scan_out[15:8], supply_cut ? " and VDD_P23 cut" : ""));
+    end
+  endfunction
+
+  function automatic void check_clamps_seen(string test);
+    if (clamp_cut_checks == 0) begin
+      fail($sformatf("%s: the clamps of slices 2 and 3 were never checked with VDD_P23 cut", test));
+    end
+  endfunction
 
   // Bus rules: ERROR takes two cycles, no answer without a transfer, and
   // the bus is idle and OKAY in reset
@@ -1960,6 +1987,7 @@ module cfe_top_tb;
     if (poll_errors == 0 || poll_okays == 0) begin
       fail($sformatf("power: polling saw %0d OKAY and %0d ERROR answers", poll_okays, poll_errors));
     end
+    check_clamps_seen("power");
     for (int slice = 0; slice < 4; slice++) begin
       check_slice_counters(slice);
     end
@@ -2073,6 +2101,7 @@ module cfe_top_tb;
       check_slice_counters(slice);
     end
     check_top_counters();
+    check_clamps_seen("power_reset");
   endtask
 
   // core_reset: rst_n alone in mid-traffic with an AHB access waiting for
@@ -2322,6 +2351,7 @@ module cfe_top_tb;
     request_cycle       = -1;
     run_cycle           = -1;
     supply_cut          = 1'b0;
+    clamp_cut_checks    = 0;
     power_busy          = 1'b0;
     request_count       = 0;
     ahb_start_now       = 1'b0;

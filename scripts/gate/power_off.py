@@ -15,6 +15,7 @@ from prepare import first_present  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL)")
 SWITCHED = ("u_slice2", "u_slice3")
+CLAMP = re.compile(r"gen_isolation\[\d\]\.gen_clamp\[\d+\]\.u_clamp\.u_and")
 TABLES = {
     "fakeram7_2048x39": "tests/cases/top_path.hex",
     "fakeram_256x128": "tests/cases/top_peer_ip.hex",
@@ -61,8 +62,8 @@ def netlist_design(path):
             design["tables"][cell] = scope
         elif SEQUENTIAL.match(cell):
             design["state"].append((name, state_reference(scope, cell), 1))
-        elif "u_clamp" in name and cell.startswith("AND2"):
-            design["clamps"].append(scope)
+        elif CLAMP.fullmatch(name) and cell.startswith("AND2"):
+            design["clamps"].append((name, scope))
     return design
 
 
@@ -117,8 +118,8 @@ def rtl_design(files, models, slice_netlist, out_dir, yosys):
             design["tables"][kind] = scope
         elif SEQUENTIAL.match(kind):
             design["state"].append((name, state_reference(scope, kind), 1))
-        elif "u_clamp" in name and kind.startswith("AND2"):
-            design["clamps"].append(scope)
+        elif CLAMP.fullmatch(name) and kind.startswith("AND2"):
+            design["clamps"].append((name, scope))
         elif kind.startswith("$") and ("ff" in kind or "latch" in kind):
             for bit in cell["connections"]["Q"]:
                 if bit in owner:
@@ -143,8 +144,12 @@ def write_state(design, slice_netlist, out_dir):
     netlist = Netlist(slice_netlist)
     header = netlist.modules["cfe_slice"]
     outputs = []
+    output_bits = 0
     for match in re.finditer(r"^\s*output\s+(\[[^\]]+\]\s*)?([^;]+);", header, re.M):
-        outputs += [name.strip() for name in match.group(2).split(",")]
+        names = [name.strip() for name in match.group(2).split(",")]
+        outputs += names
+        width = re.match(r"\[(\d+):(\d+)\]", match.group(1) or "[0:0]")
+        output_bits += len(names) * (abs(int(width.group(1)) - int(width.group(2))) + 1)
     instances = netlist.instances("cfe_slice")
     flops = [(cell, name) for cell, name, _ in instances if SEQUENTIAL.match(cell)]
     srams = [(cell, name) for cell, name, _ in instances if cell.startswith("fakeram")]
@@ -230,14 +235,23 @@ def write_state(design, slice_netlist, out_dir):
     lines.append(f"localparam int SWITCHED_SRAMS = {2 * len(srams)};")
     lines.append("")
 
-    # Clamp outputs, on the always-on side of the boundary
-    clamps = design["clamps"]
+    # Clamps, one for each output bit of slices 2 and 3. Missing ones are
+    # named for the bench, which fails on them.
+    clamps = [scope for _, scope in design["clamps"]]
+    found = {name for name, _ in design["clamps"]}
+    missing = [f"gen_isolation[{name[-1]}].gen_clamp[{bit}].u_clamp.u_and"
+               for name in SWITCHED for bit in range(output_bits)
+               if f"gen_isolation[{name[-1]}].gen_clamp[{bit}].u_clamp.u_and" not in found]
     lines.append(f"localparam int CLAMPS = {len(clamps)};")
-    lines.append("function automatic logic [CLAMPS-1:0] clamp_outputs();")
-    lines.append("  return {")
-    lines.append(",\n".join(f"    {clamp}.Y" for clamp in clamps))
-    lines.append("  };")
-    lines.append("endfunction")
+    lines.append(f"localparam int CLAMPS_PLANNED = {len(SWITCHED) * output_bits};")
+    lines.append(f"localparam int CLAMPS_MISSING = {len(missing)};")
+    lines.append(f"localparam string FIRST_MISSING_CLAMPS = \"{' '.join(missing[:4])}\";")
+    for pin, function in (("Y", "clamp_outputs"), ("A", "clamp_inputs")):
+        lines.append(f"function automatic logic [CLAMPS-1:0] {function}();")
+        lines.append("  return {")
+        lines.append(",\n".join(f"    {clamp}.{pin}" for clamp in clamps))
+        lines.append("  };")
+        lines.append("endfunction")
     lines.append("")
     # The first four clamps of a slice carry its scan outputs
     scan = ["1" if int(re.search(r"gen_clamp\[(\d+)\]", clamp).group(1)) < 4 else "0"
@@ -295,7 +309,8 @@ def main():
     elif rtl:
         design = rtl_design(rtl, args.model, slice_netlist, out, args.yosys)
         netlists = [slice_netlist]
-        label = f"top RTL (no {' or '.join(args.top)}), slices {slice_netlist}"
+        absent = f" (no {' or '.join(args.top)})" if args.top else ""
+        label = f"top RTL{absent}, slices {slice_netlist}"
     else:
         print("FAIL: no top netlist or RTL")
         return 2

@@ -251,15 +251,10 @@ def write_bench_data(chains, out_dir, top, flop_cells):
     lines.append("localparam bit [LONGEST-1:0] MARKS [CHAINS] = '{"
                  + ", ".join(f"MARKS_{index}" for index in range(len(chains))) + "};")
 
-    # The isolation flop of slices 2 and 3, where a chain passes through it
-    isolation = [(index, position) for index, chain in enumerate(chains) if chain["scope"] == "dut"
-                 for position, name in enumerate(chain["flops"]) if name.startswith(ISOLATION_FLOP + "$")]
-    isolation_chain, isolation_position = isolation[0] if isolation else (-1, 0)
-    lines.append(f"localparam int ISOLATION_CHAIN = {isolation_chain};")
-    lines.append(f"localparam int ISOLATION_POSITION = {isolation_position};")
-    masked = [index for index, chain in enumerate(chains) if chain["scope"].endswith(("u_slice2", "u_slice3"))]
-    mask = "".join("1" if index in masked else "0" for index in reversed(range(len(chains))))
-    lines.append(f"localparam bit [CHAINS-1:0] CLAMPED_CHAINS = {len(chains)}'b{mask};")
+    # The isolation register of slices 2 and 3, where a chain passes through it
+    isolation = [name for chain in chains if chain["scope"] == "dut"
+                 for name in chain["flops"] if name.startswith(ISOLATION_FLOP + "$")]
+    lines.append(f"localparam bit ISOLATION_ON_CHAIN = {int(bool(isolation))};")
     (out_dir / "chains.svh").write_text("\n".join(lines) + "\n")
 
     # QN of every flop in report order
@@ -274,10 +269,9 @@ def write_bench_data(chains, out_dir, top, flop_cells):
     reads.append("")
     reads.append("function automatic logic isolation_qn();")
     if isolation:
-        name = chains[isolation_chain]["flops"][isolation_position]
-        reads.append(f"  return scan_shift_tb.dut.{escaped(name)}.QN;")
+        reads.append(f"  return scan_shift_tb.dut.{escaped(isolation[0])}.QN;")
     else:
-        reads.append("  return 1'b0;")
+        reads.append("  return 1'bx;")
     reads.append("endfunction")
     (out_dir / "flops.svh").write_text("\n".join(reads) + "\n")
 

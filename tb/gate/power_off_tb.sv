@@ -133,6 +133,8 @@ module power_off_tb;
   int                      controls_unknown = 0;
   int                      clamps_unknown = 0;
   int                      scan_clamps_unknown_on = 0;
+  int                      clamps_open_off = 0;
+  int                      slice_known_off = 0;
   int                      ack_low_while_off = 0;
   int                      ready_while_off = 0;
   int                      cycle = 0;
@@ -172,6 +174,9 @@ module power_off_tb;
       bit   [CLAMPS-1:0]      clamp_high;
       bit   [CLAMPS-1:0]      clamp_low;
       bit   [CLAMPS-1:0]      clamp_unknown;
+      logic [CLAMPS-1:0]      raw;
+      bit   [CLAMPS-1:0]      clamp_open;
+      bit   [CLAMPS-1:0]      raw_known;
 
       cycle++;
       if (!vdd_p23_on) off_cycles++;
@@ -217,6 +222,31 @@ module power_off_tb;
           end
         end
         clamps_unknown++;
+      end
+
+      // With VDD_P23 off every clamp must hold 0 while its slice output,
+      // which the bench forces, stays unknown
+      if (!vdd_p23_on) begin
+        raw = clamp_inputs();
+        for (int bit_index = 0; bit_index < CLAMPS; bit_index++) begin
+          clamp_open[bit_index] = clamped[bit_index] !== 1'b0;
+          raw_known[bit_index]  = !$isunknown(raw[bit_index]);
+        end
+        if (|clamp_open) begin
+          for (int bit_index = 0; bit_index < CLAMPS; bit_index++) begin
+            if (clamp_open[bit_index] && clamps_open_off < 10) begin
+              $display("power: clamp %s gives %b at %0.3f ns with VDD_P23 off, slice output %b",
+                       clamp_name(bit_index), clamped[bit_index], $realtime, raw[bit_index]);
+            end
+          end
+          clamps_open_off++;
+        end
+        if (|raw_known) begin
+          if (slice_known_off == 0) begin
+            $display("power: %0d slice outputs known at %0.3f ns with VDD_P23 off", $countones(raw_known), $realtime);
+          end
+          slice_known_off++;
+        end
       end
 
       if (!vdd_p23_on && pmc_p23_off_ack !== 1'b1) ack_low_while_off++;
@@ -545,6 +575,10 @@ module power_off_tb;
     if (lost_off + lost_on != 0) fail($sformatf("%0d always-on bits turned unknown (%0d with VDD_P23 off)",
                                                 lost_off + lost_on, lost_off));
     if (clamps_unknown != 0) fail($sformatf("clamp outputs unknown in %0d cycles", clamps_unknown));
+    if (CLAMPS_MISSING != 0) fail($sformatf("%0d of %0d clamps missing from the top, first %s",
+                                            CLAMPS_MISSING, CLAMPS_PLANNED, FIRST_MISSING_CLAMPS));
+    if (clamps_open_off != 0) fail($sformatf("clamp outputs not 0 in %0d cycles with VDD_P23 off", clamps_open_off));
+    if (slice_known_off != 0) fail($sformatf("slice outputs known in %0d cycles with VDD_P23 off", slice_known_off));
     if (outputs_lost != 0) fail($sformatf("top outputs turned unknown in %0d cycles", outputs_lost));
     if (controls_unknown != 0) fail($sformatf("control outputs unknown in %0d cycles", controls_unknown));
     if (ack_low_while_off != 0) fail($sformatf("pmc_p23_off_ack low in %0d cycles with VDD_P23 off",
@@ -564,15 +598,15 @@ module power_off_tb;
     end
 
     if (failures == 0) begin
-      $display("RESULT PASS %0d cycles, VDD_P23 off %0d times for %0d cycles; none of %0d always-on bits (%0d in flops, %0d in RTL queue arrays) turned unknown in %0d watched cycles, no clamp output (%0d) or top output unknown; %0d switched flops unknown every off cycle and %0d SRAMs at each cut; packets a slice %s match the model (slices 2 and 3 after each wake, ready %0d and %0d cycles after the request fell); drain %0d cycles; %0d always-on bits never loaded%s",
+      $display("RESULT PASS %0d cycles, VDD_P23 off %0d times for %0d cycles; none of %0d always-on bits (%0d in flops, %0d in RTL queue arrays) turned unknown in %0d watched cycles, no clamp output (%0d) or top output unknown, every clamp 0 on an unknown slice output in every off cycle; %0d switched flops unknown every off cycle and %0d SRAMs at each cut; packets a slice %s match the model (slices 2 and 3 after each wake, ready %0d and %0d cycles after the request fell); drain %0d cycles; %0d always-on bits never loaded%s",
                cycle, off_windows, off_cycles, ALWAYS_ON_BITS, ALWAYS_ON_FLOPS, ALWAYS_ON_BITS - ALWAYS_ON_FLOPS,
                watched_cycles, CLAMPS,
                SWITCHED_FLOPS, SWITCHED_SRAMS, packets, wake_cycles[0], wake_cycles[1], drain_cycles,
                never_known, scan_note);
     end else begin
-      $display("RESULT FAIL %0d faults: always-on bits turned unknown %0d times with VDD_P23 off and %0d on, clamp outputs unknown %0d cycles, top outputs unknown %0d cycles, packets %s, %0d differ from the model%s",
-               failures, lost_off, lost_on, clamps_unknown, outputs_lost + controls_unknown, packets,
-               wrong_packets, scan_note);
+      $display("RESULT FAIL %0d faults: always-on bits turned unknown %0d times with VDD_P23 off and %0d on, clamp outputs unknown %0d cycles, %0d of %0d clamps missing, clamps not 0 in %0d off cycles, top outputs unknown %0d cycles, packets %s, %0d differ from the model%s",
+               failures, lost_off, lost_on, clamps_unknown, CLAMPS_MISSING, CLAMPS_PLANNED, clamps_open_off,
+               outputs_lost + controls_unknown, packets, wrong_packets, scan_note);
       $error("power-off simulation failed");
     end
   endtask

@@ -16,7 +16,6 @@ module scan_shift_tb;
   logic              hclk = 1'b0;
   logic [CHAINS-1:0] scan_in = 'x;
   wire  [CHAINS-1:0] scan_out;
-  logic              isolation_low_qn = 1'b0;
 
   always #(PERIOD / 2) clk = ~clk;
   always #(PERIOD / 2) hclk = ~hclk;
@@ -82,20 +81,15 @@ module scan_shift_tb;
     .scan_out        (scan_out)
   );
 
-  // Shift starts in RUN, where VDD_P23 is on and isolation is low
+  // The resets are released ahead of the shift only to leave the design in
+  // a known state. Shift itself needs no reset and no RUN state: the slice
+  // clock gates and the clamps of slices 2 and 3 pass while scan_en is high.
   task automatic prepare_shift();
-    int waited = 0;
     scan_in = '0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     hresetn = 1'b1;
-    while (ev_ready[3:2] !== 2'b11 && waited < 2000) begin
-      @(negedge clk);
-      waited++;
-    end
-    isolation_low_qn = isolation_qn();
-    if ($isunknown(isolation_low_qn)) $error("isolation flop unknown in RUN");
-    $display("scan: slices 2 and 3 in RUN after %0d cycles, isolation flop QN %b", waited, isolation_low_qn);
+    repeat (16) @(negedge clk);
     scan_en = 1'b1;
   endtask
 `else
@@ -141,11 +135,12 @@ module scan_shift_tb;
   logic [SHIFTS-1:0]  seen [CHAINS];
   logic [LONGEST-1:0] state [CHAINS];
 
-  task automatic shift(int constant_chain, logic constant);
+  // Cycles in which the isolation register held 1 while shifting
+  int isolation_set = 0;
+
+  task automatic shift();
     foreach (sent[chain]) begin
-      for (int cycle = 0; cycle < SHIFTS; cycle++) begin
-        sent[chain][cycle] = chain == constant_chain ? constant : $urandom_range(1);
-      end
+      for (int cycle = 0; cycle < SHIFTS; cycle++) sent[chain][cycle] = $urandom_range(1);
     end
     for (int cycle = 0; cycle < SHIFTS; cycle++) begin
       @(negedge clk);
@@ -153,32 +148,17 @@ module scan_shift_tb;
       @(posedge clk);
       #1;
       foreach (seen[chain]) seen[chain][cycle] = scan_out[NUMBER[chain]];
+      if (ISOLATION_ON_CHAIN && isolation_qn() === 1'b0) isolation_set++;
     end
     read_flops(state);
   endtask
 
-  // A chain through the isolation flop changes isolation as it shifts, and
-  // the clamps then hide the scan outputs of slices 2 and 3. Those chains are
-  // judged in a second pass, in which the chain holding the flop shifts the
-  // constant that keeps isolation low.
   initial begin
-    logic isolation_bit;
     `ifdef SCAN_TOP
     prepare_shift();
     `endif
-    if (ISOLATION_CHAIN < 0) begin
-      shift(-1, 1'b0);
-      judge('1);
-    end else begin
-      shift(-1, 1'b0);
-      judge('1);
-      foreach (judged[chain]) begin
-        if (CLAMPED_CHAINS[chain] && !passes(chain)) masked_first_pass++;
-      end
-      isolation_bit = ~isolation_low_qn ^ MARKS[ISOLATION_CHAIN][ISOLATION_POSITION];
-      shift(ISOLATION_CHAIN, isolation_bit);
-      judge(CLAMPED_CHAINS);
-    end
+    shift();
+    judge();
     report();
     $finish;
   end
@@ -196,16 +176,14 @@ module scan_shift_tb;
   int first_out [CHAINS];
   int wrong_flops [CHAINS];
   bit judged [CHAINS];
-  int masked_first_pass = 0;
 
   function automatic bit passes(int chain);
     return judged[chain] && fits[chain] == 1 && found[chain] == LENGTH[chain]
            && found_inverted[chain] == INVERTS[chain] && unknown[chain] == 0 && wrong_flops[chain] == 0;
   endfunction
 
-  task automatic judge(bit [CHAINS-1:0] chains);
+  task automatic judge();
     foreach (seen[chain]) begin
-      if (!chains[chain]) continue;
       judged[chain] = 1'b1;
       found[chain] = -1;
       fits[chain] = 0;
@@ -241,6 +219,7 @@ module scan_shift_tb;
   task automatic report();
     int    failures = 0;
     int    read_back = 0;
+    bit    unexercised = 1'b0;
     string lengths = "";
     string polarity = "";
 
@@ -266,15 +245,20 @@ module scan_shift_tb;
       polarity = {polarity, chain == 0 ? "" : "/", found[chain] < 0 ? "-" : found_inverted[chain] ? "inv" : "true"};
     end
 
-    if (failures == 0) begin
+    // The top's shift must see the clamps of slices 2 and 3 pass with the
+    // isolation register set, or it has not exercised them
+    `ifdef SCAN_TOP
+    unexercised = isolation_set == 0;
+    `endif
+
+    if (failures == 0 && !unexercised) begin
       $display("RESULT PASS %0d chains, measured lengths %s as reported, output %s, %0d flops read back in report order, %0d shifts a pass at %0.0f ns%s",
                CHAINS, lengths, polarity, read_back, SHIFTS, PERIOD,
-               ISOLATION_CHAIN < 0 ? "" :
-               $sformatf(", clamped chains judged with chain %0d holding isolation low (%0d of %0d masked while it shifted data)",
-                         NUMBER[ISOLATION_CHAIN], masked_first_pass, $countones(CLAMPED_CHAINS)));
+               ISOLATION_ON_CHAIN ? $sformatf(", isolation register set in %0d of them", isolation_set) : "");
     end else begin
-      $display("RESULT FAIL %0d of %0d chains broken or not as reported, measured lengths %s, output %s",
-               failures, CHAINS, lengths, polarity);
+      $display("RESULT FAIL %0d of %0d chains broken or not as reported, measured lengths %s, output %s%s",
+               failures, CHAINS, lengths, polarity,
+               !unexercised ? "" : ISOLATION_ON_CHAIN ? ", isolation register never set" : ", isolation register on no chain");
       $error("scan shift failed");
     end
   endtask
