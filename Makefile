@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include tools/equiv.mk
+include flow/handoff.mk
+include flow/handoff_reports.mk
 -include scripts/gate.mk
 include model/murphi/Makefile.inc
 
@@ -77,19 +79,12 @@ signoff:
 	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top own-checks
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Hand-off views and reports
 # ----------------------------------------------------------------------------
-HANDOFF := build/handoff
-
+# Views and reports are read from the routed levels, which are built first.
 handoff: slice-views
 	$(MAKE) --no-print-directory top-gds
-	mkdir -p $(HANDOFF)/cfe_slice $(HANDOFF)/cfe_top
-	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(HANDOFF)/cfe_slice/
-	cp $(SLICE)/views/* $(HANDOFF)/cfe_slice/
-	cp constraints/cfe_slice*.sdc $(HANDOFF)/cfe_slice/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/cfe_top/
-	cp constraints/cfe_top*.sdc upf/cfe_top.upf $(HANDOFF)/cfe_top/
-	@echo "hand-off views in $(HANDOFF)"
+	$(MAKE) --no-print-directory handoff-views handoff-reports
 
 # ----------------------------------------------------------------------------
 # Continuous integration

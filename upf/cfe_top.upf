@@ -43,6 +43,31 @@ add_pst_state ALL_ON  -pst cfe_pst -state {ON ON  GND}
 add_pst_state P23_OFF -pst cfe_pst -state {ON OFF GND}
 
 # ----------------------------------------------------------------------------
+# Port supplies
+# ----------------------------------------------------------------------------
+# Every port is driven or received by cells of PD_TOP, those of slices 2
+# and 3 too: their inputs pass the top's buffers and their outputs the
+# clamps. The chip's logic beyond the ports is taken to run on VDD and VSS.
+set_port_attributes -ports {clk rst_n}                                            -driver_supply   SS_TOP
+
+set_port_attributes -ports {ev0_valid ev0_data ev1_valid ev1_data}                -driver_supply   SS_TOP
+set_port_attributes -ports {ev2_valid ev2_data ev3_valid ev3_data}                -driver_supply   SS_TOP
+set_port_attributes -ports {ev0_ready ev1_ready ev2_ready ev3_ready}              -receiver_supply SS_TOP
+
+set_port_attributes -ports {m_axis_tready}                                        -driver_supply   SS_TOP
+set_port_attributes -ports {m_axis_tvalid m_axis_tdata m_axis_tkeep m_axis_tlast} -receiver_supply SS_TOP
+
+set_port_attributes -ports {hclk hresetn hsel haddr htrans hwrite}                -driver_supply   SS_TOP
+set_port_attributes -ports {hsize hburst hprot hwdata hready}                     -driver_supply   SS_TOP
+set_port_attributes -ports {hreadyout hrdata hresp}                               -receiver_supply SS_TOP
+
+set_port_attributes -ports {pmc_p23_off_req pmc_p23_pwr_ok}                       -driver_supply   SS_TOP
+set_port_attributes -ports {pmc_p23_off_ack}                                      -receiver_supply SS_TOP
+
+set_port_attributes -ports {scan_en scan_in}                                      -driver_supply   SS_TOP
+set_port_attributes -ports {scan_out}                                             -receiver_supply SS_TOP
+
+# ----------------------------------------------------------------------------
 # Isolation
 # ----------------------------------------------------------------------------
 # The clamps already stand in the RTL as cfe_iso_clamp instances in PD_TOP,

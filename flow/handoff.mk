@@ -1,0 +1,280 @@
+# ============================================================================
+# handoff.mk : views of both levels for chip integration
+# ============================================================================
+# The views are read from the finished layouts of $(SLICE) and $(TOP) and
+# never make them: run slice-views and top-gds first. Logs, reports and
+# intermediate files stay beside the views in $(HANDOFF).
+
+HANDOFF          ?= build/handoff
+HANDOFF_SLICE     = $(HANDOFF)/$(SLICE_DESIGN)
+HANDOFF_TOP       = $(HANDOFF)/$(TOP_DESIGN)
+HANDOFF_WORK      = $(HANDOFF)/work
+HANDOFF_REPORTS   = $(HANDOFF)/reports
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_MODES    := func func_p23off shift
+
+# Standalone constraints are written and read back at one corner
+HANDOFF_SDC_CORNER := slow
+
+# Constraints of each mode and level
+HANDOFF_SDC_cfe_slice_func        := constraints/cfe_slice.sdc
+HANDOFF_SDC_cfe_slice_func_p23off := constraints/cfe_slice.sdc
+HANDOFF_SDC_cfe_slice_shift       := constraints/cfe_slice_shift.sdc
+HANDOFF_SDC_cfe_top_func          := constraints/cfe_top.sdc
+HANDOFF_SDC_cfe_top_func_p23off   := constraints/cfe_top_p23off.sdc
+HANDOFF_SDC_cfe_top_shift         := constraints/cfe_top_shift.sdc
+
+# Supplies on each level's pins: power, then ground
+HANDOFF_POWER_cfe_slice  := VDD
+HANDOFF_POWER_cfe_top    := VDD VDD_P23
+HANDOFF_GROUND           := VSS
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+HANDOFF_TCL = flow/common/setup.tcl flow/common/rc.tcl $(SLICE_SETTINGS) $(TOP_SETTINGS) \
+  flow/handoff/session.tcl
+
+HANDOFF_SLICE_VIEWS = $(SLICE)/views
+HANDOFF_INPUTS = $(SLICE)/6_final.odb $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE)/final.v \
+  $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_$(corner).lib) \
+  $(TOP)/6_final.odb $(TOP)/final.gds $(TOP)/synth.v $(TOP)/final.v $(TOP)/bumps.csv
+
+# The databases have rules of their own in the level's make file, which a
+# prerequisite would run. Their names, sizes and dates go into a hash
+# instead, so every view is remade when a layout changes.
+$(HANDOFF)/hash/inputs.sha: HASH_EXTRA = $(shell stat -c '%n %s %Y' $(HANDOFF_INPUTS) 2>/dev/null)
+$(HANDOFF)/hash/inputs.sha: FORCE
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  [ -f $$file ] || { echo "handoff: $$file is missing"; missing=1; }; done; \
+	[ $$missing = 0 ] || { echo "handoff: build the layouts and the slice views first"; exit 1; }
+	$(content_hash)
+
+HANDOFF_STAMP = $(HANDOFF)/hash/inputs.sha
+
+# Layout sessions of each level. The top reads the slice views of $(SLICE),
+# which replace the ones that TOP_ENV names.
+HANDOFF_ENV_cfe_slice = $(SLICE_ENV) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_ENV_cfe_top   = $(TOP_ENV) HANDOFF_WORK=$(HANDOFF_WORK) \
+  MACRO_LEFS='$(call macro_lefs,$(TOP_RAMS)) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef' \
+  SLOW_LIBS='$(SLOW_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_slow.lib' \
+  TYPICAL_LIBS='$(TYPICAL_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_typical.lib' \
+  FAST_LIBS='$(FAST_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_fast.lib'
+
+# $(call handoff_layout,DESIGN,ENVIRONMENT,SCRIPT,LOG)
+handoff_layout = $(call run_layout,$(HANDOFF_ENV_$(1)) $(2),$(HANDOFF),$(3),$(4))
+
+.PHONY: handoff-views handoff-selftest
+
+# ============================================================================
+# GDS, LEF and netlists
+# ============================================================================
+# Each copy names its source in a variable: as a prerequisite, a file that
+# the level's make file builds would run that level's flow.
+$(HANDOFF_SLICE)/$(SLICE_DESIGN).gds:     HANDOFF_FROM = $(SLICE)/final.gds
+$(HANDOFF_TOP)/$(TOP_DESIGN).gds:         HANDOFF_FROM = $(TOP)/final.gds
+$(HANDOFF_SLICE)/$(SLICE_DESIGN).lef:     HANDOFF_FROM = $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef
+$(HANDOFF_SLICE)/$(SLICE_DESIGN)_synth.v: HANDOFF_FROM = $(SLICE)/synth.v
+$(HANDOFF_SLICE)/$(SLICE_DESIGN).v:       HANDOFF_FROM = $(SLICE)/final.v
+$(HANDOFF_TOP)/$(TOP_DESIGN)_synth.v:     HANDOFF_FROM = $(TOP)/synth.v
+$(HANDOFF_TOP)/$(TOP_DESIGN).v:           HANDOFF_FROM = $(TOP)/final.v
+
+HANDOFF_COPIES = $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds $(HANDOFF_TOP)/$(TOP_DESIGN).gds \
+  $(HANDOFF_SLICE)/$(SLICE_DESIGN).lef \
+  $(HANDOFF_SLICE)/$(SLICE_DESIGN)_synth.v $(HANDOFF_SLICE)/$(SLICE_DESIGN).v \
+  $(HANDOFF_TOP)/$(TOP_DESIGN)_synth.v $(HANDOFF_TOP)/$(TOP_DESIGN).v
+
+$(HANDOFF_COPIES): $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FROM) $@
+
+# The slice in the top's stream must be the slice of this hand-off
+$(HANDOFF_REPORTS)/gds.rpt: $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds $(HANDOFF_TOP)/$(TOP_DESIGN).gds \
+                            scripts/handoff/check_gds.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff/check_gds.py --top $(HANDOFF_TOP)/$(TOP_DESIGN).gds \
+	  --block $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds --instances 4 --report $@.tmp
+	mv $@.tmp $@
+
+# Top abstract, supply straps, port supplies and the netlist with supplies
+HANDOFF_TOP_PHYSICAL = $(HANDOFF_WORK)/$(TOP_DESIGN).abstract.lef $(HANDOFF_WORK)/$(TOP_DESIGN).straps.csv \
+  $(HANDOFF_WORK)/$(TOP_DESIGN).outline.csv $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv \
+  $(HANDOFF_WORK)/$(TOP_DESIGN)_pg.v
+
+$(HANDOFF_TOP_PHYSICAL) &: $(HANDOFF_STAMP) flow/handoff/top_abstract.tcl $(HANDOFF_TCL)
+	$(call handoff_layout,cfe_top,,flow/handoff/top_abstract.tcl,top_abstract)
+
+$(HANDOFF_TOP)/$(TOP_DESIGN)_pg.v: $(HANDOFF_WORK)/$(TOP_DESIGN)_pg.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/$(TOP_DESIGN).lef: $(HANDOFF_TOP_PHYSICAL) scripts/handoff/top_lef.py
+	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	python3 scripts/handoff/top_lef.py --abstract $(HANDOFF_WORK)/$(TOP_DESIGN).abstract.lef \
+	  --straps $(HANDOFF_WORK)/$(TOP_DESIGN).straps.csv --outline $(HANDOFF_WORK)/$(TOP_DESIGN).outline.csv \
+	  --ports $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv --bumps $(TOP)/bumps.csv \
+	  --report $(HANDOFF_REPORTS)/lef.rpt --out $@.tmp
+	mv $@.tmp $@
+
+# ============================================================================
+# SPEF
+# ============================================================================
+# The kit has one set of extraction rules, so each level has one SPEF, which
+# sign-off's slow, typical and fast corners all take.
+$(HANDOFF)/%.spef: $(HANDOFF_STAMP) flow/handoff/parasitics.tcl $(HANDOFF_TCL)
+	@mkdir -p $(@D)
+	$(call handoff_layout,$(notdir $*),HANDOFF_SPEF=$@,flow/handoff/parasitics.tcl,spef_$(notdir $*))
+
+HANDOFF_SPEF_cfe_slice = $(HANDOFF_SLICE)/$(SLICE_DESIGN).spef
+HANDOFF_SPEF_cfe_top   = $(HANDOFF_TOP)/$(TOP_DESIGN).spef
+
+# ============================================================================
+# Liberty
+# ============================================================================
+# The slice's models come from its own flow. The top's are written here,
+# one corner a session, and both get their supplies on every pin.
+$(HANDOFF_WORK)/$(TOP_DESIGN)_%.lib: $(HANDOFF_SPEF_cfe_top) flow/handoff/timing_model.tcl \
+                                     $(TOP_SDC) $(HANDOFF_TCL)
+	$(call handoff_layout,cfe_top,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_cfe_top), \
+	  flow/handoff/timing_model.tcl,model_$*)
+
+$(HANDOFF_WORK)/$(SLICE_DESIGN)_%.lib: $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_$*.lib $@
+
+$(HANDOFF_SLICE)/$(SLICE_DESIGN)_%.lib: $(HANDOFF_WORK)/$(SLICE_DESIGN)_%.lib scripts/handoff/liberty_supplies.py
+	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	python3 scripts/handoff/liberty_supplies.py --lib $< --power $(HANDOFF_POWER_cfe_slice) \
+	  --ground $(HANDOFF_GROUND) --report $(HANDOFF_REPORTS)/$(SLICE_DESIGN)_$*.lib.rpt --out $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF_TOP)/$(TOP_DESIGN)_%.lib: $(HANDOFF_WORK)/$(TOP_DESIGN)_%.lib $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv \
+                                    scripts/handoff/liberty_supplies.py
+	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	python3 scripts/handoff/liberty_supplies.py --lib $< --power $(HANDOFF_POWER_cfe_top) \
+	  --ground $(HANDOFF_GROUND) --ports $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv \
+	  --report $(HANDOFF_REPORTS)/$(TOP_DESIGN)_$*.lib.rpt --out $@.tmp
+	mv $@.tmp $@
+
+HANDOFF_MODEL_WORK = $(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_WORK)/$(SLICE_DESIGN)_$(corner).lib $(HANDOFF_WORK)/$(TOP_DESIGN)_$(corner).lib)
+.SECONDARY: $(HANDOFF_MODEL_WORK)
+
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_SLICE)/$(SLICE_DESIGN)_$(corner).lib $(HANDOFF_TOP)/$(TOP_DESIGN)_$(corner).lib)
+
+# ============================================================================
+# Read-back
+# ============================================================================
+HANDOFF_LEFS = $(HANDOFF_SLICE)/$(SLICE_DESIGN).lef $(HANDOFF_TOP)/$(TOP_DESIGN).lef
+
+$(HANDOFF_REPORTS)/read_back.rpt: $(HANDOFF_LEFS) $(HANDOFF_LIBS) flow/handoff/read_back.tcl
+	@mkdir -p $(@D)
+	$(call handoff_layout,cfe_slice,HANDOFF_LEFS='$(HANDOFF_LEFS)' HANDOFF_LIBS='$(HANDOFF_LIBS)' \
+	  HANDOFF_REPORT=$@,flow/handoff/read_back.tcl,read_back)
+
+# ============================================================================
+# SDC
+# ============================================================================
+# One file per mode and level, written from a timed session and then read
+# back alone in a fresh one, whose slacks must match.
+HANDOFF_NETLIST_cfe_slice = $(HANDOFF_SLICE)/$(SLICE_DESIGN).v
+HANDOFF_NETLIST_cfe_top   = $(HANDOFF_TOP)/$(TOP_DESIGN).v
+
+# $(call handoff_sdc_env,DESIGN,MODE)
+handoff_sdc_env = HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(1)) \
+  HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)) HANDOFF_MODE_SDC='$(HANDOFF_SDC_$(1)_$(2))' \
+  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc HANDOFF_SLACKS=$(HANDOFF_REPORTS)/$(1)_$(2).slacks
+
+# $(call handoff_sdc_rules,DESIGN,MODE)
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_REPORTS)/$(1)_$(2).slacks &: $(HANDOFF_NETLIST_$(1)) \
+    $(HANDOFF_SPEF_$(1)) $(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_SDC_$(1)_func) flow/handoff/sdc_write.tcl \
+    $$(HANDOFF_TCL)
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_REPORTS)
+	$$(call handoff_layout,$(1),$$(call handoff_sdc_env,$(1),$(2)),flow/handoff/sdc_write.tcl,sdc_$(1)_$(2))
+
+$(HANDOFF_REPORTS)/$(1)_$(2).sdc.rpt: $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_REPORTS)/$(1)_$(2).slacks \
+    flow/handoff/sdc_check.tcl
+	$$(call handoff_layout,$(1),$$(call handoff_sdc_env,$(1),$(2)) HANDOFF_REPORT=$$@.tmp, \
+	  flow/handoff/sdc_check.tcl,sdc_check_$(1)_$(2))
+	mv $$@.tmp $$@
+endef
+$(foreach design,$(SLICE_DESIGN) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES), \
+  $(eval $(call handoff_sdc_rules,$(design),$(mode)))))
+
+HANDOFF_SDCS = $(foreach design,$(SLICE_DESIGN) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES), \
+  $(HANDOFF)/$(design)/$(design)_$(mode).sdc))
+HANDOFF_SDC_CHECKS = $(foreach design,$(SLICE_DESIGN) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES), \
+  $(HANDOFF_REPORTS)/$(design)_$(mode).sdc.rpt))
+
+# ============================================================================
+# UPF
+# ============================================================================
+$(HANDOFF_TOP)/$(TOP_DESIGN).upf: upf/cfe_top.upf $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv \
+                                  scripts/handoff/check_upf.py
+	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	python3 scripts/handoff/check_upf.py --upf $< --ports $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv \
+	  --report $(HANDOFF_REPORTS)/upf.rpt
+	cp $< $@
+
+# ============================================================================
+# All views
+# ============================================================================
+HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_TOP)/$(TOP_DESIGN)_pg.v \
+  $(HANDOFF_SPEF_cfe_slice) $(HANDOFF_SPEF_cfe_top) $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
+  $(HANDOFF_TOP)/$(TOP_DESIGN).upf
+
+HANDOFF_CHECKS = $(HANDOFF_REPORTS)/gds.rpt $(HANDOFF_REPORTS)/read_back.rpt $(HANDOFF_SDC_CHECKS)
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@cd $(HANDOFF) && find $(SLICE_DESIGN) $(TOP_DESIGN) -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+	@echo "hand-off views in $(HANDOFF)"
+
+# ============================================================================
+# Checks on bad inputs
+# ============================================================================
+# Every check must fail here, each on one bad copy of its input: slice
+# constraints without the output delay of ev_ready and with 1 ps more setup
+# uncertainty, a port on two supplies, a bump moved off its straps, a UPF
+# without the supply of scan_out and a top stream with one slice too few.
+HANDOFF_BAD = $(HANDOFF)/bad
+
+# $(call handoff_must_fail,NAME,EXPECTED MESSAGE,COMMAND): the command must
+# fail, and for the expected reason
+define handoff_must_fail
+	@if $(3) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  echo "handoff-selftest: $(1): the check passed a bad input"; exit 1; \
+	fi; \
+	grep -m1 -e '$(2)' $(HANDOFF_BAD)/$(1).log > /dev/null \
+	  || { tail -5 $(HANDOFF_BAD)/$(1).log; echo "handoff-selftest: $(1): failed, but not on '$(2)'"; exit 1; }; \
+	echo "handoff-selftest: $(1): $$(grep -m1 -e '$(2)' $(HANDOFF_BAD)/$(1).log)"
+endef
+
+handoff_bad_sdc = $(HANDOFF_ENV_cfe_slice) $(call handoff_sdc_env,cfe_slice,func) \
+  HANDOFF_SDC=$(HANDOFF_BAD)/$(1).sdc HANDOFF_REPORT=$(HANDOFF_BAD)/$(1).rpt $(PNR) flow/handoff/sdc_check.tcl
+
+handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
+	@mkdir -p $(HANDOFF_BAD)
+	sed '/set_output_delay.*{ev_ready}/d' $(HANDOFF_SLICE)/$(SLICE_DESIGN)_func.sdc > $(HANDOFF_BAD)/sdc_output_delay.sdc
+	sed 's/^set_clock_uncertainty -setup 25.0000 clk$$/set_clock_uncertainty -setup 26.0000 clk/' \
+	  $(HANDOFF_SLICE)/$(SLICE_DESIGN)_func.sdc > $(HANDOFF_BAD)/sdc_uncertainty.sdc
+	sed 's/^clk,input,VDD,/clk,input,VDD VDD_P23,/' $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv > $(HANDOFF_BAD)/ports.csv
+	sed '2s/^VDD,/VDD_P23,/' $(TOP)/bumps.csv > $(HANDOFF_BAD)/bumps.csv
+	sed '/-ports {scan_out}/d' upf/cfe_top.upf > $(HANDOFF_BAD)/cfe_top.upf
+	$(call handoff_must_fail,sdc_output_delay,FAIL: unconstrained,$(call handoff_bad_sdc,sdc_output_delay))
+	$(call handoff_must_fail,sdc_uncertainty,FAIL: setup differs,$(call handoff_bad_sdc,sdc_uncertainty))
+	$(call handoff_must_fail,liberty,clk reaches VDD VDD_P23,python3 scripts/handoff/liberty_supplies.py \
+	  --lib $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib --power $(HANDOFF_POWER_cfe_top) --ground $(HANDOFF_GROUND) \
+	  --ports $(HANDOFF_BAD)/ports.csv --report $(HANDOFF_BAD)/liberty.rpt --out $(HANDOFF_BAD)/liberty.lib)
+	$(call handoff_must_fail,lef,lands on no VDD_P23 strap,python3 scripts/handoff/top_lef.py \
+	  --abstract $(HANDOFF_WORK)/$(TOP_DESIGN).abstract.lef --straps $(HANDOFF_WORK)/$(TOP_DESIGN).straps.csv \
+	  --outline $(HANDOFF_WORK)/$(TOP_DESIGN).outline.csv --ports $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv \
+	  --bumps $(HANDOFF_BAD)/bumps.csv --report $(HANDOFF_BAD)/lef.rpt --out $(HANDOFF_BAD)/lef.lef)
+	$(call handoff_must_fail,upf,port scan_out has 0 supply,python3 scripts/handoff/check_upf.py \
+	  --upf $(HANDOFF_BAD)/cfe_top.upf --ports $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv \
+	  --report $(HANDOFF_BAD)/upf.rpt)
+	$(call handoff_must_fail,gds,copies of cfe_slice placed,python3 scripts/handoff/check_gds.py \
+	  --top $(HANDOFF_TOP)/$(TOP_DESIGN).gds --block $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds --instances 3 \
+	  --report $(HANDOFF_BAD)/gds.rpt)
