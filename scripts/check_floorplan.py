@@ -241,9 +241,9 @@ def check_top(design, sizes, settings, report):
     slice_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in slices)
     area = width * height - slice_area - KEEPOUT * KEEPOUT
     util = (cells + macros) / area
-    report.info("utilization", f"({cells:.1f} cells + {macros:.1f} SRAM) / ({width * height:.1f} die - "
+    report.line(util >= UTIL_TARGET, "utilization", f"({cells:.1f} cells + {macros:.1f} SRAM) / ({width * height:.1f} die - "
                 f"{slice_area:.1f} slices - {KEEPOUT * KEEPOUT:.0f} keep-out) = {100 * util:.1f}% "
-                f"(target {100 * UTIL_TARGET:.0f}%, out of reach in a 2:1 single-row die)")
+                f"(at least {100 * UTIL_TARGET:.0f}%)")
     strip = float(settings["strip_rows"]) * 0.27
     report.line(abs(slices[0][1] - strip) < 0.01, "south strip", f"slices stand {slices[0][1]:.3f} um above the south edge ({strip:.3f} um planned)")
 
