@@ -81,3 +81,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Faults
+[[fault]]
+patch = "tests/faults/slice_late_forward_select.patch"
+fails = "bench"

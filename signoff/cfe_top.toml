@@ -232,3 +232,25 @@ sources.VSS = [
   ["M9", 326.419, 159.167], ["M9", 326.419, 164.500], ["M9", 326.419, 169.833],
   ["M9", 332.717, 159.167], ["M9", 332.717, 164.500], ["M9", 332.717, 169.833],
 ]
+
+# Faults
+# The testbench sees only the scan outputs of slices 2 and 3, which the
+# slice RTL ties to 0. A missing clamp is found instead by the power-off run
+# on the top RTL and the slice netlist, which forces the slice outputs
+# unknown while VDD_P23 is off.
+[[fault]]
+patch   = "tests/faults/top_slice3_clamp_bypass.patch"
+needs   = ["build/slice/final.v"]
+command = "make power-off-sim GATE_TOP_NETLIST="
+says    = "always-on bits turned unknown"
+
+# Crossings are searched in the netlist of files.def, so the patched RTL is
+# synthesized and floorplanned and that database stands in for the layout.
+[[fault]]
+patch = "tests/faults/top_isolate_unsynchronized.patch"
+build = "make top-floorplan && cp build/top/2_1_floorplan.def build/top/final.def"
+fails = "crossings:synchroniser/pmc_p23_off_req"
+
+[[fault]]
+patch = "tests/faults/top_drain_early_idle.patch"
+fails = "bench:run/test=power"
