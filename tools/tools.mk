@@ -3,7 +3,7 @@
 # ============================================================================
 # Every rule outside tools/ runs these variables, never a tool by name.
 
-THREADS       ?= 4
+THREADS       ?= 8
 TOOLS_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # ----------------------------------------------------------------------------
