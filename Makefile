@@ -73,7 +73,7 @@ signoff-top: signoff-slice
 	$(SIGNOFF) run signoff/cfe_top.toml
 
 own-checks: floorplan-check
-	$(MAKE) --no-print-directory gate-sims top-flat-timing
+	$(MAKE) --no-print-directory top-check-final gate-sims top-flat-timing
 
 signoff:
 	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top own-checks

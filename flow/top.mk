@@ -44,7 +44,7 @@ TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
   CELL_GDS='$(CELL_GDS)' THREADS=$(THREADS)
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-ir top-cts top-grt \
-        top-route top-final top-gds top-image top-routed-image top-check top-power-sources top-early \
+        top-route top-final top-gds top-image top-routed-image top-check top-check-final top-power-sources top-early \
         top-early-placed top-flat-timing
 
 # ============================================================================
@@ -161,11 +161,24 @@ runs/cfe_top_routed.png: $(TOP)/6_final.odb flow/top/image.tcl
 	  > $(TOP)/logs/image_routed.log 2>&1 || { tail -20 $(TOP)/logs/image_routed.log; exit 1; }
 top-routed-image: runs/cfe_top_routed.png
 
+# Picture of any stage's DEF for a run record:
+# make top-picture PICTURE_DEF=FILE.def PICTURE=runs/NAME.png
+.PHONY: top-picture
+top-picture:
+	$(TOP_ENV) IMAGE_DEF=$(PICTURE_DEF) IMAGE_FILE=$(abspath $(PICTURE)) IMAGE_WIDTH=560 $(DRAW) flow/top/image.tcl \
+	  > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
 top-check: $(TOP)/3_3_place.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/3_3_place.def --settings $(TOP_SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 	python3 scripts/power_sources.py --check --bumps $(TOP)/bumps.csv --def $(TOP)/3_3_place.def \
 	  --config signoff/cfe_top.toml
+
+# The same rules on the routed top, where repair could still have merged or
+# buffered a clamp
+top-check-final: $(TOP)/6_final.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/final.def --settings $(TOP_SETTINGS) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 
 # Sign-off feed points under the bump pads, written into the configuration
 top-power-sources: $(TOP)/6_final.odb

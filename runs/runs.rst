@@ -21,6 +21,10 @@ T2-SO     cfe_top     signoff  +30.1       0     +8.2       --        0    10,13
 T3        cfe_top     routed   +28.4       0     +10.7      0         0    10,132  top_signoff.rst
 T3-SO     cfe_top     signoff  +51.0       0     +8.2       --        0    10,132  top_signoff.rst
 T4-SO     cfe_top     signoff  +9.9        0     +10.0      --        0    10,102  top_signoff.rst
+A1        cfe_top     grt      +26.8 (pl)  --    --         6% >115%  --   9,748   top_outline.rst
+A2        cfe_top     route    -4.0 (grt)  --    +9.8       0         72   9,748   top_outline.rst
+A3        cfe_top     routed   -2.2        --    +7.6       0         0    --      top_outline.rst
+T6        cfe_top     routed   +3.8        --    +10.5      0         0    10,154  top_outline.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -38,3 +42,10 @@ RTL change followed it, with the reason from T3-SO's gatesim failure: the
 slice reset registers of the top are now cleared by the core reset at once
 (commit 5f949fc). Run T4 rebuilds the top with it, and its whole sign-off
 T4-SO gave SIGNOFF PASS.
+
+A second RTL change, for the scan patterns that the isolation register hid,
+lets the clamps pass while ``scan_en`` is high (commit 537e3d0). A1 to A3
+are the three layouts tried at the outline goal, and T6 is A3 with the
+isolation register held beside its ready clamps, the layout that the flow
+now builds. A1 and A2 stopped where their figures end (pl: at placement,
+grt: at global routing).

@@ -163,74 +163,74 @@ reason = "scan data into the slices' chains, which move only in shift mode; the 
 # bump map and the layout, never by hand.
 [power]
 sources.VDD = [
-  ["M9", 27.264, 9.167], ["M9", 27.264, 14.500], ["M9", 27.264, 19.833],
-  ["M9", 33.562, 9.167], ["M9", 33.562, 14.500], ["M9", 33.562, 19.833],
-  ["M9", 27.264, 109.167], ["M9", 27.264, 114.500], ["M9", 27.264, 119.833],
-  ["M9", 33.562, 109.167], ["M9", 33.562, 114.500], ["M9", 33.562, 119.833],
-  ["M9", 77.648, 59.167], ["M9", 77.648, 64.500], ["M9", 77.648, 69.833],
-  ["M9", 83.946, 59.167], ["M9", 83.946, 64.500], ["M9", 83.946, 69.833],
-  ["M9", 77.648, 159.167], ["M9", 77.648, 164.500], ["M9", 77.648, 169.833],
-  ["M9", 83.946, 159.167], ["M9", 83.946, 164.500], ["M9", 83.946, 169.833],
-  ["M9", 121.734, 9.167], ["M9", 121.734, 14.500], ["M9", 121.734, 19.833],
-  ["M9", 128.032, 9.167], ["M9", 128.032, 14.500], ["M9", 128.032, 19.833],
-  ["M9", 134.330, 9.167], ["M9", 134.330, 14.500], ["M9", 134.330, 19.833],
-  ["M9", 121.734, 109.167], ["M9", 121.734, 114.500], ["M9", 121.734, 119.833],
-  ["M9", 128.032, 109.167], ["M9", 128.032, 114.500], ["M9", 128.032, 119.833],
-  ["M9", 134.330, 109.167], ["M9", 134.330, 114.500], ["M9", 134.330, 119.833],
-  ["M9", 172.118, 159.167], ["M9", 172.118, 164.500], ["M9", 172.118, 169.833],
-  ["M9", 178.416, 159.167], ["M9", 178.416, 164.500], ["M9", 178.416, 169.833],
-  ["M9", 184.714, 159.167], ["M9", 184.714, 164.500], ["M9", 184.714, 169.833],
-  ["M9", 272.886, 159.167], ["M9", 272.886, 164.500], ["M9", 272.886, 169.833],
-  ["M9", 279.184, 159.167], ["M9", 279.184, 164.500], ["M9", 279.184, 169.833],
-  ["M9", 285.482, 159.167], ["M9", 285.482, 164.500], ["M9", 285.482, 169.833],
-  ["M9", 323.270, 9.167], ["M9", 323.270, 14.500], ["M9", 323.270, 19.833],
-  ["M9", 329.568, 9.167], ["M9", 329.568, 14.500], ["M9", 329.568, 19.833],
-  ["M9", 323.270, 109.167], ["M9", 323.270, 114.500], ["M9", 323.270, 119.833],
-  ["M9", 329.568, 109.167], ["M9", 329.568, 114.500], ["M9", 329.568, 119.833],
+  ["M9", 16.065, 6.167], ["M9", 16.065, 11.500], ["M9", 16.065, 16.833],
+  ["M9", 22.365, 6.167], ["M9", 22.365, 11.500], ["M9", 22.365, 16.833],
+  ["M9", 28.665, 6.167], ["M9", 28.665, 11.500], ["M9", 28.665, 16.833],
+  ["M9", 16.065, 106.167], ["M9", 16.065, 111.500], ["M9", 16.065, 116.833],
+  ["M9", 22.365, 106.167], ["M9", 22.365, 111.500], ["M9", 22.365, 116.833],
+  ["M9", 28.665, 106.167], ["M9", 28.665, 111.500], ["M9", 28.665, 116.833],
+  ["M9", 66.465, 56.167], ["M9", 66.465, 61.500], ["M9", 66.465, 66.833],
+  ["M9", 72.765, 56.167], ["M9", 72.765, 61.500], ["M9", 72.765, 66.833],
+  ["M9", 79.065, 56.167], ["M9", 79.065, 61.500], ["M9", 79.065, 66.833],
+  ["M9", 66.465, 156.167], ["M9", 66.465, 161.500], ["M9", 66.465, 166.833],
+  ["M9", 72.765, 156.167], ["M9", 72.765, 161.500], ["M9", 72.765, 166.833],
+  ["M9", 79.065, 156.167], ["M9", 79.065, 161.500], ["M9", 79.065, 166.833],
+  ["M9", 116.865, 6.167], ["M9", 116.865, 11.500], ["M9", 116.865, 16.833],
+  ["M9", 123.165, 6.167], ["M9", 123.165, 11.500], ["M9", 123.165, 16.833],
+  ["M9", 129.465, 6.167], ["M9", 129.465, 11.500], ["M9", 129.465, 16.833],
+  ["M9", 116.865, 106.167], ["M9", 116.865, 111.500], ["M9", 116.865, 116.833],
+  ["M9", 123.165, 106.167], ["M9", 123.165, 111.500], ["M9", 123.165, 116.833],
+  ["M9", 129.465, 106.167], ["M9", 129.465, 111.500], ["M9", 129.465, 116.833],
+  ["M9", 167.265, 156.167], ["M9", 167.265, 161.500], ["M9", 167.265, 166.833],
+  ["M9", 173.565, 156.167], ["M9", 173.565, 161.500], ["M9", 173.565, 166.833],
+  ["M9", 179.865, 156.167], ["M9", 179.865, 161.500], ["M9", 179.865, 166.833],
+  ["M9", 268.065, 156.167], ["M9", 268.065, 161.500], ["M9", 268.065, 166.833],
+  ["M9", 274.365, 156.167], ["M9", 274.365, 161.500], ["M9", 274.365, 166.833],
+  ["M9", 318.465, 6.167], ["M9", 318.465, 11.500], ["M9", 318.465, 16.833],
+  ["M9", 324.765, 6.167], ["M9", 324.765, 11.500], ["M9", 324.765, 16.833],
+  ["M9", 318.465, 106.167], ["M9", 318.465, 111.500], ["M9", 318.465, 116.833],
+  ["M9", 324.765, 106.167], ["M9", 324.765, 111.500], ["M9", 324.765, 116.833],
 ]
 sources.VDD_P23 = [
-  ["M9", 172.118, 59.167], ["M9", 172.118, 64.500], ["M9", 172.118, 69.833],
-  ["M9", 178.416, 59.167], ["M9", 178.416, 64.500], ["M9", 178.416, 69.833],
-  ["M9", 184.714, 59.167], ["M9", 184.714, 64.500], ["M9", 184.714, 69.833],
-  ["M9", 222.502, 9.167], ["M9", 222.502, 14.500], ["M9", 222.502, 19.833],
-  ["M9", 228.800, 9.167], ["M9", 228.800, 14.500], ["M9", 228.800, 19.833],
-  ["M9", 235.098, 9.167], ["M9", 235.098, 14.500], ["M9", 235.098, 19.833],
-  ["M9", 222.502, 109.167], ["M9", 222.502, 114.500], ["M9", 222.502, 119.833],
-  ["M9", 228.800, 109.167], ["M9", 228.800, 114.500], ["M9", 228.800, 119.833],
-  ["M9", 235.098, 109.167], ["M9", 235.098, 114.500], ["M9", 235.098, 119.833],
-  ["M9", 272.886, 59.167], ["M9", 272.886, 64.500], ["M9", 272.886, 69.833],
-  ["M9", 279.184, 59.167], ["M9", 279.184, 64.500], ["M9", 279.184, 69.833],
-  ["M9", 285.482, 59.167], ["M9", 285.482, 64.500], ["M9", 285.482, 69.833],
+  ["M9", 167.265, 56.167], ["M9", 167.265, 61.500], ["M9", 167.265, 66.833],
+  ["M9", 173.565, 56.167], ["M9", 173.565, 61.500], ["M9", 173.565, 66.833],
+  ["M9", 179.865, 56.167], ["M9", 179.865, 61.500], ["M9", 179.865, 66.833],
+  ["M9", 217.665, 6.167], ["M9", 217.665, 11.500], ["M9", 217.665, 16.833],
+  ["M9", 223.965, 6.167], ["M9", 223.965, 11.500], ["M9", 223.965, 16.833],
+  ["M9", 217.665, 106.167], ["M9", 217.665, 111.500], ["M9", 217.665, 116.833],
+  ["M9", 223.965, 106.167], ["M9", 223.965, 111.500], ["M9", 223.965, 116.833],
+  ["M9", 268.065, 56.167], ["M9", 268.065, 61.500], ["M9", 268.065, 66.833],
+  ["M9", 274.365, 56.167], ["M9", 274.365, 61.500], ["M9", 274.365, 66.833],
 ]
 sources.VSS = [
-  ["M9", 24.115, 59.167], ["M9", 24.115, 64.500], ["M9", 24.115, 69.833],
-  ["M9", 30.413, 59.167], ["M9", 30.413, 64.500], ["M9", 30.413, 69.833],
-  ["M9", 24.115, 159.167], ["M9", 24.115, 164.500], ["M9", 24.115, 169.833],
-  ["M9", 30.413, 159.167], ["M9", 30.413, 164.500], ["M9", 30.413, 169.833],
-  ["M9", 74.499, 9.167], ["M9", 74.499, 14.500], ["M9", 74.499, 19.833],
-  ["M9", 80.797, 9.167], ["M9", 80.797, 14.500], ["M9", 80.797, 19.833],
-  ["M9", 74.499, 109.167], ["M9", 74.499, 114.500], ["M9", 74.499, 119.833],
-  ["M9", 80.797, 109.167], ["M9", 80.797, 114.500], ["M9", 80.797, 119.833],
-  ["M9", 124.883, 59.167], ["M9", 124.883, 64.500], ["M9", 124.883, 69.833],
-  ["M9", 131.181, 59.167], ["M9", 131.181, 64.500], ["M9", 131.181, 69.833],
-  ["M9", 124.883, 159.167], ["M9", 124.883, 164.500], ["M9", 124.883, 169.833],
-  ["M9", 131.181, 159.167], ["M9", 131.181, 164.500], ["M9", 131.181, 169.833],
-  ["M9", 175.267, 9.167], ["M9", 175.267, 14.500], ["M9", 175.267, 19.833],
-  ["M9", 181.565, 9.167], ["M9", 181.565, 14.500], ["M9", 181.565, 19.833],
-  ["M9", 175.267, 109.167], ["M9", 175.267, 114.500], ["M9", 175.267, 119.833],
-  ["M9", 181.565, 109.167], ["M9", 181.565, 114.500], ["M9", 181.565, 119.833],
-  ["M9", 225.651, 59.167], ["M9", 225.651, 64.500], ["M9", 225.651, 69.833],
-  ["M9", 231.949, 59.167], ["M9", 231.949, 64.500], ["M9", 231.949, 69.833],
-  ["M9", 225.651, 159.167], ["M9", 225.651, 164.500], ["M9", 225.651, 169.833],
-  ["M9", 231.949, 159.167], ["M9", 231.949, 164.500], ["M9", 231.949, 169.833],
-  ["M9", 276.035, 9.167], ["M9", 276.035, 14.500], ["M9", 276.035, 19.833],
-  ["M9", 282.333, 9.167], ["M9", 282.333, 14.500], ["M9", 282.333, 19.833],
-  ["M9", 276.035, 109.167], ["M9", 276.035, 114.500], ["M9", 276.035, 119.833],
-  ["M9", 282.333, 109.167], ["M9", 282.333, 114.500], ["M9", 282.333, 119.833],
-  ["M9", 326.419, 59.167], ["M9", 326.419, 64.500], ["M9", 326.419, 69.833],
-  ["M9", 332.717, 59.167], ["M9", 332.717, 64.500], ["M9", 332.717, 69.833],
-  ["M9", 326.419, 159.167], ["M9", 326.419, 164.500], ["M9", 326.419, 169.833],
-  ["M9", 332.717, 159.167], ["M9", 332.717, 164.500], ["M9", 332.717, 169.833],
+  ["M9", 19.215, 56.167], ["M9", 19.215, 61.500], ["M9", 19.215, 66.833],
+  ["M9", 25.515, 56.167], ["M9", 25.515, 61.500], ["M9", 25.515, 66.833],
+  ["M9", 19.215, 156.167], ["M9", 19.215, 161.500], ["M9", 19.215, 166.833],
+  ["M9", 25.515, 156.167], ["M9", 25.515, 161.500], ["M9", 25.515, 166.833],
+  ["M9", 69.615, 6.167], ["M9", 69.615, 11.500], ["M9", 69.615, 16.833],
+  ["M9", 75.915, 6.167], ["M9", 75.915, 11.500], ["M9", 75.915, 16.833],
+  ["M9", 69.615, 106.167], ["M9", 69.615, 111.500], ["M9", 69.615, 116.833],
+  ["M9", 75.915, 106.167], ["M9", 75.915, 111.500], ["M9", 75.915, 116.833],
+  ["M9", 120.015, 56.167], ["M9", 120.015, 61.500], ["M9", 120.015, 66.833],
+  ["M9", 126.315, 56.167], ["M9", 126.315, 61.500], ["M9", 126.315, 66.833],
+  ["M9", 120.015, 156.167], ["M9", 120.015, 161.500], ["M9", 120.015, 166.833],
+  ["M9", 126.315, 156.167], ["M9", 126.315, 161.500], ["M9", 126.315, 166.833],
+  ["M9", 170.415, 6.167], ["M9", 170.415, 11.500], ["M9", 170.415, 16.833],
+  ["M9", 176.715, 6.167], ["M9", 176.715, 11.500], ["M9", 176.715, 16.833],
+  ["M9", 170.415, 106.167], ["M9", 170.415, 111.500], ["M9", 170.415, 116.833],
+  ["M9", 176.715, 106.167], ["M9", 176.715, 111.500], ["M9", 176.715, 116.833],
+  ["M9", 220.815, 56.167], ["M9", 220.815, 61.500], ["M9", 220.815, 66.833],
+  ["M9", 227.115, 56.167], ["M9", 227.115, 61.500], ["M9", 227.115, 66.833],
+  ["M9", 220.815, 156.167], ["M9", 220.815, 161.500], ["M9", 220.815, 166.833],
+  ["M9", 227.115, 156.167], ["M9", 227.115, 161.500], ["M9", 227.115, 166.833],
+  ["M9", 271.215, 6.167], ["M9", 271.215, 11.500], ["M9", 271.215, 16.833],
+  ["M9", 277.515, 6.167], ["M9", 277.515, 11.500], ["M9", 277.515, 16.833],
+  ["M9", 271.215, 106.167], ["M9", 271.215, 111.500], ["M9", 271.215, 116.833],
+  ["M9", 277.515, 106.167], ["M9", 277.515, 111.500], ["M9", 277.515, 116.833],
+  ["M9", 321.615, 56.167], ["M9", 321.615, 61.500], ["M9", 321.615, 66.833],
+  ["M9", 327.915, 56.167], ["M9", 327.915, 61.500], ["M9", 327.915, 66.833],
+  ["M9", 321.615, 156.167], ["M9", 321.615, 161.500], ["M9", 321.615, 166.833],
+  ["M9", 327.915, 156.167], ["M9", 327.915, 161.500], ["M9", 327.915, 166.833],
 ]
 
 # Faults

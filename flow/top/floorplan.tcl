@@ -56,66 +56,62 @@ lassign [master_size $ipv6_ram_master] ipv6_w  ipv6_h
 lassign [master_size $mac_ram_master]  mac_w   mac_h
 
 # ----------------------------------------------------------------------------
-# Heights
+# Die
 # ----------------------------------------------------------------------------
-set strip_h [expr {$strip_rows * $row_h}]
+# The die holds the four slices, the keep-out, and the top's own cells and
+# SRAMs at the starting utilization. Cells grow from synthesis to placement
+# by scan, port buffers and repair.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set ram_area     [expr {$path_w * $path_h + $ipv6_w * $ipv6_h + $mac_w * $mac_h}]
+set keepout_area [expr {$keepout_size * $keepout_size}]
+set top_area     [expr {($cell_area * $cell_growth + $ram_area) / $top_utilization}]
+set die_area     [expr {4 * $slice_w * $slice_h + $keepout_area + $top_area}]
 
-# The band carries the record links and register bus on its horizontal
-# layers at the given track use, so its height follows from the wire count.
+set die_h [expr {floor(sqrt($die_area / $aspect_ratio) / $row_h + 1e-9) * $row_h}]
+set die_w [expr {floor($aspect_ratio * $die_h / $site_w + 1e-9) * $site_w}]
+
+# ----------------------------------------------------------------------------
+# Strip, band and column
+# ----------------------------------------------------------------------------
+# The band takes the height left above the slices. It must carry the record
+# links, the register bus and the builder's spill on its horizontal layers
+# at the given track use.
+set strip_h [expr {$strip_rows * $row_h}]
+set band_h  [expr {$die_h - $strip_h - $slice_h}]
+
 set tracks_per_um 0.0
 foreach name $band_layers {
   set layer [$tech findLayer $name]
   set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [$layer getPitch]]}]
 }
-set band_h [snap_up [expr {$band_wires / ($band_track_use * $tracks_per_um)}] $row_h]
-
-set row_stack_h [expr {$strip_h + $slice_h + $band_h}]
-set path_stack_h [expr {$path_h + $macro_halo}]
-
-# ----------------------------------------------------------------------------
-# Builder column
-# ----------------------------------------------------------------------------
-set builder_area 0.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  foreach unit $builder_units {
-    if {[string match "${unit}\[./\]*" $name] && ![[$inst getMaster] isBlock]} {
-      set builder_area [expr {$builder_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
-      break
-    }
-  }
-}
-if {$builder_area == 0.0} {
-  set builder_area $builder_area_estimate
-  puts "floorplan: builder cell area estimated at $builder_area um2"
-}
-set ram_area [expr {$path_w * $path_h + $ipv6_w * $ipv6_h + $mac_w * $mac_h}]
-set keepout_area [expr {$keepout_size * $keepout_size}]
+set band_need [expr {$band_wires / ($band_track_use * $tracks_per_um)}]
 
 # The column must hold the return-path SRAM west of the keep-out, and the
-# lookup channel, the peer SRAMs and some logic east of it.
+# lookup channel with the peer SRAMs east of it.
+set row_w        [expr {4 * $slice_w + 4 * $channel_width}]
+set column_w     [expr {$die_w - $row_w}]
 set column_least [expr {$macro_halo + $path_w + $lookup_channel + $ipv6_w + 2 * $macro_halo}]
 set column_least [expr {max($column_least, $macro_halo + $path_w + $macro_halo + $keepout_size)}]
 
-# ----------------------------------------------------------------------------
-# Die
-# ----------------------------------------------------------------------------
-set row_w [expr {4 * $slice_w + 4 * $channel_width}]
-set die_h [snap_up [expr {max($row_stack_h, $path_stack_h)}] $row_h]
-while 1 {
-  set die_w [snap_up [expr {$aspect_ratio * $die_h}] $site_w]
-  set column_w [expr {$die_w - $row_w}]
-  set column_need [expr {($builder_area / $builder_util + $ram_area + $keepout_area) / $die_h}]
-  if {$column_w >= max($column_least, $column_need)} {
-    break
-  }
-  set die_h [expr {$die_h + $row_h}]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2), slice %.3f x %.3f um" $die_w $die_h [expr {$die_w * $die_h}] $slice_w $slice_h]
+puts [format "floorplan: top cells %.1f um2 synthesized, SRAMs %.1f um2, own area %.1f um2" $cell_area $ram_area $top_area]
+puts [format "floorplan: strip %.3f um, band %.3f um (wires need %.3f), column %.3f um (least %.3f)" \
+  $strip_h $band_h $band_need $column_w $column_least]
+if {$band_h < $band_need} {
+  error "floorplan: the band is lower than its wires need"
 }
-set band_h [expr {$die_h - $strip_h - $slice_h}]
-
-puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um" $die_w $die_h $slice_w $slice_h]
-puts [format "floorplan: strip %.3f um, band %.3f um, column %.3f um (least %.3f, by area %.3f)" \
-  $strip_h $band_h $column_w $column_least $column_need]
+if {$column_w < $column_least} {
+  error "floorplan: the builder column is narrower than its SRAMs and the keep-out"
+}
+if {$die_h < $path_h + $macro_halo} {
+  error "floorplan: the die is lower than the return-path SRAM"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h] -site $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -159,10 +155,12 @@ set column_x [expr {$die_w - $column_w}]
 set path_x [snap_up [expr {$column_x + $macro_halo}] $site_w]
 place_macro -macro_name [inst_of_master $path_ram_master] -location [list $path_x 0] -orientation MY -exact
 
-# Peer SRAMs keep their pins west, facing the return-path SRAM across the channel.
+# Peer SRAMs keep their pins west, facing the return-path SRAM across the
+# channel. They stand on the keep-out, so that the band's wires into the
+# column spread out over the free rows at its north end.
 set peer_x  [snap_up [expr {$path_x + $path_w + $lookup_channel}] $site_w]
-set ipv6_y  [expr {floor(($die_h - $ipv6_h) / $pin_step_y) * $pin_step_y}]
-set mac_y   [expr {floor(($ipv6_y - $macro_halo - $mac_h) / $pin_step_y) * $pin_step_y}]
+set mac_y   [snap_up [expr {$keepout_size + $macro_halo}] $pin_step_y]
+set ipv6_y  [snap_up [expr {$mac_y + $mac_h + $macro_halo}] $pin_step_y]
 place_macro -macro_name [inst_of_master $ipv6_ram_master] -location [list $peer_x $ipv6_y] -orientation R0 -exact
 place_macro -macro_name [inst_of_master $mac_ram_master]  -location [list $peer_x $mac_y]  -orientation R0 -exact
 

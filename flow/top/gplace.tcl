@@ -32,8 +32,81 @@ foreach port [get_ports -filter "direction == input"] {
   insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_net
   lappend added [get_full_name $port]
 }
+
+# The clamps of slices 2 and 3 are kept from repair, so buffer_ports leaves
+# the scan outputs that they drive. Those get their buffer here, with the
+# clamp released for the insertion alone.
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -of_objects $port]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  if {[string match BUF* [get_property [get_cells -of_objects $drivers] ref_name]]} continue
+  set driver [get_cells -of_objects $drivers]
+  unset_dont_touch $driver
+  insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_net
+  set_dont_touch $driver
+  lappend added [get_full_name $port]
+}
 puts "place: port buffers added on [join $added {, }]"
 
+# ----------------------------------------------------------------------------
+# Stream output registers at their pins
+# ----------------------------------------------------------------------------
+# Each register that drives a stream output, through its port buffer, is
+# held beside its pin during global placement, so that the 580 wires from
+# the builder fan out over the SRAMs and not down the strip beside the edge.
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set die_x [[$block getDieArea] xMax]
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return ""
+}
+set held {}
+foreach port [$block getBTerms] {
+  if {![string match m_axis_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
+  set driver [driver_of [$port getNet]]
+  if {$driver eq ""} continue
+  # Back through the port buffer and the inverter behind a scan flop's QN
+  set inst [$driver getInst]
+  for {set step 0} {$step < 3 && ![[$inst getMaster] isSequential]} {incr step} {
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { lappend inputs [$term getNet] }
+    }
+    if {[llength $inputs] != 1 || [set driver [driver_of [lindex $inputs 0]]] eq ""} break
+    set inst [$driver getInst]
+  }
+  if {![[$inst getMaster] isSequential] || [$inst getPlacementStatus] eq "FIRM"} continue
+  lassign [[$port getBBox] yMin] pin_y
+  set row [expr {int($pin_y / ($row_h_um * $dbu))}]
+  set lane [expr {[llength $held] % $stream_lanes}]
+  set x [expr {$die_x - round(($stream_edge_gap + ($lane + 1) * $stream_lane_width) * $dbu)}]
+  $inst setLocation $x [expr {round($row * $row_h_um * $dbu)}]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+puts "place: [llength $held] stream output registers held at their pins"
+
+# The isolation register drives the clamps on both edges of slices 2 and 3.
+# Its ready clamps on the south edge carry the tightest budget, so it is
+# held in the strip between the two slices.
+set isolation [$block findInst $isolation_register]
+if {$isolation eq "NULL"} {
+  error "place: no isolation register $isolation_register"
+}
+set west [[[$block findInst [lindex $switched_slices 0]] getBBox] xMax]
+set east [[[$block findInst [lindex $switched_slices 1]] getBBox] xMin]
+$isolation setLocation [expr {($west + $east) / 2}] [expr {round($row_h_um * $dbu)}]
+$isolation setPlacementStatus FIRM
+lappend held $isolation
+
 global_placement -timing_driven -density $place_density
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 save_stage 3_1_gplace

@@ -14,20 +14,21 @@ set mac_ram_master        fakeram_256x64
 set builder_units         {u_fb_ingress u_lookup u_pkt_build u_icrc u_axis_out}
 set clamp_pattern         {gen_isolation*u_clamp.u_and}
 set clamp_count           340
+set isolation_register    {u_p23_ctrl.isolate$_DFFE_PP_}
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 set site_name             asap7sc7p5t
 set aspect_ratio          2.0
+set top_utilization       0.545  ;# at least the 54% target, within the outline goal
+set cell_growth           1.26   ;# placed over synthesized cell area, run T2
 set strip_rows            12
-set channel_width         5.4
-set band_wires            800
+set channel_width         2.16
+set band_wires            610    ;# nets across the band's east end on M4 and M6, run T4
 set band_layers           {M4 M6}
 set band_track_use        0.75
 set keepout_size          30.0
-set builder_util          0.54
-set builder_area_estimate 1750.0
 set lookup_channel        8.1
 set macro_halo            1.08
 set tap_master            TAPCELL_ASAP7_75t_R
@@ -81,6 +82,10 @@ set min_routing_layer     M2
 set max_routing_layer     M7
 set place_density         0.62
 set port_buffer           BUFx2_ASAP7_75t_R
+set row_h_um              0.27
+set stream_lanes          3
+set stream_lane_width     1.5
+set stream_edge_gap       1.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
