@@ -53,17 +53,16 @@ R4   A core reset alone clears   serious   Each reset also resets  top
                                            is in reset (Section
                                            2.7).
 
-R5   Shifting ones sets the      serious   The clamp enable is     scan shift
-     isolation register, so the            isolation alone, clock  simulation
-     clamps force the scan                 gates take scan_en on   (scan-shift-top)
-     outputs of slices 2 and 3             their test pin, and
-     to 0, and a 0 in a                    shift runs with
-     clock-gate enable stops               VDD_P23 on.
-     their clocks.                                                 Open: the
-                                                                   isolation
-                                                                   register
-                                                                   sits on top
-                                                                   chain 18
+R5   Shifting ones sets the      serious   The clamps pass while   scan shift
+     isolation register, so the            scan_en is high (clamp  simulation
+     clamps force the scan                 enable = isolation and  (scan-shift-top,
+     outputs of slices 2 and 3             not scan_en), clock     no chain held)
+     to 0, and a 0 in a                    gates take scan_en on
+     clock-gate enable stops               their test pin, and
+     their clocks.                         shift runs with
+                                           VDD_P23 on. scan_en
+                                           must stay low while
+                                           VDD_P23 is off.
 
 R6   The kit's SRAM models OR    serious   The testbenches use     every
      each write into the old               the project's own       testbench

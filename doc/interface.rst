@@ -454,7 +454,9 @@ The power controller and the top follow a four-phase handshake. Slices 2 and
 slices are isolated, held in reset and unclocked, so VDD_P23 may be cut
 exactly while it is high. The controller may raise ``pmc_p23_off_req`` only
 while the acknowledge is low, and lower it only while the acknowledge is
-high. The states are listed below.
+high. Isolation clamps every output of slices 2 and 3 to 0, except while
+``scan_en`` is high, so ``scan_en`` must stay low while VDD_P23 is off. The
+states are listed below.
 
 =========  ===================================================================
 State      Outputs

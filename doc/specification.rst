@@ -216,9 +216,11 @@ Each slice has four chains and the top has four on ``clk`` and one on
 The UPF defines ``PD_TOP`` on VDD and ``PD_P23`` on VDD_P23 (``u_slice2``
 and ``u_slice3``), with the power states ON/ON and ON/OFF. Every output of
 slices 2 and 3 passes through a ``cfe_iso_clamp`` in ``PD_TOP`` and is
-clamped to 0. The clamp enable is the isolation output alone, not
-``scan_en``, so that shift, which runs with VDD_P23 on, passes their scan
-outputs. Both supplies have the same voltage, so no level shifter is needed.
+clamped to 0. The clamp enable is the isolation output gated by ``scan_en``
+low, so that shift, which runs with VDD_P23 on, passes their scan outputs
+whatever the isolation register holds. ``scan_en`` must therefore stay low
+while VDD_P23 is off. Every clamp is kept as synthesized, and the layout
+places none in the switched region. Both supplies have the same voltage, so no level shifter is needed.
 The sequencer ``cfe_p23_ctrl`` runs the off and on sequences of the
 Noatak-CFE Interface Specification, Section 2.6, and the walker
 reinitializes the lost flow state on wake.
