@@ -241,7 +241,7 @@ sources.VSS = [
 [[fault]]
 patch   = "tests/faults/top_slice3_clamp_bypass.patch"
 needs   = ["build/slice/final.v"]
-command = "make power-off-sim GATE_TOP_NETLIST="
+command = "make power-off-rtl"
 says    = "always-on bits turned unknown"
 
 # Crossings are searched in the netlist of files.def, so the patched RTL is

@@ -1860,6 +1860,9 @@ module cfe_top_tb;
   // the slice under test sends records sparsely: one event in four in the
   // first round, which also measures when the last event before the hold is
   // taken, and in the second round only the events taken around that cycle.
+  // Three last sequences run with slices 2 and 3 idle: two find when the
+  // hold begins, and in the third slice 2 takes one lone event in the last
+  // cycle before the hold, whose record must still be sent.
   task automatic test_power();
     logic [31:0] data;
     int          full;
@@ -1868,6 +1871,8 @@ module cfe_top_tb;
     longint      request_at;
     longint      hold_offset;
     int          fresh_flow;
+    longint      hold_delay;
+    longint      lone_cycle;
 
     start_top();
     reset_flows();
@@ -1984,6 +1989,63 @@ module cfe_top_tb;
     poll_stop = 1'b1;
     wait (poll_done);
     wait_quiet();
+
+    // Lone event in the last cycle before the hold
+    // With slices 2 and 3 idle for long, DRAIN has only the idle flags to
+    // wait for, and they lag the event by up to three cycles. Ready comes on
+    // alternate cycles, so two sequences without events, requested in either
+    // phase of ev3_ready, find the first cycle of the hold from its last
+    // high cycle, and the third places the event just before it.
+    hold_delay = 0;
+    lone_cycle = -1;
+    for (int pass = 0; pass < 3; pass++) begin
+      longint last_high;
+      bit     want_high;
+      step(8);
+      want_high = (pass < 2) ? (pass == 0) : (hold_delay % 2 == 1);
+      while (ev_ready[2] !== want_high) begin
+        step();
+      end
+      request_at = cycle;
+      if (pass == 2) begin
+        lone_cycle = request_at + hold_delay - 1;
+        send(2, flow_event(2, 100, 100), 1, lone_cycle);
+      end
+      request_off();
+      last_high = request_at - 1;
+      while (cycle < last_high + 4) begin
+        if (ev_ready[3] === 1'b1) begin
+          last_high = cycle;
+        end
+        step();
+        if (cycle > request_at + 64) begin
+          fail("power: ev3_ready still toggling 64 cycles after the request");
+          finish_run();
+        end
+      end
+      if (pass < 2 && last_high - request_at + 1 > hold_delay) begin
+        hold_delay = last_high - request_at + 1;
+      end
+      wait_ack(1'b1);
+      step(100);
+      archive_model(2);
+      archive_model(3);
+      if (pass == 2) begin
+        if (last_accept_cycle[2] != lone_cycle) begin
+          fail($sformatf("power: lone event of slice 2 taken at cycle %0d, not at %0d just before the hold",
+                         last_accept_cycle[2], lone_cycle));
+        end else if (model[2].outcome_of(last_accept_id[2]) != OUTCOME_SENT) begin
+          fail($sformatf("power: lone event of slice 2 taken in the last cycle before the hold (cycle %0d) was %s",
+                         lone_cycle, model[2].outcome_of(last_accept_id[2]).name()));
+        end
+      end
+      pmc_p23_off_req = 1'b0;
+      wait_ack(1'b0);
+      wait_ready(2);
+      wait_ready(3);
+    end
+    wait_quiet();
+
     if (poll_errors == 0 || poll_okays == 0) begin
       fail($sformatf("power: polling saw %0d OKAY and %0d ERROR answers", poll_okays, poll_errors));
     end
