@@ -103,6 +103,40 @@ $isolation setLocation [expr {($west + $east) / 2}] [expr {round($row_h_um * $db
 $isolation setPlacementStatus FIRM
 lappend held $isolation
 
+# ----------------------------------------------------------------------------
+# Clamps at the pins of slices 2 and 3
+# ----------------------------------------------------------------------------
+# The wire from a slice's output pin to its clamp is kept from buffering, so
+# each clamp is held just outside the slice's edge at its pin, in rows that
+# alternate outwards so that neighbouring clamps do not pile up.
+set clamp_count_held 0
+foreach clamp [get_cells $clamp_pattern] {
+  set inst [$block findInst [get_full_name $clamp]]
+  set net [[$inst findITerm A] getNet]
+  set pin ""
+  foreach term [$net getITerms] {
+    if {[[$term getInst] getName] in $switched_slices} { set pin $term }
+  }
+  if {$pin eq ""} {
+    error "place: clamp [$inst getName] is not driven by a switched slice"
+  }
+  set pin_box   [$pin getBBox]
+  set slice_box [[$pin getInst] getBBox]
+  set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set offset    [expr {round((2 + $clamp_count_held % $clamp_rows) * $row_h_um * $dbu)}]
+  set master_h  [[$inst getMaster] getHeight]
+  if {[$pin_box yMin] >= [$slice_box yMax] - $dbu} {
+    set y [expr {[$slice_box yMax] + $offset}]
+  } else {
+    set y [expr {[$slice_box yMin] - $offset - $master_h}]
+  }
+  $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  incr clamp_count_held
+}
+puts "place: $clamp_count_held clamps held at their slice pins"
+
 global_placement -timing_driven -density $place_density
 
 foreach inst $held {

@@ -15,6 +15,7 @@ set builder_units         {u_fb_ingress u_lookup u_pkt_build u_icrc u_axis_out}
 set clamp_pattern         {gen_isolation*u_clamp.u_and}
 set clamp_count           340
 set isolation_register    {u_p23_ctrl.isolate$_DFFE_PP_}
+set clamp_rows            3
 
 # ----------------------------------------------------------------------------
 # Floorplan
