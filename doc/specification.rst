@@ -267,21 +267,23 @@ for IR analysis are 9 mW for a 256x128, 6 mW for the 2048x39 and 5 mW for the
 The die is twice as wide as it is high. The slices stand in a row along the
 south edge, 0 to 3 from west to east, 12 um apart at most, so the VDD_P23 bumps
 form one block over slices 2 and 3. Links and register buses leave the slices
-to the north into a band that holds the clamps, the sequencer and the bridge.
+to the north into a band that holds the record queues, the clamps and the
+register fabric.
 The builder column runs up the east edge above the 30 x 30 um keep-out at the
 south-east corner. Sizes, track counts and utilization arithmetic are given in
 the Noatak-CFE Top Floorplan document.
 
 The slice's die is 70.146 x 146.07 um: 2,227.8 um2 of cells and 2,809.0 um2
 of SRAMs at 54% need a core of 9,327 um2, drawn 2.15 times as tall as wide
-(65.826 x 141.750 um) with a margin of 2.16 um. The top's die is 357.48 x
-178.74 um: the slice stack of the 3.24 um south strip, the 146.07 um slice
-and the 29.43 um band sets the height, and twice that height holds the row
-of four slices with their channels (296.95 um) and the 55.30 um builder
-column. The top's own area is then 22,011.1 um2, the die less the four slice
-footprints and the keep-out, and its cells and SRAMs fill 43.8% of it after
-placement against the 54% target, which a 2:1 die with one row of slices
-cannot reach.
+(65.826 x 141.750 um) with a margin of 2.16 um. The top's die is 345.6 x
+172.8 um (59,719.7 um2). It holds the four slice footprints, the keep-out,
+and the top's own cells and SRAMs at 54.5%, which is the least utilization
+above the 54% target that keeps the outline within its goal of 59,800 um2.
+The 23.49 um band above the slices carries the 610 wires measured across
+its east end, the channels between slices are 2.16 um, and the builder
+column is 56.38 um wide against its least 52.49 um. The peer SRAMs stand on
+the keep-out, so that the band's wires spread into the free rows at the
+column's north end.
 
 8 Verification
 ==============================================================================

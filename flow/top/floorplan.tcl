@@ -216,7 +216,7 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 # ----------------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------------
-# Channels carry supply straps only. Their rows would be too short for taps.
+# Channels hold no cells. Their rows would be too short for taps.
 set slice_top [expr {$strip_h + $slice_h}]
 for {set index 1} {$index <= 4} {incr index} {
   set x0 [expr {[lindex $slice_x [expr {$index - 1}]] + $slice_w}]
