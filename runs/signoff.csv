@@ -14,16 +14,16 @@ cfe_slice,synth_cells,14712
 cfe_slice,timed_endpoints,27042
 cfe_slice,wire_length_um,110638
 cfe_top,bench_event_interval_cycles,2
-cfe_top,cell_area_um2,4608.67
-cfe_top,core_area_um2,63896
-cfe_top,die_area_um2,63896
-cfe_top,excepted_endpoints,3842
+cfe_top,cell_area_um2,4765.05
+cfe_top,core_area_um2,59719.7
+cfe_top,die_area_um2,59719.7
+cfe_top,excepted_endpoints,3830
 cfe_top,exceptions,24
-cfe_top,hold_slack_ns,0.010016
+cfe_top,hold_slack_ns,0.009071
 cfe_top,max_delays_ns,2.84
 cfe_top,period_ns,0.84
-cfe_top,power_mw,188.248
-cfe_top,setup_slack_ns,0.009913
-cfe_top,synth_cells,20443
-cfe_top,timed_endpoints,39579
-cfe_top,wire_length_um,353221
+cfe_top,power_mw,188.314
+cfe_top,setup_slack_ns,0.024411
+cfe_top,synth_cells,20767
+cfe_top,timed_endpoints,39571
+cfe_top,wire_length_um,384848
