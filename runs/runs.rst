@@ -25,6 +25,9 @@ A1        cfe_top     grt      +26.8 (pl)  --    --         6% >115%  --   9,748
 A2        cfe_top     route    -4.0 (grt)  --    +9.8       0         72   9,748   top_outline.rst
 A3        cfe_top     routed   -2.2        --    +7.6       0         0    --      top_outline.rst
 T6        cfe_top     routed   +3.8        --    +10.5      0         0    10,154  top_outline.rst
+T6-SO     cfe_top     signoff  +16.5       --    +10.3      --        --   10,154  top_outline.rst
+T7        cfe_top     routed   +2.6        --    +10.1      0         0    10,259  top_outline.rst
+T7-SO     cfe_top     signoff  +24.4       0     +9.1       --        0    10,259  top_outline.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -48,4 +51,7 @@ lets the clamps pass while ``scan_en`` is high (commit 537e3d0). A1 to A3
 are the three layouts tried at the outline goal, and T6 is A3 with the
 isolation register held beside its ready clamps, the layout that the flow
 now builds. A1 and A2 stopped where their figures end (pl: at placement,
-grt: at global routing).
+grt: at global routing). T6-SO ran only the slack and electrical checks,
+which failed on the slew at the clamps. T7 holds every clamp at its slice
+pin, and its whole sign-off T7-SO passed every check but faults (Section 4
+of its record).

@@ -6,8 +6,9 @@ The top was 357.48 x 178.74 um (63,896 um2) through run T4, with its own
 cells and SRAMs at 43.8% after placement. The outline goal in the locked
 limits is at most 59,800 um2, which is the top's own area at 54% plus the
 four slices and the keep-out. Three layouts were tried at the goal, each
-judged at placement and global route, and the third routed clean. It is run
-T6, the layout now built by the flow.
+judged at placement and global route, and the third routed clean. With the
+isolation register and the clamps held near their loads it became run T7,
+the layout now built by the flow.
 
 1 Measurement of run T4
 ==============================================================================
@@ -141,17 +142,71 @@ A1       345.60 x 172.80  54.7%           overflow   --         --            --
 A2       345.60 x 172.80  54.7%           -4.0       +9.8       stopped       72
 A3       345.60 x 172.80  54.7%           +13.1      +6.8       -2.2          0
 T6       345.60 x 172.80  54.7%           -18.9      +10.5      +3.8          0
+T7       345.60 x 172.80  54.5%           +0.8       --         +2.6          0
 =======  ===============  ==============  =========  =========  ============  =====
 
 The utilization is that of the placed layout, from the floorplan check. The
 routed T6 layout holds 4,660.4 um2 of cells and 5,493.7 um2 of SRAM, 56.9%
-of the top's own area. Setup after routing moves against global routing by
+of the top's own area, and T7 4,765.1 um2 of cells, 57.5%. Setup after routing moves against global routing by
 up to 23 ps either way in these runs, so the last margin is taken at
 sign-off. The pictures are ``top_outline_a1.png`` (A1 after the clock tree),
 ``top_outline_a2.png`` (A2 after global routing) and ``top_outline_a3.png``
 (T6 routed), drawn by ``make top-picture`` from the DEF of each.
 
-4 Not done
+4 Sign-off of the new outline
+==============================================================================
+
+The slack and electrical checks of the sign-off command on T6 (run T6-SO)
+passed setup at +16.5 ps and hold at +10.3 ps, but failed the slew limit at
+122 pins at SS:
+
+.. code-block:: text
+
+   fail slew/func/SS: 122 pins over; worst gen_isolation[3].gen_clamp[71].u_clamp.u_and/A
+     0.5011 ns (at most 0.32), u_slice3/fb_data[105] 0.3306 ns (at most 0.15)
+
+The wire from a slice's output pin to its clamp is kept from buffering, so
+that each pin drives exactly one clamp, and the placer had put some clamps
+tens of microns away from their pins. In run T7 every clamp is held just
+outside the slice's edge at its pin during global placement, in three rows
+that alternate outwards. T7 routed clean with +2.6 ps of setup in the
+flow's own report, and its whole sign-off run T7-SO passed every check but
+faults: setup +24.4 ps, hold +9.1 ps, and the outline goal at 59,719.7 um2. The faults
+check failed because the run was stopped in the clean copy of the power-off
+simulation, which had not finished after 25 minutes on 8 simulator threads;
+the simulator now keeps 4 threads, on which the same run takes under five
+minutes.
+
+The worst setup path of T7-SO is the same as that of T4-SO (+9.9 ps): from
+``m_axis_tready`` into a stream output register, through the skid buffer's
+select. It is listed below, with the clock tree left out.
+
+.. code-block:: text
+
+   0.4851  clock arrival at the register whose mean the port budget counts from
+   0.9051  input external delay (420 ps)
+   0.9374  hold11395/Y (BUFx2)           hold repair
+   0.9565  input574/Y (BUFx6f)           port buffer
+   0.9863  hold12396/Y (BUFx2)           hold repair
+   1.0195  remap5755/Y (OR2x2)           skid select
+   1.0534  hold6263/Y (BUFx2)            hold repair
+   1.1463  fan-out of 5, 18 and 12       to 439 bits
+   1.1964  _34034_/Y (AO32x1)            output register D
+   1.2669  capture clock, 58 ps before the mean arrival
+   0.0244  slack (MET)
+
+Three things limit it. The port budget counts from the mean clock arrival
+of the top's registers, and the stream registers at the east edge are
+clocked 58 ps before that mean. Hold repair at FF put three buffers on the
+input (94 ps), because the same input has a minimum delay of 0. And one
+input selects 439 bits. In T4 the output registers were spread through the
+band and the column, and the fan-out tree was longer; holding them at their
+pins gave the 14.5 ps between T4-SO and T7-SO. The next layout would give
+the stream registers' leaf clocks the latency of the mean arrival, which
+takes the 58 ps back for setup and lets hold repair drop most of the input
+buffers. It is not done, since the path meets timing with margin.
+
+5 Not done
 ==============================================================================
 
 The slice was not reshaped, since narrowing the channels gave the column
