@@ -6,51 +6,222 @@ Noatak-CFE is delivered to the chip as one hard block, ``cfe_top``, with the
 four hardened slices ``u_slice0`` to ``u_slice3`` placed inside it. The block
 runs on two supplies of the same voltage, VDD for slices 0 and 1 and the top
 logic, and VDD_P23 for slices 2 and 3, which the board regulator cuts when
-the NIC runs with two ports. Its ports, registers, packet and power
-sequences are given in the Noatak-CFE Interface Specification, and its
-design, budgets and targets in the Noatak-CFE Block Specification.
+the NIC runs with two ports. VSS is common to both. The ports, registers,
+packet and power sequences are given in the Noatak-CFE Interface
+Specification, and the design, budgets and targets in the Noatak-CFE Block
+Specification. These notes give what the chip needs to place, connect,
+power, time and test the block from the views that ``make handoff`` writes.
 
 1 Hand-off views
 ==============================================================================
 
-The project's Makefile builds every view below from a checkout. The corners
-are the kit's slow (SS), typical (TT) and fast (FF) corners.
+1.1 Views
+------------------------------------------------------------------------------
 
-================  =============================================================
-View              Contents
-================  =============================================================
-GDS               ``cfe_top`` with the slices merged in, streamed out at the
-                  block's outline
-LEF               abstract of ``cfe_top`` with its outline, signal pins,
-                  routing blockages and power pins on M8 and M9
-Liberty           timing model of ``cfe_top`` at slow, typical and fast, and of
-                  ``cfe_slice`` for flat analysis
-Netlists          final Verilog netlists of ``cfe_slice`` and ``cfe_top``,
-                  with scan inserted
-SPEF              parasitics of each level extracted from its final layout,
-                  one file per corner
-SDC               one file per mode: ``func``, ``func_p23off`` and ``shift``
-UPF               the two power domains, their supplies, the power states and
-                  the isolation of slices 2 and 3
-================  =============================================================
+``make handoff`` builds the routed slice and top where they are not built
+yet, and writes every view from those two layouts into ``build/handoff/``,
+the slice's files in ``cfe_slice/`` and the top's in ``cfe_top/``. The
+corners are the kit's slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C)
+and fast (FF, 0.77 V, 0 C) corners. The views are listed below with the step
+that writes each. LEVEL is ``slice`` or ``top``, CORNER is ``slow``,
+``typical`` or ``fast``, and MODE is ``func``, ``func_p23off`` or ``shift``.
 
-The timing models assume the port conditions of the block's SDC, which are
-listed below. Chip paths to and from the ports must fit in the external
-delays, which apply in both directions.
+=========  ============================  ================================================
+View       Files                         Written by
+=========  ============================  ================================================
+GDS        ``cfe_top.gds``               stream merge of the routed top with the kit cells
+                                         and the slice (``flow/top.mk``)
+GDS        ``cfe_slice.gds``             final stage of the slice flow
+LEF        ``cfe_slice.lef``             ``flow/slice/views.tcl``
+LEF        ``cfe_top.lef``               ``flow/handoff/top_abstract.tcl``, then
+                                         ``scripts/handoff/top_lef.py``
+Liberty    ``cfe_slice_CORNER.lib``      ``flow/slice/views.tcl``, then
+                                         ``scripts/handoff/liberty_supplies.py``
+Liberty    ``cfe_top_CORNER.lib``        ``flow/handoff/timing_model.tcl``, then
+                                         ``scripts/handoff/liberty_supplies.py``
+Netlist    ``cfe_LEVEL_synth.v``         synthesis of each level
+Netlist    ``cfe_LEVEL.v``               final stage of each level's flow, scan inserted
+Netlist    ``cfe_top_pg.v``              ``flow/handoff/top_abstract.tcl``
+SPEF       ``cfe_LEVEL.spef``            ``flow/handoff/parasitics.tcl``
+SDC        ``cfe_LEVEL_MODE.sdc``        ``flow/handoff/sdc_write.tcl``
+UPF        ``cfe_top.upf``               ``upf/cfe_top.upf``, checked by
+                                         ``scripts/handoff/check_upf.py``
+=========  ============================  ================================================
 
-=================  ========  ==============  ===================================
-Ports              Clock     External delay  Driver and load
-=================  ========  ==============  ===================================
-``evN_*``          ``clk``   380 ps          ``BUFx2_ASAP7_75t_R``, 5 fF
-``m_axis_*``       ``clk``   420 ps          ``BUFx2_ASAP7_75t_R``, 5 fF
-AHB-Lite           ``hclk``  530 ps          ``BUFx2_ASAP7_75t_R``, 5 fF
-=================  ========  ==============  ===================================
+The top's stream is checked to hold exactly four copies of the slice stream
+of the same hand-off. The top's LEF has the signal pins, a blockage on M1 to
+M7 over all of the block but the keep-out, and supply pins of VDD, VDD_P23
+and VSS made of the M8 and M9 straps (Sections 5 and 6). The timing models
+are written one corner a session, so each holds its own corner's delays.
+They model the ``func`` mode without port drivers, so the chip times its
+own drivers against them, and every pin relates to VDD and VSS.
+``cfe_top_pg.v`` is the final netlist with the supply pins of every cell and
+slice, tap and fill cells left out. The kit's cell models have no supply
+pins, so a power-aware simulation needs cell models that do. The kit has
+one set of extraction rules, so each level has one SPEF for every corner.
 
-The power controller and reset inputs are asynchronous and are synchronized
-inside the block.
+The SDC files are standalone. Each is written from the timed routed netlist
+and SPEF at SS with every computed value resolved, and the port budgets keep
+the reference pin of Section 2.2. The slice's ``func_p23off`` file equals
+its ``func`` file. Each file is read back alone into a fresh timing run,
+which must give the same worst and total negative slack for setup and hold,
+within 0.5 ps, and the same unconstrained endpoints. The UPF is the block's
+own power intent (Section 4.1), checked against the supplies that the
+layout's cells give each port.
 
-2 Power controller handshake
+1.2 Reports
+------------------------------------------------------------------------------
+
+``make handoff`` also writes the reports below into ``build/handoff/reports/``.
+Power, IR drop and paths through the SRAMs are estimates, because the SRAMs
+have a typical view only.
+
+==================================  ==========================================================
+Report                              Contents
+==================================  ==========================================================
+``timing.rpt``, ``timing/``         setup and hold of the slice, the top and the flat design,
+                                    per mode at SS and FF, with the 20 worst endpoints of each
+                                    check and their paths
+``ir.rpt``, ``ir_VDD.png``,         static drop of each rail at 1.25 times peak, with a map of
+``ir_VDD_P23.png``, ``ir_VSS.png``  each rail (estimate)
+``power.rpt``, ``power/``           power of the top and of each slice at TT with the sustained
+                                    workload's activity (estimate)
+``scan_chains.rpt``                 every chain traced in the final top netlist (Section 7)
+``power_off.rpt``,                  simulation of the final netlists with VDD_P23 cut in mid
+``power_off.log``                   traffic and slices 2 and 3 woken again
+``read_back.rpt``, ``*.sdc.rpt``    checks of the views (Section 1.1), of the abstract and its
+``gds.rpt``, ``lef.rpt``,           bumps and of the models' supply pins
+``upf.rpt``, ``*.lib.rpt``
+==================================  ==========================================================
+
+2 Pins
 ==============================================================================
+
+2.1 Pin table
+------------------------------------------------------------------------------
+
+The pins follow the data flow from the receive parser to the transmit path.
+Each is one rectangle, on M4 on the west and east edges and on M5 on the
+north and south edges, at the position given by the LEF. The pins are listed
+below by interface with their budgets (Section 2.2). ``N`` is 0 to 3.
+
+=============  ===  =======  ==============  =====  ============  ===============================================
+Interface      Dir  Pins     Edge            Layer  Budget        Ports
+=============  ===  =======  ==============  =====  ============  ===============================================
+Core clock     in   1        north           M5     clock         ``clk``
+Core reset     in   1        north           M5     asynchronous  ``rst_n``
+Event          in   4 x 129  south, slice N  M5     clk, 380 ps   ``evN_valid``, ``evN_data[127:0]``
+Event ready    out  4        south, slice N  M5     clk, 380 ps   ``evN_ready``
+Stream ready   in   1        east            M4     clk, 420 ps   ``m_axis_tready``
+Stream         out  578      east            M4     clk, 420 ps   ``m_axis_tvalid``, ``m_axis_tdata[511:0]``,
+                                                                  ``m_axis_tkeep[63:0]``, ``m_axis_tlast``
+AHB clock      in   1        west            M4     clock         ``hclk``
+AHB reset      in   1        west            M4     asynchronous  ``hresetn``
+AHB request    in   79       west            M4     hclk, 530 ps  ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``,
+                                                                  ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``,
+                                                                  ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+AHB response   out  34       west            M4     hclk, 530 ps  ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+Power control  in   2        west            M4     asynchronous  ``pmc_p23_off_req``, ``pmc_p23_pwr_ok``
+Power ack      out  1        west            M4     asynchronous  ``pmc_p23_off_ack``
+Scan enable    in   1        west            M4     static        ``scan_en``
+Scan in        in   21       west            M4     scan          ``scan_in[20:0]``
+Scan out       out  21       west            M4     scan          ``scan_out[20:0]``
+=============  ===  =======  ==============  =====  ============  ===============================================
+
+There are 1,262 signal pins: 520 on the south edge, 2 on the north, 579 on
+the east and 161 on the west. The event pins of slice N stand within that
+slice's width, slices 0 to 3 from west to east. The notification pins stand
+above the keep-out, the west pins above the slice row, and ``clk`` and
+``rst_n`` within 10 um of the middle of the north edge. No pin stands within
+31 um of the south-east corner on either edge. The inputs ``haddr[31:17]``,
+``htrans[0]``, ``hburst`` and ``hprot`` reach no cell inside the block.
+
+2.2 Budgets
+------------------------------------------------------------------------------
+
+The budget is the chip's share of each path, the external delay of the
+block's constraints. For an input it runs from the launching clock edge to
+the pin, and for an output from the pin to the capturing edge, setup
+included. It is a maximum, and the minimum is 0 ps in both directions.
+
+Both count from the mean arrival of the clock at the top's own registers on
+that clock, with the slices, the SRAMs and the clock gates left out, and not
+from the clock port. The block's clock insertion delay is therefore outside
+the budget, and the chip's register at the other end of each path is taken
+to be clocked at that mean arrival. The block's constraints pick the
+register whose clock pin is nearest the mean at every corner, and the
+standalone hand-off SDC names that pin as the ``-reference_pin`` of every
+port budget. The Liberty models count their arcs from the clock pin, so
+they include the insertion delay.
+
+The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and
+5 fF on every output. The event inputs run through the top's buffers and
+event hold straight to the slices' registers, and ``evN_ready`` leaves a
+slice register through the top's ready gate.
+
+The resets and ``pmc_p23_*`` inputs enter synchronizers and
+``pmc_p23_off_ack`` leaves a register, so they have no budget. Inside the
+block each of their paths, and in the functional modes each scan port's, is
+bounded to 840 ps (one ``clk`` period, clock latency ignored) without a hold
+check. In shift the tester changes inputs and strobes outputs half a period
+from the active edge, so every port path is bounded to 2,000 ps inside the
+block without a hold check. ``scan_en`` is a constant in each mode (0 in
+``func`` and ``func_p23off``, 1 in ``shift``) and is not timed.
+
+3 Clocks and resets
+==============================================================================
+
+The clocks are listed below with the setup and hold uncertainty that the
+block was closed with. Both enter at ports of the same name, and the block
+builds its own trees.
+
+========  ====================  ===============  ===========  ========================
+Port      Functional modes      Shift            Uncertainty  Relation
+========  ====================  ===============  ===========  ========================
+``clk``   1,190 MHz (840 ps)    100 MHz (10 ns)  25 ps, 8 ps  core clock
+``hclk``  750 MHz (1,333 ps)    100 MHz (10 ns)  40 ps, 8 ps  asynchronous to ``clk``
+========  ====================  ===============  ===========  ========================
+
+``rst_n`` is asynchronous, active low and synchronized inside the block, so
+it may be asserted and released at any time. ``hresetn`` may be asserted at
+any time, and must be released as AHB-Lite requires, after a rising edge of
+``hclk`` with no transfer on the bus. The AHB slave takes it directly as the
+synchronous reset of its own state, so that it can serve a transfer in the
+first cycle after reset. The two resets are independent of each other, and
+the effect of each alone is given in the Noatak-CFE Interface Specification,
+Section 2.7. After ``rst_n`` rises, ``ev0_ready`` and ``ev1_ready`` first
+rise on the 260th rising edge of ``clk``, counting the first edge at which
+``rst_n`` is high, and a release close to a clock edge can add one cycle.
+Slices 2 and 3 follow the power sequence (Section 4.3).
+
+4 Power
+==============================================================================
+
+4.1 Power states
+------------------------------------------------------------------------------
+
+The UPF defines two domains. ``PD_TOP`` holds all of the block but slices 2
+and 3 and is supplied by VDD and VSS. ``PD_P23`` holds ``u_slice2`` and
+``u_slice3`` and is supplied by VDD_P23 and VSS. The power states are listed
+below with the constraint mode that times each.
+
+=========  ======  =======  ======  =========================
+State      VDD     VDD_P23  VSS     Modes
+=========  ======  =======  ======  =========================
+ALL_ON     0.70 V  0.70 V   0 V     ``func``, ``shift``
+P23_OFF    0.70 V  off      0 V     ``func_p23off``
+=========  ======  =======  ======  =========================
+
+Every output of slices 2 and 3 passes one clamp in ``PD_TOP``, an AND gate
+that forces it to 0, which makes 340 clamps for the two slices. The UPF's
+isolation strategy maps onto these cells, so no cell is inserted.
+Their enable is the sequencer's isolation register gated off while
+``scan_en`` is high. Every port is driven or received by cells of
+``PD_TOP``, the event ports of slices 2 and 3 included, so every port is on
+VDD and VSS, and the chip's logic at the ports is taken to run on them.
+
+4.2 Power controller handshake
+------------------------------------------------------------------------------
 
 The chip's power controller and the block follow a four-phase handshake on
 ``pmc_p23_off_req``, ``pmc_p23_pwr_ok`` and ``pmc_p23_off_ack``. The block
@@ -61,98 +232,165 @@ while the acknowledge is high. It raises ``pmc_p23_pwr_ok`` once VDD_P23 is
 within its range, and the block starts slices 2 and 3 only after the request
 is low and power is good. After a chip reset the acknowledge is high until
 then, whatever the supply. While slices 2 and 3 are off or in a sequence,
-their event ports hold ``evN_ready`` low and register accesses to them end
-with ERROR. The exact rules are given in the Noatak-CFE Interface
-Specification, Section 2.6.
+``ev2_ready`` and ``ev3_ready`` are low and register accesses to the two
+slices end with ERROR. Slices 0 and 1, the packet builder and the top
+registers run on through every sequence. The rules are given in the
+Noatak-CFE Interface Specification, Section 2.6.
 
-3 Clocks, resets and scan
+``scan_en`` must stay low whenever VDD_P23 is off. The clamps pass while it
+is high, so that a pattern shifted through the isolation register cannot
+hide the chains of slices 2 and 3, and with VDD_P23 off they would pass the
+unpowered slices' outputs into the top.
+
+4.3 Sequence timing
+------------------------------------------------------------------------------
+
+The sequencer runs on ``clk`` through the states OFF, WAKE, RUN and DRAIN
+of the Noatak-CFE Interface Specification, Section 2.6, which gives the
+order of every step and the counts of WAKE. The counts that close DRAIN are
+those of the sequencer as built. All are listed below in ``clk`` cycles.
+
+=================================================  ============
+Step                                               Cycles
+=================================================  ============
+Synchronizer on the request and on power good      2
+Slice reset held from the start of WAKE            8
+Slice reset release to isolation release           4
+Slice initialization after its reset               256
+Chip reset to slices 2 and 3 usable, VDD_P23 on    about 280
+DRAIN, register accesses end with ERROR from       first cycle
+DRAIN, drain condition checked from                fourth cycle
+Isolation to slice reset                           1
+Isolation to clocks stopped                        6
+Isolation to acknowledge high                      8
+=================================================  ============
+
+The acknowledge falls as WAKE begins, and RUN is entered when both slices
+show ``init_done``. DRAIN holds the events of slices 2 and 3 and waits until
+both slices are idle, their record queues in the top are empty and no
+register access to them is outstanding. Queued records must leave as
+packets, so a stalled ``m_axis_tready`` delays the acknowledge. A request
+that falls during DRAIN or rises during WAKE is acted on when the sequence
+ends, and ``pmc_p23_pwr_ok`` is sampled only in OFF.
+
+5 Bumps and power grid
 ==============================================================================
 
-The clocks are listed below. Both enter at ports of the same name, and the
-block builds its own trees.
+VDD, VDD_P23 and VSS reach the block from the chip's bumps, which land on
+the block's M9 straps. The bumps form one array at a 50 um pitch with 16 um
+pads. The nets alternate along both rows and columns, so every rail has a
+bump near any point of the die. A power bump over the switched region
+carries VDD_P23 and any other power bump VDD, so VDD_P23 bumps stand only
+over slices 2 and 3. The region covers slices 2 and 3, the channel between
+them and half of each channel beside them, at exactly the slices' height.
+The array is shifted from the west and south edges in 0.5 um steps until no
+pad straddles an edge of the region, taking the shift with the most bumps
+and then the one nearest the middle. The rule is derived in the Noatak-CFE
+Top Floorplan, Section 2.1.
 
-========  ======================  ===============  ===========================
-Port      Functional modes        Shift            Relation
-========  ======================  ===============  ===========================
-``clk``   1,190 MHz (0.840 ns)    100 MHz (10 ns)  core clock
-``hclk``  750 MHz (1.333 ns)      100 MHz (10 ns)  asynchronous to ``clk``
-========  ======================  ===============  ===========================
+The top flow writes the net, centre and pad of each bump to
+``build/top/bumps.csv``, and the hand-off fails unless every pad lands on M9
+straps of its own net. The figures of the layout of the clean sign-off run
+are listed below.
 
-``rst_n`` (core) is asynchronous, active low and synchronized inside the
-block, so it may be asserted and released at any time. ``hresetn`` (AHB)
-may be asserted at any time, and must be released as AHB-Lite requires,
-after a rising edge of ``hclk`` with no transfer on the bus, because the AHB
-slave takes it as the synchronous reset of its own state so that it can
-serve a transfer in the first cycle after reset. The two resets are
-independent of each other. The effect of each reset alone is
-given in the Noatak-CFE Interface Specification, Section 2.7. After
-``rst_n`` rises, each slice initializes its flow state for 256 cycles with
-its ``evN_ready`` low, and slices 2 and 3 become usable about 280 cycles
-after reset when VDD_P23 is on.
+=======================  ============================
+Figure                   Value
+=======================  ============================
+Run                      V1-SO
+Die (um)                 345.6 x 172.8
+Keep-out (um)            315.6, 0 to 345.6, 30
+Bump array               7 x 4
+First bump centre (um)   23.0, 11.5
+VDD bumps                10
+VDD_P23 bumps            4
+VSS bumps                14
+=======================  ============================
 
-Scan uses mux-D flops with ``scan_en``, which the chip holds low in
-functional modes. There are 21 chains on ``scan_in[20:0]`` and
-``scan_out[20:0]``: chains 0 to 15 run through the slices, four in each,
-and chains 16 to 20 through the top, four on ``clk`` and one on ``hclk``.
-Shift runs at 100 MHz on both clocks with VDD_P23 on. No chain crosses a
-clock or power domain. While VDD_P23 is off, the scan outputs of slices 2
-and 3 are clamped to 0 like their other outputs.
+M8 and M9 are meshes of power and ground straps in turn over the whole die,
+with VDD_P23 in place of VDD over the switched region, and they form the
+supply pins of the LEF. Their pitches are fitted to the region, so that no
+strap is cut at its edges. The supplies' stubs below M8 at the block's
+edges are left out of the pins, so the supplies are reached on M8 and M9
+only. The block's static IR budget is 3% of each rail at 1.25
+times peak load, counted from the bumps down, so drop in the package and
+the board is outside it.
 
-4 Pins
-==============================================================================
-
-The pins are placed on the block's edges as listed below, following the data
-flow from the receive parser to the transmit path.
-
-======================  =======================================================
-Ports                   Edge
-======================  =======================================================
-``evN_valid``,          south, under slice N (0 to 3 from west to east)
-``evN_ready``,
-``evN_data[127:0]``
-``m_axis_*``            east, above the process monitor's keep-out
-AHB-Lite (``hclk``,     west
-``hresetn``, ``hsel``,
-``haddr[31:0]``,
-``htrans[1:0]``,
-``hwrite``,
-``hsize[2:0]``,
-``hburst[2:0]``,
-``hprot[3:0]``,
-``hwdata[31:0]``,
-``hready``,
-``hreadyout``,
-``hrdata[31:0]``,
-``hresp``)
-``pmc_p23_*``           west
-``scan_en``,            west
-``scan_in[20:0]``,
-``scan_out[20:0]``
-``clk``, ``rst_n``      north, centre
-======================  =======================================================
-
-5 Process monitor keep-out
+6 Process monitor keep-out
 ==============================================================================
 
 A 30 x 30 um area at the block's south-east corner is kept free for the
-chip's process monitor. The block places no instance and routes no signal
-wire inside it, and its abstract has no signal-layer blockage there, so the
-chip can place the monitor and route to it across the block's south or east
-edge. The notification pins stand on the east edge above the keep-out.
+chip's process monitor. The block has no instance and no wire of any net
+inside it on M1 to M7, and the hand-off fails if the layout holds one. The
+LEF blocks M1 to M7 and the threshold-voltage implant layers over all of
+the block but the keep-out, which has no blockage on any layer. The M8 and
+M9 supply straps run over the keep-out as over the rest of the die, so the
+monitor and its wires must stay on M7 and below. The chip can route to the
+monitor across the south or the east edge within the keep-out's 30 um,
+where the block has no pin. Elsewhere the chip routes nothing over the
+block, since M8 and M9 carry the block's supply meshes.
 
-6 Bumps and power grid
+7 Scan
 ==============================================================================
 
-VDD, VDD_P23 and VSS reach the block from the chip's bumps on a 50 um array,
-which land on the block's straps on M8 and M9. VDD_P23 bumps must stand only
-over slices 2 and 3, which sit side by side at the east end of the slice
-row. VDD and VSS bumps cover the rest of the block, and VSS is common to
-both domains. The bump map is drawn with the block's floorplan and is given
-in the Noatak-CFE Floorplan document. The block's static IR budget is 3% of
-each rail at 1.25 times peak load, counted from the bumps down, so drop in
-the package and the board is outside it.
+Scan uses mux-D flops, the kit's SDFH cells, which have a QN output only,
+with ``scan_en`` as the shift enable. There are 21 chains, chain N from
+``scan_in[N]`` to ``scan_out[N]``, and no chain crosses a clock or power
+domain. The chains are listed below.
 
-7 What is not provided
+==========  ============  ======  =======  =============
+Chains      Holder        Clock   Supply   Flops each
+==========  ============  ======  =======  =============
+0 to 3      ``u_slice0``  clk     VDD      1,074
+4 to 7      ``u_slice1``  clk     VDD      1,074
+8 to 11     ``u_slice2``  clk     VDD_P23  1,074
+12 to 15    ``u_slice3``  clk     VDD_P23  1,074
+16 to 18    top           clk     VDD      1,470
+19          top           clk     VDD      1,471
+20          top           hclk    VDD      113
+==========  ============  ======  =======  =============
+
+The chains hold 23,178 flops, and chains 8 to 15 leave through the
+clamps of slices 2 and 3. Every flop of both levels is on a
+chain except the eight with an asynchronous clear in the top, which are the
+two stages of each reset synchronizer and the four slice reset registers.
+Each flop passes its bit on from QN, so the flops along a chain hold their
+bits in alternate polarity. A chain with an odd number of flops ends in an
+inverter, so no chain inverts from ``scan_in`` to ``scan_out``. The exact
+list, traced in the final top netlist from each port to its slice pins or
+top flops, is written to ``reports/scan_chains.rpt`` with the length,
+clock, supply, clamp and clock gate of every chain. The lengths above are
+those of run V1-SO.
+
+Shift runs at 100 MHz on both clocks with VDD_P23 on and ``scan_en`` high.
+It needs no reset and no power sequence, because ``scan_en`` holds the clock
+gates of slices 2 and 3 open and lets their clamps pass. In a capture
+cycle the clamps follow the sequencer's isolation register, which is on
+chain 18, so a pattern that loads it with 1 reads 0 from every output
+of slices 2 and 3. ``scan_en`` is low in functional operation and whenever
+VDD_P23 is off (Section 4.2).
+
+8 Open items
+==============================================================================
+
+The project's pending list is empty after the clean sign-off run V1-SO, in
+which both levels gave SIGNOFF PASS and every own check passed. The last
+three rows that it held are closed as listed below.
+
+==========================  ===================================  ====================================
+Item                        Before                               Closed by
+==========================  ===================================  ====================================
+Starting utilization, top   43.8% after placement against 54%,   die from the top's own area at
+                            run T2                               54.5%, 345.6 x 172.8 um, run T7
+Scan and isolation, top     shift passed only with the           clamp enable gated off by
+                            isolation register's chain held at   ``scan_en``, shift simulation with
+                            0, run T4                            no chain held
+Isolation cells, top        38 of 340 clamps merged by repair,   every clamp kept from synthesis to
+                            run T4                               the final netlist, 340 of 340
+==========================  ===================================  ====================================
+
+Known weaknesses that no check fails are listed in the README.
+
+9 What is not provided
 ==============================================================================
 
 The following are not part of the block, and the reasons are given with
