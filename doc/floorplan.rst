@@ -97,12 +97,12 @@ Instance                              Origin (um)        Size (um)        Orient
 1.3 Results
 ------------------------------------------------------------------------------
 
-The current layout is run T6. Its figures are given below beside those of
-run T2, the layout through run T4, in which an estimate of 800 band wires
-set the band and the slice stack set the die.
+The current layout is that of runs T7 and V1-SO. Its figures are given
+below beside those of run T2, the layout through run T4, in which an
+estimate of 800 band wires set the band and the slice stack set the die.
 
 ==========================  ====================  ====================
-Figure                      T2                    T6
+Figure                      T2                    V1-SO
 ==========================  ====================  ====================
 Die (um)                    357.48 x 178.74       345.60 x 172.80
 Die area (um2)              63,896.0              59,719.7
@@ -111,12 +111,12 @@ Channels (um)               5.45                  2.00 to 2.43
 Builder column (um)         55.30                 56.38
 Keep-out (um)               30 x 30               30 x 30
 Top area (um2)              22,011.1              17,834.8
-Routed cells and SRAMs      4,642.6 + 5,493.7     4,660.4 + 5,493.7
-Utilization, placed         43.8%                 54.7%
-Utilization, routed         46.1%                 56.9%
+Routed cells and SRAMs      4,642.6 + 5,493.7     4,765.1 + 5,493.7
+Utilization, placed         43.8%                 54.5%
+Utilization, routed         46.1%                 57.5%
 ==========================  ====================  ====================
 
-The band of run T6 is 1.2 um higher than its wires need, and the column is
+The band of run V1-SO is 1.2 um higher than its wires need, and the column is
 3.9 um wider than its least width.
 
 1.4 Utilization
@@ -127,9 +127,9 @@ area, which is the die less the slice footprints and the keep-out
 (17,834.8 um2 in the current die). The target is at least 54% after
 placement. The die is sized at 54.5% because at 54% the same arithmetic
 gives 346.14 x 173.07 um (59,906 um2), above the outline goal. The sized
-estimate of 9,748.3 um2 fills 54.7% of the current die, which run T6 met
-after placement. After routing, with the clock tree and repair, run T6 is
-at 56.9%. ``scripts/check_floorplan.py`` reports the figure with this
+estimate of 9,748.3 um2 fills 54.7% of the current die. Run V1-SO placed
+4,233.0 um2 of cells, 54.5%, and after routing, with the clock tree and
+repair, it is at 57.5%. ``scripts/check_floorplan.py`` reports the figure with this
 arithmetic and fails below 54%.
 
 2 Power grid and bumps
@@ -146,7 +146,7 @@ them and half of each channel beside them) carries VDD_P23, any other VDD.
 The array is shifted from the west and south edges in 0.5 um steps until no
 pad straddles a region edge, taking the shift with the most bumps and then
 the one nearest the centre. The region spans x = 143.64 to 288.52 um and
-y = 3.24 to 149.31 um in the current die. In run T6 this gives 7 x 4 bumps
+y = 3.24 to 149.31 um in the current die. In run V1-SO this gives 7 x 4 bumps
 from (23.0, 11.5) um, which are 10 VDD, 4 VDD_P23 and 14 VSS. The map is
 written to ``build/top/bumps.csv``.
 
@@ -231,7 +231,8 @@ global routing passed in run A2.
 The isolation register is held near its ready clamps, the loads with the
 tightest budget (380 ps to ``ev2_ready`` and ``ev3_ready``). Placed freely
 in run A3 it landed 214 um from them and missed setup by 2.2 ps. Run T6,
-with the register held, closed setup at +3.8 ps after routing.
+with the register held, closed setup at +3.8 ps after routing. Run T7 also
+holds the clamps (below), and signed off at +24.4 ps.
 
 The clamps and the nets from the slice pins into them are kept from repair,
 so the wire from a slice pin to its clamp cannot be buffered. Each clamp is
