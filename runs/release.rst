@@ -1,0 +1,122 @@
+==============================================================================
+Clean Sign-off and Release 1.0
+==============================================================================
+
+Run V1-SO is ``make signoff`` in a fresh clone of commit 7396cf7, with
+``build/`` an empty folder and an empty home folder. It rebuilt both levels
+from RTL to GDS, ran the sign-off command on each, and ran every own check.
+Both levels gave SIGNOFF PASS and every own check passed. The release runs
+of Section 3 followed in the same clone.
+
+1 Verdicts
+==============================================================================
+
+The verdict lines of V1-SO are listed below. ``make signoff`` took
+52 minutes on 15 cores.
+
+.. code-block:: text
+
+   === signoff-slice
+   PASS  faults       1 of 1 items passed, 21 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   === signoff-slice: pass (7.1 min)
+   === signoff-top
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 564 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   === signoff-top: pass (34.9 min)
+   === own-checks
+   PASS  utilization    (4233.0 cells + 5493.7 SRAM) / (59719.7 die - 40984.9 slices
+         - 900 keep-out) = 54.5% (at least 54%)
+   PASS  clamps         340 clamp instances (340 switched outputs)
+   PASS  clamp enable   340 of 340 clamps pass on !u_p23_ctrl.isolate | scan_en through one gate
+   scan-shift-slice: PASS, 4 chains, measured lengths 1074/1074/1074/1074 as reported
+   reset-sim-slice: PASS, no control output unknown in 307 samples from the first reset edge
+   reset-sim-top: PASS, no control output unknown in 308 samples from the first reset edges
+   power-off-sim: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles; none of 14596
+         always-on bits turned unknown, every clamp 0 on an unknown slice output
+   power-off-rtl: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles
+   scan-shift-top: PASS, 21 chains, measured lengths as reported
+   flat timing: worst setup 18.9 ps (func_p23off, SS), worst hold 7.6 ps (FF)
+   === own-checks: pass (9.8 min)
+   3 passed, 0 failed
+
+2 Figures
+==============================================================================
+
+The main figures are listed below against the last whole runs of each level
+before the closure work, S3-SO for the slice and T4-SO for the top. Slack is
+the worst over the three modes and the SS, TT and FF corners.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 S3-SO       V1-SO       T4-SO       V1-SO
+                                       slice       slice       top         top
+=====================================  ==========  ==========  ==========  ==========
+Setup slack                            +45.1 ps    +45.1 ps    +9.9 ps     +24.4 ps
+Hold slack                             +7.3 ps     +7.3 ps     +10.0 ps    +9.1 ps
+Flat timing, setup and hold            --          --          +11.7,      +18.9,
+                                                               +7.6 ps     +7.6 ps
+Die (um2)                              10,246.2    10,246.2    63,896.0    59,719.7
+Starting utilization                   54.0%       54.0%       43.8%       54.5%
+Synthesized cells                      14,712      14,712      20,443      20,767
+Clamps in the final netlist            --          --          300 of 340  340 of 340
+Static IR, worst rail                  0.28%       0.28%       1.37%       1.42%
+Workload power                         36.0 mW     36.0 mW     188.2 mW    188.3 mW
+Clock skew                             --          29.0 ps     16.1 ps     28.5 ps
+Line, branch coverage                  100, 100%   100, 100%   98.8,       98.8,
+                                                               98.3%       98.3%
+Mutants caught, all and control        29, 18      29, 18      28, 20      28, 20
+                                       of 30, 20   of 30, 20   of 30, 20   of 30, 20
+Faults caught                          --          1 of 1      --          3 of 3
+=====================================  ==========  ==========  ==========  ==========
+
+The slice is the layout of S3-SO, rebuilt alike. The top's changes are those
+of runs T5 to T7: the clamp enable gated by ``scan_en``, every clamp kept
+and held at its slice pin, and the outline at its starting utilization
+(Top Outline at the Starting Utilization, Sections 2 to 4). The IR drops of
+V1-SO are 1.42% on VDD, 1.29% on VDD_P23 and 1.29% on VSS at 1.25 times
+peak, against the top's share of 2.0%. The pictures are
+``cfe_top_routed.png`` and ``cfe_slice_routed.png``.
+
+3 Release runs
+==============================================================================
+
+``signoff run --release`` of each level then ran in the same clone at
+7396cf7, on the layouts of V1-SO. Both gave SIGNOFF PASS with the release
+bars, nothing open and no check left out.
+
+.. code-block:: text
+
+   signoff run signoff/cfe_slice.toml --release
+   PASS  faults       1 of 1 items passed, 17 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff run signoff/cfe_top.toml --release
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 474 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The final DEF of each level in the clean clone is byte for byte the one
+built in the working tree, so the layouts repeat exactly. The tag ``v1.0``
+is set on the commit that adds this record and the README; the commits
+from 7396cf7 to it change only documents, run records and the routed
+picture.
+
+4 Hand-off
+==============================================================================
+
+``make handoff`` from a fresh clone of the tag is listed in the record of
+the hand-off run, Section 2 of the Noatak-CFE Integration Notes names every
+view.
+
+5 Not run
+==============================================================================
+
+The Murphi model (``make model``) was not rerun, since the slice RTL is
+unchanged since its last run. CI (``make ci``) passed in a clean clone of
+commit 5d39397 in 13 minutes; the commits after it change the simulator's
+thread count, records and documents.
