@@ -103,8 +103,9 @@ bars, nothing open and no check left out.
 The final DEF of each level in the clean clone is byte for byte the one
 built in the working tree, so the layouts repeat exactly. The tag ``v1.0``
 is set on the commit that adds this record and the README; the commits
-from 7396cf7 to it change only documents, run records and the routed
-picture.
+from 7396cf7 to it change only documents, run records, the routed picture
+and the budget line of the hand-off's IR report, which had scaled the top's
+2.0% share by 1.25.
 
 4 Hand-off
 ==============================================================================

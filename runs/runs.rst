@@ -28,6 +28,8 @@ T6        cfe_top     routed   +3.8        --    +10.5      0         0    10,15
 T6-SO     cfe_top     signoff  +16.5       --    +10.3      --        --   10,154  top_outline.rst
 T7        cfe_top     routed   +2.6        --    +10.1      0         0    10,259  top_outline.rst
 T7-SO     cfe_top     signoff  +24.4       0     +9.1       --        0    10,259  top_outline.rst
+V1-SO     cfe_slice   signoff  +45.1       0     +7.3       --        0    5,666   release.rst
+V1-SO     cfe_top     signoff  +24.4       0     +9.1       --        0    10,259  release.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -54,4 +56,6 @@ now builds. A1 and A2 stopped where their figures end (pl: at placement,
 grt: at global routing). T6-SO ran only the slack and electrical checks,
 which failed on the slew at the clamps. T7 holds every clamp at its slice
 pin, and its whole sign-off T7-SO passed every check but faults (Section 4
-of its record).
+of its record). V1-SO is ``make signoff`` in a fresh clone at commit
+7396cf7, which gave SIGNOFF PASS at both levels with every own check
+passing, followed by the release runs of both levels.

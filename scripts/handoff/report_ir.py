@@ -156,7 +156,6 @@ def write_report(args):
     supply = float(values["supply_voltage"])
     limits = tomllib.loads(Path(args.limits).read_text())
     share_pct = float(limits["limits"]["ir_drop_pct"])
-    scaled_share_pct = share_pct * SCALE
     folder = Path(args.ir)
 
     blocks = {}
@@ -180,7 +179,7 @@ def write_report(args):
             print(f"ir: FAIL, {folder / f'ir_{net}.csv'} holds no voltage")
             return 1
         results[net] = pins
-    top_mv = max(scaled_share_pct / 100 * supply * 1000,
+    top_mv = max(share_pct / 100 * supply * 1000,
                  max(pin[3] for pins in results.values() for pin in pins))
 
     lines = [
@@ -197,7 +196,7 @@ def write_report(args):
         "(0.4 ohm a square). Each slice is one load on its supply pins, so the drop inside a slice's own",
         "grid (its own share of the budget) is not in these figures. The SRAMs have a typical view only.",
         "",
-        f"The top's share of the 3% budget is {share_pct:.1f}% at peak, so {scaled_share_pct:.2f}% at 1.25 x peak.",
+        f"The top's share of the 3% budget is {share_pct:.1f}%, which holds at 1.25 x peak.",
         "The worst drop of each rail is given below at peak and at 1.25 x peak, the mean at 1.25 x peak:",
         "",
         f"{'rail':<8} {'peak mV':>8} {'peak %':>7} {'1.25x mV':>9} {'1.25x %':>8} {'share %':>8} "
@@ -208,10 +207,10 @@ def write_report(args):
         pins = results[net]
         name, x, y, worst = max(pins, key=lambda pin: pin[3])
         pct = 100.0 * worst / 1000.0 / supply
-        verdict = "met" if pct <= scaled_share_pct else "MISSED"
+        verdict = "met" if pct <= share_pct else "MISSED"
         mean = sum(pin[3] for pin in pins) / len(pins)
         lines.append(f"{net:<8} {worst / SCALE:8.2f} {pct / SCALE:7.2f} {worst:9.2f} {pct:8.2f} "
-                     f"{scaled_share_pct:8.2f} {verdict:<7} {mean:8.2f}  {name} at ({x:.1f}, {y:.1f}) um")
+                     f"{share_pct:8.2f} {verdict:<7} {mean:8.2f}  {name} at ({x:.1f}, {y:.1f}) um")
         note = f"Worst {worst:.2f} mV ({pct:.2f}% of {supply:.2f} V) at {name.replace(chr(92), '')}"
         draw_map(Path(args.out).parent / f"ir_{net}.png", net, pins, blocks, die, bumps, top_mv,
                  f"cfe_top {net} static drop, 1.25 x peak (ESTIMATE)", note[:110], f"From {args.source}")
