@@ -110,14 +110,47 @@ and the budget line of the hand-off's IR report, which had scaled the top's
 4 Hand-off
 ==============================================================================
 
-``make handoff`` from a fresh clone of the tag is listed in the record of
-the hand-off run, Section 2 of the Noatak-CFE Integration Notes names every
-view.
+``make handoff`` ran in a fresh clone of the tag ``v1.0`` (commit b954675)
+with ``build/`` empty and an empty home folder. It built both levels from
+RTL and wrote the views and reports below into ``build/handoff/`` in 7.1
+minutes, and exited 0. The top's final DEF is byte for byte that of V1-SO.
+The Noatak-CFE Integration Notes, Section 1, give the step that writes each.
+
+=============  ===============================================================
+Folder         Files (size)
+=============  ===============================================================
+cfe_slice/     cfe_slice.gds (25.6 MB), cfe_slice.lef, cfe_slice.spef
+               (13.4 MB), cfe_slice.v, cfe_slice_synth.v,
+               cfe_slice_{slow,typical,fast}.lib,
+               cfe_slice_{func,func_p23off,shift}.sdc
+cfe_top/       cfe_top.gds (78.7 MB), cfe_top.lef, cfe_top.spef (29.5 MB),
+               cfe_top.v, cfe_top_synth.v, cfe_top_pg.v, cfe_top.upf,
+               cfe_top_{slow,typical,fast}.lib,
+               cfe_top_{func,func_p23off,shift}.sdc
+reports/       timing.rpt with 16 path reports in timing/, ir.rpt with
+               ir_VDD.png, ir_VDD_P23.png and ir_VSS.png, power.rpt with 5
+               reports in power/, scan_chains.rpt, power_off.rpt and
+               power_off.log, and the view checks (read_back.rpt, gds.rpt,
+               lef.rpt, upf.rpt, one .lib.rpt and one .sdc.rpt per file)
+=============  ===============================================================
+
+Their main figures agree with V1-SO where both measure the same thing:
+flat timing +23.3 ps setup in ``func`` at SS and +7.6 ps hold at FF, the
+power-off simulation PASS, 21 chains (chain 18 holds the isolation
+register), and static drop at 1.25 times peak of 1.41% on VDD, 1.61% on
+VDD_P23 and 1.52% on VSS against the top's 2.0% share. The hand-off's drop
+analysis is the project's own, with the slices as single loads, so its
+figures differ from sign-off's (1.42%, 1.29%, 1.29%). Its own timing
+session of the top with the slices' views gives +2.8 ps setup in ``func``
+at SS where sign-off gives +24.4 ps; the hand-off report is not a check,
+and the difference was not traced. The GDS check notes that 205 cells
+below ``cfe_slice`` hold each shape twice in the merged stream, with the
+same geometry as the slice alone.
 
 5 Not run
 ==============================================================================
 
 The Murphi model (``make model``) was not rerun, since the slice RTL is
-unchanged since its last run. CI (``make ci``) passed in a clean clone of
-commit 5d39397 in 13 minutes; the commits after it change the simulator's
-thread count, records and documents.
+unchanged since its last run. CI (``make ci``) passed in clean clones of
+commits 5d39397 (13 minutes) and b954675 (8.7 minutes), 10 steps passed and
+none failed.
