@@ -142,8 +142,12 @@ VDD_P23 and 1.52% on VSS against the top's 2.0% share. The hand-off's drop
 analysis is the project's own, with the slices as single loads, so its
 figures differ from sign-off's (1.42%, 1.29%, 1.29%). Its own timing
 session of the top with the slices' views gives +2.8 ps setup in ``func``
-at SS where sign-off gives +24.4 ps; the hand-off report is not a check,
-and the difference was not traced. The GDS check notes that 205 cells
+at SS where sign-off gives +24.4 ps. Its worst path, from the isolation
+register to ``ev2_ready``, counts the port budget from a register clocked at
+419.8 ps, while sign-off takes the mean arrival of 454.5 ps, so the session
+is 34.7 ps more pessimistic on every port path. The hand-off report is not
+a check, and the choice of that register in the session was not traced
+further. The GDS check notes that 205 cells
 below ``cfe_slice`` hold each shape twice in the merged stream, with the
 same geometry as the slice alone.
 
