@@ -68,7 +68,9 @@ floorplan-check: slice-check slice-views
 signoff-slice: slice-views
 	$(SIGNOFF) run signoff/cfe_slice.toml
 
-signoff-top: signoff-slice
+# The top's levels check reads the slice's verdict from build/signoff, so
+# make signoff runs signoff-slice first; signoff-top alone does not repeat it.
+signoff-top: slice-views
 	$(MAKE) --no-print-directory top-gds
 	$(SIGNOFF) run signoff/cfe_top.toml
 
