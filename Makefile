@@ -7,6 +7,7 @@ SHELL         := /bin/bash
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/eco.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include flow/handoff_reports.mk
@@ -53,8 +54,8 @@ early-top: slice-views
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules on the placed levels
 # ----------------------------------------------------------------------------
-slice-check: $(SLICE)/3_3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level slice --def $(SLICE)/3_3_place.def \
+slice-check: $(SLICE)/3_4_spares.odb
+	$(PYTHON) scripts/check_floorplan.py --level slice --def $(SLICE)/3_4_spares.def \
 	  --settings $(SLICE_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
 
 floorplan-check: slice-check slice-views

@@ -32,7 +32,7 @@ SLICE_ENV = BUILD_DIR=$(SLICE) DESIGN=$(SLICE_DESIGN) SDC=$(SLICE_SDC) \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE='$(DONT_USE)' \
   CELL_GDS='$(CELL_GDS)'
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final \
+.PHONY: slice-synth slice-floorplan slice-place slice-spares slice-cts slice-route slice-eco slice-final \
         slice-views slice-image slice-early slice-early-placed
 
 # ============================================================================
@@ -92,7 +92,13 @@ $(SLICE)/hash/place.sha: FORCE $(SLICE)/3_2_stitch.odb flow/slice/place.tcl $(SL
 $(SLICE)/3_3_place.odb: $(SLICE)/hash/place.sha
 	$(call slice_stage,place)
 
-$(SLICE)/hash/cts.sha: FORCE $(SLICE)/3_3_place.odb flow/slice/cts.tcl $(SLICE_SDC) $(COMMON_TCL)
+# Spare cells for a later metal-only fix, kept out of every repair
+$(SLICE)/hash/spares.sha: FORCE $(SLICE)/3_3_place.odb flow/slice/spares.tcl flow/common/spares.tcl $(SLICE_SDC) $(COMMON_TCL)
+	$(content_hash)
+$(SLICE)/3_4_spares.odb: $(SLICE)/hash/spares.sha
+	$(call slice_stage,spares)
+
+$(SLICE)/hash/cts.sha: FORCE $(SLICE)/3_4_spares.odb flow/slice/cts.tcl $(SLICE_SDC) $(COMMON_TCL)
 	$(content_hash)
 $(SLICE)/4_cts.odb: $(SLICE)/hash/cts.sha
 	$(call slice_stage,cts)
@@ -107,7 +113,8 @@ $(SLICE)/hash/route.sha: FORCE $(SLICE)/5_1_grt.odb flow/slice/route.tcl $(SLICE
 $(SLICE)/5_2_route.odb: $(SLICE)/hash/route.sha
 	$(call slice_stage,route)
 
-$(SLICE)/hash/final.sha: FORCE $(SLICE)/5_2_route.odb flow/slice/final.tcl $(SLICE_SDC) $(COMMON_TCL)
+# The ECO stage (5_3_eco) is defined in flow/eco.mk
+$(SLICE)/hash/final.sha: FORCE $(SLICE)/5_3_eco.odb flow/slice/final.tcl $(SLICE_SDC) $(COMMON_TCL)
 	$(content_hash)
 $(SLICE)/6_final.odb: $(SLICE)/hash/final.sha
 	$(call slice_stage,final)
@@ -121,8 +128,10 @@ $(SLICE)/views/$(SLICE_DESIGN).lef: $(SLICE)/hash/views.sha
 
 slice-floorplan: $(SLICE)/2_3_power.odb
 slice-place:     $(SLICE)/3_3_place.odb
+slice-spares:    $(SLICE)/3_4_spares.odb
 slice-cts:       $(SLICE)/4_cts.odb
 slice-route:     $(SLICE)/5_2_route.odb
+slice-eco:       $(SLICE)/5_3_eco.odb
 slice-final:     $(SLICE)/6_final.odb
 slice-views:     $(SLICE)/views/$(SLICE_DESIGN).lef
 
@@ -141,8 +150,8 @@ $(SLICE)/final.png: $(SLICE)/6_final.odb flow/common/image.tcl
 slice-early: $(SLICE)/synth.v
 	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE)/synth.v --out build/signoff_early_slice
 
-slice-early-placed: $(SLICE)/3_3_place.odb
-	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE)/3_3_place.def --out build/signoff_early_slice_placed
+slice-early-placed: $(SLICE)/3_4_spares.odb
+	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE)/3_4_spares.def --out build/signoff_early_slice_placed
 
 # A script of one's own in the slice's setting: make slice-run SCRIPT=FILE
 .PHONY: slice-run

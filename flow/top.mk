@@ -43,8 +43,8 @@ TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
   RC_TCL=$(RC_TCL) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE='$(DONT_USE)' \
   CELL_GDS='$(CELL_GDS)' THREADS=$(THREADS)
 
-.PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-ir top-cts top-grt \
-        top-route top-final top-gds top-image top-routed-image top-check top-check-final top-power-sources top-early \
+.PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-spares top-ir top-cts top-grt \
+        top-route top-eco top-final top-gds top-image top-routed-image top-check top-check-final top-power-sources top-early \
         top-early-placed top-flat-timing
 
 # ============================================================================
@@ -98,19 +98,23 @@ $(eval $(call top_step,pins,2_4_pins,$(TOP)/2_3_grid.odb))
 $(eval $(call top_step,gplace,3_1_gplace,$(TOP)/2_4_pins.odb,$(TOP_SDC)))
 $(eval $(call top_step,stitch,3_2_stitch,$(TOP)/3_1_gplace.odb,flow/scan/swap.tcl flow/scan/stitch.tcl))
 $(eval $(call top_step,place,3_3_place,$(TOP)/3_2_stitch.odb,$(TOP_SDC)))
-$(eval $(call top_step,cts,4_cts,$(TOP)/3_3_place.odb,$(TOP_SDC)))
+$(eval $(call top_step,spares,3_4_spares,$(TOP)/3_3_place.odb,flow/common/spares.tcl))
+$(eval $(call top_step,cts,4_cts,$(TOP)/3_4_spares.odb,$(TOP_SDC)))
 $(eval $(call top_step,grt,5_1_grt,$(TOP)/4_cts.odb,$(TOP_SDC)))
 $(eval $(call top_step,route,5_2_route,$(TOP)/5_1_grt.odb))
-$(eval $(call top_step,final,6_final,$(TOP)/5_2_route.odb,$(TOP_SDC)))
+# The ECO stage (5_3_eco) is defined in flow/eco.mk
+$(eval $(call top_step,final,6_final,$(TOP)/5_3_eco.odb,$(TOP_SDC)))
 
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-scan:      $(TOP)/2_2_scan.odb
 top-grid:      $(TOP)/2_3_grid.odb
 top-pins:      $(TOP)/2_4_pins.odb
 top-place:     $(TOP)/3_3_place.odb
+top-spares:    $(TOP)/3_4_spares.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_2_route.odb
+top-eco:       $(TOP)/5_3_eco.odb
 top-final:     $(TOP)/6_final.odb
 
 # Early static drop of the placed grid. The slice's cell power is estimated
@@ -168,10 +172,10 @@ top-picture:
 	$(TOP_ENV) IMAGE_DEF=$(PICTURE_DEF) IMAGE_FILE=$(abspath $(PICTURE)) IMAGE_WIDTH=560 $(DRAW) flow/top/image.tcl \
 	  > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
-top-check: $(TOP)/3_3_place.odb
-	python3 scripts/check_floorplan.py --level top --def $(TOP)/3_3_place.def --settings $(TOP_SETTINGS) \
+top-check: $(TOP)/3_4_spares.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/3_4_spares.def --settings $(TOP_SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
-	python3 scripts/power_sources.py --check --bumps $(TOP)/bumps.csv --def $(TOP)/3_3_place.def \
+	python3 scripts/power_sources.py --check --bumps $(TOP)/bumps.csv --def $(TOP)/3_4_spares.def \
 	  --config signoff/cfe_top.toml
 
 # The same rules on the routed top, where repair could still have merged or
@@ -188,8 +192,8 @@ top-power-sources: $(TOP)/6_final.odb
 top-early: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth.v --out build/signoff_early_top
 
-top-early-placed: $(TOP)/3_3_place.odb
-	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/3_3_place.def --out build/signoff_early_top_placed
+top-early-placed: $(TOP)/3_4_spares.odb
+	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/3_4_spares.def --out build/signoff_early_top_placed
 
 # A script of one's own in the top's setting: make top-run SCRIPT=FILE
 .PHONY: top-run

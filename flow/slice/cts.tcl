@@ -3,7 +3,7 @@
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
 
-load_stage 3_3_place
+load_stage 3_4_spares
 
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $clock_layer_min-$clock_layer_max
 

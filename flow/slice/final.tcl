@@ -4,7 +4,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 
 set clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 filler_placement $fill_cells
 global_connect
