@@ -20,9 +20,10 @@ GATE_SLICE_MODELS  := tb/models/fakeram_256x128.sv
 GATE_TOP_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
                       tb/models/fakeram7_2048x39.sv
 
-.PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl scan-shift-top
+.PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl \
+        scan-shift-top
 
-gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl scan-shift-top
+gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl scan-shift-top
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -85,6 +86,27 @@ power-off-rtl:
 	@$(GATE_BENCH) --name power-off-rtl --log $(GATE)/power_off_rtl/sim.log \
 	  --note @$(GATE)/power_off_rtl/design.txt \
 	  -- $(call gate_sim,$(GATE)/power_off_rtl/sim.f,power_off_tb,$(GATE_SEED)) $(GATE_PLUSARGS)
+
+# ----------------------------------------------------------------------------
+# Isolation clamps of the RTL
+# ----------------------------------------------------------------------------
+# The top and slice RTL of designs/cfe_top.json with every output of slices
+# 2 and 3 forced. The slice RTL ties scan_out low, so only forcing shows a
+# clamp that passes or blocks the wrong way.
+FLOW_HOME          ?= /opt/orfs/flow
+GATE_KIT_MODELS    := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                      asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+CLAMP_FORCE        := $(GATE)/clamp_force
+
+clamp-force-rtl:
+	@mkdir -p $(CLAMP_FORCE)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/cfe_top.json"))["files"]))' \
+	  > $(CLAMP_FORCE)/rtl.f && test -s $(CLAMP_FORCE)/rtl.f && ls $(GATE_KIT_MODELS) > /dev/null \
+	  || { echo "clamp-force-rtl: FAIL, no design to run on"; exit 1; }
+	@printf '%s\n' $(GATE_KIT_MODELS) | cat - $(CLAMP_FORCE)/rtl.f > $(CLAMP_FORCE)/sim.f
+	@printf '%s\n' $(GATE_TOP_MODELS) tb/gate/clamp_force_tb.sv >> $(CLAMP_FORCE)/sim.f
+	@$(GATE_BENCH) --name clamp-force-rtl --log $(CLAMP_FORCE)/sim.log --note "top and slice RTL" \
+	  -- $(call gate_sim,$(CLAMP_FORCE)/sim.f,clamp_force_tb,$(GATE_SEED))
 
 # ----------------------------------------------------------------------------
 # Scan shift of the top

@@ -244,6 +244,13 @@ needs   = ["build/slice/final.v"]
 command = "make power-off-rtl"
 says    = "always-on bits turned unknown"
 
+# The slice RTL ties scan_out low, so a clamp of a scan output with its
+# select inverted is found only by forcing the slice outputs in the RTL.
+[[fault]]
+patch   = "tests/faults/top_scan_clamp_select.patch"
+command = "make clamp-force-rtl"
+says    = "first scan_out[10] is 0 instead of 1"
+
 # Crossings are searched in the netlist of files.def, so the patched RTL is
 # synthesized and floorplanned and that database stands in for the layout.
 [[fault]]
