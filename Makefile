@@ -16,7 +16,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff utilization model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top
 
 # ----------------------------------------------------------------------------
@@ -93,7 +93,19 @@ handoff: slice-views
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
-            early-slice early-top slice-equiv top-equiv-placed floorplan-check
+            early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-rtl
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)
+
+# ----------------------------------------------------------------------------
+# Utilization and cell counts of both levels
+# ----------------------------------------------------------------------------
+UTIL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
+
+# Reads the finished layouts, never makes them
+utilization:
+	$(PYTHON) scripts/utilization.py --level slice --synth $(SLICE)/synth.v --def $(SLICE)/3_4_spares.def \
+	  --routed $(SLICE)/final.def --settings $(SLICE_SETTINGS) --lef $(UTIL_LEFS)
+	$(PYTHON) scripts/utilization.py --level top --synth $(TOP)/synth.v --def $(TOP)/3_4_spares.def \
+	  --routed $(TOP)/final.def --settings $(TOP_SETTINGS) --lef $(UTIL_LEFS)
