@@ -98,7 +98,7 @@ $(SLICE)/hash/spares.sha: FORCE $(SLICE)/3_3_place.odb flow/slice/spares.tcl flo
 $(SLICE)/3_4_spares.odb: $(SLICE)/hash/spares.sha
 	$(call slice_stage,spares)
 
-$(SLICE)/hash/cts.sha: FORCE $(SLICE)/3_4_spares.odb flow/slice/cts.tcl $(SLICE_SDC) $(COMMON_TCL)
+$(SLICE)/hash/cts.sha: FORCE $(SLICE)/3_4_spares.odb flow/slice/cts.tcl flow/common/spares.tcl $(SLICE_SDC) $(COMMON_TCL)
 	$(content_hash)
 $(SLICE)/4_cts.odb: $(SLICE)/hash/cts.sha
 	$(call slice_stage,cts)

@@ -99,7 +99,7 @@ $(eval $(call top_step,gplace,3_1_gplace,$(TOP)/2_4_pins.odb,$(TOP_SDC)))
 $(eval $(call top_step,stitch,3_2_stitch,$(TOP)/3_1_gplace.odb,flow/scan/swap.tcl flow/scan/stitch.tcl))
 $(eval $(call top_step,place,3_3_place,$(TOP)/3_2_stitch.odb,$(TOP_SDC)))
 $(eval $(call top_step,spares,3_4_spares,$(TOP)/3_3_place.odb,flow/common/spares.tcl))
-$(eval $(call top_step,cts,4_cts,$(TOP)/3_4_spares.odb,$(TOP_SDC)))
+$(eval $(call top_step,cts,4_cts,$(TOP)/3_4_spares.odb,$(TOP_SDC) flow/common/spares.tcl))
 $(eval $(call top_step,grt,5_1_grt,$(TOP)/4_cts.odb,$(TOP_SDC)))
 $(eval $(call top_step,route,5_2_route,$(TOP)/5_1_grt.odb))
 # The ECO stage (5_3_eco) is defined in flow/eco.mk

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : floorplan and scan rules on a placed DEF
+# check_floorplan.py : floorplan, scan and spare cell rules on a placed DEF
 # ============================================================================
 """Holds a placed DEF of cfe_top or cfe_slice and its flow settings to the
-floorplan, scan and isolation rules of the plan. Exits 1 on a violation and 2 when an
-input it needs is missing or unreadable."""
+floorplan, scan, isolation and spare cell rules of the plan. Exits 1 on a
+violation and 2 when an input it needs is missing or unreadable."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -46,10 +47,13 @@ def read_text(path):
 
 def read_settings(path):
     values = {}
-    for line in read_text(path).splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip("{}")
+    for match in re.finditer(r'^\s*set\s+(\w+)\s+(\{[^}]*\}|"[^"]*"|\S+)', read_text(path), re.M):
+        value = match.group(2)
+        if value.startswith("{"):
+            value = value[1:-1]
+        else:
+            value = re.sub(r"\$(\w+)", lambda name: values.get(name.group(1), name.group(0)), value.strip('"'))
+        values[match.group(1)] = value
     return values
 
 
@@ -64,6 +68,22 @@ def read_lef_sizes(paths):
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)),
                                          " ".join(k for k in kind.groups() if k) if kind else "")
     return sizes
+
+
+def read_lef_pins(paths):
+    """Signal pins of every macro with their direction."""
+    pins = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            found = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", match.group(2), re.S | re.M):
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                if not (use and use.group(1) in ("POWER", "GROUND")):
+                    found[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            pins[match.group(1)] = found
+    return pins
 
 
 def read_lef_outputs(paths):
@@ -131,6 +151,16 @@ def read_def(path):
             design["nets"][name.group(1).replace("\\", "")] = [
                 (inst.replace("\\", ""), pin.replace("\\", ""))
                 for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+
+    design["supplies"] = {}
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
+    if special:
+        for entry in special.group(1).split(";"):
+            name = re.match(r"\s*-\s+(\S+)", entry)
+            if name:
+                connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+                    design["supplies"][(inst.replace("\\", ""), pin)] = name.group(1)
 
     design["regions"] = {}
     regions = re.search(r"^REGIONS\s+\d+\s*;(.*?)^END\s+REGIONS", text, re.S | re.M)
@@ -405,6 +435,147 @@ def check_slice(design, sizes, settings, report):
     return slvt, count
 
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def region_members(design, sizes, patterns, prefix):
+    """Logic cells that a region's patterns name, as the spare stage finds them."""
+    logic = {c[0]: c for c in design["components"]
+             if sizes.get(c[1], (0, 0, ""))[2] == "CORE" and not c[0].startswith(prefix)}
+    nets_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            nets_of.setdefault(inst, set()).add(net)
+    members = set()
+    for pattern in patterns:
+        if pattern.startswith("port:"):
+            ports = pattern[len("port:"):]
+            for net, pins in design["nets"].items():
+                if not any(inst == "PIN" and fnmatch.fnmatchcase(pin, ports) for inst, pin in pins):
+                    continue
+                for inst in {i for i, p in pins if i in logic}:
+                    members.add(inst)
+                    for following in nets_of.get(inst, ()):
+                        if following != net:
+                            members.update(i for i, p in design["nets"][following] if i in logic)
+        else:
+            members.update(name for name in logic
+                           if fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(name, pattern + ".*"))
+    return [logic[name] for name in members]
+
+
+def centre(component, sizes):
+    box = box_of(component, sizes)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(design, sizes, pins, settings, report):
+    needed = ["spare_prefix", "spare_distance", "spare_mix", "spare_tie_low", "spare_tie_high", "spare_regions"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise MissingInput("settings: no " + ", ".join(missing))
+    prefix = settings["spare_prefix"]
+    distance = float(settings["spare_distance"])
+    mix = settings["spare_mix"].split()
+    masters = {"tielo": settings["spare_tie_low"], "tiehi": settings["spare_tie_high"]}
+    masters.update(zip(mix[0::3], mix[1::3]))
+    high_pins = set(settings.get("spare_high_pins", "").split())
+    regions = settings["spare_regions"].split()
+    for master in masters.values():
+        if master not in pins or master not in sizes:
+            raise MissingInput(f"no LEF view of {master}")
+
+    spares = [c for c in design["components"] if c[0].startswith(prefix)]
+    report.line(bool(spares), "spares", f"{len(spares)} cells named {prefix}*")
+    if not spares:
+        return
+    by_name = {c[0]: c for c in spares}
+    name_form = re.compile(rf"{re.escape(prefix)}([a-z]+)_(\d+)_([a-z]+?)(\d*)")
+    counts, places, strays = {}, {}, []
+    for component in spares:
+        match = name_form.fullmatch(component[0])
+        if not match or match.group(1) not in regions or masters.get(match.group(3)) != component[1]:
+            strays.append(f"{component[0]} ({component[1]})")
+            continue
+        region, kind = match.group(1), match.group(3)
+        counts[(region, kind)] = counts.get((region, kind), 0) + 1
+        places.setdefault(kind, []).append(centre(component, sizes))
+    report.line(not strays, "spare names", f"{len(spares) - len(strays)} of {len(spares)} named by region and type "
+                "with the master of their type" + (f", first {strays[0]}" if strays else ""))
+
+    # Counts by type and region
+    report.info("spare counts", f"{'type':<8}" + "".join(f"{r:>10}" for r in regions) + f"{'total':>10}")
+    for kind in masters:
+        row = [counts.get((region, kind), 0) for region in regions]
+        report.info("spare counts", f"{kind:<8}" + "".join(f"{n:>10}" for n in row) + f"{sum(row):>10}")
+
+    # Every cell of a region has each type within the distance
+    for region in regions:
+        patterns = settings.get(f"spare_{region}", "").split()
+        members = region_members(design, sizes, patterns, prefix)
+        if not members:
+            raise MissingInput(f"spare region {region} matches no cells")
+        worst, where = 0.0, ""
+        for kind in masters:
+            if kind in ("tielo", "tiehi"):
+                continue
+            for member in members:
+                x, y = centre(member, sizes)
+                near = min((abs(x - sx) + abs(y - sy) for sx, sy in places.get(kind, [])), default=float("inf"))
+                if near > worst:
+                    worst, where = near, f"{kind} from {member[0]}"
+        own = sum(n for (r, k), n in counts.items() if r == region)
+        report.line(worst <= distance, "spare reach", f"{region}: {len(members)} cells, {own} spares of its own, "
+                    f"worst distance to a type {worst:.1f} um (at most {distance:.1f})"
+                    + (f", {where}" if worst > distance else ""))
+
+    # Inputs on the cluster's tie cells, outputs open
+    net_of, driver = {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst in by_name and pins[by_name[inst][1]].get(pin) == "OUTPUT":
+                driver[net] = inst
+    bad = []
+    for component in spares:
+        name, master = component[0], component[1]
+        tie = master in (masters["tielo"], masters["tiehi"])
+        for pin, direction in pins[master].items():
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT":
+                loads = [c for c in design["nets"].get(net, []) if c != (name, pin)]
+                foreign = [c for c in loads if not (c[0] in by_name and pins[by_name[c[0]][1]].get(c[1]) == "INPUT")]
+                if (loads and not tie) or foreign:
+                    bad.append(f"{name} {pin} drives {len(loads)} loads")
+                continue
+            wanted = masters["tiehi"] if pin in high_pins else masters["tielo"]
+            source = driver.get(net)
+            if not source or by_name[source][1] != wanted:
+                bad.append(f"{name} {pin} is on {net or 'no net'}, not on a {wanted} of the spares")
+            elif source.rsplit("_", 1)[0] != name.rsplit("_", 1)[0]:
+                bad.append(f"{name} {pin} is tied from another cluster ({source})")
+    report.line(not bad, "spare ties", f"{len(spares)} spares: every input on its cluster's tie cell, clock pins low, "
+                f"outputs open, {len(bad)} faults")
+    for text in bad[:EXAMPLES]:
+        report.info("spare ties", text)
+
+    # Supply: the level's always-on VDD, outside any power domain region
+    supplies = design["supplies"]
+    region_boxes = [box for boxes in design["regions"].values() for box in boxes]
+    bad = []
+    for component in spares:
+        for pin, net in (("VDD", "VDD"), ("VSS", "VSS")):
+            found = supplies.get((component[0], pin), supplies.get(("*", pin)))
+            if found != net:
+                bad.append(f"{component[0]} {pin} on {found or 'no net'}")
+        if any(overlap(box_of(component, sizes), box) for box in region_boxes):
+            bad.append(f"{component[0]} inside region " + ", ".join(design["regions"]))
+    report.line(not bad, "spare supply", f"{len(spares) - len(bad)} of {len(spares)} spares on VDD and VSS"
+                + (" outside region " + ", ".join(design["regions"]) if design["regions"] else ""))
+    for text in bad[:EXAMPLES]:
+        report.info("spare supply", text)
+
+
 def count_chains(design, pattern):
     """Scan inputs that reach a scan flop's SI pin through buffers and inverters."""
     masters = {c[0]: c[1] for c in design["components"]}
@@ -449,6 +620,7 @@ def main():
         sizes = read_lef_sizes(args.lef)
         design = read_def(args.def_path)
         outputs = read_lef_outputs(args.lef)
+        pins = read_lef_pins(args.lef)
 
         print(f"{args.level}: {args.def_path}")
         layer = settings[layer_key]
@@ -462,6 +634,7 @@ def main():
         slvt, count = check(design, sizes, settings, report)
         if args.level == "top":
             check_clamps(design, sizes, outputs, settings, report)
+        check_spares(design, sizes, pins, settings, report)
         share = slvt / count if count else 0.0
         report.line(share <= SLVT_LIMIT, "slvt", f"{int(slvt)} of {int(count)} cells, {100 * share:.1f}% (at most {100 * SLVT_LIMIT:.0f}%)")
     except MissingInput as error:

@@ -64,8 +64,13 @@ proc leaf_clock_nets {} {
     if {$pin eq "NULL"} continue
     set net [$pin getNet]
     if {$net eq "NULL" || [dict exists $leaves $net]} continue
+    # Spare flops have their clock pin tied, and a tie cell is no leaf
+    set driver ""
     foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { dict set leaves $net [$candidate getInst] }
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver ne "" && [[$driver getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} {
+      dict set leaves $net $driver
     }
   }
   return $leaves

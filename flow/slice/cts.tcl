@@ -2,6 +2,7 @@
 # cts.tcl : slice clock tree and timing repair
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 load_stage 3_4_spares
 
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+# Spare flops are kept from repair once the tree no longer needs them free
+hold_spare_flops
 
 set leaves [leaf_clock_nets]
 foreach pin $sram_clocks {

@@ -2,6 +2,7 @@
 # cts.tcl : top clock tree, balanced against the slices, and repair
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 load_stage 3_4_spares
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer_min-$clock_layer_max
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size
+
+# Spare flops are kept from repair once the tree no longer needs them free
+hold_spare_flops
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # that feeds the nearest leaf buffer: its clock then arrives with that

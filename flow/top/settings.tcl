@@ -125,6 +125,43 @@ foreach vt {R L SL} {
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
+# A cluster of every type below is placed on a grid of this pitch over each
+# region's logic, so that every cell of the region has each type within the
+# distance (x plus y) once legalized. The plain flop takes a synchronous
+# reset through a spare gate, as the design's own flops do, and the flop
+# with set and reset serves a fix in a reset synchronizer. AO22 with a spare
+# inverter stands in for the 2:1 mux that the kit lacks.
+set spare_prefix          spare_
+set spare_pitch           32.0
+set spare_distance        40.0
+set spare_mix             {
+  dff     DFFHQNx1_ASAP7_75t_R    2
+  dffsr   DFFASRHQNx1_ASAP7_75t_R 1
+  inv     INVx1_ASAP7_75t_R       2
+  invx    INVx2_ASAP7_75t_R       1
+  buf     BUFx2_ASAP7_75t_R       1
+  bufx    BUFx4_ASAP7_75t_R       1
+  nand    NAND2x1_ASAP7_75t_R     1
+  nor     NOR2x1_ASAP7_75t_R      1
+  and     AND2x2_ASAP7_75t_R      1
+  or      OR2x2_ASAP7_75t_R       1
+  xor     XOR2x2_ASAP7_75t_R      1
+  mux     AO22x1_ASAP7_75t_R      1
+  ao      AO21x1_ASAP7_75t_R      1
+  aoi     AOI22x1_ASAP7_75t_R     1
+  oai     OAI22x1_ASAP7_75t_R     1
+}
+set spare_tie_low         TIELOx1_ASAP7_75t_R
+set spare_tie_high        TIEHIx1_ASAP7_75t_R
+set spare_high_pins       {SETN RESETN}
+# A name that starts with port: takes the cells within one stage of the
+# ports it matches, which have no module name.
+set spare_regions         {strip band builder registers power}
+set spare_strip           {port:ev*}
+set spare_band            "u_fb_ingress.gen_queue* $clamp_pattern"
+set spare_builder         $builder_units
+set spare_registers       {u_reg_fabric* u_reg_bridge* u_ahb_slave*}
+set spare_power           {u_p23_ctrl*}
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
