@@ -19,8 +19,8 @@ slice_equiv = $(EQUIV) --top $(SLICE_DESIGN) --netlist $(1) --work $(SLICE_EQUIV
   --hints $(SLICE)/synth_stages --clock clk --hold scan_en=0 --drop-output scan_out \
   --golden-x dont_care --threads $(THREADS)
 
-slice-equiv: $(SLICE)/3_3_place.odb
-	$(call slice_equiv,$(SLICE)/placed.v,placed)
+slice-equiv: $(SLICE)/3_4_spares.odb
+	$(call slice_equiv,$(SLICE)/spares.v,spares)
 
 slice-equiv-final: $(SLICE)/6_final.odb
 	$(call slice_equiv,$(SLICE)/final.v,final)
@@ -36,8 +36,8 @@ top_equiv = $(EQUIV) --top $(TOP_DESIGN) --netlist $(1) --work $(TOP_EQUIV_DIR)/
   --blackbox $(SLICE_DESIGN) --hints $(TOP)/synth_stages --clock clk --clock hclk \
   --hold scan_en=0 --drop-output 'scan_out[20:16]' --threads $(THREADS)
 
-top-equiv-placed: $(TOP)/3_3_place.odb
-	$(call top_equiv,$(TOP)/placed.v,placed)
+top-equiv-placed: $(TOP)/3_4_spares.odb
+	$(call top_equiv,$(TOP)/spares.v,spares)
 
 top-equiv: $(TOP)/6_final.odb
 	$(call top_equiv,$(TOP)/final.v,final)
