@@ -1,11 +1,29 @@
 # ============================================================================
 # eco.mk : ECO stage of each level on its routed database
 # ============================================================================
-# Included after flow/slice.mk and flow/top.mk, whose names it reads.
+# Included after flow/slice.mk and flow/top.mk, whose names it reads. The
+# stage script starts a session of its own for every mode, so it gets the
+# layout command in the environment.
 
-$(SLICE)/hash/eco.sha: FORCE $(SLICE)/5_2_route.odb flow/slice/eco.tcl $(SLICE_SDC) $(COMMON_TCL)
+ECO_TCL := flow/common/eco.tcl
+
+# ============================================================================
+# Slice
+# ============================================================================
+# COMMON_TCL holds the top's settings by now, so the slice's are named here
+SLICE_MODE_SDC := constraints/cfe_slice.sdc constraints/cfe_slice_shift.sdc
+SLICE_ECO_IN   := flow/slice/eco.tcl $(ECO_TCL) $(SLICE_MODE_SDC) flow/common/setup.tcl \
+                  flow/common/rc.tcl flow/common/platform.mk flow/common/stages.mk $(SLICE_SETTINGS)
+
+$(SLICE)/hash/eco.sha: FORCE $(SLICE)/5_2_route.odb $(SLICE_ECO_IN)
 	$(content_hash)
 $(SLICE)/5_3_eco.odb: $(SLICE)/hash/eco.sha
-	$(call slice_stage,eco)
+	$(call run_layout,$(SLICE_ENV) PNR='$(PNR)',$(SLICE),flow/slice/eco.tcl,eco)
 
-$(eval $(call top_step,eco,5_3_eco,$(TOP)/5_2_route.odb,$(TOP_MODE_SDC)))
+# ============================================================================
+# Top
+# ============================================================================
+$(TOP)/hash/eco.sha: FORCE $(TOP)/5_2_route.odb flow/top/eco.tcl $(ECO_TCL) $(TOP_MODE_SDC) $(COMMON_TCL)
+	$(content_hash)
+$(TOP)/5_3_eco.odb: $(TOP)/hash/eco.sha
+	$(call run_layout,$(TOP_ENV) PNR='$(PNR)',$(TOP),flow/top/eco.tcl,eco)

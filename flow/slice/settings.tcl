@@ -90,3 +90,15 @@ set spare_logic        {u_ingress* u_tracker* u_state_ram* u_accum* u_notify* u_
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
+# Setup keeps 5% of the 840 ps period at SS, the usual guard band for a
+# block of this kind.
+set eco_setup_margin   42
+# Hold keeps 6 ps because flat timing reads hold inside a slice 4 to 6 ps
+# worse than the slice alone.
+set eco_hold_margin    6
+set eco_passes         3
+
+# Repair by sizing and buffering only. Buffers stay, so no port loses its
+# buffer, and the clock tree is left as built.
+set eco_setup_options  {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+set eco_hold_options   {}

@@ -166,3 +166,15 @@ set spare_power           {u_p23_ctrl*}
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
+# Setup keeps 5% of the 840 ps period at SS, the usual guard band for a
+# block of this kind.
+set eco_setup_margin      42
+# Hold keeps the tree stage's margin, so the ECO pads no endpoint that the
+# earlier repairs left alone.
+set eco_hold_margin       $hold_margin
+set eco_passes            3
+
+# Repair by sizing and buffering only. Buffers stay, so no port loses its
+# buffer, and the clock tree is left as built.
+set eco_setup_options     {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
+set eco_hold_options      {}

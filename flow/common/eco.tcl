@@ -1,0 +1,461 @@
+# ============================================================================
+# eco.tcl : timing ECO on the routed database
+# ============================================================================
+# Sourced by each level's eco.tcl after setup.tcl. The level script names
+# eco_modes, eco_keep and the routing layers, then calls run_eco.
+
+set eco_dir $build_dir/eco
+
+# ============================================================================
+# Sessions
+# ============================================================================
+# Sign-off times every mode in a session of its own, so the ECO runs one
+# session per mode for each repair, and one per mode and corner for each
+# reading. The stage's own session only drives them.
+proc eco_session {task mode corner database pass} {
+  if {![info exists ::env(PNR)]} {
+    error "eco: PNR is not set, so no session can be started"
+  }
+  puts "eco: pass $pass, $task $mode $corner on [file tail $database]"
+  array set ::env [list ECO_TASK $task ECO_MODE $mode ECO_CORNER $corner \
+    ECO_DATABASE $database ECO_PASS $pass]
+  exec {*}$::env(PNR) $::eco_script >@ stdout 2>@ stderr
+}
+
+proc eco_sdc {mode} {
+  dict get $::eco_modes $mode
+}
+
+proc eco_side {corner} {
+  expr {$corner eq "slow" ? "max" : "min"}
+}
+
+proc eco_margin {corner} {
+  expr {$corner eq "slow" ? $::eco_setup_margin : $::eco_hold_margin}
+}
+
+# Routed database with extracted wires and one mode's constraints. The SDC
+# is read between extraction and read_spef, as sign-off reads it, so the
+# register that stands for the mean clock arrival is picked on real wires.
+proc eco_load {corners mode database spef} {
+  read_libraries $corners
+  read_db $database
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set ::clock_tree_built 1
+  read_sdc [eco_sdc $mode]
+  read_spef $spef
+}
+
+# Endpoints below the margin, each with its slack
+proc eco_endpoints {side corner margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack < $margin} {
+      dict set found [get_full_name [get_property $path endpoint]] $slack
+    }
+  }
+  return $found
+}
+
+proc eco_write {file text} {
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+}
+
+proc eco_read {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  return $text
+}
+
+# ============================================================================
+# Reading: one mode at one corner
+# ============================================================================
+proc eco_time {mode corner database pass} {
+  set name $::eco_dir/pass${pass}_${mode}_$corner
+  eco_load [list $corner] $mode $database $name.spef
+  file delete $name.spef
+
+  set side   [eco_side $corner]
+  set margin [eco_margin $corner]
+  set below  [eco_endpoints $side $corner $margin]
+  set lines  {}
+  dict for {endpoint slack} $below {
+    lappend lines [format "%s\t%.1f" $endpoint $slack]
+  }
+  eco_write $name.endpoints.tsv [join $lines \n]\n
+  eco_write $name.result [list worst [worst_slack -$side] below [dict size $below]]
+}
+
+# ============================================================================
+# Repair: one mode at both corners
+# ============================================================================
+# Instance to master and location, and each instance's nets
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $cells
+}
+
+# Worst slack at each pin of the paths below the margin
+proc eco_path_slacks {side corner margin} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+        dict set slacks $pin $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+# Changes between two snapshots: {instance change} pairs
+proc eco_compare {before after} {
+  set changes {}
+  dict for {name cell} $after {
+    lassign $cell master location
+    if {![dict exists $before $name]} {
+      lappend changes $name "inserted $master"
+      continue
+    }
+    lassign [dict get $before $name] old_master old_location
+    if {$master ne $old_master} {
+      lappend changes $name "sized $old_master to $master"
+    } elseif {$location ne $old_location} {
+      lappend changes $name "moved"
+    }
+  }
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      lappend changes $name "removed [lindex $cell 0]"
+    }
+  }
+  return $changes
+}
+
+# Output pin of an instance, or the driver of a new one's input net
+proc eco_driver_pin {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { return "" }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} { return "$name/[[$term getMTerm] getName]" }
+  }
+  return ""
+}
+
+proc eco_input_driver {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        return [list [[$other getInst] getName] "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      }
+    }
+  }
+  return ""
+}
+
+proc eco_pin_slack {pin side} {
+  if {$pin eq ""} { return "" }
+  set value [get_property [get_pins $pin] slack_$side]
+  if {abs($value) > 1e6} { return "" }
+  format %.1f $value
+}
+
+# Slack before a change: the instance's own output, or for a new cell the
+# first old driver upstream of it
+proc eco_slack_before {name slacks original} {
+  set pin [eco_driver_pin $name]
+  set seen {}
+  while {![dict exists $original $name] && $name ni $seen} {
+    lappend seen $name
+    set upstream [eco_input_driver $name]
+    if {$upstream eq ""} break
+    lassign $upstream name pin
+  }
+  set pin [string map {\\ {}} $pin]
+  if {[dict exists $slacks $pin]} { return [format %.1f [dict get $slacks $pin]] }
+  return ""
+}
+
+proc eco_repair {mode database pass} {
+  set name $::eco_dir/pass${pass}_$mode
+  eco_load {slow fast} $mode $database $name.spef
+  source $::flow_common_dir/rc.tcl
+  use_libraries
+  set block [ord::get_db_block]
+
+  # Cells kept as they are
+  # Port buffers are kept too, so sign-off still finds one at every port.
+  set kept {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] { lappend kept [$term getInst] }
+  }
+  foreach pattern $::eco_keep {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} { lappend kept $inst }
+    }
+  }
+  set added {}
+  foreach inst [lsort -unique $kept] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend added $inst
+    }
+  }
+
+  # Slack before, on the paths below the margin
+  set slacks(setup) [eco_path_slacks max slow $::eco_setup_margin]
+  set slacks(hold)  [eco_path_slacks min fast $::eco_hold_margin]
+  set original [eco_snapshot]
+
+  # Repair
+  lassign $::eco_layers signal_min signal_max clock_min clock_max
+  set_routing_layers -signal $signal_min-$signal_max -clock $clock_min-$clock_max
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
+  repair_design
+  set after_design [eco_snapshot]
+  if {[dict size $slacks(setup)] > 0} {
+    repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_options
+  }
+  set after_setup [eco_snapshot]
+  if {[dict size $slacks(hold)] > 0} {
+    repair_timing -hold -hold_margin $::eco_hold_margin {*}$::eco_hold_options
+  }
+  set repaired [eco_snapshot]
+
+  # Unchanged cells are locked around legalization, so only new and resized
+  # cells move and the routed neighbours keep their wires.
+  set changed {}
+  foreach {inst change} [eco_compare $original $repaired] { dict set changed $inst $change }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  set placed [eco_snapshot]
+
+  # Changes, each with the repair that made it
+  set step {}
+  foreach {inst change} [eco_compare $after_setup $repaired] { dict set step $inst hold }
+  foreach {inst change} [eco_compare $after_design $after_setup] { dict set step $inst setup }
+  foreach {inst change} [eco_compare $original $after_design] { dict set step $inst limits }
+  set rows {}
+  set touched {}
+  foreach {inst change} [eco_compare $original $placed] {
+    set reason [expr {[dict exists $step $inst] ? [dict get $step $inst] : "legalization"}]
+    lappend rows [list $inst $change $reason]
+    foreach snapshot [list $original $placed] {
+      if {[dict exists $snapshot $inst]} {
+        foreach net [lindex [dict get $snapshot $inst] 2] { dict set touched $net 1 }
+      }
+    }
+  }
+
+  if {[llength $rows] == 0} {
+    global_route -end_incremental
+    file delete $name.spef
+    eco_write $name.result [list changes 0 nets 0 violations 0]
+    eco_write $name.changes.tsv ""
+    return
+  }
+
+  # Route the changed nets
+  set rerouted 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $name.drc.rpt \
+    -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+  set violations [eco_count_violations $name.drc.rpt]
+
+  # The repair also strips the wires of nets that it tried and took back,
+  # so every signal net is checked for wire before the database is kept.
+  set open_nets [eco_unrouted]
+  if {[llength $open_nets] > 0} {
+    error "eco: [llength $open_nets] nets left without wire, first [lindex $open_nets 0]"
+  }
+
+  foreach inst $added { $inst setDoNotTouch 0 }
+  write_db  $name.odb
+  write_def $name.def
+
+  # Slack after, on the extracted wires of the new route
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $name.spef
+  read_spef $name.spef
+  file delete $name.spef
+
+  set lines {}
+  foreach row $rows {
+    lassign $row inst change reason
+    set side   [expr {$reason eq "hold" ? "min" : "max"}]
+    set check  [expr {$reason eq "hold" ? "hold" : "setup"}]
+    set before [eco_slack_before $inst $slacks($check) $original]
+    set after  [expr {[string match removed* $change] ? "" : [eco_pin_slack [eco_driver_pin $inst] $side]}]
+    set text   [dict get {limits "slew or load limit" setup "setup at slow" hold "hold at fast"
+                          legalization "moved for a new cell"} $reason]
+    lappend lines [join [list $pass $mode $inst $change $text $before $after] \t]
+  }
+  eco_write $name.changes.tsv [join $lines \n]\n
+  eco_write $name.result [list changes [llength $rows] nets $rerouted violations $violations]
+}
+
+# Signal nets with two pins or more and no wire
+proc eco_unrouted {} {
+  set open_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+  }
+  return $open_nets
+}
+
+# The router's report holds one block of lines for each violation, and is
+# empty on a clean route
+proc eco_count_violations {file} {
+  set text [eco_read $file]
+  set count [regexp -all -line {^\s*violation type} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "eco: no violation could be read from $file"
+  }
+  return $count
+}
+
+# ============================================================================
+# Stage
+# ============================================================================
+proc eco_readings {database pass} {
+  set readings {}
+  foreach mode [dict keys $::eco_modes] {
+    foreach corner {slow fast} {
+      eco_session time $mode $corner $database $pass
+      dict set readings $mode $corner [eco_read $::eco_dir/pass${pass}_${mode}_$corner.result]
+    }
+  }
+  return $readings
+}
+
+proc eco_below {readings} {
+  set count 0
+  dict for {mode corners} $readings {
+    dict for {corner result} $corners { incr count [dict get $result below] }
+  }
+  return $count
+}
+
+proc run_eco {} {
+  global eco_dir build_dir
+  if {[info exists ::env(ECO_TASK)]} {
+    set pass $::env(ECO_PASS)
+    set mode $::env(ECO_MODE)
+    if {$::env(ECO_TASK) eq "time"} {
+      eco_time $mode $::env(ECO_CORNER) $::env(ECO_DATABASE) $pass
+    } else {
+      eco_repair $mode $::env(ECO_DATABASE) $pass
+    }
+    return
+  }
+
+  file delete -force $eco_dir
+  file mkdir $eco_dir
+  set database $build_dir/5_2_route.odb
+  set first [eco_readings $database 0]
+  set last $first
+  set passes 0
+  set changes {}
+  set violations {}
+
+  # Passes
+  while {$passes < $::eco_passes && [eco_below $last] > 0} {
+    incr passes
+    set made 0
+    foreach mode [dict keys $::eco_modes] {
+      set below 0
+      foreach corner {slow fast} { incr below [dict get $last $mode $corner below] }
+      if {$below == 0} continue
+      eco_session repair $mode both $database $passes
+      set result [eco_read $eco_dir/pass${passes}_$mode.result]
+      if {[dict get $result changes] == 0} continue
+      incr made [dict get $result changes]
+      lappend violations [dict get $result violations]
+      append changes [eco_read $eco_dir/pass${passes}_$mode.changes.tsv]
+      set database $eco_dir/pass${passes}_$mode.odb
+    }
+    if {$made == 0} break
+    set last [eco_readings $database $passes]
+  }
+
+  # Database
+  set base [file rootname $database]
+  file copy -force $base.odb $build_dir/5_3_eco.odb
+  file copy -force $base.def $build_dir/5_3_eco.def
+
+  # Change list
+  set header [join {pass mode instance change reason slack_before slack_after} \t]
+  eco_write $build_dir/reports/5_3_eco.changes.tsv $header\n$changes
+
+  # Summary
+  set lines {}
+  lappend lines [format "%-12s %-6s %-6s %9s %9s %8s %8s" mode corner check worst worst below below]
+  lappend lines [format "%-12s %-6s %-6s %9s %9s %8s %8s" "" "" "" before after before after]
+  foreach mode [dict keys $::eco_modes] {
+    foreach corner {slow fast} {
+      set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+      lappend lines [format "%-12s %-6s %-6s %9.1f %9.1f %8d %8d" $mode $corner $check \
+        [dict get $first $mode $corner worst] [dict get $last $mode $corner worst] \
+        [dict get $first $mode $corner below] [dict get $last $mode $corner below]]
+    }
+  }
+  lappend lines ""
+  lappend lines [format "setup margin          %s ps at slow" $::eco_setup_margin]
+  lappend lines [format "hold margin           %s ps at fast" $::eco_hold_margin]
+  lappend lines [format "passes run            %d of %d" $passes $::eco_passes]
+  set count [expr {[string trim $changes] eq "" ? 0 : [llength [split [string trim $changes] \n]]}]
+  lappend lines [format "cells changed         %d" $count]
+  lappend lines [format "router violations     %s" [expr {$violations eq "" ? "-" : [join $violations " "]}]]
+  if {$passes == 0} {
+    lappend lines "nothing below the margins: 5_3_eco is 5_2_route unchanged"
+  } elseif {[string trim $changes] eq ""} {
+    lappend lines "repair found no change: 5_3_eco is 5_2_route unchanged"
+  }
+  eco_write $build_dir/reports/5_3_eco.rpt [join $lines \n]\n
+  puts [join $lines \n]
+}
