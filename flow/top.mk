@@ -132,21 +132,19 @@ top-ir: $(TOP)/reports/ir_early.rpt
 # ============================================================================
 # The slices come as their own GDS. The SRAMs have no layout in the kit and
 # stay empty cells.
-KLAYOUT      ?= klayout
-TOP_GDS_IN   := $(CELL_GDS) build/slice/final.gds
-
 TOP_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/top.mk
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(abspath $(TOP_GDS_LEFS)) --reference-dir $(abspath $(TOP))
 
-$(TOP)/final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt build/slice/final.gds
-	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz \
-	  -rd design_name=$(TOP_DESIGN) -rd in_def=$(TOP)/final.def \
-	  -rd in_files='$(TOP_GDS_IN)' -rd seal_file= -rd out_file=$(TOP)/final.tmp.gds \
-	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
+# The slice's stream holds the standard cells it uses as well. Each cell is
+# taken once, from the kit, because reading both streams into one layout
+# added their shapes twice.
+$(TOP)/final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt build/slice/final.gds scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(TOP)/final.def --tech $(TOP)/klayout.lyt --design $(TOP_DESIGN) \
+	  --cells $(CELL_GDS) --blocks build/slice/final.gds --allow-empty 'fakeram.*' \
+	  --out $(TOP)/final.tmp.gds > $(TOP)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 	mv $(TOP)/final.tmp.gds $@
 top-gds: $(TOP)/final.gds
