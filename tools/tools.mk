@@ -14,6 +14,7 @@ PNR_TOOL      := laypnr
 SIM_TOOL      := poppy
 EQUIV_TOOL    := eqcheck
 DRAW_TOOL     := openroad
+STA_TOOL      := openroad
 SIGNOFF       := signoff
 
 # Run a layout script: $(PNR) SCRIPT, with LOG set by the rule
@@ -21,6 +22,10 @@ PNR           = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
 # Draw a layout from DEF; the place-and-route tool draws no picture
 DRAW          = QT_QPA_PLATFORM=offscreen $(DRAW_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Timing, extraction and drop analysis of the hand-off in the sign-off
+# command's own timer
+STA           = $(STA_TOOL) -exit -no_splash -threads $(THREADS)
 
 # Layout stage log: fails on constraints that match nothing
 STAGE_LOG_CHECK = $(TOOLS_DIR)/stage_log_check.sh
