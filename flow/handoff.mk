@@ -13,8 +13,13 @@ HANDOFF_REPORTS   = $(HANDOFF)/reports
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func func_p23off shift
 
-# Standalone constraints are written and read back at one corner
-HANDOFF_SDC_CORNER := slow
+# Sign-off's name of each corner, and the sign-off run whose report the
+# standalone constraints are held against
+HANDOFF_SIGNOFF_CORNER_slow    := SS
+HANDOFF_SIGNOFF_CORNER_typical := TT
+HANDOFF_SIGNOFF_CORNER_fast    := FF
+HANDOFF_SIGNOFF_cfe_slice      ?= build/signoff/cfe_slice
+HANDOFF_SIGNOFF_cfe_top        ?= build/signoff/cfe_top
 
 # Constraints of each mode and level
 HANDOFF_SDC_cfe_slice_func        := constraints/cfe_slice.sdc
@@ -36,10 +41,10 @@ HANDOFF_TCL = flow/common/setup.tcl flow/common/rc.tcl $(SLICE_SETTINGS) $(TOP_S
   flow/handoff/session.tcl
 
 HANDOFF_SLICE_VIEWS = $(SLICE)/views
-HANDOFF_INPUTS = $(SLICE)/6_final.odb $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE)/final.v \
+HANDOFF_INPUTS = $(SLICE)/6_final.odb $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE)/final.v \
   $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_$(corner).lib) \
-  $(TOP)/6_final.odb $(TOP)/final.gds $(TOP)/synth.v $(TOP)/final.v $(TOP)/bumps.csv
+  $(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v $(TOP)/final.v $(TOP)/bumps.csv
 
 # The databases have rules of their own in the level's make file, which a
 # prerequisite would run. Their names, sizes and dates go into a hash
@@ -64,6 +69,19 @@ HANDOFF_ENV_cfe_top   = $(TOP_ENV) HANDOFF_WORK=$(HANDOFF_WORK) \
 
 # $(call handoff_layout,DESIGN,ENVIRONMENT,SCRIPT,LOG)
 handoff_layout = $(call run_layout,$(HANDOFF_ENV_$(1)) $(2),$(HANDOFF),$(3),$(4))
+
+# Parasitics and standalone constraints are made in the sign-off timer. The
+# router's extraction ignores via resistance, and its timer counts an output
+# delay from a reference pin's early arrival, so neither matched sign-off.
+# $(call handoff_timing,DESIGN,ENVIRONMENT,SCRIPT,LOG)
+define handoff_timing
+	$(if $(STA),,$(error handoff: STA, the sign-off timer's command, is not set))
+	@mkdir -p $(HANDOFF)/logs
+	@echo "timing: $(4)"
+	@$(HANDOFF_ENV_$(1)) $(2) $(STA) $(3) > $(HANDOFF)/logs/$(4).log 2>&1 \
+	  || { tail -40 $(HANDOFF)/logs/$(4).log; exit 1; }
+	@$(STAGE_LOG_CHECK) $(HANDOFF)/logs/$(4).log
+endef
 
 .PHONY: handoff-views handoff-selftest
 
@@ -94,7 +112,7 @@ $(HANDOFF_REPORTS)/gds.rpt: $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds $(HANDOFF_TOP)/
                             scripts/handoff/check_gds.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff/check_gds.py --top $(HANDOFF_TOP)/$(TOP_DESIGN).gds \
-	  --block $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds --instances 4 --report $@.tmp
+	  --block $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds --instances 4 --library $(CELL_GDS) --report $@.tmp
 	mv $@.tmp $@
 
 # Top abstract, supply straps, port supplies and the netlist with supplies
@@ -124,7 +142,7 @@ $(HANDOFF_TOP)/$(TOP_DESIGN).lef: $(HANDOFF_TOP_PHYSICAL) scripts/handoff/top_le
 # sign-off's slow, typical and fast corners all take.
 $(HANDOFF)/%.spef: $(HANDOFF_STAMP) flow/handoff/parasitics.tcl $(HANDOFF_TCL)
 	@mkdir -p $(@D)
-	$(call handoff_layout,$(notdir $*),HANDOFF_SPEF=$@,flow/handoff/parasitics.tcl,spef_$(notdir $*))
+	$(call handoff_timing,$(notdir $*),HANDOFF_SPEF=$@,flow/handoff/parasitics.tcl,spef_$(notdir $*))
 
 HANDOFF_SPEF_cfe_slice = $(HANDOFF_SLICE)/$(SLICE_DESIGN).spef
 HANDOFF_SPEF_cfe_top   = $(HANDOFF_TOP)/$(TOP_DESIGN).spef
@@ -175,39 +193,83 @@ $(HANDOFF_REPORTS)/read_back.rpt: $(HANDOFF_LEFS) $(HANDOFF_LIBS) flow/handoff/r
 	  HANDOFF_REPORT=$@,flow/handoff/read_back.tcl,read_back)
 
 # ============================================================================
+# Kit libraries of the timing sessions
+# ============================================================================
+# The clock gates' clock arcs lose their when condition. The timer reads it
+# as false once scan_en holds SE at 1, which leaves every register behind a
+# gate untimed in shift mode, and sign-off drops it as well.
+HANDOFF_LIBERTY  = $(HANDOFF_WORK)/liberty
+HANDOFF_KIT_SEQ  = $(foreach lib,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+handoff_kit_copy = $(HANDOFF_LIBERTY)/$(notdir $(patsubst %.gz,%,$(1)))
+handoff_kit      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(call handoff_kit_copy,$(lib)),$(lib)))
+HANDOFF_KIT_COPIES = $(foreach lib,$(HANDOFF_KIT_SEQ),$(call handoff_kit_copy,$(lib)))
+
+$(HANDOFF_KIT_COPIES) &: $(HANDOFF_KIT_SEQ)
+	@mkdir -p $(HANDOFF_LIBERTY)
+	@for lib in $(HANDOFF_KIT_SEQ); do \
+	  copy=$(HANDOFF_LIBERTY)/$$(basename $${lib%.gz}); \
+	  { case $$lib in *.gz) zcat $$lib ;; *) cat $$lib ;; esac; } \
+	    | sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' > $$copy.tmp; \
+	  removed=$$(( $$(zcat -f $$lib | wc -l) - $$(wc -l < $$copy.tmp) )); \
+	  [ $$removed -gt 0 ] || { echo "handoff: no clock gate arc changed in $$lib"; exit 1; }; \
+	  mv $$copy.tmp $$copy; \
+	done
+
+# $(call handoff_timing_libs,DESIGN): kit copies, the slice's views at the top
+handoff_timing_libs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_var,$(corner))='$(call handoff_kit,$($(call handoff_corner_var,$(corner)))) $(if $(filter $(TOP_DESIGN),$(1)),$(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_$(corner).lib)')
+handoff_corner_var  = $(if $(filter slow,$(1)),SLOW_LIBS,$(if $(filter typical,$(1)),TYPICAL_LIBS,FAST_LIBS))
+
+# ============================================================================
 # SDC
 # ============================================================================
-# One file per mode and level, written from a timed session and then read
-# back alone in a fresh one, whose slacks must match.
+# One file per level, mode and corner, written from a session read as
+# sign-off reads it. A fresh session then times each file alone, and its
+# worst slacks must match the sign-off report's within 1 ps.
 HANDOFF_NETLIST_cfe_slice = $(HANDOFF_SLICE)/$(SLICE_DESIGN).v
 HANDOFF_NETLIST_cfe_top   = $(HANDOFF_TOP)/$(TOP_DESIGN).v
 
-# $(call handoff_sdc_env,DESIGN,MODE)
-handoff_sdc_env = HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(1)) \
+# $(call handoff_sdc_env,DESIGN,MODE,CORNER)
+handoff_sdc_env = $(call handoff_timing_libs,$(1)) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(HANDOFF_NETLIST_$(1)) \
   HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)) HANDOFF_MODE_SDC='$(HANDOFF_SDC_$(1)_$(2))' \
-  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc HANDOFF_SLACKS=$(HANDOFF_REPORTS)/$(1)_$(2).slacks
+  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc HANDOFF_SLACKS=$(HANDOFF_REPORTS)/$(1)_$(2)_$(3).slacks \
+  HANDOFF_CLOCKS=$(HANDOFF_REPORTS)/$(1)_$(2)_$(3).clocks
 
-# $(call handoff_sdc_rules,DESIGN,MODE)
+# $(call handoff_sdc_check,DESIGN,MODE,CORNER,SDC,REPORT)
+handoff_sdc_check = $(HANDOFF_ENV_$(1)) $(call handoff_sdc_env,$(1),$(2),$(3)) HANDOFF_SDC=$(4) \
+  HANDOFF_MEASURED=$(5).measured $(STA) flow/handoff/sdc_check.tcl > $(5).log 2>&1 \
+  || { tail -20 $(5).log; echo "sdc_check: FAIL, the session did not finish"; exit 1; }; \
+  python3 scripts/handoff/check_sdc.py --report $(HANDOFF_SIGNOFF_$(1))/report.json --sdc $(4) \
+    --mode $(2) --corner $(HANDOFF_SIGNOFF_CORNER_$(3)) --measured $(5).measured \
+    --written $(HANDOFF_REPORTS)/$(1)_$(2)_$(3).slacks --out $(5)
+
+# $(call handoff_sdc_rules,DESIGN,MODE,CORNER)
 define handoff_sdc_rules
-$(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_REPORTS)/$(1)_$(2).slacks &: $(HANDOFF_NETLIST_$(1)) \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_REPORTS)/$(1)_$(2)_$(3).slacks &: $(HANDOFF_NETLIST_$(1)) \
     $(HANDOFF_SPEF_$(1)) $(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_SDC_$(1)_func) flow/handoff/sdc_write.tcl \
-    $$(HANDOFF_TCL)
+    $$(HANDOFF_KIT_COPIES) $$(HANDOFF_TCL)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_REPORTS)
-	$$(call handoff_layout,$(1),$$(call handoff_sdc_env,$(1),$(2)),flow/handoff/sdc_write.tcl,sdc_$(1)_$(2))
+	$$(call handoff_timing,$(1),$$(call handoff_sdc_env,$(1),$(2),$(3)),flow/handoff/sdc_write.tcl,sdc_$(1)_$(2)_$(3))
 
-$(HANDOFF_REPORTS)/$(1)_$(2).sdc.rpt: $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_REPORTS)/$(1)_$(2).slacks \
-    flow/handoff/sdc_check.tcl
-	$$(call handoff_layout,$(1),$$(call handoff_sdc_env,$(1),$(2)) HANDOFF_REPORT=$$@.tmp, \
-	  flow/handoff/sdc_check.tcl,sdc_check_$(1)_$(2))
-	mv $$@.tmp $$@
+$(HANDOFF_REPORTS)/$(1)_$(2)_$(3).sdc.rpt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_REPORTS)/$(1)_$(2)_$(3).slacks \
+    $$(wildcard $$(HANDOFF_SIGNOFF_$(1))/report.json) flow/handoff/sdc_check.tcl scripts/handoff/check_sdc.py
+	$$(if $$(STA),,$$(error handoff: STA, the sign-off timer's command, is not set))
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	@echo "sdc check: $(1) $(2) $(3)"
+	@$$(call handoff_sdc_check,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).rpt)
+	@cp $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).rpt $$@
 endef
-$(foreach design,$(SLICE_DESIGN) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES), \
-  $(eval $(call handoff_sdc_rules,$(design),$(mode)))))
+$(foreach design,$(SLICE_DESIGN) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc_rules,$(design),$(mode),$(corner))))))
 
 HANDOFF_SDCS = $(foreach design,$(SLICE_DESIGN) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES), \
-  $(HANDOFF)/$(design)/$(design)_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(design)/$(design)_$(mode)_$(corner).sdc)))
 HANDOFF_SDC_CHECKS = $(foreach design,$(SLICE_DESIGN) $(TOP_DESIGN),$(foreach mode,$(HANDOFF_MODES), \
-  $(HANDOFF_REPORTS)/$(design)_$(mode).sdc.rpt))
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPORTS)/$(design)_$(mode)_$(corner).sdc.rpt)))
+
+# Budget reference of every level, mode and corner, for the integration notes
+$(HANDOFF_REPORTS)/sdc_clocks.rpt: $(HANDOFF_SDC_CHECKS) scripts/handoff/report_clocks.py
+	python3 scripts/handoff/report_clocks.py --reports $(HANDOFF_REPORTS) \
+	  --designs '$(SLICE_DESIGN) $(TOP_DESIGN)' --modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CORNERS)' --out $@
 
 # ============================================================================
 # UPF
@@ -226,7 +288,8 @@ HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_TOP
   $(HANDOFF_SPEF_cfe_slice) $(HANDOFF_SPEF_cfe_top) $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
   $(HANDOFF_TOP)/$(TOP_DESIGN).upf
 
-HANDOFF_CHECKS = $(HANDOFF_REPORTS)/gds.rpt $(HANDOFF_REPORTS)/read_back.rpt $(HANDOFF_SDC_CHECKS)
+HANDOFF_CHECKS = $(HANDOFF_REPORTS)/gds.rpt $(HANDOFF_REPORTS)/read_back.rpt $(HANDOFF_SDC_CHECKS) \
+  $(HANDOFF_REPORTS)/sdc_clocks.rpt
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@cd $(HANDOFF) && find $(SLICE_DESIGN) $(TOP_DESIGN) -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
@@ -236,9 +299,10 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 # Checks on bad inputs
 # ============================================================================
 # Every check must fail here, each on one bad copy of its input: slice
-# constraints without the output delay of ev_ready and with 1 ps more setup
+# constraints without the output delay of ev_ready and with 2 ps more setup
 # uncertainty, a port on two supplies, a bump moved off its straps, a UPF
-# without the supply of scan_out and a top stream with one slice too few.
+# without the supply of scan_out, a top stream with one slice too few and a
+# spare list without a cell.
 HANDOFF_BAD = $(HANDOFF)/bad
 
 # $(call handoff_must_fail,NAME,EXPECTED MESSAGE,COMMAND): the command must
@@ -252,19 +316,19 @@ define handoff_must_fail
 	echo "handoff-selftest: $(1): $$(grep -m1 -e '$(2)' $(HANDOFF_BAD)/$(1).log)"
 endef
 
-handoff_bad_sdc = $(HANDOFF_ENV_cfe_slice) $(call handoff_sdc_env,cfe_slice,func) \
-  HANDOFF_SDC=$(HANDOFF_BAD)/$(1).sdc HANDOFF_REPORT=$(HANDOFF_BAD)/$(1).rpt $(PNR) flow/handoff/sdc_check.tcl
+handoff_bad_sdc = ( $(call handoff_sdc_check,cfe_slice,func,slow,$(HANDOFF_BAD)/$(1).sdc,$(HANDOFF_BAD)/$(1).rpt) )
 
 handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
 	@mkdir -p $(HANDOFF_BAD)
-	sed '/set_output_delay.*{ev_ready}/d' $(HANDOFF_SLICE)/$(SLICE_DESIGN)_func.sdc > $(HANDOFF_BAD)/sdc_output_delay.sdc
-	sed 's/^set_clock_uncertainty -setup 25.0000 clk$$/set_clock_uncertainty -setup 26.0000 clk/' \
-	  $(HANDOFF_SLICE)/$(SLICE_DESIGN)_func.sdc > $(HANDOFF_BAD)/sdc_uncertainty.sdc
+	sed '/set_output_delay.*{ev_ready}/d' $(HANDOFF_SLICE)/$(SLICE_DESIGN)_func_slow.sdc > $(HANDOFF_BAD)/sdc_output_delay.sdc
+	sed 's/^set_clock_uncertainty -setup 25.0000 clk$$/set_clock_uncertainty -setup 27.0000 clk/' \
+	  $(HANDOFF_SLICE)/$(SLICE_DESIGN)_func_slow.sdc > $(HANDOFF_BAD)/sdc_uncertainty.sdc
 	sed 's/^clk,input,VDD,/clk,input,VDD VDD_P23,/' $(HANDOFF_WORK)/$(TOP_DESIGN).ports.csv > $(HANDOFF_BAD)/ports.csv
 	sed '2s/^VDD,/VDD_P23,/' $(TOP)/bumps.csv > $(HANDOFF_BAD)/bumps.csv
 	sed '/-ports {scan_out}/d' upf/cfe_top.upf > $(HANDOFF_BAD)/cfe_top.upf
+	echo "instance,cell,x_um,y_um,orientation,power,ground,region" > $(HANDOFF_BAD)/spares.csv
 	$(call handoff_must_fail,sdc_output_delay,FAIL: unconstrained,$(call handoff_bad_sdc,sdc_output_delay))
-	$(call handoff_must_fail,sdc_uncertainty,FAIL: setup differs,$(call handoff_bad_sdc,sdc_uncertainty))
+	$(call handoff_must_fail,sdc_uncertainty,FAIL: setup_slack_func_SS_ns differs,$(call handoff_bad_sdc,sdc_uncertainty))
 	$(call handoff_must_fail,liberty,clk reaches VDD VDD_P23,python3 scripts/handoff/liberty_supplies.py \
 	  --lib $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib --power $(HANDOFF_POWER_cfe_top) --ground $(HANDOFF_GROUND) \
 	  --ports $(HANDOFF_BAD)/ports.csv --report $(HANDOFF_BAD)/liberty.rpt --out $(HANDOFF_BAD)/liberty.lib)
@@ -277,4 +341,13 @@ handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
 	  --report $(HANDOFF_BAD)/upf.rpt)
 	$(call handoff_must_fail,gds,copies of cfe_slice placed,python3 scripts/handoff/check_gds.py \
 	  --top $(HANDOFF_TOP)/$(TOP_DESIGN).gds --block $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds --instances 3 \
-	  --report $(HANDOFF_BAD)/gds.rpt)
+	  --library $(CELL_GDS) --report $(HANDOFF_BAD)/gds.rpt)
+	$(call handoff_must_fail,gds_repeat,repeated shapes in,python3 scripts/handoff/check_gds.py \
+	  --top tests/cases/gds_repeat.gds --block tests/cases/gds_block.gds --instances 2 \
+	  --report $(HANDOFF_BAD)/gds_repeat.rpt)
+	$(call handoff_must_fail,gds_twice,cells defined more than once,python3 scripts/handoff/check_gds.py \
+	  --top tests/cases/gds_twice.gds --block tests/cases/gds_block.gds --instances 2 \
+	  --report $(HANDOFF_BAD)/gds_twice.rpt)
+	$(call handoff_must_fail,spares,has no spare cells,python3 scripts/handoff/report_spares.py \
+	  --level cfe_slice $(HANDOFF_BAD)/spares.csv --level cfe_top $(HANDOFF_BAD)/spares.csv \
+	  --out $(HANDOFF_BAD)/spares.rpt)

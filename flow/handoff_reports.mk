@@ -18,9 +18,9 @@ REPORT_SLICE_VIEWS := $(SLICE)/views
 
 report_require = $(foreach file,$(1),test -f $(file) || { echo "handoff reports: FAIL, $(file) is missing"; exit 1; };)
 
-.PHONY: handoff-reports handoff-timing handoff-ir handoff-power handoff-scan handoff-power-off
+.PHONY: handoff-reports handoff-timing handoff-ir handoff-power handoff-scan handoff-power-off handoff-spares
 
-handoff-reports: handoff-timing handoff-ir handoff-power handoff-scan handoff-power-off
+handoff-reports: handoff-timing handoff-ir handoff-power handoff-scan handoff-power-off handoff-spares
 
 # ============================================================================
 # Timing
@@ -167,21 +167,26 @@ $(REPORT_IR)/sources_VSS.vsrc: signoff/cfe_top.toml $(TOP)/bumps.csv $(TOP_SETTI
 	  --config signoff/cfe_top.toml --out $(REPORT_IR)
 
 $(REPORT_IR)/ir_blocks.csv: $(REPORT_DIR)/power.rpt $(REPORT_IR)/sources_VSS.vsrc flow/handoff/reports_ir.tcl
+	$(if $(STA),,$(error handoff reports: STA, the sign-off timer's command, is not set))
+	@$(call report_require,$(TOP)/final.def)
 	@rm -f $@
 	@echo "ir: drop of VDD, VDD_P23 and VSS"
-	@SETTINGS=$(TOP_SETTINGS) REPORT_OUT=$(REPORT_IR) REPORT_SOURCES=$(REPORT_IR) \
+	@$(TOP_ENV) REPORT_OUT=$(REPORT_IR) REPORT_SOURCES=$(REPORT_IR) \
 	  REPORT_VCD=$(REPORT_ACTIVITY)/activity.vcd REPORT_SCOPE=cfe_top_tb/dut \
-	  REPORT_LIBS='$(REPORT_TOP_LIBS_TYPICAL)' REPORT_DB=$(REPORT_TOP_DB) REPORT_SPEF=$(TOP)/final.spef \
+	  REPORT_LIBS='$(REPORT_TOP_LIBS_TYPICAL)' REPORT_DEF=$(TOP)/final.def REPORT_SPEF=$(TOP)/final.spef \
 	  REPORT_SDC=$(TOP_SDC) REPORT_LOADS=$(REPORT_POWER)/loads.tcl \
-	  $(PNR) flow/handoff/reports_ir.tcl > $(REPORT_IR)/ir.log 2>&1 \
+	  $(STA) flow/handoff/reports_ir.tcl > $(REPORT_IR)/ir.log 2>&1 \
 	  || { tail -20 $(REPORT_IR)/ir.log; exit 1; }
 	@test -s $@ || { tail -20 $(REPORT_IR)/ir.log; echo "ir: FAIL, no result"; exit 1; }
 
+# The sign-off run's own drop figures stand beside the hand-off's, and are
+# the signed-off ones
 $(REPORT_DIR)/ir.rpt: $(REPORT_IR)/ir_blocks.csv signoff/cfe_top.limits.toml scripts/handoff/report_ir.py \
-                      scripts/handoff/report_png.py
+                      scripts/handoff/report_png.py $(wildcard $(HANDOFF_SIGNOFF_cfe_top)/report.json)
 	$(PYTHON) scripts/handoff/report_ir.py report --settings $(TOP_SETTINGS) --bumps $(TOP)/bumps.csv \
 	  --limits signoff/cfe_top.limits.toml --ir $(REPORT_IR) --out $@ \
-	  --source "$(REPORT_TOP_DB) and $(TOP)/final.spef" --power-source "$(REPORT_ACTIVITY)/activity.vcd"
+	  --signoff $(HANDOFF_SIGNOFF_cfe_top)/report.json \
+	  --source "$(TOP)/final.def and $(TOP)/final.spef" --power-source "$(REPORT_ACTIVITY)/activity.vcd"
 handoff-ir: $(REPORT_DIR)/ir.rpt
 
 # ============================================================================
@@ -193,6 +198,36 @@ $(REPORT_DIR)/scan_chains.rpt: $(TOP)/final.v $(TOP)/reports/scan_chains.txt $(S
 	$(PYTHON) scripts/handoff/report_scan.py --top-netlist $(TOP)/final.v --top-chains $(TOP)/reports/scan_chains.txt \
 	  --slice-chains $(SLICE)/reports/scan_chains.txt --out $@
 handoff-scan: $(REPORT_DIR)/scan_chains.rpt
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# Read from each level's final database on every call, since the databases
+# are no prerequisites here.
+REPORT_SPARES = $(REPORT_WORK)/spares
+
+$(REPORT_SPARES)/spares_cfe_slice.csv: FORCE flow/handoff/spares.tcl
+	@$(call report_require,$(REPORT_SLICE_DB))
+	@mkdir -p $(REPORT_SPARES)
+	@$(SLICE_ENV) HANDOFF_DB=$(REPORT_SLICE_DB) HANDOFF_SPARES=$@ $(PNR) flow/handoff/spares.tcl > $(REPORT_SPARES)/cfe_slice.log 2>&1 \
+	  || { tail -20 $(REPORT_SPARES)/cfe_slice.log; exit 1; }
+	@tail -1 $(REPORT_SPARES)/cfe_slice.log
+
+$(REPORT_SPARES)/spares_cfe_top.csv: FORCE flow/handoff/spares.tcl
+	@$(call report_require,$(REPORT_TOP_DB))
+	@mkdir -p $(REPORT_SPARES)
+	@$(TOP_ENV) HANDOFF_DB=$(REPORT_TOP_DB) HANDOFF_SPARES=$@ $(PNR) flow/handoff/spares.tcl > $(REPORT_SPARES)/cfe_top.log 2>&1 \
+	  || { tail -20 $(REPORT_SPARES)/cfe_top.log; exit 1; }
+	@tail -1 $(REPORT_SPARES)/cfe_top.log
+
+$(REPORT_DIR)/spares.rpt: $(REPORT_SPARES)/spares_cfe_slice.csv $(REPORT_SPARES)/spares_cfe_top.csv \
+                          scripts/handoff/report_spares.py
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/handoff/report_spares.py --level cfe_slice $(REPORT_SPARES)/spares_cfe_slice.csv \
+	  --level cfe_top $(REPORT_SPARES)/spares_cfe_top.csv --out $@.tmp
+	cp $(REPORT_SPARES)/spares_cfe_slice.csv $(REPORT_SPARES)/spares_cfe_top.csv $(REPORT_DIR)/
+	mv $@.tmp $@
+handoff-spares: $(REPORT_DIR)/spares.rpt
 
 # ============================================================================
 # Power-off simulation

@@ -4,7 +4,20 @@
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 source $::env(FLOW_DIR)/common/setup.tcl
 
-read_db $build_dir/6_final.odb
+read_physical
+read_def $build_dir/final.def
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# The extractor takes via resistance from the technology, which has none.
+# Each via gets the kit's value from its RC file, given there in kohm.
+set tech [ord::get_db_tech]
+set rc [open $::env(RC_TCL)]
+foreach line [split [read $rc] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+    [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
+  }
+}
+close $rc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(HANDOFF_SPEF)

@@ -1,8 +1,11 @@
 # ============================================================================
 # reports_ir.tcl : static drop of the final top at the workload's power
 # ============================================================================
-# Make passes the libraries, database, dump, loads and feed points in the
+# Make passes the libraries, layout, dump, loads and feed points in the
 # environment, with the top's layout settings for the supply and M8/M9.
+# The analysis runs in the sign-off timer's grid solver on the final DEF:
+# the router's own solver read VDD_P23 0.27 points higher with the same
+# grid, loads and feed points.
 
 source $::env(SETTINGS)
 set out_dir $::env(REPORT_OUT)
@@ -11,16 +14,23 @@ file mkdir $out_dir
 # ----------------------------------------------------------------------------
 # Design and activity
 # ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
 foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
-read_db $::env(REPORT_DB)
+read_def $::env(REPORT_DEF)
 read_spef $::env(REPORT_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-read_vcd -nets -scope $::env(REPORT_SCOPE) $::env(REPORT_VCD)
+
+# This timer matches the dump's ports and a few pins, not its inner net
+# names, so the top's own cells come out about 1.5 mW low.
+read_vcd -scope $::env(REPORT_SCOPE) $::env(REPORT_VCD)
 
 # ----------------------------------------------------------------------------
 # Loads
@@ -49,9 +59,28 @@ if {[llength $placed] / 2 != [dict size $instance_mw] + $master_count} {
   exit 1
 }
 
-# The platform gives M8 and M9 no resistance.
-set_layer_rc -layer M8 -resistance $ir_m8_m9_rc
-set_layer_rc -layer M9 -resistance $ir_m8_m9_rc
+# Grid resistance
+# The solver reads resistance from the technology, where the kit leaves it
+# out. Each layer takes the kit's estimate per um times its least width, and
+# each via its own value. The platform gives M8 and M9 none, so they take
+# ir_m8_m9_rc.
+set tech [ord::get_db_tech]
+set rc [open $::env(RC_TCL)]
+set kohm_per_um [dict create M8 $ir_m8_m9_rc M9 $ir_m8_m9_rc]
+foreach line [split [read $rc] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> name value]} {
+    dict set kohm_per_um $name $value
+  }
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name value]} {
+    [$tech findLayer $name] setResistance [expr {1000.0 * $value}]
+  }
+}
+close $rc
+dict for {name value} $kohm_per_um {
+  set layer [$tech findLayer $name]
+  set width [expr {double([$layer getWidth]) / [$tech getDbUnitsPerMicron]}]
+  $layer setResistance [expr {1000.0 * $value * $width}]
+}
 
 # ----------------------------------------------------------------------------
 # Drop per rail

@@ -1,49 +1,28 @@
 # ============================================================================
-# sdc_check.tcl : standalone constraints against the originals
+# sdc_check.tcl : standalone constraints timed in a fresh session
 # ============================================================================
-# A fresh session reads the written file alone. It passes when worst and
-# total negative slack on both sides agree within the tolerance and the
-# same endpoints are constrained.
+# The session holds the hand-off netlist, SPEF and Liberty and the written
+# file alone. Its slacks go to a record that check_sdc.py holds against
+# the sign-off report.
 source $::env(FLOW_DIR)/handoff/session.tcl
 
-set tolerance 0.5
-set sdc $::env(HANDOFF_SDC)
+read_sdc $::env(HANDOFF_SDC)
+set measured [slack_summary]
 
-set file [open $sdc]
-set text [read $file]
-close $file
-set faults {}
-foreach pattern {{^\s*source\s} {at_mean_arrival} {mean_clock_arrival}} {
-  if {[regexp -line -- $pattern $text match]} {
-    lappend faults "the file still holds '[string trim $match]'"
+# Worst slack over the output ports, on both sides. The captured command
+# sees no local variable, so the side is put into its text.
+foreach {key side} {output_setup max output_hold min} {
+  with_output_to_variable text "report_checks -path_delay $side -to \[all_outputs\] -format end -digits 4"
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {^\S+ \(output\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
   }
+  dict set measured $key $worst
 }
 
-read_sdc $sdc
-read_spef $::env(HANDOFF_SPEF)
-set now [slack_summary]
-
-set file [open $::env(HANDOFF_SLACKS)]
-set then [read $file]
-close $file
-
-set report [open $::env(HANDOFF_REPORT) w]
-puts $report [format "%-14s %12s %12s %10s" item original standalone difference]
-foreach key {setup hold setup_tns hold_tns unconstrained} {
-  set difference [expr {[dict get $now $key] - [dict get $then $key]}]
-  puts $report [format "%-14s %12s %12s %10.3f" $key [dict get $then $key] [dict get $now $key] $difference]
-  set limit [expr {$key eq "unconstrained" ? 0 : $tolerance}]
-  if {abs($difference) > $limit} {
-    lappend faults "$key differs by [format %.3f $difference]"
-  }
-}
-foreach fault $faults {
-  puts $report "FAIL: $fault"
-}
-puts $report [expr {[llength $faults] ? "sdc_check: FAIL" : "sdc_check: PASS"}]
-close $report
-
-puts [exec cat $::env(HANDOFF_REPORT)]
-if {[llength $faults]} {
-  exit 1
-}
+set record [open $::env(HANDOFF_MEASURED) w]
+puts $record $measured
+close $record
+puts "sdc_check: $::env(HANDOFF_SDC): $measured"

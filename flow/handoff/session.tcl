@@ -1,10 +1,13 @@
 # ============================================================================
 # session.tcl : timed netlist of one level at one corner
 # ============================================================================
+# Libraries, netlist and parasitics are read in the order of the sign-off
+# timing session, with the mode's constraints still to come.
 source $::env(FLOW_DIR)/common/setup.tcl
 
 set corner $::env(HANDOFF_CORNER)
 
+read_physical
 read_libraries [list $corner]
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $design
@@ -19,9 +22,9 @@ proc slack_summary {} {
     if {[regexp {^\s+\S} $line]} { incr unconstrained }
   }
   dict create \
-    setup         [format %.3f [worst_slack -max]] \
-    hold          [format %.3f [worst_slack -min]] \
-    setup_tns     [format %.3f [total_negative_slack -max]] \
-    hold_tns      [format %.3f [total_negative_slack -min]] \
+    setup         [format %.4f [worst_slack -max]] \
+    hold          [format %.4f [worst_slack -min]] \
+    setup_tns     [format %.4f [total_negative_slack -max]] \
+    hold_tns      [format %.4f [total_negative_slack -min]] \
     unconstrained $unconstrained
 }

@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import csv
+import json
 import re
 import sys
 import tomllib
@@ -44,7 +45,7 @@ def write_sources(args):
     sources = config.get("power", {}).get("sources", {})
     values = settings(args.settings)
     supply = float(values["supply_voltage"])
-    size = float(values["m9_width"]) / 2
+    size = float(values["m9_width"])
     bumps = read_bumps(args.bumps)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -151,7 +152,28 @@ def draw_map(path, net, pins, blocks, die, bumps, top_mv, title, note, source):
     canvas.write(path)
 
 
+def signoff_drops(path):
+    """Drop of each rail in the sign-off report: percent, mV and place."""
+    report = json.loads(Path(path).read_text())
+    drops = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        match = re.match(r"drop/(\S+)$", item.get("name", ""))
+        found = re.match(r"\s*([0-9.]+) %.*?, ([0-9.]+) mV at (.*)$", item.get("text", ""))
+        if match and found:
+            drops[match.group(1)] = (float(found.group(1)), float(found.group(2)), found.group(3))
+    return drops
+
+
 def write_report(args):
+    try:
+        signed = signoff_drops(args.signoff)
+    except (OSError, ValueError) as error:
+        print(f"ir: FAIL, no sign-off report: {error}")
+        return 1
+    missing = [net for net in NETS if net not in signed]
+    if missing:
+        print(f"ir: FAIL, {args.signoff} has no drop of {', '.join(missing)}")
+        return 1
     values = settings(args.settings)
     supply = float(values["supply_voltage"])
     limits = tomllib.loads(Path(args.limits).read_text())
@@ -192,9 +214,13 @@ def write_report(args):
         "power, times 1.25. The analysis runs at peak, and its drops are scaled by 1.25, which is exact",
         "for a resistive grid with fixed currents. The feed points are those of the sign-off",
         f"configuration, each checked to lie on a bump pad of its net in {args.bumps}.",
+        "Each feed point is a square of the M9 strap's width (m9_width), as sign-off takes it.",
+        "The analysis runs in the sign-off timer's grid solver, which matches the dump's ports and",
+        "only a few inner pins, so the top's own cells draw about a tenth less than in power.rpt.",
         "The platform gives M8 and M9 no resistance, so they take ir_m8_m9_rc of flow/top/settings.tcl",
-        "(0.4 ohm a square). Each slice is one load on its supply pins, so the drop inside a slice's own",
-        "grid (its own share of the budget) is not in these figures. The SRAMs have a typical view only.",
+        "(0.4 ohm a square). Each slice is one load on its supply pins, as at sign-off, so the drop inside",
+        "a slice's own grid (its own share of the budget) is not in these figures. The SRAMs have a",
+        "typical view only.",
         "",
         f"The top's share of the 3% budget is {share_pct:.1f}%, which holds at 1.25 x peak.",
         "The worst drop of each rail is given below at peak and at 1.25 x peak, the mean at 1.25 x peak:",
@@ -214,6 +240,19 @@ def write_report(args):
         note = f"Worst {worst:.2f} mV ({pct:.2f}% of {supply:.2f} V) at {name.replace(chr(92), '')}"
         draw_map(Path(args.out).parent / f"ir_{net}.png", net, pins, blocks, die, bumps, top_mv,
                  f"cfe_top {net} static drop, 1.25 x peak (ESTIMATE)", note[:110], f"From {args.source}")
+    lines += [
+        "",
+        f"The signed-off figures are those of the sign-off run ({args.signoff}). It loads each",
+        "slice with the power of the slice's own sign-off run and each SRAM with its specified power,",
+        "so its loads are not the hand-off's, and the two sets of figures need not agree exactly:",
+        "",
+        f"{'rail':<8} {'sign-off mV':>12} {'sign-off %':>11} {'hand-off 1.25x %':>17}  where (sign-off)",
+        "-" * 80,
+    ]
+    for net in NETS:
+        pct, mv, where = signed[net]
+        worst = max(pin[3] for pin in results[net])
+        lines.append(f"{net:<8} {mv:12.2f} {pct:11.2f} {100.0 * worst / 1000.0 / supply:17.2f}  {where}")
     lines += ["", "Maps: ir_VDD.png, ir_VDD_P23.png and ir_VSS.png, one colour scale for all three rails."]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if line.split(" ", 1)[0] in NETS))
@@ -230,6 +269,7 @@ def main():
     parser.add_argument("--ir", help="folder of the drop analysis")
     parser.add_argument("--source", default="", help="database, for the title")
     parser.add_argument("--power-source", default="", help="activity, for the title")
+    parser.add_argument("--signoff", help="report.json of the sign-off run, for its drop figures")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     return write_sources(args) if args.step == "sources" else write_report(args)
