@@ -122,15 +122,29 @@ The band of run V1-SO is 1.2 um higher than its wires need, and the column is
 1.4 Utilization
 ------------------------------------------------------------------------------
 
-The top's utilization is its own standard cells and SRAMs over its own
-area, which is the die less the slice footprints and the keep-out
-(17,834.8 um2 in the current die). The target is at least 54% after
-placement. The die is sized at 54.5% because at 54% the same arithmetic
-gives 346.14 x 173.07 um (59,906 um2), above the outline goal. The sized
-estimate of 9,748.3 um2 fills 54.7% of the current die. Run V1-SO placed
-4,233.0 um2 of cells, 54.5%, and after routing, with the clock tree and
-repair, it is at 57.5%. ``scripts/check_floorplan.py`` reports the figure with this
-arithmetic and fails below 54%.
+Utilization is a level's own standard cells and SRAMs over its own area:
+the slice's core, and for the top the die less the slice footprints and the
+keep-out (17,834.8 um2 in the current die). Taps and fill are not counted,
+and spare cells are. It is given at two points, at floorplan from the
+synthesized netlist and after placement from the placed layout with its
+spares, and ``make utilization`` prints both for each level. The figures of
+the release 1.1 build (run R1) are listed below.
+
+=========  =================  ============  ==========  ==========
+Level      Own area           At floorplan  Placed      Routed
+=========  =================  ============  ==========  ==========
+Slice      9,330.8 um2 core   54.0%         59.8%       61.0%
+Top        17,834.8 um2       49.7%         55.0%       58.2%
+=========  =================  ============  ==========  ==========
+
+The slice's core was sized from its synthesized area at 54%. The top's die
+was sized from its own placed area at 54.5% (the synthesized area times the
+growth of 1.26 measured in run T2), because at 54% the same arithmetic gives
+346.14 x 173.07 um (59,906 um2), above the outline goal. At floorplan the
+top therefore stands at 49.7%, below the 54% target. A die sized from the
+synthesized area at 54% would be 341.5 x 170.8 um and place the top at about
+59%, which was not tried. ``scripts/check_floorplan.py`` reports the placed
+figure with this arithmetic and fails below 54%.
 
 2 Power grid and bumps
 ==============================================================================
@@ -239,3 +253,62 @@ so the wire from a slice pin to its clamp cannot be buffered. Each clamp is
 therefore held at its pin, which keeps that wire short and the clamp on the
 always-on rows outside the switched region. The rows alternate so that
 neighbouring clamps do not pile up.
+
+4 Spare cells
+==============================================================================
+
+Both levels carry spare cells for a later fix that changes metal and vias
+only. ``flow/common/spares.tcl`` places them after placement repair, in
+clusters of the cells listed below, all of threshold R. The kit has no 2:1
+mux, so AO22x1 with a spare inverter stands in for one. The plain flops take
+a synchronous reset through a spare gate, as the design's own flops do.
+
+=================  ============================  =====  =========================
+Type               Cell                          Count  Use
+=================  ============================  =====  =========================
+``dff``            DFFHQNx1                      2      register bit
+``dffsr``          DFFASRHQNx1                   1      reset synchronizer stage
+``inv``, ``invx``  INVx1, INVx2                  2, 1
+``buf``, ``bufx``  BUFx2, BUFx4                  1, 1
+``nand``, ``nor``  NAND2x1, NOR2x1               1, 1
+``and``, ``or``    AND2x2, OR2x2                 1, 1
+``xor``            XOR2x2                        1
+``mux``            AO22x1                        1      2:1 mux with an inverter
+``ao``             AO21x1                        1
+``aoi``, ``oai``   AOI22x1, OAI22x1              1, 1
+``tielo``          TIELOx1                       1      every input but set and
+                                                        reset, clock included
+``tiehi``          TIEHIx1                       1      set and reset of DFFASRHQN
+=================  ============================  =====  =========================
+
+Each region's logic is found by its module names (the event strip by the
+cells on the event ports' nets). A cluster goes on a grid of the region's
+pitch wherever the region's cells are not already within half a pitch of
+one, into the free space nearest the grid point, with every other cell held
+in place. The spares are placed FIRM, so later legalization leaves them, and
+every spare but the flops is kept from repair at once; the flops are kept
+once the clock tree is built, because the tree builder stops at a kept flop.
+Their outputs are open, no clock reaches them, and they are left out of the
+scan chains. Every spare name starts with ``spare_`` and then the region.
+The regions of run R1 are listed below with the distance from any of the
+region's cells to the nearest spare of each type, counted in x plus y.
+
+=================  =====  ========  ========  ====================  ===========
+Region             Pitch  Clusters  Spares    Worst distance        Supply
+=================  =====  ========  ========  ====================  ===========
+Slice logic        28 um  12        228       27.7 um (limit 36)    slice VDD
+Top event strip    32 um  9         171       17.8 um (limit 40)    VDD
+Top band           32 um  8         152       28.7 um (limit 40)    VDD
+Top builder        32 um  12        228       31.8 um (limit 40)    VDD
+Top register       32 um  1         19        32.4 um (limit 40)    VDD
+fabric
+Top power          32 um  0         0         23.5 um (limit 40)    VDD
+controller
+=================  =====  ========  ========  ====================  ===========
+
+The power controller's 21 cells lie within reach of the strip's and band's
+clusters. A slice has 228 spares (1.3% of its cells), so slices 2 and 3
+carry theirs on VDD_P23, and the top has 570 (1.8%), all in always-on rows
+outside region P23. The floorplan check counts the spares by type and
+region and checks the distance, the tie connections, the open outputs and
+the supply, and failed on a top layout with the band's spares removed.

@@ -29,8 +29,8 @@ that writes each. LEVEL is ``slice`` or ``top``, CORNER is ``slow``,
 =========  ============================  ================================================
 View       Files                         Written by
 =========  ============================  ================================================
-GDS        ``cfe_top.gds``               stream merge of the routed top with the kit cells
-                                         and the slice (``flow/top.mk``)
+GDS        ``cfe_top.gds``               ``scripts/merge_gds.py``: the routed top with each
+                                         kit cell and the slice defined once
 GDS        ``cfe_slice.gds``             final stage of the slice flow
 LEF        ``cfe_slice.lef``             ``flow/slice/views.tcl``
 LEF        ``cfe_top.lef``               ``flow/handoff/top_abstract.tcl``, then
@@ -43,7 +43,7 @@ Netlist    ``cfe_LEVEL_synth.v``         synthesis of each level
 Netlist    ``cfe_LEVEL.v``               final stage of each level's flow, scan inserted
 Netlist    ``cfe_top_pg.v``              ``flow/handoff/top_abstract.tcl``
 SPEF       ``cfe_LEVEL.spef``            ``flow/handoff/parasitics.tcl``
-SDC        ``cfe_LEVEL_MODE.sdc``        ``flow/handoff/sdc_write.tcl``
+SDC        ``cfe_LEVEL_MODE_CORNER.sdc`` ``flow/handoff/sdc_write.tcl``
 UPF        ``cfe_top.upf``               ``upf/cfe_top.upf``, checked by
                                          ``scripts/handoff/check_upf.py``
 =========  ============================  ================================================
@@ -60,14 +60,41 @@ slice, tap and fill cells left out. The kit's cell models have no supply
 pins, so a power-aware simulation needs cell models that do. The kit has
 one set of extraction rules, so each level has one SPEF for every corner.
 
-The SDC files are standalone. Each is written from the timed routed netlist
-and SPEF at SS with every computed value resolved, and the port budgets keep
-the reference pin of Section 2.2. The slice's ``func_p23off`` file equals
-its ``func`` file. Each file is read back alone into a fresh timing run,
-which must give the same worst and total negative slack for setup and hold,
-within 0.5 ps, and the same unconstrained endpoints. The UPF is the block's
-own power intent (Section 4.1), checked against the supplies that the
-layout's cells give each port.
+The SDC files are standalone, one for each level, mode and corner. Each is
+written from the hand-off netlist and SPEF, read as sign-off reads them with
+every clock propagated, and sources no script. Every port budget keeps as
+its ``-reference_pin`` the register clock pin that sign-off takes as the
+mean clock arrival at that corner, so a file must be used only at its own
+corner. A setup check counts from that pin's late arrival and a hold check
+from its early one, as OpenSTA times a reference pin. Each file is read
+alone into a fresh timing session with the hand-off netlist, SPEF and
+Liberty (the slice's views at the top), and its worst setup and hold slack,
+and its worst slack at the output ports, must equal the sign-off report's
+within 1 ps, with the same unconstrained endpoints. In shift mode the kit's
+clock gates must be timed with their clock arcs unconditioned, as sign-off
+times them. The slice's ``func_p23off`` files equal its ``func`` files. The
+SPEF is extracted with the kit's via resistance, as sign-off extracts. The
+UPF is the block's own power intent (Section 4.1), checked against the
+supplies that the layout's cells give each port.
+
+The budgets count from the clock points below, in ps at the register's
+clock pin on the rising edge, from the layouts of run R1. ``func_p23off``
+uses the points of ``func``, the slice's ``shift`` mode too, and the top's
+``shift`` mode has no reference pin.
+
+=========  =====  ======  ======  ==============  =====================================================================
+Level      Clock  Corner  Mean    Early, late     Reference pin
+=========  =====  ======  ======  ==============  =====================================================================
+cfe_slice  clk    SS      228.34  209.59, 247.08  ``u_tracker.entry_marked_avg[0][10]$_DFFE_PP_/CLK``
+cfe_slice  clk    TT      162.92  149.85, 175.99  ``u_notify.entry_arrival[3][9]$_DFFE_PP_/CLK``
+cfe_slice  clk    FF      125.63  115.84, 135.43  ``u_tracker.entry_gradient_avg[8][14]$_DFFE_PP_/CLK``
+cfe_top    clk    SS      491.54  459.16, 523.92  ``u_fb_ingress.gen_queue[1].u_queue.first_half[2][21]$_DFFE_PP_/CLK``
+cfe_top    clk    TT      340.67  318.78, 362.56  ``u_fb_ingress.gen_queue[1].u_queue.first_half[0][33]$_DFFE_PP_/CLK``
+cfe_top    clk    FF      254.87  238.64, 271.09  ``u_fb_ingress.gen_queue[1].u_queue.first_half[1][25]$_DFFE_PP_/CLK``
+cfe_top    hclk   SS      243.98  228.04, 259.55  ``u_ahb_slave.phase_addr[9]$_DFFE_PP_/CLK``
+cfe_top    hclk   TT      176.57  164.59, 187.08  ``u_ahb_slave.phase_addr[9]$_DFFE_PP_/CLK``
+cfe_top    hclk   FF      137.16  127.56, 144.80  ``u_ahb_slave.phase_addr[9]$_DFFE_PP_/CLK``
+=========  =====  ======  ======  ==============  =====================================================================
 
 1.2 Reports
 ------------------------------------------------------------------------------
@@ -83,15 +110,19 @@ Report                              Contents
                                     per mode at SS and FF, with the 20 worst endpoints of each
                                     check and their paths
 ``ir.rpt``, ``ir_VDD.png``,         static drop of each rail at 1.25 times peak, with a map of
-``ir_VDD_P23.png``, ``ir_VSS.png``  each rail (estimate)
+``ir_VDD_P23.png``, ``ir_VSS.png``  each rail, beside sign-off's figures, which are the
+                                    signed-off ones (estimate)
 ``power.rpt``, ``power/``           power of the top and of each slice at TT with the sustained
                                     workload's activity (estimate)
 ``scan_chains.rpt``                 every chain traced in the final top netlist (Section 7)
 ``power_off.rpt``,                  simulation of the final netlists with VDD_P23 cut in mid
 ``power_off.log``                   traffic and slices 2 and 3 woken again
-``read_back.rpt``, ``*.sdc.rpt``    checks of the views (Section 1.1), of the abstract and its
-``gds.rpt``, ``lef.rpt``,           bumps and of the models' supply pins
-``upf.rpt``, ``*.lib.rpt``
+``read_back.rpt``, ``*.sdc.rpt``,   checks of the views (Section 1.1), of the abstract and its
+``sdc_clocks.rpt``, ``gds.rpt``,    bumps and of the models' supply pins, and the clock points
+``lef.rpt``, ``upf.rpt``,           of the SDC files
+``*.lib.rpt``
+``spares.rpt``,                     every spare cell of both levels with its cell, place,
+``spares_LEVEL.csv``                orientation, supply and region (Section 8)
 ==================================  ==========================================================
 
 2 Pins
@@ -369,7 +400,55 @@ chain 18, so a pattern that loads it with 1 reads 0 from every output
 of slices 2 and 3. ``scan_en`` is low in functional operation and whenever
 VDD_P23 is off (Section 4.2).
 
-8 Open items
+8 Spare cells and metal-only fixes
+==============================================================================
+
+Both levels carry spare cells for a functional fix that changes metal and
+vias only: 228 in each slice and 570 in the top's always-on rows, placed in
+clusters of 19 on a 28 um (slice) or 32 um (top) grid over the logic. Each
+cluster holds two DFFHQNx1, one DFFASRHQNx1, two INVx1, INVx2, BUFx2,
+BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2, AO22x1 (the 2:1 mux with an
+inverter), AO21x1, AOI22x1 and OAI22x1, with one TIELOx1 and one TIEHIx1
+that tie every input. Every cell of the logic has a spare of each type
+within 32.4 um in x plus y. The clusters and their distances are given in
+the Noatak-CFE Top Floorplan, Section 4, and every spare is listed by name,
+cell, place, orientation and supply in ``reports/spares.rpt`` and the
+``spares_LEVEL.csv`` files of the hand-off. A slice's spares are on the
+slice's own supply, so those of slices 2 and 3 are on VDD_P23 and are
+isolated with the slice's outputs.
+
+A fix takes the spares nearest the logic that it changes. Each spare input
+used is cut from its tie cell's net and joined to the new driver, and the
+spare's output is joined to its loads, on M2 and above. The cells stay where
+they are, so the base layers, the fill and the taps are unchanged. A spare
+flop's clock pin is tied low like its other inputs, so a flop that a fix
+uses needs its clock from the nearest leaf of the tree (the ``clknet_leaf``
+nets) and a hold check after the change. A spare used at a slice changes
+that slice's views, so the top takes the slice's new LEF, Liberty and GDS
+and is timed again. The floorplan check requires every spare to be unused,
+so a release that uses spares also changes that rule.
+
+9 Changes in release 1.1
+==============================================================================
+
+Release 1.1 adds the spare cells, an ECO stage that repairs timing on the
+routed database, a corrected top GDS and corrected standalone SDC files.
+The RTL and the pins are unchanged, so the chip takes the views below
+again and keeps the rest.
+
+=====================  ========================================================
+View                   Change
+=====================  ========================================================
+GDS, both levels       spares placed, cells moved and resized by the ECO
+                       stage, and each cell of the top's stream defined once
+Netlists, SPEF         spares and ECO changes
+Liberty, both levels   new timing, since both layouts changed
+SDC, every mode        port budgets counted from the register that sign-off
+                       takes as the mean arrival, at every corner
+LEF                    unchanged pins and outline, the same obstructions
+=====================  ========================================================
+
+10 Open items
 ==============================================================================
 
 The project's pending list is empty after the clean sign-off run V1-SO, in
@@ -390,7 +469,7 @@ Isolation cells, top        38 of 340 clamps merged by repair,   every clamp kep
 
 Known weaknesses that no check fails are listed in the README.
 
-9 What is not provided
+11 What is not provided
 ==============================================================================
 
 The following are not part of the block, and the reasons are given with

@@ -63,7 +63,18 @@ at ``reg_rdata[3]`` of the slice and ``m_axis_tdata[302]`` of the top. The
 tool's verdict lines are kept in tools/logs/equivalence_cfe_slice.txt and
 tools/logs/equivalence_cfe_top.txt.
 
-4 Unchecked
+4 Spare cells and the ECO stage
+==============================================================================
+
+Since release 1.1 the placed proofs read ``spares.v``, the netlist of the
+spares stage, in place of ``placed.v``. In run R1 all four proofs passed
+with the spare cells as logic that reaches no output (228 a slice, 570 at
+the top) and with the ECO stage's changes in the final netlists:
+``slice-equiv``, ``top-equiv-placed``, ``slice-equiv-final`` and
+``top-equiv``, each ending equivalent (exit 0). Sign-off's equiv, rtl and
+structure checks passed on both levels with no entry for the spares.
+
+5 Unchecked
 ==============================================================================
 
 * Scan mode is not covered. Note that the clamp enable change

@@ -30,6 +30,10 @@ T7        cfe_top     routed   +2.6        --    +10.1      0         0    10,25
 T7-SO     cfe_top     signoff  +24.4       0     +9.1       --        0    10,259  top_outline.rst
 V1-SO     cfe_slice   signoff  +45.1       0     +7.3       --        0    5,666   release.rst
 V1-SO     cfe_top     signoff  +24.4       0     +9.1       --        0    10,259  release.rst
+E1        cfe_top     signoff  +44.2       0     +9.1       --        0    --      eco.rst
+E2        cfe_top     eco      stopped     --    --         --        --   --      eco.rst
+R1-SO     cfe_slice   signoff  +44.4       0     +7.8       --        0    5,694   eco.rst
+R1-SO     cfe_top     signoff  +38.0       0     +8.0       --        0    10,381  eco.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -59,3 +63,10 @@ pin, and its whole sign-off T7-SO passed every check but faults (Section 4
 of its record). V1-SO is ``make signoff`` in a fresh clone at commit
 7396cf7, which gave SIGNOFF PASS at both levels with every own check
 passing, followed by the release runs of both levels.
+
+Release 1.1 adds spare cells and the ECO stage. E1 is the ECO stage on the
+routed layouts of V1, timed by sign-off's slack checks. E2 tried taking hold
+buffers out of the paths that the stage leaves below its margin, and stopped
+in the stage on a held buffer. R1 is the release build with spares at both
+levels and the ECO stage, and R1-SO its whole sign-off runs, which recorded
+``runs/signoff.csv``.
