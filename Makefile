@@ -85,9 +85,12 @@ signoff:
 # Hand-off views and reports
 # ----------------------------------------------------------------------------
 # Views and reports are read from the routed levels, which are built first.
+# The timing sessions of the views run side by side.
+HANDOFF_JOBS ?= 4
+
 handoff: slice-views
 	$(MAKE) --no-print-directory top-gds
-	$(MAKE) --no-print-directory handoff-views handoff-reports
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views handoff-reports
 
 # ----------------------------------------------------------------------------
 # Continuous integration
