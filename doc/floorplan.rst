@@ -258,7 +258,10 @@ neighbouring clamps do not pile up.
 ==============================================================================
 
 Both levels carry spare cells for a later fix that changes metal and vias
-only. ``flow/common/spares.tcl`` places them after placement repair, in
+only. They enter in the layout flow, not in the RTL: sign-off's equiv, rtl
+and structure checks take them as logic that reaches no output and need no
+entry for them (run R1), so the RTL stays frozen and every spare is found by
+its name. ``flow/common/spares.tcl`` places them after placement repair, in
 clusters of the cells listed below, all of threshold R. The kit has no 2:1
 mux, so AO22x1 with a spare inverter stands in for one. The plain flops take
 a synchronous reset through a spare gate, as the design's own flops do.

@@ -451,21 +451,19 @@ LEF                    unchanged pins and outline, the same obstructions
 10 Open items
 ==============================================================================
 
-The project's pending list is empty after the clean sign-off run V1-SO, in
-which both levels gave SIGNOFF PASS and every own check passed. The last
-three rows that it held are closed as listed below.
+In the clean sign-off run V2-SO of release 1.1 both levels gave SIGNOFF
+PASS and every own check passed. The pending list holds two rows of the
+project's own, which no sign-off check judges. They are listed below.
 
-==========================  ===================================  ====================================
-Item                        Before                               Closed by
-==========================  ===================================  ====================================
-Starting utilization, top   43.8% after placement against 54%,   die from the top's own area at
-                            run T2                               54.5%, 345.6 x 172.8 um, run T7
-Scan and isolation, top     shift passed only with the           clamp enable gated off by
-                            isolation register's chain held at   ``scan_en``, shift simulation with
-                            0, run T4                            no chain held
-Isolation cells, top        38 of 340 clamps merged by repair,   every clamp kept from synthesis to
-                            run T4                               the final netlist, 340 of 340
-==========================  ===================================  ====================================
+===========================  ===============================================  ==========================
+Item                         Figure                                           Reason
+===========================  ===============================================  ==========================
+Starting utilization, top    49.7% at floorplan, 55.0% after placement,       die sized from the placed
+                             against 54%                                      area to keep the outline
+                                                                              goal
+Setup margin of the ECO      ten stream output registers at +38.0 to +41.9    hold buffers on the paths
+stage, top                   ps at SS, against the stage's 42 ps              that hold at FF needs
+===========================  ===============================================  ==========================
 
 Known weaknesses that no check fails are listed in the README.
 

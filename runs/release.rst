@@ -1,15 +1,45 @@
 ==============================================================================
-Clean Sign-off and Release 1.0
+Noatak-CFE Releases
+==============================================================================
+
+Each release is a commit of this repository, signed off by a clean run of
+``make signoff`` in a fresh clone with ``build/`` empty and an empty home
+folder. The releases are listed below.
+
+=======  =======  ====================  ==========
+Release  Commit   Sign-off run          Date
+=======  =======  ====================  ==========
+1.0      b954675  V1-SO, at 7396cf7     2026-12-21
+1.1      952e525  V2-SO, at 952e525     2026-12-21
+=======  =======  ====================  ==========
+
+1 Rebuilding a release
+==============================================================================
+
+A release is rebuilt from its commit, never from a tag, since tags do not
+travel with every clone:
+
+.. code-block:: text
+
+   git clone REPOSITORY noatak && cd noatak
+   git checkout COMMIT
+   mkdir -p build && make signoff && make handoff
+
+The commits between a sign-off run and its release commit change only
+documents and run records, so they build the same layouts. The final DEFs
+of a clean clone are byte for byte those of the working tree.
+
+2 Release 1.0
 ==============================================================================
 
 Run V1-SO is ``make signoff`` in a fresh clone of commit 7396cf7, with
 ``build/`` an empty folder and an empty home folder. It rebuilt both levels
 from RTL to GDS, ran the sign-off command on each, and ran every own check.
 Both levels gave SIGNOFF PASS and every own check passed. The release runs
-of Section 3 followed in the same clone.
+of Section 2.3 followed in the same clone.
 
-1 Verdicts
-==============================================================================
+2.1 Verdicts
+------------------------------------------------------------------------------
 
 The verdict lines of V1-SO are listed below. ``make signoff`` took
 52 minutes on 15 cores.
@@ -43,8 +73,8 @@ The verdict lines of V1-SO are listed below. ``make signoff`` took
    === own-checks: pass (9.8 min)
    3 passed, 0 failed
 
-2 Figures
-==============================================================================
+2.2 Figures
+------------------------------------------------------------------------------
 
 The main figures are listed below against the last whole runs of each level
 before the closure work, S3-SO for the slice and T4-SO for the top. Slack is
@@ -80,8 +110,8 @@ V1-SO are 1.42% on VDD, 1.29% on VDD_P23 and 1.29% on VSS at 1.25 times
 peak, against the top's share of 2.0%. The pictures are
 ``cfe_top_routed.png`` and ``cfe_slice_routed.png``.
 
-3 Release runs
-==============================================================================
+2.3 Release runs
+------------------------------------------------------------------------------
 
 ``signoff run --release`` of each level then ran in the same clone at
 7396cf7, on the layouts of V1-SO. Both gave SIGNOFF PASS with the release
@@ -101,16 +131,16 @@ bars, nothing open and no check left out.
    SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The final DEF of each level in the clean clone is byte for byte the one
-built in the working tree, so the layouts repeat exactly. The tag ``v1.0``
-is set on the commit that adds this record and the README; the commits
+built in the working tree, so the layouts repeat exactly. Release 1.0 is
+commit b954675, which adds this record and the README; the commits
 from 7396cf7 to it change only documents, run records, the routed picture
 and the budget line of the hand-off's IR report, which had scaled the top's
 2.0% share by 1.25.
 
-4 Hand-off
-==============================================================================
+2.4 Hand-off
+------------------------------------------------------------------------------
 
-``make handoff`` ran in a fresh clone of the tag ``v1.0`` (commit b954675)
+``make handoff`` ran in a fresh clone of commit b954675
 with ``build/`` empty and an empty home folder. It built both levels from
 RTL and wrote the views and reports below into ``build/handoff/`` in 7.1
 minutes, and exited 0. The top's final DEF is byte for byte that of V1-SO.
@@ -151,10 +181,106 @@ further. The GDS check notes that 205 cells
 below ``cfe_slice`` hold each shape twice in the merged stream, with the
 same geometry as the slice alone.
 
-5 Not run
-==============================================================================
+2.5 Not run
+------------------------------------------------------------------------------
 
 The Murphi model (``make model``) was not rerun, since the slice RTL is
 unchanged since its last run. CI (``make ci``) passed in clean clones of
 commits 5d39397 (13 minutes) and b954675 (8.7 minutes), 10 steps passed and
 none failed.
+This is the last run that built release 1.0 from its commit. Its
+hand-off SDC and merged GDS were corrected in release 1.1 (Section 3).
+
+3 Release 1.1
+==============================================================================
+
+Release 1.1 adds spare cells at both levels, a timing ECO stage on the
+routed database, a top GDS with each cell defined once, standalone SDC
+files that reproduce sign-off's slack, and an own clamp test. The RTL is
+unchanged. Run V2-SO is ``make signoff`` in a fresh clone of commit 952e525,
+with ``build/`` an empty folder and an empty home folder. Both levels gave
+SIGNOFF PASS and every own check passed. Its final DEFs are byte for byte
+those of run R1 in the working tree; the top GDS files have the same size
+and differ in 1,578 bytes, which were not traced and are taken to be the
+stream's date stamps.
+
+3.1 Verdicts
+------------------------------------------------------------------------------
+
+The verdict lines of V2-SO are listed below. ``make signoff`` took
+48 minutes on 15 cores, with a CI run beside it for its first 16 minutes.
+
+.. code-block:: text
+
+   === signoff-slice
+   PASS  faults       1 of 1 items passed, 20 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   === signoff-slice: pass (7.1 min)
+   === signoff-top
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 625 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   === signoff-top: pass (28.3 min)
+   === own-checks
+   PASS  utilization    (4887.6 cells + 5493.7 SRAM) / (59719.7 die - 40984.9 slices
+         - 900 keep-out) = 58.2% (at least 54%)
+   PASS  clamps         340 clamp instances (340 switched outputs)
+   PASS  spare ties     570 spares: every input on its cluster's tie cell, clock pins
+         low, outputs open, 0 faults
+   PASS  spare supply   570 of 570 spares on VDD and VSS outside region P23
+   scan-shift-slice: PASS, 4 chains, measured lengths 1074/1074/1074/1074 as reported
+   reset-sim-slice: PASS, no control output unknown in 307 samples from the first reset edge
+   reset-sim-top: PASS, no control output unknown in 308 samples from the first reset edges
+   power-off-sim: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles; none of 14758
+         always-on bits turned unknown, every clamp 0 on an unknown slice output
+   power-off-rtl: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles
+   clamp-force-rtl: PASS, 340 clamps of slices 2 and 3 checked at 31 instants
+   scan-shift-top: PASS, 21 chains, measured lengths as reported
+   flat timing: worst setup 38.4 ps (func_p23off, SS), worst hold 8.1 ps (FF)
+   === own-checks: pass (12.4 min)
+   3 passed, 0 failed
+
+3.2 Figures
+------------------------------------------------------------------------------
+
+The figures of V2-SO are listed below against those of V1-SO. Slack is the
+worst over the three modes and the SS, TT and FF corners. Utilization is
+given at floorplan from the synthesized netlist and after placement with
+the spares, as ``make utilization`` gives it.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 V1-SO       V2-SO       V1-SO       V2-SO
+                                       slice       slice       top         top
+=====================================  ==========  ==========  ==========  ==========
+Setup slack                            +45.1 ps    +44.4 ps    +24.4 ps    +38.0 ps
+Hold slack                             +7.3 ps     +7.8 ps     +9.1 ps     +8.0 ps
+Flat timing, setup and hold            --          --          +18.9,      +38.4,
+                                                               +7.6 ps     +8.1 ps
+Utilization at floorplan               54.0%       54.0%       49.7%       49.7%
+Utilization after placement            59.5%       59.8%       54.5%       55.0%
+Synthesized cells                      14,712      14,712      20,767      20,767
+Cells in the final layout              18,296      18,295      31,939      32,726
+Spare cells                            --          228         --          570
+Static IR, VDD                         0.28%       0.26%       1.42%       1.42%
+Static IR, VDD_P23                     --          --          1.29%       1.30%
+Static IR, VSS                         --          0.26%       1.29%       1.29%
+SLVT share, final layout               2.7%        2.5%        9.1%        9.6%
+Clamps in the final netlist            --          --          340 of 340  340 of 340
+Workload power                         36.0 mW     36.0 mW     188.3 mW    188.3 mW
+Clock skew                             29.0 ps     29.8 ps     28.5 ps     33.9 ps
+Line, branch coverage                  100, 100%   100, 100%   98.8,       98.8,
+                                                               98.3%       98.3%
+Mutants caught, all and control        29, 18      29, 18      28, 20      28, 20
+                                       of 30, 20   of 30, 20   of 30, 20   of 30, 20
+Faults caught                          1 of 1      1 of 1      3 of 3      4 of 4
+=====================================  ==========  ==========  ==========  ==========
+
+The top's setup slack rose by 13.6 ps through the ECO stage (35 changes at
+the top, 2 in the slice), whose record is the Noatak-CFE ECO Stage and the
+Stream Path. Ten stream output registers stay under its 42 ps margin, at
++38.0 to +41.9 ps, and are on the pending list. The fourth fault is the new
+clamp select planted in the top RTL and caught by ``make
+clamp-force-rtl``. The pictures ``cfe_top_routed.png`` and
+``cfe_slice_routed.png`` are of the V2-SO layouts.
