@@ -26,27 +26,27 @@ and fast (FF, 0.77 V, 0 C) corners. The views are listed below with the step
 that writes each. LEVEL is ``slice`` or ``top``, CORNER is ``slow``,
 ``typical`` or ``fast``, and MODE is ``func``, ``func_p23off`` or ``shift``.
 
-=========  ============================  ================================================
-View       Files                         Written by
-=========  ============================  ================================================
-GDS        ``cfe_top.gds``               ``scripts/merge_gds.py``: the routed top with each
-                                         kit cell and the slice defined once
-GDS        ``cfe_slice.gds``             final stage of the slice flow
-LEF        ``cfe_slice.lef``             ``flow/slice/views.tcl``
-LEF        ``cfe_top.lef``               ``flow/handoff/top_abstract.tcl``, then
-                                         ``scripts/handoff/top_lef.py``
-Liberty    ``cfe_slice_CORNER.lib``      ``flow/slice/views.tcl``, then
-                                         ``scripts/handoff/liberty_supplies.py``
-Liberty    ``cfe_top_CORNER.lib``        ``flow/handoff/timing_model.tcl``, then
-                                         ``scripts/handoff/liberty_supplies.py``
-Netlist    ``cfe_LEVEL_synth.v``         synthesis of each level
-Netlist    ``cfe_LEVEL.v``               final stage of each level's flow, scan inserted
-Netlist    ``cfe_top_pg.v``              ``flow/handoff/top_abstract.tcl``
-SPEF       ``cfe_LEVEL.spef``            ``flow/handoff/parasitics.tcl``
-SDC        ``cfe_LEVEL_MODE_CORNER.sdc`` ``flow/handoff/sdc_write.tcl``
-UPF        ``cfe_top.upf``               ``upf/cfe_top.upf``, checked by
-                                         ``scripts/handoff/check_upf.py``
-=========  ============================  ================================================
+=========  =============================  ================================================
+View       Files                          Written by
+=========  =============================  ================================================
+GDS        ``cfe_top.gds``                ``scripts/merge_gds.py``, the routed top with
+                                          each kit cell and the slice defined once
+GDS        ``cfe_slice.gds``              final stage of the slice flow
+LEF        ``cfe_slice.lef``              ``flow/slice/views.tcl``
+LEF        ``cfe_top.lef``                ``flow/handoff/top_abstract.tcl``, then
+                                          ``scripts/handoff/top_lef.py``
+Liberty    ``cfe_slice_CORNER.lib``       ``flow/slice/views.tcl``, then
+                                          ``scripts/handoff/liberty_supplies.py``
+Liberty    ``cfe_top_CORNER.lib``         ``flow/handoff/timing_model.tcl``, then
+                                          ``scripts/handoff/liberty_supplies.py``
+Netlist    ``cfe_LEVEL_synth.v``          synthesis of each level
+Netlist    ``cfe_LEVEL.v``                final stage of each level's flow, scan inserted
+Netlist    ``cfe_top_pg.v``               ``flow/handoff/top_abstract.tcl``
+SPEF       ``cfe_LEVEL.spef``             ``flow/handoff/parasitics.tcl``
+SDC        ``cfe_LEVEL_MODE_CORNER.sdc``  ``flow/handoff/sdc_write.tcl``
+UPF        ``cfe_top.upf``                ``upf/cfe_top.upf``, checked by
+                                          ``scripts/handoff/check_upf.py``
+=========  =============================  ================================================
 
 The top's stream is checked to hold exactly four copies of the slice stream
 of the same hand-off. The top's LEF has the signal pins, a blockage on M1 to

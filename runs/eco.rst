@@ -40,17 +40,17 @@ arrival and named a clock ECO as the next change. A timing session on the
 sign-off command's own parasitics of the V1 layout (func, SS) shows that this
 reading was wrong. The figures are listed below.
 
-===========================================  ==========
-Quantity (func, SS)                          Value
-===========================================  ==========
-Mean clock arrival of the top's registers    454.5 ps
-Reference register of the port budgets       454.5 ps
-Stream output registers, mean (439)          452.2 ps
-Stream output registers, earliest and latest 446.2, 457.6 ps
-Worst register (``gen_bit[102]``)            456.8 ps
-Reference arrival, late (launch of input)    484.9 ps
-Worst register arrival, early (capture)      427.1 ps
-===========================================  ==========
+=============================================  ==============
+Quantity (func, SS)                            Value
+=============================================  ==============
+Mean clock arrival of the top's registers      454.5 ps
+Reference register of the port budgets         454.5 ps
+Stream output registers, mean (439)            452.2 ps
+Stream output registers, earliest and latest   446.2, 457.6 ps
+Worst register (``gen_bit[102]``)              456.8 ps
+Reference arrival, late (launch of input)      484.9 ps
+Worst register arrival, early (capture)        427.1 ps
+=============================================  ==============
 
 The registers are clocked at the mean already, as the tree stage measures
 too (every leaf of them within 6.7 ps of the mean at placement). The 58 ps

@@ -284,3 +284,74 @@ Stream Path. Ten stream output registers stay under its 42 ps margin, at
 clamp select planted in the top RTL and caught by ``make
 clamp-force-rtl``. The pictures ``cfe_top_routed.png`` and
 ``cfe_slice_routed.png`` are of the V2-SO layouts.
+
+3.3 Release runs
+------------------------------------------------------------------------------
+
+RELEASE_RUNS
+
+3.4 Hand-off
+------------------------------------------------------------------------------
+
+``make handoff`` ran in a fresh clone of commit 952e525 with ``build/``
+empty and an empty home folder, with the sign-off reports of V2-SO named by
+``HANDOFF_SIGNOFF_cfe_slice`` and ``HANDOFF_SIGNOFF_cfe_top``, since a clone
+that has not run sign-off has none. It built both levels from RTL and wrote
+every view and report in 11.3 minutes, and exited 0. Its final DEFs of both
+levels are byte for byte those of V2-SO. The folders hold the views of
+Section 2.4, with one SDC file per level, mode and corner (18), and the new
+reports ``spares.rpt``, ``spares_cfe_slice.csv``, ``spares_cfe_top.csv`` and
+``sdc_clocks.rpt``.
+
+The hand-off's own checks on the corrected views are listed below.
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+SDC read back against V2-SO      18 of 18 files pass; worst setup and hold per
+                                 mode and corner within 0.001 ps, output ports
+                                 within 0.05 ps, the same unconstrained
+                                 endpoints
+SDC of release 1.0, same check   fails by 2.1 ps in ``func`` at SS on these
+                                 layouts
+GDS, repeated shapes             0 in the top stream; the 1.0 stream fails
+                                 with 22,426 repeated shapes in 205 cells
+GDS, cells defined twice         0
+Spare list                       228 in ``cfe_slice`` and 570 in ``cfe_top``,
+                                 all on VDD and VSS of their level
+===============================  ==============================================
+
+The top's SDC check of ``func`` at SS, as written:
+
+.. code-block:: text
+
+   item                                   sign-off  standalone  difference
+   setup_slack_func_SS_ns                   37.985      37.985      -0.000
+   hold_slack_func_SS_ns                    28.574      28.574       0.000
+   output_setup/func/SS                    115.540     115.546       0.005
+   output_hold/func/SS                     124.970     124.974       0.004
+   unconstrained endpoints                      22          22
+   sdc_check: PASS
+
+The hand-off's static drop at 1.25 times peak is 1.74% on VDD, 1.31% on
+VDD_P23 and 1.42% on VSS, against sign-off's 1.42%, 1.29% and 1.29%, which
+the report lists beside it as the signed-off figures. Both load each slice
+as one instance; the hand-off's solver matches few inner pins of the dump,
+so its own cells' loads differ from sign-off's. The hand-off's timing report
+still times in the layout tool, so its top setup in ``func`` at SS reads
++38.9 ps where sign-off gives +38.0 ps; the SDC check above is the one that
+holds the views to sign-off.
+
+3.5 CI
+------------------------------------------------------------------------------
+
+``.ci/run`` with an empty home folder passed in a clean clone of commit
+952e525: 11 steps passed and none failed, in 16 minutes beside the V2-SO
+run.
+
+3.6 Not run
+------------------------------------------------------------------------------
+
+The Murphi model was not rerun, since the slice RTL is unchanged. Release
+1.0 was not rebuilt from its commit in this release; its last build is that
+of Section 2.4.

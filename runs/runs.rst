@@ -34,6 +34,8 @@ E1        cfe_top     signoff  +44.2       0     +9.1       --        0    --   
 E2        cfe_top     eco      stopped     --    --         --        --   --      eco.rst
 R1-SO     cfe_slice   signoff  +44.4       0     +7.8       --        0    5,694   eco.rst
 R1-SO     cfe_top     signoff  +38.0       0     +8.0       --        0    10,381  eco.rst
+V2-SO     cfe_slice   signoff  +44.4       0     +7.8       --        0    5,694   release.rst
+V2-SO     cfe_top     signoff  +38.0       0     +8.0       --        0    10,381  release.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -69,4 +71,6 @@ routed layouts of V1, timed by sign-off's slack checks. E2 tried taking hold
 buffers out of the paths that the stage leaves below its margin, and stopped
 in the stage on a held buffer. R1 is the release build with spares at both
 levels and the ECO stage, and R1-SO its whole sign-off runs, which recorded
-``runs/signoff.csv``.
+``runs/signoff.csv``. V2-SO is ``make signoff`` in a fresh clone at commit
+952e525, release 1.1, which gave SIGNOFF PASS at both levels with every own
+check passing.
