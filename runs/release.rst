@@ -288,7 +288,25 @@ clamp-force-rtl``. The pictures ``cfe_top_routed.png`` and
 3.3 Release runs
 ------------------------------------------------------------------------------
 
-RELEASE_RUNS
+``signoff run --release`` of each level then ran in the same clone at
+952e525, on the layouts of V2-SO. Both gave SIGNOFF PASS with the release
+bars, nothing open and no check left out, and each report says release
+true. The two pending rows are the project's own and are not sign-off
+items.
+
+.. code-block:: text
+
+   signoff run signoff/cfe_slice.toml --release
+   PASS  faults       1 of 1 items passed, 20 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff run signoff/cfe_top.toml --release
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 538 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 3.4 Hand-off
 ------------------------------------------------------------------------------
