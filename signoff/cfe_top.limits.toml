@@ -67,5 +67,5 @@ figure = "bench_event_interval_cycles"     # sustained workload, worst slice, cy
 max = 2.0
 
 [[goal]]
-figure = "die_area_um2"                    # outline at RTL freeze: top's own cells and SRAMs at 54%, plus four slices and the keep-out
-max = 59800
+figure = "die_area_um2"                    # the outline that 54% starting utilization gives: the synthesized top's cells and SRAMs
+max = 58312                                 # (3,376.7 + 5,493.7 um2) / 0.54, plus four slices of 10,246.2 um2 and the 900 um2 keep-out
