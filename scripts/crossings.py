@@ -4,7 +4,9 @@
 # ============================================================================
 """Count the routed nets whose horizontal wires cross x = CUT between two
 heights, by layer, and group them by the units of the registers, ports and
-macros at their two ends. Buffers and logic between are traced through."""
+macros at their two ends. Buffers and logic between are traced through.
+With --horizontal the cut is y = CUT, the range is in x, and the vertical
+wires that cross it are counted."""
 
 import argparse
 import collections
@@ -19,7 +21,7 @@ STOPS = ("DFF", "SDF", "ASYNC", "fakeram", "cfe_slice", "ICG", "DLL", "DHL")
 UNIT = re.compile(r"(u_slice\d|u_[a-z_]+\d?(?:\.gen_[a-z_]+\[\d\])?|gen_[a-z_]+\[\d\])")
 
 
-def crossing_nets(def_path, cut, low, high):
+def crossing_nets(def_path, cut, low, high, horizontal=False):
     nets = collections.defaultdict(set)
     inside = False
     name = None
@@ -43,7 +45,10 @@ def crossing_nets(def_path, cut, low, high):
             x1, y1 = float(x1), float(y1)
             x2 = x1 if x2 == "*" else float(x2)
             y2 = y1 if y2 == "*" else float(y2)
-            if y1 == y2 and low <= y1 <= high and min(x1, x2) < cut < max(x1, x2):
+            if horizontal:
+                if x1 == x2 and low <= x1 <= high and min(y1, y2) < cut < max(y1, y2):
+                    nets[name].add(layer)
+            elif y1 == y2 and low <= y1 <= high and min(x1, x2) < cut < max(x1, x2):
                 nets[name].add(layer)
     return nets
 
@@ -70,9 +75,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--netlist", required=True, help="Verilog netlist of the same layout")
     parser.add_argument("--block-lef", required=True, help="LEF of the hardened slice")
-    parser.add_argument("--cut", type=float, required=True, help="x of the cut, um")
-    parser.add_argument("--low", type=float, required=True, help="lowest y, um")
-    parser.add_argument("--high", type=float, required=True, help="highest y, um")
+    parser.add_argument("--cut", type=float, required=True, help="x of the cut (y with --horizontal), um")
+    parser.add_argument("--low", type=float, required=True, help="lowest y (x with --horizontal), um")
+    parser.add_argument("--high", type=float, required=True, help="highest y (x with --horizontal), um")
+    parser.add_argument("--horizontal", action="store_true", help="cut along x at y = CUT")
     parser.add_argument("--groups", type=int, default=20)
     args = parser.parse_args()
 
@@ -86,7 +92,7 @@ def main():
     if not block_outputs:
         sys.exit("crossings: no output pin in the block LEF")
 
-    nets = crossing_nets(args.def_path, args.cut * 1000, args.low * 1000, args.high * 1000)
+    nets = crossing_nets(args.def_path, args.cut * 1000, args.low * 1000, args.high * 1000, args.horizontal)
     if not nets:
         sys.exit("crossings: no routed wire crosses the cut; is the DEF routed?")
     drivers, loads, cells = read_netlist(args.netlist, block_outputs)
@@ -124,7 +130,8 @@ def main():
         return found
 
     layers = collections.Counter(layer for used in nets.values() for layer in used)
-    print(f"cut x = {args.cut} um, y = {args.low} to {args.high} um: {len(nets)} nets")
+    along, across = ("y", "x") if args.horizontal else ("x", "y")
+    print(f"cut {along} = {args.cut} um, {across} = {args.low} to {args.high} um: {len(nets)} nets")
     print("by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
     groups = collections.Counter()
     unknown = 0
