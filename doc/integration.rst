@@ -199,6 +199,80 @@ from the active edge, so every port path is bounded to 2,000 ps inside the
 block without a hold check. ``scan_en`` is a constant in each mode (0 in
 ``func`` and ``func_p23off``, 1 in ``shift``) and is not timed.
 
+2.3 Unconstrained endpoints
+------------------------------------------------------------------------------
+
+The hand-off's SDC check of the top in ``func`` at SS reports 22
+unconstrained endpoints for the layout of run V2-SO (Noatak-CFE Releases,
+Section 3.4). They are the pins inside the top that only a scan port or
+``rst_n`` drives. Each is bounded by the ``set_max_delay`` of its port
+(Section 2.2), which the check does not count, because it is written from
+the port and not to the pin. A fresh timing session on the V2-SO hand-off
+netlist and Liberty at SS with the standalone ``func`` file, without SPEF,
+listed exactly these 22 pins with ``check_setup -unconstrained_endpoints``.
+
+Sign-off's SDC audit of ``func`` at SS in V2-SO was counted by the rows that
+begin with ``unconstrained``, by kind. It holds 25 ``input_delay`` rows
+(``rst_n``, ``hresetn``, ``pmc_p23_off_req``, ``pmc_p23_pwr_ok`` and
+``scan_in[20:0]``), 22 ``output_delay`` rows (``pmc_p23_off_ack`` and
+``scan_out[20:0]``) and 44 ``endpoints`` rows, which are those 22 output
+ports and the 22 pins of the hand-off check. Sign-off's constraint check of
+the same run passed with 0 unconstrained endpoints and 0 outputs without an
+output delay in every mode, because a ``set_max_delay`` covers every row.
+
+The 44 endpoints are listed below in groups, with the reason each has no
+clocked check and the constraint that bounds it.
+
+==============================  =============  ==========================================  ==========================================
+Endpoints                       Kind           Reason                                      Timed or synchronized
+==============================  =============  ==========================================  ==========================================
+``u_sliceN/scan_in[3:0]`` (16)  endpoints      chains 0 to 15 enter the slices straight    ``cfe_top.sdc`` lines 102 and 103
+                                               from ``scan_in[15:0]`` (``cfe_top.sv``      (840 ps), in ``shift``
+                                               lines 236, 259, 282 and 305)                ``cfe_top_shift.sdc`` lines 54 and 55
+                                                                                           (2,000 ps)
+Top chain heads, SI (5)         endpoints      first flop of chains 16 to 20, fed by       as above
+                                               ``scan_in[20:16]``
+                                               (``flow/top/stitch.tcl`` line 12), its SI
+                                               unused while ``scan_en`` is 0
+``core_pin_sample`` D (1)       endpoints      ``rst_n`` sampled once on ``hclk`` in the   ``cfe_top.sdc`` lines 89 and 90 (840 ps),
+                                               register bridge (``cfe_reg_bridge.sv``      beside the synchronizer
+                                               lines 133 to 142), a functional path        ``u_core_pin_sync``
+``pmc_p23_off_ack`` (1)         output_delay,  power handshake acknowledge from the        ``cfe_top.sdc`` lines 91 and 92 (840 ps),
+                                endpoints      sequencer's register (``cfe_p23_ctrl.sv``   synchronized by the power controller, in
+                                               lines 88, 99 and 140)                       ``shift`` as ``scan_out[7:0]``
+``scan_out[7:0]`` (8)           output_delay,  chain outputs of slices 0 and 1, defined    ``cfe_top.sdc`` lines 104 and 105
+                                endpoints      only in shift (``cfe_top.sv`` line 510)     (840 ps), in ``shift``
+                                                                                           ``cfe_top_shift.sdc`` lines 56 and 57
+                                                                                           (2,000 ps)
+``scan_out[15:8]`` (8)          output_delay,  chain outputs of slices 2 and 3 through     as ``scan_out[7:0]``, and held at 0 in
+                                endpoints      the clamps (``cfe_top.sv``                  ``func_p23off`` (``cfe_top_p23off.sdc``
+                                               lines 315 to 332)                           line 22)
+``scan_out[20:16]`` (5)         output_delay,  last flop of chains 16 to 20 through the    as ``scan_out[7:0]``
+                                endpoints      inverter or buffer added at stitching
+                                               (``flow/scan/stitch.tcl`` line 183)
+==============================  =============  ==========================================  ==========================================
+
+Only ``core_pin_sample`` is a functional path in ``func``. It samples
+``rst_n`` once on ``hclk``, so that an AHB access in the first cycle after
+the core reset is released waits for the bridge instead of ending with
+ERROR, and the two-flop synchronizer ``u_core_pin_sync``
+(``cfe_reg_bridge.sv`` lines 124 to 131) holds the flag after that. Because
+``rst_n`` is asynchronous the path can have no budget, and ``cfe_top.sdc``
+line 89 bounds it with +533.8 ps of slack at SS. No constraint is missing, but note that this
+flop relies on one ``hclk`` cycle to settle and not on a second stage.
+``pmc_p23_off_ack`` is functional too, but the handshake of Section 4.2
+orders it and not a clock edge, so the power controller must synchronize
+it. The scan ports carry nothing while ``scan_en`` is 0 (``cfe_top.sdc``
+line 24).
+
+In ``func`` at SS the worst of these bounded paths keeps +178.3 ps of the
+840 ps bound (``scan_out[19]``), and in ``shift`` at SS the scan ports keep
++1,317.6 ps of 2,000 ps (``scan_out[15]``). The audit of ``func_p23off``
+lists 14 outputs and 28 endpoints, because its case analysis holds
+``scan_out[15:8]`` at 0 and stops the clocks of slices 2 and 3, and that of
+``shift``, which gives no port a budget, lists 519 outputs and 995 endpoints
+(the hand-off check counts 22 and 476). The audit is written at SS only.
+
 3 Clocks and resets
 ==============================================================================
 
