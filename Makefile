@@ -66,7 +66,7 @@ floorplan-check: slice-check slice-views
 # ----------------------------------------------------------------------------
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the slice's verdict.
-signoff-slice: slice-views
+signoff-slice: slice-views slice-gds
 	$(SIGNOFF) run signoff/cfe_slice.toml
 
 # The top's levels check reads the slice's verdict from build/signoff, so

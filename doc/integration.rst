@@ -31,7 +31,8 @@ View       Files                          Written by
 =========  =============================  ================================================
 GDS        ``cfe_top.gds``                ``scripts/merge_gds.py``, the routed top with
                                           each kit cell and the slice defined once
-GDS        ``cfe_slice.gds``              final stage of the slice flow
+GDS        ``cfe_slice.gds``              ``scripts/merge_gds.py``, the routed slice with
+                                          each kit cell defined once
 LEF        ``cfe_slice.lef``              ``flow/slice/views.tcl``
 LEF        ``cfe_top.lef``                ``flow/handoff/top_abstract.tcl``, then
                                           ``scripts/handoff/top_lef.py``
@@ -48,8 +49,11 @@ UPF        ``cfe_top.upf``                ``upf/cfe_top.upf``, checked by
                                           ``scripts/handoff/check_upf.py``
 =========  =============================  ================================================
 
-The top's stream is checked to hold exactly four copies of the slice stream
-of the same hand-off. The top's LEF has the signal pins, a blockage on M1 to
+Both streams are merged in KLayout from the final DEF and the kit's cell
+streams, and carry the zero date in the library header and in every cell
+header, so two builds of one commit give the same bytes. The top's stream is
+checked to hold exactly four copies of the slice stream of the same
+hand-off, and the check fails on a header with a date. The top's LEF has the signal pins, a blockage on M1 to
 M7 over all of the block but the keep-out, and supply pins of VDD, VDD_P23
 and VSS made of the M8 and M9 straps (Sections 5 and 6). The timing models
 are written one corner a session, so each holds its own corner's delays.

@@ -348,6 +348,9 @@ handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
 	$(call handoff_must_fail,gds_twice,cells defined more than once,python3 scripts/handoff/check_gds.py \
 	  --top tests/cases/gds_twice.gds --block tests/cases/gds_block.gds --instances 2 \
 	  --report $(HANDOFF_BAD)/gds_twice.rpt)
+	$(call handoff_must_fail,gds_dated,headers carry a date,python3 scripts/handoff/check_gds.py \
+	  --top tests/cases/gds_dated.gds --block tests/cases/gds_block.gds --instances 2 \
+	  --report $(HANDOFF_BAD)/gds_dated.rpt)
 	$(call handoff_must_fail,spares,has no spare cells,python3 scripts/handoff/report_spares.py \
 	  --level cfe_slice $(HANDOFF_BAD)/spares.csv --level cfe_top $(HANDOFF_BAD)/spares.csv \
 	  --out $(HANDOFF_BAD)/spares.rpt)

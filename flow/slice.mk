@@ -33,7 +33,7 @@ SLICE_ENV = BUILD_DIR=$(SLICE) DESIGN=$(SLICE_DESIGN) SDC=$(SLICE_SDC) \
   CELL_GDS='$(CELL_GDS)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-spares slice-cts slice-route slice-eco slice-final \
-        slice-views slice-image slice-early slice-early-placed
+        slice-views slice-gds slice-image slice-early slice-early-placed
 
 # ============================================================================
 # Synthesis
@@ -126,6 +126,24 @@ $(SLICE)/views/$(SLICE_DESIGN).lef: $(SLICE)/hash/views.sha
 	$(call run_layout,VIEW_CORNER=typical $(SLICE_ENV),$(SLICE),flow/slice/views.tcl,views_typical)
 	$(call run_layout,VIEW_CORNER=slow $(SLICE_ENV),$(SLICE),flow/slice/views.tcl,views_slow)
 
+# ============================================================================
+# GDS
+# ============================================================================
+# The stream is merged from the final DEF and the kit's cell streams. The
+# SRAMs have no layout in the kit and stay empty cells.
+SLICE_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
+
+$(SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/slice.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(SLICE_GDS_LEFS)) --reference-dir $(abspath $(SLICE))
+
+$(SLICE)/final.gds: $(SLICE)/6_final.odb $(SLICE)/klayout.lyt scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(SLICE)/final.def --tech $(SLICE)/klayout.lyt --design $(SLICE_DESIGN) \
+	  --cells $(CELL_GDS) --allow-empty 'fakeram.*' \
+	  --out $(SLICE)/final.tmp.gds > $(SLICE)/logs/gds.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
+	mv $(SLICE)/final.tmp.gds $@
+
 slice-floorplan: $(SLICE)/2_3_power.odb
 slice-place:     $(SLICE)/3_3_place.odb
 slice-spares:    $(SLICE)/3_4_spares.odb
@@ -134,6 +152,7 @@ slice-route:     $(SLICE)/5_2_route.odb
 slice-eco:       $(SLICE)/5_3_eco.odb
 slice-final:     $(SLICE)/6_final.odb
 slice-views:     $(SLICE)/views/$(SLICE_DESIGN).lef
+slice-gds:       $(SLICE)/final.gds
 
 # ============================================================================
 # Pictures and early sign-off

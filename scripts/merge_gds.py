@@ -204,7 +204,12 @@ def main():
     if len(layout.top_cells()) != 1:
         fail(f"{len(layout.top_cells())} top cells")
 
-    layout.write(args.out)
+    # The writer stamps the time of writing into the library and every cell
+    # header. Zero dates are written instead, as the slice's stream has them,
+    # so two builds of one commit give the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
 
     print(f"merge_gds: {args.out}: {layout.cells()} cells, top {args.design}")
     print(f"  {len([cell for cell in layout.each_cell() if DEF_CELL.search(cell.name)]):>5}  from the DEF")

@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : slice fill, extraction, timing and GDS
+# final.tcl : slice fill, extraction and timing
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
 
@@ -20,7 +20,3 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/final.spef
 report_stage 6_final
 report_clock_skew -digits 1 > $build_dir/reports/6_final.skew.rpt
-
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-  -cells $::env(CELL_GDS) -allow_empty {fakeram.*} \
-  $build_dir/final.gds

@@ -6,7 +6,8 @@
 has it: the placed copies, the block cell's shapes and instances, and every
 cell below it. Counts the shapes that a cell of the top holds more often than
 its source (the block or the cell library) and the cells that the stream
-defines more than once. Exits 1 on any fault or a count above zero."""
+defines more than once, and checks that both streams carry the zero date in
+every library and cell header. Exits 1 on any fault or a count above zero."""
 
 import argparse
 import struct
@@ -33,12 +34,12 @@ def shapes_of(layout, cell):
     return found
 
 
-def defined_cells(path):
+def read_records(path):
     """Counts the definitions of each cell name in the raw stream, since the
-    reader merges a cell defined twice into one."""
+    reader merges a cell defined twice into one, and the headers by date."""
     with open(path, "rb") as file:
         data = file.read()
-    defined, placed = Counter(), set()
+    defined, placed, dates = Counter(), set(), Counter()
     position = 0
     while position + 4 <= len(data):
         length, record = struct.unpack_from(">HB", data, position)
@@ -50,10 +51,29 @@ def defined_cells(path):
                 defined[name] += 1
             else:
                 placed.add(name)
+        elif record in (0x01, 0x05):
+            if length != 28:
+                sys.exit(f"check_gds: {path}: header of {length} bytes at byte {position}")
+            dates[struct.unpack_from(">12h", data, position + 4)] += 1
         elif record == 0x04:
-            return defined, placed
+            return defined, placed, dates
         position += length
     sys.exit(f"check_gds: {path}: stream ends without ENDLIB")
+
+
+# BGNLIB and BGNSTR hold a modification and an access date of six fields
+# each. Any date other than zero fails, because two builds of one commit must
+# give the same bytes.
+def stamped_headers(path, dates):
+    stamped = {date: count for date, count in dates.items() if any(date)}
+    if not stamped:
+        return None
+    year, month, day, hour, minute, second = min(stamped)[:6]
+    # Older writers count the year from 1900
+    if year < 1900:
+        year += 1900
+    return (f"{path}: {sum(stamped.values())} of {sum(dates.values())} headers carry a date, "
+            f"the earliest {year:04d}-{month:02d}-{day:02d} {hour:02d}:{minute:02d}:{second:02d}")
 
 
 def repeated_shapes(layout, cell, source):
@@ -81,7 +101,7 @@ def main():
 
     # The reader refuses a stream that defines a cell twice, so that count
     # comes first and ends the check.
-    defined, placed = defined_cells(args.top)
+    defined, placed, top_dates = read_records(args.top)
     twice = {cell_name: count for cell_name, count in defined.items() if count > 1}
     if twice:
         with open(args.report, "w") as report:
@@ -104,6 +124,11 @@ def main():
     name = block_cell.name
 
     faults = []
+    _, _, block_dates = read_records(args.block)
+    for path, dates in ((args.top, top_dates), (args.block, block_dates)):
+        stamped = stamped_headers(path, dates)
+        if stamped:
+            faults.append(stamped)
     if top_cell.name != Path(args.top).stem:
         faults.append(f"top cell is {top_cell.name}")
     if top.dbu != block.dbu:
@@ -163,6 +188,9 @@ def main():
         for cell_name, count in sorted(repeated.items(), key=lambda item: (-item[1], item[0])):
             report.write(f"  {cell_name:<40} {count:>8}\n")
         report.write("cells defined more than once: 0\n")
+        for path, dates in ((args.top, top_dates), (args.block, block_dates)):
+            dated = sum(count for date, count in dates.items() if any(date))
+            report.write(f"headers with a date: {dated} of {sum(dates.values())} in {path}\n")
         if inherited:
             report.write(f"note: {sum(inherited.values())} shapes in {len(inherited)} cells are repeated "
                          f"in their source cell already, and not counted\n")
