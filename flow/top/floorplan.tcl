@@ -59,8 +59,7 @@ lassign [master_size $mac_ram_master]  mac_w   mac_h
 # Die
 # ----------------------------------------------------------------------------
 # The die holds the four slices, the keep-out, and the top's own cells and
-# SRAMs at the starting utilization. Cells grow from synthesis to placement
-# by scan, port buffers and repair.
+# SRAMs of the synthesized netlist at the starting utilization.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -70,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 set ram_area     [expr {$path_w * $path_h + $ipv6_w * $ipv6_h + $mac_w * $mac_h}]
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set top_area     [expr {($cell_area * $cell_growth + $ram_area) / $top_utilization}]
+set top_area     [expr {($cell_area + $ram_area) / $top_utilization}]
 set die_area     [expr {4 * $slice_w * $slice_h + $keepout_area + $top_area}]
 
 set die_h [expr {floor(sqrt($die_area / $aspect_ratio) / $row_h + 1e-9) * $row_h}]
@@ -92,12 +91,28 @@ foreach name $band_layers {
 }
 set band_need [expr {$band_wires / ($band_track_use * $tracks_per_um)}]
 
-# The column must hold the return-path SRAM west of the keep-out, and the
-# lookup channel with the peer SRAMs east of it.
-set row_w        [expr {4 * $slice_w + 4 * $channel_width}]
-set column_w     [expr {$die_w - $row_w}]
-set column_least [expr {$macro_halo + $path_w + $lookup_channel + $ipv6_w + 2 * $macro_halo}]
-set column_least [expr {max($column_least, $macro_halo + $path_w + $macro_halo + $keepout_size)}]
+# Block pins must fall on the top's tracks. The slices' pins are on M5, so
+# each slice starts on a multiple of the M5 pitch that is also a site edge.
+# The SRAMs' pins are on M4, so their origins keep to multiples of 2.16 um,
+# where rows and M4 tracks meet.
+set pin_step_x [expr {$site_w * 8}]
+set pin_step_y [expr {$row_h * 8}]
+set slice_x {}
+set index 0
+foreach name $slice_instances {
+  lappend slice_x [snap_up [expr {$index * ($slice_w + $channel_width)}] $pin_step_x]
+  incr index
+}
+set row_end [expr {[lindex $slice_x end] + $slice_w}]
+
+# The builder column starts one channel east of the last slice; the
+# return-path SRAM's west face, which has no pins, stands on that line. The
+# column must hold that SRAM and its halo west of the keep-out, and the
+# lookup channel with the peer SRAMs and their halo east of the SRAM.
+set path_x       [snap_up [expr {$row_end + $channel_width}] $site_w]
+set column_w     [expr {$die_w - $path_x}]
+set column_least [expr {$path_w + $lookup_channel + $ipv6_w + $macro_halo}]
+set column_least [expr {max($column_least, $path_w + $macro_halo + $keepout_size)}]
 
 puts [format "floorplan: die %.3f x %.3f um (%.1f um2), slice %.3f x %.3f um" $die_w $die_h [expr {$die_w * $die_h}] $slice_w $slice_h]
 puts [format "floorplan: top cells %.1f um2 synthesized, SRAMs %.1f um2, own area %.1f um2" $cell_area $ram_area $top_area]
@@ -119,19 +134,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Slice row
 # ----------------------------------------------------------------------------
-# Block pins must fall on the top's tracks. The slices' pins are on M5, so
-# each slice starts on a multiple of the M5 pitch that is also a site edge.
-# The SRAMs' pins are on M4, so their origins keep to multiples of 2.16 um,
-# where rows and M4 tracks meet.
-set pin_step_x [expr {$site_w * 8}]
-set pin_step_y [expr {$row_h * 8}]
-set slice_x {}
-set index 0
-foreach name $slice_instances {
-  set x [snap_up [expr {$index * ($slice_w + $channel_width)}] $pin_step_x]
+foreach name $slice_instances x $slice_x {
   place_macro -macro_name $name -location [list $x $strip_h] -orientation R0 -exact
-  lappend slice_x $x
-  incr index
 }
 
 # ----------------------------------------------------------------------------
@@ -151,8 +155,6 @@ proc inst_of_master {name} {
 }
 
 # The return-path SRAM is mirrored so that its pins face the lookup channel.
-set column_x [expr {$die_w - $column_w}]
-set path_x [snap_up [expr {$column_x + $macro_halo}] $site_w]
 place_macro -macro_name [inst_of_master $path_ram_master] -location [list $path_x 0] -orientation MY -exact
 
 # Peer SRAMs keep their pins west, facing the return-path SRAM across the

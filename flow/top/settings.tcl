@@ -22,11 +22,10 @@ set clamp_rows            3
 # ----------------------------------------------------------------------------
 set site_name             asap7sc7p5t
 set aspect_ratio          2.0
-set top_utilization       0.545  ;# at least the 54% target, within the outline goal
-set cell_growth           1.26   ;# placed over synthesized cell area, run T2
+set top_utilization       0.54   ;# starting utilization of the synthesized netlist
 set strip_rows            12
-set channel_width         2.16
-set band_wires            610    ;# nets across the band's east end on M4 and M6, run T4
+set channel_width         0.702  ;# one or two nets cross a channel, run R1
+set band_wires            358    ;# nets across the band's east end on M4 and M6, run R1
 set band_layers           {M4 M6}
 set band_track_use        0.75
 set keepout_size          30.0
