@@ -163,74 +163,72 @@ reason = "scan data into the slices' chains, which move only in shift mode; the 
 # bump map and the layout, never by hand.
 [power]
 sources.VDD = [
-  ["M9", 16.065, 6.167], ["M9", 16.065, 11.500], ["M9", 16.065, 16.833],
-  ["M9", 22.365, 6.167], ["M9", 22.365, 11.500], ["M9", 22.365, 16.833],
-  ["M9", 28.665, 6.167], ["M9", 28.665, 11.500], ["M9", 28.665, 16.833],
-  ["M9", 16.065, 106.167], ["M9", 16.065, 111.500], ["M9", 16.065, 116.833],
-  ["M9", 22.365, 106.167], ["M9", 22.365, 111.500], ["M9", 22.365, 116.833],
-  ["M9", 28.665, 106.167], ["M9", 28.665, 111.500], ["M9", 28.665, 116.833],
-  ["M9", 66.465, 56.167], ["M9", 66.465, 61.500], ["M9", 66.465, 66.833],
-  ["M9", 72.765, 56.167], ["M9", 72.765, 61.500], ["M9", 72.765, 66.833],
-  ["M9", 79.065, 56.167], ["M9", 79.065, 61.500], ["M9", 79.065, 66.833],
-  ["M9", 66.465, 156.167], ["M9", 66.465, 161.500], ["M9", 66.465, 166.833],
-  ["M9", 72.765, 156.167], ["M9", 72.765, 161.500], ["M9", 72.765, 166.833],
-  ["M9", 79.065, 156.167], ["M9", 79.065, 161.500], ["M9", 79.065, 166.833],
-  ["M9", 116.865, 6.167], ["M9", 116.865, 11.500], ["M9", 116.865, 16.833],
-  ["M9", 123.165, 6.167], ["M9", 123.165, 11.500], ["M9", 123.165, 16.833],
-  ["M9", 129.465, 6.167], ["M9", 129.465, 11.500], ["M9", 129.465, 16.833],
-  ["M9", 116.865, 106.167], ["M9", 116.865, 111.500], ["M9", 116.865, 116.833],
-  ["M9", 123.165, 106.167], ["M9", 123.165, 111.500], ["M9", 123.165, 116.833],
-  ["M9", 129.465, 106.167], ["M9", 129.465, 111.500], ["M9", 129.465, 116.833],
-  ["M9", 167.265, 156.167], ["M9", 167.265, 161.500], ["M9", 167.265, 166.833],
-  ["M9", 173.565, 156.167], ["M9", 173.565, 161.500], ["M9", 173.565, 166.833],
-  ["M9", 179.865, 156.167], ["M9", 179.865, 161.500], ["M9", 179.865, 166.833],
-  ["M9", 268.065, 156.167], ["M9", 268.065, 161.500], ["M9", 268.065, 166.833],
-  ["M9", 274.365, 156.167], ["M9", 274.365, 161.500], ["M9", 274.365, 166.833],
-  ["M9", 318.465, 6.167], ["M9", 318.465, 11.500], ["M9", 318.465, 16.833],
-  ["M9", 324.765, 6.167], ["M9", 324.765, 11.500], ["M9", 324.765, 16.833],
-  ["M9", 318.465, 106.167], ["M9", 318.465, 111.500], ["M9", 318.465, 116.833],
-  ["M9", 324.765, 106.167], ["M9", 324.765, 111.500], ["M9", 324.765, 116.833],
+  ["M9", 13.810, 5.167], ["M9", 13.810, 10.500], ["M9", 13.810, 15.833],
+  ["M9", 20.108, 5.167], ["M9", 20.108, 10.500], ["M9", 20.108, 15.833],
+  ["M9", 26.406, 5.167], ["M9", 26.406, 10.500], ["M9", 26.406, 15.833],
+  ["M9", 13.810, 105.167], ["M9", 13.810, 110.500], ["M9", 13.810, 115.833],
+  ["M9", 20.108, 105.167], ["M9", 20.108, 110.500], ["M9", 20.108, 115.833],
+  ["M9", 26.406, 105.167], ["M9", 26.406, 110.500], ["M9", 26.406, 115.833],
+  ["M9", 64.194, 55.167], ["M9", 64.194, 60.500], ["M9", 64.194, 65.833],
+  ["M9", 70.492, 55.167], ["M9", 70.492, 60.500], ["M9", 70.492, 65.833],
+  ["M9", 76.790, 55.167], ["M9", 76.790, 60.500], ["M9", 76.790, 65.833],
+  ["M9", 64.194, 155.167], ["M9", 64.194, 160.500], ["M9", 64.194, 165.833],
+  ["M9", 70.492, 155.167], ["M9", 70.492, 160.500], ["M9", 70.492, 165.833],
+  ["M9", 76.790, 155.167], ["M9", 76.790, 160.500], ["M9", 76.790, 165.833],
+  ["M9", 114.578, 5.167], ["M9", 114.578, 10.500], ["M9", 114.578, 15.833],
+  ["M9", 120.876, 5.167], ["M9", 120.876, 10.500], ["M9", 120.876, 15.833],
+  ["M9", 127.174, 5.167], ["M9", 127.174, 10.500], ["M9", 127.174, 15.833],
+  ["M9", 114.578, 105.167], ["M9", 114.578, 110.500], ["M9", 114.578, 115.833],
+  ["M9", 120.876, 105.167], ["M9", 120.876, 110.500], ["M9", 120.876, 115.833],
+  ["M9", 127.174, 105.167], ["M9", 127.174, 110.500], ["M9", 127.174, 115.833],
+  ["M9", 164.962, 155.167], ["M9", 164.962, 160.500], ["M9", 164.962, 165.833],
+  ["M9", 171.260, 155.167], ["M9", 171.260, 160.500], ["M9", 171.260, 165.833],
+  ["M9", 265.730, 155.167], ["M9", 265.730, 160.500], ["M9", 265.730, 165.833],
+  ["M9", 272.028, 155.167], ["M9", 272.028, 160.500], ["M9", 272.028, 165.833],
+  ["M9", 316.114, 5.167], ["M9", 316.114, 10.500], ["M9", 316.114, 15.833],
+  ["M9", 322.412, 5.167], ["M9", 322.412, 10.500], ["M9", 322.412, 15.833],
+  ["M9", 316.114, 105.167], ["M9", 316.114, 110.500], ["M9", 316.114, 115.833],
+  ["M9", 322.412, 105.167], ["M9", 322.412, 110.500], ["M9", 322.412, 115.833],
 ]
 sources.VDD_P23 = [
-  ["M9", 167.265, 56.167], ["M9", 167.265, 61.500], ["M9", 167.265, 66.833],
-  ["M9", 173.565, 56.167], ["M9", 173.565, 61.500], ["M9", 173.565, 66.833],
-  ["M9", 179.865, 56.167], ["M9", 179.865, 61.500], ["M9", 179.865, 66.833],
-  ["M9", 217.665, 6.167], ["M9", 217.665, 11.500], ["M9", 217.665, 16.833],
-  ["M9", 223.965, 6.167], ["M9", 223.965, 11.500], ["M9", 223.965, 16.833],
-  ["M9", 217.665, 106.167], ["M9", 217.665, 111.500], ["M9", 217.665, 116.833],
-  ["M9", 223.965, 106.167], ["M9", 223.965, 111.500], ["M9", 223.965, 116.833],
-  ["M9", 268.065, 56.167], ["M9", 268.065, 61.500], ["M9", 268.065, 66.833],
-  ["M9", 274.365, 56.167], ["M9", 274.365, 61.500], ["M9", 274.365, 66.833],
+  ["M9", 164.962, 55.167], ["M9", 164.962, 60.500], ["M9", 164.962, 65.833],
+  ["M9", 171.260, 55.167], ["M9", 171.260, 60.500], ["M9", 171.260, 65.833],
+  ["M9", 215.346, 5.167], ["M9", 215.346, 10.500], ["M9", 215.346, 15.833],
+  ["M9", 221.644, 5.167], ["M9", 221.644, 10.500], ["M9", 221.644, 15.833],
+  ["M9", 215.346, 105.167], ["M9", 215.346, 110.500], ["M9", 215.346, 115.833],
+  ["M9", 221.644, 105.167], ["M9", 221.644, 110.500], ["M9", 221.644, 115.833],
+  ["M9", 265.730, 55.167], ["M9", 265.730, 60.500], ["M9", 265.730, 65.833],
+  ["M9", 272.028, 55.167], ["M9", 272.028, 60.500], ["M9", 272.028, 65.833],
 ]
 sources.VSS = [
-  ["M9", 19.215, 56.167], ["M9", 19.215, 61.500], ["M9", 19.215, 66.833],
-  ["M9", 25.515, 56.167], ["M9", 25.515, 61.500], ["M9", 25.515, 66.833],
-  ["M9", 19.215, 156.167], ["M9", 19.215, 161.500], ["M9", 19.215, 166.833],
-  ["M9", 25.515, 156.167], ["M9", 25.515, 161.500], ["M9", 25.515, 166.833],
-  ["M9", 69.615, 6.167], ["M9", 69.615, 11.500], ["M9", 69.615, 16.833],
-  ["M9", 75.915, 6.167], ["M9", 75.915, 11.500], ["M9", 75.915, 16.833],
-  ["M9", 69.615, 106.167], ["M9", 69.615, 111.500], ["M9", 69.615, 116.833],
-  ["M9", 75.915, 106.167], ["M9", 75.915, 111.500], ["M9", 75.915, 116.833],
-  ["M9", 120.015, 56.167], ["M9", 120.015, 61.500], ["M9", 120.015, 66.833],
-  ["M9", 126.315, 56.167], ["M9", 126.315, 61.500], ["M9", 126.315, 66.833],
-  ["M9", 120.015, 156.167], ["M9", 120.015, 161.500], ["M9", 120.015, 166.833],
-  ["M9", 126.315, 156.167], ["M9", 126.315, 161.500], ["M9", 126.315, 166.833],
-  ["M9", 170.415, 6.167], ["M9", 170.415, 11.500], ["M9", 170.415, 16.833],
-  ["M9", 176.715, 6.167], ["M9", 176.715, 11.500], ["M9", 176.715, 16.833],
-  ["M9", 170.415, 106.167], ["M9", 170.415, 111.500], ["M9", 170.415, 116.833],
-  ["M9", 176.715, 106.167], ["M9", 176.715, 111.500], ["M9", 176.715, 116.833],
-  ["M9", 220.815, 56.167], ["M9", 220.815, 61.500], ["M9", 220.815, 66.833],
-  ["M9", 227.115, 56.167], ["M9", 227.115, 61.500], ["M9", 227.115, 66.833],
-  ["M9", 220.815, 156.167], ["M9", 220.815, 161.500], ["M9", 220.815, 166.833],
-  ["M9", 227.115, 156.167], ["M9", 227.115, 161.500], ["M9", 227.115, 166.833],
-  ["M9", 271.215, 6.167], ["M9", 271.215, 11.500], ["M9", 271.215, 16.833],
-  ["M9", 277.515, 6.167], ["M9", 277.515, 11.500], ["M9", 277.515, 16.833],
-  ["M9", 271.215, 106.167], ["M9", 271.215, 111.500], ["M9", 271.215, 116.833],
-  ["M9", 277.515, 106.167], ["M9", 277.515, 111.500], ["M9", 277.515, 116.833],
-  ["M9", 321.615, 56.167], ["M9", 321.615, 61.500], ["M9", 321.615, 66.833],
-  ["M9", 327.915, 56.167], ["M9", 327.915, 61.500], ["M9", 327.915, 66.833],
-  ["M9", 321.615, 156.167], ["M9", 321.615, 161.500], ["M9", 321.615, 166.833],
-  ["M9", 327.915, 156.167], ["M9", 327.915, 161.500], ["M9", 327.915, 166.833],
+  ["M9", 16.959, 55.167], ["M9", 16.959, 60.500], ["M9", 16.959, 65.833],
+  ["M9", 23.257, 55.167], ["M9", 23.257, 60.500], ["M9", 23.257, 65.833],
+  ["M9", 16.959, 155.167], ["M9", 16.959, 160.500], ["M9", 16.959, 165.833],
+  ["M9", 23.257, 155.167], ["M9", 23.257, 160.500], ["M9", 23.257, 165.833],
+  ["M9", 67.343, 5.167], ["M9", 67.343, 10.500], ["M9", 67.343, 15.833],
+  ["M9", 73.641, 5.167], ["M9", 73.641, 10.500], ["M9", 73.641, 15.833],
+  ["M9", 67.343, 105.167], ["M9", 67.343, 110.500], ["M9", 67.343, 115.833],
+  ["M9", 73.641, 105.167], ["M9", 73.641, 110.500], ["M9", 73.641, 115.833],
+  ["M9", 117.727, 55.167], ["M9", 117.727, 60.500], ["M9", 117.727, 65.833],
+  ["M9", 124.025, 55.167], ["M9", 124.025, 60.500], ["M9", 124.025, 65.833],
+  ["M9", 117.727, 155.167], ["M9", 117.727, 160.500], ["M9", 117.727, 165.833],
+  ["M9", 124.025, 155.167], ["M9", 124.025, 160.500], ["M9", 124.025, 165.833],
+  ["M9", 168.111, 5.167], ["M9", 168.111, 10.500], ["M9", 168.111, 15.833],
+  ["M9", 174.409, 5.167], ["M9", 174.409, 10.500], ["M9", 174.409, 15.833],
+  ["M9", 168.111, 105.167], ["M9", 168.111, 110.500], ["M9", 168.111, 115.833],
+  ["M9", 174.409, 105.167], ["M9", 174.409, 110.500], ["M9", 174.409, 115.833],
+  ["M9", 218.495, 55.167], ["M9", 218.495, 60.500], ["M9", 218.495, 65.833],
+  ["M9", 224.793, 55.167], ["M9", 224.793, 60.500], ["M9", 224.793, 65.833],
+  ["M9", 218.495, 155.167], ["M9", 218.495, 160.500], ["M9", 218.495, 165.833],
+  ["M9", 224.793, 155.167], ["M9", 224.793, 160.500], ["M9", 224.793, 165.833],
+  ["M9", 268.879, 5.167], ["M9", 268.879, 10.500], ["M9", 268.879, 15.833],
+  ["M9", 275.177, 5.167], ["M9", 275.177, 10.500], ["M9", 275.177, 15.833],
+  ["M9", 268.879, 105.167], ["M9", 268.879, 110.500], ["M9", 268.879, 115.833],
+  ["M9", 275.177, 105.167], ["M9", 275.177, 110.500], ["M9", 275.177, 115.833],
+  ["M9", 319.263, 55.167], ["M9", 319.263, 60.500], ["M9", 319.263, 65.833],
+  ["M9", 325.561, 55.167], ["M9", 325.561, 60.500], ["M9", 325.561, 65.833],
+  ["M9", 319.263, 155.167], ["M9", 319.263, 160.500], ["M9", 319.263, 165.833],
+  ["M9", 325.561, 155.167], ["M9", 325.561, 160.500], ["M9", 325.561, 165.833],
 ]
 
 # Faults

@@ -84,12 +84,24 @@ set die_w [expr {floor($aspect_ratio * $die_h / $site_w + 1e-9) * $site_w}]
 set strip_h [expr {$strip_rows * $row_h}]
 set band_h  [expr {$die_h - $strip_h - $slice_h}]
 
-set tracks_per_um 0.0
-foreach name $band_layers {
-  set layer [$tech findLayer $name]
-  set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [$layer getPitch]]}]
+proc tracks_per_um {names} {
+  set tracks 0.0
+  foreach name $names {
+    set layer [$::tech findLayer $name]
+    set tracks [expr {$tracks + 1.0 / [microns [$layer getPitch]]}]
+  }
+  return $tracks
 }
-set band_need [expr {$band_wires / ($band_track_use * $tracks_per_um)}]
+set band_need [expr {max($band_wires / ($band_track_use * [tracks_per_um $band_layers]),
+                         $band_middle_wires / ($band_track_use * [tracks_per_um $band_middle_layers]))}]
+
+# The 2048x39 SRAM walls off the column's east part below its top edge, and
+# blocks M1 to M4. The band's wires into the column pass over it on M6
+# from the band's floor up, above it on M2, M4 and M6, or go down the
+# channel west of it on M3 and M5 to M6 tracks lower over it.
+set wall_over    [expr {($path_h - $strip_h - $slice_h) * [tracks_per_um M6] + \
+                        ($die_h - $path_h) * [tracks_per_um {M2 M4 M6}]}]
+set channel_need [expr {max($channel_width, ($wall_wires / $band_track_use - $wall_over) / [tracks_per_um {M3 M5}])}]
 
 # Block pins must fall on the top's tracks. The slices' pins are on M5, so
 # each slice starts on a multiple of the M5 pitch that is also a site edge.
@@ -105,11 +117,11 @@ foreach name $slice_instances {
 }
 set row_end [expr {[lindex $slice_x end] + $slice_w}]
 
-# The builder column starts one channel east of the last slice; the
+# The builder column starts one SRAM channel east of the last slice; the
 # return-path SRAM's west face, which has no pins, stands on that line. The
 # column must hold that SRAM and its halo west of the keep-out, and the
 # lookup channel with the peer SRAMs and their halo east of the SRAM.
-set path_x       [snap_up [expr {$row_end + $channel_width}] $site_w]
+set path_x       [snap_up [expr {$row_end + $sram_channel}] $site_w]
 set column_w     [expr {$die_w - $path_x}]
 set column_least [expr {$path_w + $lookup_channel + $ipv6_w + $macro_halo}]
 set column_least [expr {max($column_least, $path_w + $macro_halo + $keepout_size)}]
@@ -118,8 +130,12 @@ puts [format "floorplan: die %.3f x %.3f um (%.1f um2), slice %.3f x %.3f um" $d
 puts [format "floorplan: top cells %.1f um2 synthesized, SRAMs %.1f um2, own area %.1f um2" $cell_area $ram_area $top_area]
 puts [format "floorplan: strip %.3f um, band %.3f um (wires need %.3f), column %.3f um (least %.3f)" \
   $strip_h $band_h $band_need $column_w $column_least]
+puts [format "floorplan: channels %.3f um, SRAM channel %.3f um (wires need %.3f)" $channel_width $sram_channel $channel_need]
 if {$band_h < $band_need} {
   error "floorplan: the band is lower than its wires need"
+}
+if {$sram_channel < $channel_need} {
+  error "floorplan: the channel west of the 2048x39 SRAM is narrower than its wires need"
 }
 if {$column_w < $column_least} {
   error "floorplan: the builder column is narrower than its SRAMs and the keep-out"

@@ -23,10 +23,14 @@ set clamp_rows            3
 set site_name             asap7sc7p5t
 set aspect_ratio          2.0
 set top_utilization       0.54   ;# starting utilization of the synthesized netlist
-set strip_rows            12
+set strip_rows            7      ;# 7% used at 12 rows, run R1; holds the M6 strap at 1.5 um
 set channel_width         0.702  ;# one or two nets cross a channel, run R1
+set sram_channel          3.456  ;# west of the 2048x39 SRAM: band wires down to M6 over it
 set band_wires            358    ;# nets across the band's east end on M4 and M6, run R1
 set band_layers           {M4 M6}
+set band_middle_wires     792    ;# nets across the band at x = 165 um on M2, M4 and M6, run R1
+set band_middle_layers    {M2 M4 M6}
+set wall_wires            472    ;# nets from the band into the column at the SRAM's west edge, run R1
 set band_track_use        0.75
 set keepout_size          30.0
 set lookup_channel        8.1
