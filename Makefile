@@ -56,6 +56,7 @@ early-top: slice-views
 # ----------------------------------------------------------------------------
 slice-check: $(SLICE)/3_4_spares.odb
 	$(PYTHON) scripts/check_floorplan.py --level slice --def $(SLICE)/3_4_spares.def \
+	  --floorplan $(SLICE)/2_1_floorplan.def --placed $(SLICE)/3_4_spares.def \
 	  --settings $(SLICE_SETTINGS) --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
 
 floorplan-check: slice-check slice-views
@@ -108,7 +109,11 @@ UTIL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 
 # Reads the finished layouts, never makes them
 utilization:
-	$(PYTHON) scripts/utilization.py --level slice --synth $(SLICE)/synth.v --def $(SLICE)/3_4_spares.def \
-	  --routed $(SLICE)/final.def --settings $(SLICE_SETTINGS) --lef $(UTIL_LEFS)
-	$(PYTHON) scripts/utilization.py --level top --synth $(TOP)/synth.v --def $(TOP)/3_4_spares.def \
-	  --routed $(TOP)/final.def --settings $(TOP_SETTINGS) --lef $(UTIL_LEFS)
+	@status=0; \
+	$(PYTHON) scripts/utilization.py --level slice --floorplan $(SLICE)/2_1_floorplan.def \
+	  --placed $(SLICE)/3_4_spares.def --routed $(SLICE)/final.def --settings $(SLICE_SETTINGS) \
+	  --lef $(UTIL_LEFS) || status=1; \
+	$(PYTHON) scripts/utilization.py --level top --floorplan $(TOP)/2_1_floorplan.def \
+	  --placed $(TOP)/3_4_spares.def --routed $(TOP)/final.def --settings $(TOP_SETTINGS) \
+	  --lef $(UTIL_LEFS) || status=1; \
+	exit $$status

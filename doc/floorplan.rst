@@ -125,10 +125,14 @@ The band of run V1-SO is 1.2 um higher than its wires need, and the column is
 Utilization is a level's own standard cells and SRAMs over its own area:
 the slice's core, and for the top the die less the slice footprints and the
 keep-out (17,834.8 um2 in the current die). Taps and fill are not counted,
-and spare cells are. It is given at two points, at floorplan from the
-synthesized netlist and after placement from the placed layout with its
-spares, and ``make utilization`` prints both for each level. The figures of
-the release 1.1 build (run R1) are listed below.
+and spare cells are. The starting utilization is taken at floorplan, from
+the cells and SRAMs of the synthesized netlist over the floorplan's own area.
+Because the floorplan stage adds only taps to the netlist, the cells, SRAMs
+and area are all read from the floorplan DEF. The figure is also given after
+placement, from the placed layout with its spares, and after route.
+``make utilization`` prints the three figures for each level and fails when
+the starting utilization of either level is below 54%. The figures of the
+release 1.1 build (run R1) are listed below.
 
 =========  =================  ============  ==========  ==========
 Level      Own area           At floorplan  Placed      Routed
@@ -143,8 +147,13 @@ growth of 1.26 measured in run T2), because at 54% the same arithmetic gives
 346.14 x 173.07 um (59,906 um2), above the outline goal. At floorplan the
 top therefore stands at 49.7%, below the 54% target. A die sized from the
 synthesized area at 54% would be 341.5 x 170.8 um and place the top at about
-59%, which was not tried. ``scripts/check_floorplan.py`` reports the placed
-figure with this arithmetic and fails below 54%.
+59%, which was not tried.
+
+The floorplan check (``scripts/check_floorplan.py``) judges the starting
+utilization in the same way. It fails on the top of run R1 and passes on its
+slice. The placed and routed figures of the layouts it reads are reported
+beside the starting figure and are not judged. The slice's core of release
+1.1, rounded up to whole sites, stood at 53.98% and fails it too.
 
 2 Power grid and bumps
 ==============================================================================

@@ -172,6 +172,7 @@ top-picture:
 
 top-check: $(TOP)/3_4_spares.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/3_4_spares.def --settings $(TOP_SETTINGS) \
+	  --floorplan $(TOP)/2_1_floorplan.def --placed $(TOP)/3_4_spares.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 	python3 scripts/power_sources.py --check --bumps $(TOP)/bumps.csv --def $(TOP)/3_4_spares.def \
 	  --config signoff/cfe_top.toml
@@ -180,6 +181,7 @@ top-check: $(TOP)/3_4_spares.odb
 # buffered a clamp
 top-check-final: $(TOP)/6_final.odb
 	python3 scripts/check_floorplan.py --level top --def $(TOP)/final.def --settings $(TOP_SETTINGS) \
+	  --floorplan $(TOP)/2_1_floorplan.def --placed $(TOP)/3_4_spares.def --routed $(TOP)/final.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 
 # Sign-off feed points under the bump pads, written into the configuration

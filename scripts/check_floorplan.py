@@ -3,8 +3,9 @@
 # check_floorplan.py : floorplan, scan and spare cell rules on a placed DEF
 # ============================================================================
 """Holds a placed DEF of cfe_top or cfe_slice and its flow settings to the
-floorplan, scan, isolation and spare cell rules of the plan. Exits 1 on a
-violation and 2 when an input it needs is missing or unreadable."""
+floorplan, scan, isolation and spare cell rules of the plan. Utilization is
+judged on the floorplan DEF. Exits 1 on a violation and 2 when an input it
+needs is missing or unreadable."""
 
 import argparse
 import fnmatch
@@ -12,11 +13,12 @@ import re
 import sys
 from pathlib import Path
 
+import utilization
+
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ALLOWED_ORIENTS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
-UTIL_TARGET = 0.54
 CHANNEL_LIMIT = 12.0
-KEEPOUT = 30.0
+KEEPOUT = utilization.KEEPOUT
 SLVT_LIMIT = 0.32
 TOP_LAYER = {"top": "M7", "slice": "M6"}
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
@@ -219,28 +221,32 @@ class Report:
         print(f"      {rule:<14} {text}")
 
 
-def own_area(design, sizes, level):
-    cells = macros = slvt = count = 0.0
+def threshold_count(design, sizes):
+    slvt = count = 0
     for component in design["components"]:
         master = component[1]
         if master not in sizes:
             raise MissingInput(f"no LEF view of {master}")
-        width, height, kind = sizes[master]
-        if kind.startswith("BLOCK") and master == "cfe_slice":
-            continue
-        if kind.startswith("BLOCK"):
-            macros += width * height
-        elif kind.startswith("CORE"):
+        kind = sizes[master][2]
+        if kind.startswith("CORE"):
             if "WELLTAP" in kind or "ENDCAP" in kind or master.startswith(("FILLER", "DECAP", "TAPCELL")):
                 continue
-            cells += width * height
             count += 1
             if master.endswith("_SL"):
                 slvt += 1
-    return cells, macros, slvt, count
+    return slvt, count
 
 
-def check_top(design, sizes, settings, report):
+def report_utilization(figures, report):
+    start = figures["floorplan"]
+    report.line(start.meets_target, "utilization", f"{start.formula()} at floorplan "
+                f"(at least {100 * utilization.TARGET:.0f}%)")
+    for stage in ("placed", "routed"):
+        if stage in figures:
+            report.info("utilization", f"{stage} {figures[stage].formula()}, {figures[stage].spares} spares")
+
+
+def check_top(design, sizes, settings, report, figures):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.line(abs(width - 2 * height) <= 0.06, "outline", f"{width:.3f} x {height:.3f} um, ratio {width / height:.3f}")
@@ -267,13 +273,8 @@ def check_top(design, sizes, settings, report):
         boxes = [b for kind, b in design["blockages"] if kind == layer]
         report.line(covered(keepout, boxes), "keep-out", f"routing blockage on {layer} without gaps")
 
-    cells, macros, slvt, count = own_area(design, sizes, "top")
-    slice_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in slices)
-    area = width * height - slice_area - KEEPOUT * KEEPOUT
-    util = (cells + macros) / area
-    report.line(util >= UTIL_TARGET, "utilization", f"({cells:.1f} cells + {macros:.1f} SRAM) / ({width * height:.1f} die - "
-                f"{slice_area:.1f} slices - {KEEPOUT * KEEPOUT:.0f} keep-out) = {100 * util:.1f}% "
-                f"(at least {100 * UTIL_TARGET:.0f}%)")
+    slvt, count = threshold_count(design, sizes)
+    report_utilization(figures, report)
     strip = float(settings["strip_rows"]) * 0.27
     report.line(abs(slices[0][1] - strip) < 0.01, "south strip", f"slices stand {slices[0][1]:.3f} um above the south edge ({strip:.3f} um planned)")
 
@@ -412,14 +413,10 @@ def check_clamps(design, sizes, outputs, settings, report):
                 + (f", first inside {inside[0]}" if inside else ""))
 
 
-def check_slice(design, sizes, settings, report):
+def check_slice(design, sizes, settings, report, figures):
     die = design["die"]
-    cells, macros, slvt, count = own_area(design, sizes, "slice")
-    core = (die[2] - die[0]) * (die[3] - die[1])
-    margin = float(settings.get("core_margin", 0.0))
-    core = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
-    util = (cells + macros) / core
-    report.line(util >= UTIL_TARGET, "utilization", f"({cells:.1f} cells + {macros:.1f} SRAM) / {core:.1f} core = {100 * util:.1f}% (at least {100 * UTIL_TARGET:.0f}%)")
+    slvt, count = threshold_count(design, sizes)
+    report_utilization(figures, report)
 
     pins = design["pins"]
     south = [n for n in pins if n.startswith("ev_")]
@@ -607,6 +604,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("top", "slice"), required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--floorplan", required=True, help="floorplan DEF, for the starting utilization")
+    parser.add_argument("--placed", help="placed DEF, for its utilization")
+    parser.add_argument("--routed", help="routed DEF, for its utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -622,6 +622,13 @@ def main():
         outputs = read_lef_outputs(args.lef)
         pins = read_lef_pins(args.lef)
 
+        # Utilization at each stage given
+        usage_settings = utilization.read_settings([args.settings])
+        usage_sizes = utilization.read_lef_sizes(args.lef)
+        stages = {"floorplan": args.floorplan, "placed": args.placed, "routed": args.routed}
+        figures = {stage: utilization.measure(args.level, path, usage_sizes, usage_settings)
+                   for stage, path in stages.items() if path}
+
         print(f"{args.level}: {args.def_path}")
         layer = settings[layer_key]
         report.line(layer == TOP_LAYER[args.level], "layers", f"routing up to {layer} ({TOP_LAYER[args.level]} planned)")
@@ -631,13 +638,13 @@ def main():
                 report.line(orient in ALLOWED_ORIENTS, "orientation", f"{component[0]} {ALLOWED_ORIENTS.get(orient, orient)}")
 
         check = check_top if args.level == "top" else check_slice
-        slvt, count = check(design, sizes, settings, report)
+        slvt, count = check(design, sizes, settings, report, figures)
         if args.level == "top":
             check_clamps(design, sizes, outputs, settings, report)
         check_spares(design, sizes, pins, settings, report)
         share = slvt / count if count else 0.0
         report.line(share <= SLVT_LIMIT, "slvt", f"{int(slvt)} of {int(count)} cells, {100 * share:.1f}% (at most {100 * SLVT_LIMIT:.0f}%)")
-    except MissingInput as error:
+    except (MissingInput, utilization.MissingInput) as error:
         print(f"ERROR {error}")
         return 2
 

@@ -1,20 +1,21 @@
 #!/usr/bin/env python3
 # ============================================================================
-# utilization.py : utilization of a level at floorplan and placement
+# utilization.py : utilization of a level at floorplan, placement and route
 # ============================================================================
-"""Utilization is a level's own standard-cell and SRAM area over its own
-area: the slice's core, and for the top the die less the slice footprints
-and the keep-out. Taps and fill are left out of the cell area, and spares
-are counted apart from the other cells. The figure at floorplan takes the
-cells of the synthesized netlist, the one after placement those of the
-placed DEF. Exits 2 when an input is missing or unreadable."""
+"""Utilization of cfe_slice or cfe_top, judged at floorplan and reported
+after placement and route. Exits 1 below the target at floorplan and 2 when
+an input is missing or unreadable."""
 
 import argparse
 import re
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
+TARGET = 0.54
+KEEPOUT = 30.0
 SLICE_MASTER = "cfe_slice"
+SLICE_COUNT = 4
 SKIPPED = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -22,6 +23,30 @@ class MissingInput(Exception):
     pass
 
 
+@dataclass
+class Figure:
+    cells: float
+    srams: float
+    area: float
+    basis: str
+    count: int
+    spares: int
+
+    @property
+    def ratio(self):
+        return (self.cells + self.srams) / self.area
+
+    @property
+    def meets_target(self):
+        return self.ratio >= TARGET
+
+    def formula(self):
+        return f"({self.cells:.1f} cells + {self.srams:.1f} SRAM) / {self.basis} = {100 * self.ratio:.2f}%"
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
 def read_text(path):
     try:
         return Path(path).read_text()
@@ -54,6 +79,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
+    """Die and every component, placed or not."""
     text = read_text(path)
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
@@ -63,43 +89,57 @@ def read_def(path):
     scale = float(units.group(1))
     x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
     instances = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.M)
-    return (x1 - x0) * (y1 - y0), instances
+    return x1 - x0, y1 - y0, instances
 
 
-def read_netlist(path):
-    text = read_text(path)
-    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
-    if not instances:
-        raise MissingInput(f"{path}: no instance read")
-    return [(name, master) for master, name in instances if master not in ("module", "input", "output", "wire")]
-
-
-def own_area(instances, sizes, spare_prefix):
-    cells = srams = 0.0
-    count = spares = 0
+# ----------------------------------------------------------------------------
+# Own cells and area
+# ----------------------------------------------------------------------------
+def measure(level, path, sizes, settings):
+    """Own cells and SRAMs of a level in one DEF over its own area."""
+    width, height, instances = read_def(path)
+    prefix = settings.get("spare_prefix", "")
+    cells = srams = slices = 0.0
+    count = spares = found = 0
     for name, master in instances:
-        if master == SLICE_MASTER or master.startswith(SKIPPED):
+        if master.startswith(SKIPPED):
             continue
         if master not in sizes:
             raise MissingInput(f"no LEF view of {master}")
         area, kind = sizes[master]
+        if master == SLICE_MASTER:
+            found += 1
+            slices += area
+            continue
         if kind == "BLOCK":
             srams += area
             continue
         cells += area
-        if spare_prefix and name.lstrip("\\").startswith(spare_prefix):
+        if prefix and name.lstrip("\\").startswith(prefix):
             spares += 1
         else:
             count += 1
-    return cells, srams, count, spares
+
+    if level == "slice":
+        if "core_margin" not in settings:
+            raise MissingInput("settings: no core_margin")
+        margin = float(settings["core_margin"])
+        area = (width - 2 * margin) * (height - 2 * margin)
+        basis = f"{area:.1f} core"
+    else:
+        if found != SLICE_COUNT:
+            raise MissingInput(f"{path}: {found} slices, not {SLICE_COUNT}")
+        area = width * height - slices - KEEPOUT * KEEPOUT
+        basis = f"({width * height:.1f} die - {slices:.1f} slices - {KEEPOUT * KEEPOUT:.0f} keep-out)"
+    return Figure(cells, srams, area, basis, count, spares)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["slice", "top"], required=True)
-    parser.add_argument("--synth", required=True, help="synthesized netlist")
-    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
-    parser.add_argument("--routed", help="routed DEF, for a third figure")
+    parser.add_argument("--floorplan", required=True, help="floorplan DEF")
+    parser.add_argument("--placed", help="placed DEF with the spares")
+    parser.add_argument("--routed", help="routed DEF")
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -107,38 +147,20 @@ def main():
     try:
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(args.lef)
-        die_area, placed = read_def(args.placed)
-        if args.level == "slice":
-            text = read_text(args.placed)
-            die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-            scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-            x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
-            margin = float(settings["core_margin"])
-            area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
-            basis = "core"
-        else:
-            slices = sum(sizes[SLICE_MASTER][0] for _, master in placed if master == SLICE_MASTER)
-            if not slices:
-                raise MissingInput("placed DEF holds no slice")
-            area = die_area - slices - float(settings["keepout_size"]) ** 2
-            basis = "die less slices and keep-out"
-        prefix = settings.get("spare_prefix", "")
-        rows = []
-        stages = [("floorplan", read_netlist(args.synth)), ("placement", placed)]
-        if args.routed:
-            stages.append(("routed", read_def(args.routed)[1]))
-        for stage, instances in stages:
-            cells, srams, count, spares = own_area(instances, sizes, prefix)
-            rows.append((stage, cells, srams, (cells + srams) / area, count, spares))
-    except (MissingInput, KeyError, AttributeError, ValueError) as error:
+        # The floorplan stage reads the synthesized netlist and adds only
+        # taps, so the floorplan DEF gives the synthesized cells and SRAMs.
+        stages = [("floorplan", args.floorplan), ("placed", args.placed), ("routed", args.routed)]
+        figures = [(stage, measure(args.level, path, sizes, settings)) for stage, path in stages if path]
+    except (MissingInput, KeyError, ValueError) as error:
         print(f"utilization: FAIL, cannot read: {error}")
         return 2
 
-    print(f"utilization of {args.level}, own cells and SRAMs over {area:.1f} um2 ({basis})")
-    for stage, cells, srams, ratio, count, spares in rows:
-        print(f"  {stage:<10} {cells:10.1f} cells + {srams:8.1f} SRAM = {100 * ratio:5.1f}%, "
-              f"{count} cells and {spares} spares")
-    return 0
+    passed = figures[0][1].meets_target
+    print(f"{args.level}: {args.floorplan}, at least {100 * TARGET:.0f}% at floorplan")
+    for stage, figure in figures:
+        verdict = ("PASS" if passed else "FAIL") if stage == "floorplan" else ""
+        print(f"{verdict:<4}  {stage:<10} {figure.formula()}, {figure.count} cells and {figure.spares} spares")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
