@@ -27,6 +27,10 @@ DRAW          = QT_QPA_PLATFORM=offscreen $(DRAW_TOOL) -exit -no_splash -threads
 # command's own timer
 STA           = $(STA_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The layout scripts source this file for the tool's own commands
+LAYOUT_HOOKS_FILE := $(TOOLS_DIR)/layout_hooks.tcl
+export LAYOUT_HOOKS := $(abspath $(LAYOUT_HOOKS_FILE))
+
 # Layout stage log: fails on constraints that match nothing
 STAGE_LOG_CHECK = $(TOOLS_DIR)/stage_log_check.sh
 

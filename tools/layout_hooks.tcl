@@ -1,0 +1,23 @@
+# ============================================================================
+# layout_hooks.tcl : place-and-route commands of the tool's own
+# ============================================================================
+# The layout scripts keep to OpenROAD's commands and call these names for
+# the few steps that only this tool offers.
+
+# Trial changes that can be taken back, wires and all
+proc trial_begin {} {
+  begin_trial
+}
+
+proc trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
+
+# Failing paths by register, with what is at fault on each
+proc report_failing_ends {file} {
+  report_failing_paths -format tsv -max_count 200 -file $file
+}
