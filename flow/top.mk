@@ -31,7 +31,7 @@ SLICE_LIBS_SLOW := $(wildcard $(SLICE_VIEWS)/cfe_slice_slow.lib)
 SLICE_LIBS_FAST := $(wildcard $(SLICE_VIEWS)/cfe_slice_fast.lib)
 
 COMMON_TCL   := flow/common/setup.tcl flow/common/rc.tcl flow/common/platform.mk \
-                flow/common/stages.mk $(TOP_SETTINGS)
+                flow/common/stages.mk $(TOP_SETTINGS) $(LAYOUT_HOOKS_FILE)
 
 TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
   SETTINGS=$(TOP_SETTINGS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -10,6 +10,12 @@ file mkdir $build_dir/reports $build_dir/logs
 
 source $::env(SETTINGS)
 
+# The tool's own commands, under names that the stages call
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+  error "setup: LAYOUT_HOOKS names no readable file"
+}
+source $::env(LAYOUT_HOOKS)
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -97,7 +103,7 @@ proc report_stage {name} {
   report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file.setup.rpt
   report_checks -path_delay min -scenes slow -group_path_count 5 -digits 1 > $file.hold_slow.rpt
   report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $file.hold_fast.rpt
-  report_failing_paths -format tsv -max_count 200 -file $file.failing.tsv
+  report_failing_ends $file.failing.tsv
   with_output_to_variable summary {
     foreach corner {slow fast} {
       foreach side {max min} {

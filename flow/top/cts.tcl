@@ -127,7 +127,7 @@ foreach slice $slice_instances {
   set gap [slice_gap $slice]
   set count 0
   while {$count < $slice_delay_most && $gap > 0} {
-    begin_trial
+    trial_begin
     set buffer [insert_buffer -buffer_cell [lindex $slice_delay_cells 0] -load_pins [get_pins $slice/clk] \
       -location $location -buffer_name clkdelay_${slice}_$count -net_name clknet_delay_${slice}_$count]
     set best ""
@@ -141,12 +141,12 @@ foreach slice $slice_instances {
       }
     }
     if {abs($best_gap) >= abs($gap)} {
-      end_trial -undo
+      trial_end 0
       break
     }
     replace_cell $buffer $best
     set_dont_touch $buffer
-    end_trial -keep
+    trial_end 1
     estimate_parasitics -placement
     set gap [slice_gap $slice]
     incr count
