@@ -46,7 +46,9 @@ foreach inst $macros {
 set core_height [expr {max(sqrt($core_area * $core_aspect), $macro_height + 2 * $macro_halo_y + 4 * $row_height)}]
 set rows        [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_area / $core_height / $site_width))}]
+# Whole sites are rounded down, so that the core stays at or above the
+# starting utilization.
+set sites       [expr {int(floor($core_area / $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
