@@ -381,6 +381,17 @@ proc eco_below {readings} {
   return $count
 }
 
+proc eco_worse {before after} {
+  dict for {mode corners} $before {
+    dict for {corner result} $corners {
+      set now [dict get $after $mode $corner]
+      if {[dict get $now worst] < [dict get $result worst] - 0.05} { return 1 }
+      if {[dict get $now below] > [dict get $result below]} { return 1 }
+    }
+  }
+  return 0
+}
+
 proc run_eco {} {
   global eco_dir build_dir
   if {[info exists ::env(ECO_TASK)]} {
@@ -404,9 +415,13 @@ proc run_eco {} {
   set violations {}
 
   # Passes
+  set taken_back 0
   while {$passes < $::eco_passes && [eco_below $last] > 0} {
     incr passes
     set made 0
+    set start $database
+    set pass_changes {}
+    set pass_violations {}
     foreach mode [dict keys $::eco_modes] {
       set below 0
       foreach corner {slow fast} { incr below [dict get $last $mode $corner below] }
@@ -415,12 +430,24 @@ proc run_eco {} {
       set result [eco_read $eco_dir/pass${passes}_$mode.result]
       if {[dict get $result changes] == 0} continue
       incr made [dict get $result changes]
-      lappend violations [dict get $result violations]
-      append changes [eco_read $eco_dir/pass${passes}_$mode.changes.tsv]
+      lappend pass_violations [dict get $result violations]
+      append pass_changes [eco_read $eco_dir/pass${passes}_$mode.changes.tsv]
       set database $eco_dir/pass${passes}_$mode.odb
     }
     if {$made == 0} break
-    set last [eco_readings $database $passes]
+    set readings [eco_readings $database $passes]
+
+    # A pass that leaves any worst slack lower, or more endpoints below a
+    # margin, is taken back: buffers that legalization piles up beside a
+    # block can make a path slower than before the repair.
+    if {[eco_worse $last $readings]} {
+      set database $start
+      set taken_back $passes
+      break
+    }
+    set last $readings
+    append changes $pass_changes
+    lappend violations {*}$pass_violations
   }
 
   # Database
@@ -448,11 +475,16 @@ proc run_eco {} {
   lappend lines [format "setup margin          %s ps at slow" $::eco_setup_margin]
   lappend lines [format "hold margin           %s ps at fast" $::eco_hold_margin]
   lappend lines [format "passes run            %d of %d" $passes $::eco_passes]
+  if {$taken_back} {
+    lappend lines [format "pass %d taken back    it left a slack lower or more endpoints below a margin" $taken_back]
+  }
   set count [expr {[string trim $changes] eq "" ? 0 : [llength [split [string trim $changes] \n]]}]
   lappend lines [format "cells changed         %d" $count]
   lappend lines [format "router violations     %s" [expr {$violations eq "" ? "-" : [join $violations " "]}]]
   if {$passes == 0} {
     lappend lines "nothing below the margins: 5_3_eco is 5_2_route unchanged"
+  } elseif {[string trim $changes] eq "" && $taken_back} {
+    lappend lines "every change taken back: 5_3_eco is 5_2_route unchanged"
   } elseif {[string trim $changes] eq ""} {
     lappend lines "repair found no change: 5_3_eco is 5_2_route unchanged"
   }
