@@ -163,72 +163,72 @@ reason = "scan data into the slices' chains, which move only in shift mode; the 
 # bump map and the layout, never by hand.
 [power]
 sources.VDD = [
-  ["M9", 13.810, 5.167], ["M9", 13.810, 10.500], ["M9", 13.810, 15.833],
-  ["M9", 20.108, 5.167], ["M9", 20.108, 10.500], ["M9", 20.108, 15.833],
-  ["M9", 26.406, 5.167], ["M9", 26.406, 10.500], ["M9", 26.406, 15.833],
-  ["M9", 13.810, 105.167], ["M9", 13.810, 110.500], ["M9", 13.810, 115.833],
-  ["M9", 20.108, 105.167], ["M9", 20.108, 110.500], ["M9", 20.108, 115.833],
-  ["M9", 26.406, 105.167], ["M9", 26.406, 110.500], ["M9", 26.406, 115.833],
-  ["M9", 64.194, 55.167], ["M9", 64.194, 60.500], ["M9", 64.194, 65.833],
-  ["M9", 70.492, 55.167], ["M9", 70.492, 60.500], ["M9", 70.492, 65.833],
-  ["M9", 76.790, 55.167], ["M9", 76.790, 60.500], ["M9", 76.790, 65.833],
-  ["M9", 64.194, 155.167], ["M9", 64.194, 160.500], ["M9", 64.194, 165.833],
-  ["M9", 70.492, 155.167], ["M9", 70.492, 160.500], ["M9", 70.492, 165.833],
-  ["M9", 76.790, 155.167], ["M9", 76.790, 160.500], ["M9", 76.790, 165.833],
-  ["M9", 114.578, 5.167], ["M9", 114.578, 10.500], ["M9", 114.578, 15.833],
-  ["M9", 120.876, 5.167], ["M9", 120.876, 10.500], ["M9", 120.876, 15.833],
-  ["M9", 127.174, 5.167], ["M9", 127.174, 10.500], ["M9", 127.174, 15.833],
-  ["M9", 114.578, 105.167], ["M9", 114.578, 110.500], ["M9", 114.578, 115.833],
-  ["M9", 120.876, 105.167], ["M9", 120.876, 110.500], ["M9", 120.876, 115.833],
-  ["M9", 127.174, 105.167], ["M9", 127.174, 110.500], ["M9", 127.174, 115.833],
-  ["M9", 164.962, 155.167], ["M9", 164.962, 160.500], ["M9", 164.962, 165.833],
-  ["M9", 171.260, 155.167], ["M9", 171.260, 160.500], ["M9", 171.260, 165.833],
-  ["M9", 265.730, 155.167], ["M9", 265.730, 160.500], ["M9", 265.730, 165.833],
-  ["M9", 272.028, 155.167], ["M9", 272.028, 160.500], ["M9", 272.028, 165.833],
-  ["M9", 316.114, 5.167], ["M9", 316.114, 10.500], ["M9", 316.114, 15.833],
-  ["M9", 322.412, 5.167], ["M9", 322.412, 10.500], ["M9", 322.412, 15.833],
-  ["M9", 316.114, 105.167], ["M9", 316.114, 110.500], ["M9", 316.114, 115.833],
-  ["M9", 322.412, 105.167], ["M9", 322.412, 110.500], ["M9", 322.412, 115.833],
+  ["M9", 13.851, 5.167], ["M9", 13.851, 10.500], ["M9", 13.851, 15.833],
+  ["M9", 20.147, 5.167], ["M9", 20.147, 10.500], ["M9", 20.147, 15.833],
+  ["M9", 26.443, 5.167], ["M9", 26.443, 10.500], ["M9", 26.443, 15.833],
+  ["M9", 13.851, 105.167], ["M9", 13.851, 110.500], ["M9", 13.851, 115.833],
+  ["M9", 20.147, 105.167], ["M9", 20.147, 110.500], ["M9", 20.147, 115.833],
+  ["M9", 26.443, 105.167], ["M9", 26.443, 110.500], ["M9", 26.443, 115.833],
+  ["M9", 64.219, 55.167], ["M9", 64.219, 60.500], ["M9", 64.219, 65.833],
+  ["M9", 70.515, 55.167], ["M9", 70.515, 60.500], ["M9", 70.515, 65.833],
+  ["M9", 76.811, 55.167], ["M9", 76.811, 60.500], ["M9", 76.811, 65.833],
+  ["M9", 64.219, 155.167], ["M9", 64.219, 160.500], ["M9", 64.219, 165.833],
+  ["M9", 70.515, 155.167], ["M9", 70.515, 160.500], ["M9", 70.515, 165.833],
+  ["M9", 76.811, 155.167], ["M9", 76.811, 160.500], ["M9", 76.811, 165.833],
+  ["M9", 114.587, 5.167], ["M9", 114.587, 10.500], ["M9", 114.587, 15.833],
+  ["M9", 120.883, 5.167], ["M9", 120.883, 10.500], ["M9", 120.883, 15.833],
+  ["M9", 127.179, 5.167], ["M9", 127.179, 10.500], ["M9", 127.179, 15.833],
+  ["M9", 114.587, 105.167], ["M9", 114.587, 110.500], ["M9", 114.587, 115.833],
+  ["M9", 120.883, 105.167], ["M9", 120.883, 110.500], ["M9", 120.883, 115.833],
+  ["M9", 127.179, 105.167], ["M9", 127.179, 110.500], ["M9", 127.179, 115.833],
+  ["M9", 164.955, 155.167], ["M9", 164.955, 160.500], ["M9", 164.955, 165.833],
+  ["M9", 171.251, 155.167], ["M9", 171.251, 160.500], ["M9", 171.251, 165.833],
+  ["M9", 265.691, 155.167], ["M9", 265.691, 160.500], ["M9", 265.691, 165.833],
+  ["M9", 271.987, 155.167], ["M9", 271.987, 160.500], ["M9", 271.987, 165.833],
+  ["M9", 316.059, 5.167], ["M9", 316.059, 10.500], ["M9", 316.059, 15.833],
+  ["M9", 322.355, 5.167], ["M9", 322.355, 10.500], ["M9", 322.355, 15.833],
+  ["M9", 316.059, 105.167], ["M9", 316.059, 110.500], ["M9", 316.059, 115.833],
+  ["M9", 322.355, 105.167], ["M9", 322.355, 110.500], ["M9", 322.355, 115.833],
 ]
 sources.VDD_P23 = [
-  ["M9", 164.962, 55.167], ["M9", 164.962, 60.500], ["M9", 164.962, 65.833],
-  ["M9", 171.260, 55.167], ["M9", 171.260, 60.500], ["M9", 171.260, 65.833],
-  ["M9", 215.346, 5.167], ["M9", 215.346, 10.500], ["M9", 215.346, 15.833],
-  ["M9", 221.644, 5.167], ["M9", 221.644, 10.500], ["M9", 221.644, 15.833],
-  ["M9", 215.346, 105.167], ["M9", 215.346, 110.500], ["M9", 215.346, 115.833],
-  ["M9", 221.644, 105.167], ["M9", 221.644, 110.500], ["M9", 221.644, 115.833],
-  ["M9", 265.730, 55.167], ["M9", 265.730, 60.500], ["M9", 265.730, 65.833],
-  ["M9", 272.028, 55.167], ["M9", 272.028, 60.500], ["M9", 272.028, 65.833],
+  ["M9", 164.955, 55.167], ["M9", 164.955, 60.500], ["M9", 164.955, 65.833],
+  ["M9", 171.251, 55.167], ["M9", 171.251, 60.500], ["M9", 171.251, 65.833],
+  ["M9", 215.323, 5.167], ["M9", 215.323, 10.500], ["M9", 215.323, 15.833],
+  ["M9", 221.619, 5.167], ["M9", 221.619, 10.500], ["M9", 221.619, 15.833],
+  ["M9", 215.323, 105.167], ["M9", 215.323, 110.500], ["M9", 215.323, 115.833],
+  ["M9", 221.619, 105.167], ["M9", 221.619, 110.500], ["M9", 221.619, 115.833],
+  ["M9", 265.691, 55.167], ["M9", 265.691, 60.500], ["M9", 265.691, 65.833],
+  ["M9", 271.987, 55.167], ["M9", 271.987, 60.500], ["M9", 271.987, 65.833],
 ]
 sources.VSS = [
-  ["M9", 16.959, 55.167], ["M9", 16.959, 60.500], ["M9", 16.959, 65.833],
-  ["M9", 23.257, 55.167], ["M9", 23.257, 60.500], ["M9", 23.257, 65.833],
-  ["M9", 16.959, 155.167], ["M9", 16.959, 160.500], ["M9", 16.959, 165.833],
-  ["M9", 23.257, 155.167], ["M9", 23.257, 160.500], ["M9", 23.257, 165.833],
-  ["M9", 67.343, 5.167], ["M9", 67.343, 10.500], ["M9", 67.343, 15.833],
-  ["M9", 73.641, 5.167], ["M9", 73.641, 10.500], ["M9", 73.641, 15.833],
-  ["M9", 67.343, 105.167], ["M9", 67.343, 110.500], ["M9", 67.343, 115.833],
-  ["M9", 73.641, 105.167], ["M9", 73.641, 110.500], ["M9", 73.641, 115.833],
-  ["M9", 117.727, 55.167], ["M9", 117.727, 60.500], ["M9", 117.727, 65.833],
-  ["M9", 124.025, 55.167], ["M9", 124.025, 60.500], ["M9", 124.025, 65.833],
-  ["M9", 117.727, 155.167], ["M9", 117.727, 160.500], ["M9", 117.727, 165.833],
-  ["M9", 124.025, 155.167], ["M9", 124.025, 160.500], ["M9", 124.025, 165.833],
-  ["M9", 168.111, 5.167], ["M9", 168.111, 10.500], ["M9", 168.111, 15.833],
-  ["M9", 174.409, 5.167], ["M9", 174.409, 10.500], ["M9", 174.409, 15.833],
-  ["M9", 168.111, 105.167], ["M9", 168.111, 110.500], ["M9", 168.111, 115.833],
-  ["M9", 174.409, 105.167], ["M9", 174.409, 110.500], ["M9", 174.409, 115.833],
-  ["M9", 218.495, 55.167], ["M9", 218.495, 60.500], ["M9", 218.495, 65.833],
-  ["M9", 224.793, 55.167], ["M9", 224.793, 60.500], ["M9", 224.793, 65.833],
-  ["M9", 218.495, 155.167], ["M9", 218.495, 160.500], ["M9", 218.495, 165.833],
-  ["M9", 224.793, 155.167], ["M9", 224.793, 160.500], ["M9", 224.793, 165.833],
-  ["M9", 268.879, 5.167], ["M9", 268.879, 10.500], ["M9", 268.879, 15.833],
-  ["M9", 275.177, 5.167], ["M9", 275.177, 10.500], ["M9", 275.177, 15.833],
-  ["M9", 268.879, 105.167], ["M9", 268.879, 110.500], ["M9", 268.879, 115.833],
-  ["M9", 275.177, 105.167], ["M9", 275.177, 110.500], ["M9", 275.177, 115.833],
-  ["M9", 319.263, 55.167], ["M9", 319.263, 60.500], ["M9", 319.263, 65.833],
-  ["M9", 325.561, 55.167], ["M9", 325.561, 60.500], ["M9", 325.561, 65.833],
-  ["M9", 319.263, 155.167], ["M9", 319.263, 160.500], ["M9", 319.263, 165.833],
-  ["M9", 325.561, 155.167], ["M9", 325.561, 160.500], ["M9", 325.561, 165.833],
+  ["M9", 16.999, 55.167], ["M9", 16.999, 60.500], ["M9", 16.999, 65.833],
+  ["M9", 23.295, 55.167], ["M9", 23.295, 60.500], ["M9", 23.295, 65.833],
+  ["M9", 16.999, 155.167], ["M9", 16.999, 160.500], ["M9", 16.999, 165.833],
+  ["M9", 23.295, 155.167], ["M9", 23.295, 160.500], ["M9", 23.295, 165.833],
+  ["M9", 67.367, 5.167], ["M9", 67.367, 10.500], ["M9", 67.367, 15.833],
+  ["M9", 73.663, 5.167], ["M9", 73.663, 10.500], ["M9", 73.663, 15.833],
+  ["M9", 67.367, 105.167], ["M9", 67.367, 110.500], ["M9", 67.367, 115.833],
+  ["M9", 73.663, 105.167], ["M9", 73.663, 110.500], ["M9", 73.663, 115.833],
+  ["M9", 117.735, 55.167], ["M9", 117.735, 60.500], ["M9", 117.735, 65.833],
+  ["M9", 124.031, 55.167], ["M9", 124.031, 60.500], ["M9", 124.031, 65.833],
+  ["M9", 117.735, 155.167], ["M9", 117.735, 160.500], ["M9", 117.735, 165.833],
+  ["M9", 124.031, 155.167], ["M9", 124.031, 160.500], ["M9", 124.031, 165.833],
+  ["M9", 168.103, 5.167], ["M9", 168.103, 10.500], ["M9", 168.103, 15.833],
+  ["M9", 174.399, 5.167], ["M9", 174.399, 10.500], ["M9", 174.399, 15.833],
+  ["M9", 168.103, 105.167], ["M9", 168.103, 110.500], ["M9", 168.103, 115.833],
+  ["M9", 174.399, 105.167], ["M9", 174.399, 110.500], ["M9", 174.399, 115.833],
+  ["M9", 218.471, 55.167], ["M9", 218.471, 60.500], ["M9", 218.471, 65.833],
+  ["M9", 224.767, 55.167], ["M9", 224.767, 60.500], ["M9", 224.767, 65.833],
+  ["M9", 218.471, 155.167], ["M9", 218.471, 160.500], ["M9", 218.471, 165.833],
+  ["M9", 224.767, 155.167], ["M9", 224.767, 160.500], ["M9", 224.767, 165.833],
+  ["M9", 268.839, 5.167], ["M9", 268.839, 10.500], ["M9", 268.839, 15.833],
+  ["M9", 275.135, 5.167], ["M9", 275.135, 10.500], ["M9", 275.135, 15.833],
+  ["M9", 268.839, 105.167], ["M9", 268.839, 110.500], ["M9", 268.839, 115.833],
+  ["M9", 275.135, 105.167], ["M9", 275.135, 110.500], ["M9", 275.135, 115.833],
+  ["M9", 319.207, 55.167], ["M9", 319.207, 60.500], ["M9", 319.207, 65.833],
+  ["M9", 325.503, 55.167], ["M9", 325.503, 60.500], ["M9", 325.503, 65.833],
+  ["M9", 319.207, 155.167], ["M9", 319.207, 160.500], ["M9", 319.207, 165.833],
+  ["M9", 325.503, 155.167], ["M9", 325.503, 160.500], ["M9", 325.503, 165.833],
 ]
 
 # Faults
