@@ -214,12 +214,29 @@ FLAT_SDC_shift       := constraints/cfe_top_shift.sdc
 FLAT_LIBS_slow := $(SLOW_LIBS) $(call macro_libs,$(TOP_RAMS))
 FLAT_LIBS_fast := $(FAST_LIBS) $(call macro_libs,$(TOP_RAMS))
 
+# The parasitics are extracted by the sign-off timer's tool with the kit's
+# via resistance, as the hand-off's are. The layout tool's own extraction
+# leaves via resistance out and read the register fabric's read path 16 ps
+# slower than sign-off in run R2.
+FLAT_SPEF_TOP   := $(FLAT_DIR)/$(TOP_DESIGN).spef
+FLAT_SPEF_SLICE := $(FLAT_DIR)/cfe_slice.spef
+
+$(FLAT_SPEF_TOP): $(TOP)/6_final.odb flow/handoff/parasitics.tcl
+	@mkdir -p $(FLAT_DIR)
+	$(TOP_ENV) HANDOFF_SPEF=$@ $(STA) flow/handoff/parasitics.tcl > $(FLAT_DIR)/spef_top.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/spef_top.log; exit 1; }
+
+$(FLAT_SPEF_SLICE): build/slice/6_final.odb flow/handoff/parasitics.tcl
+	@mkdir -p $(FLAT_DIR)
+	$(SLICE_ENV) HANDOFF_SPEF=$@ $(STA) flow/handoff/parasitics.tcl > $(FLAT_DIR)/spef_slice.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/spef_slice.log; exit 1; }
+
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP_DESIGN) \
   FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='build/slice/final.v $(TOP)/final.v' \
-  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_BLOCK_SPEF=build/slice/final.spef \
+  FLAT_TOP_SPEF=$(FLAT_SPEF_TOP) FLAT_BLOCK_SPEF=$(FLAT_SPEF_SLICE) \
   FLAT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' FLAT_SDC='$(FLAT_SDC_$(1))'
 
-top-flat-timing: $(TOP)/6_final.odb
+top-flat-timing: $(TOP)/6_final.odb $(FLAT_SPEF_TOP) $(FLAT_SPEF_SLICE)
 	@mkdir -p $(FLAT_DIR)
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  $(call flat_env,$(mode),$(corner)) $(PNR) scripts/flat_timing.tcl \
