@@ -451,9 +451,12 @@ proc run_eco {} {
   }
 
   # Database
+  # A copy keeps its source's time, which make would take for out of date
   set base [file rootname $database]
-  file copy -force $base.odb $build_dir/5_3_eco.odb
-  file copy -force $base.def $build_dir/5_3_eco.def
+  foreach suffix {odb def} {
+    file copy -force $base.$suffix $build_dir/5_3_eco.$suffix
+    file mtime $build_dir/5_3_eco.$suffix [clock seconds]
+  }
 
   # Change list
   set header [join {pass mode instance change reason slack_before slack_after} \t]
