@@ -17,7 +17,7 @@ include model/murphi/Makefile.inc
 PYTHON ?= python3
 
 .PHONY: ci slice-check signoff-slice signoff-top own-checks handoff utilization model-test bench-slice bench-top mutants-slice mutants-top \
-        early-slice early-top floorplan-check signoff signoff-slice signoff-top
+        early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -106,6 +106,19 @@ ci:
 # Utilization and cell counts of both levels
 # ----------------------------------------------------------------------------
 UTIL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
+
+# Sign-off endpoints under the ECO stage's setup margin, from the whole
+# sign-off runs in build/signoff; reads them, never makes them
+ECO_MARGIN_DIR := build/eco_margin
+eco-margin:
+	@mkdir -p $(ECO_MARGIN_DIR)
+	SIGNOFF_DIR=build/signoff/cfe_slice SDC=constraints/cfe_slice.sdc MODE=func MARGIN_PS=42 \
+	  OUT=$(ECO_MARGIN_DIR)/cfe_slice.tsv $(STA) scripts/below_margin.tcl > $(ECO_MARGIN_DIR)/cfe_slice.log 2>&1 \
+	  || { tail -5 $(ECO_MARGIN_DIR)/cfe_slice.log; exit 1; }
+	SIGNOFF_DIR=build/signoff/cfe_top SDC=constraints/cfe_top.sdc MODE=func MARGIN_PS=42 \
+	  OUT=$(ECO_MARGIN_DIR)/cfe_top.tsv $(STA) scripts/below_margin.tcl > $(ECO_MARGIN_DIR)/cfe_top.log 2>&1 \
+	  || { tail -5 $(ECO_MARGIN_DIR)/cfe_top.log; exit 1; }
+	@grep -h "^below_margin:" $(ECO_MARGIN_DIR)/cfe_slice.log $(ECO_MARGIN_DIR)/cfe_top.log
 
 # Reads the finished layouts, never makes them
 utilization:
