@@ -16,144 +16,155 @@ settings in ``flow/top/settings.tcl``.
 1 Outline arithmetic
 ==============================================================================
 
-The die is sized from the top's own cell area, so that the outline follows
-the netlist. The standard cells of the synthesized top (3,376.7 um2) are
-scaled by 1.26, the growth that scan, port buffers and repair gave them up
-to placement in run T2. The SRAMs (5,493.7 um2) are added, and the sum is
-taken at the starting utilization of 54.5%. The four slices and the
+The die is sized from the synthesized netlist, so that the outline follows
+it. The top's standard cells (3,376.7 um2) and SRAMs (5,493.7 um2) are
+taken at the starting utilization of 54%. The four slices and the
 30 x 30 um keep-out complete the die area. The die is drawn at 2:1 and
 rounded down to whole rows (0.27 um) and sites (0.054 um).
 
 .. code-block:: text
 
-   top cells      = 3,376.7 x 1.26                           = 4,254.6 um2
-   top own area   = (4,254.6 + 5,493.7) / 0.545              = 17,886.9 um2
-   slices         = 4 x 70.146 x 146.07                      = 40,984.9 um2
-   die area       = 17,886.9 + 40,984.9 + 900                = 59,771.8 um2
-   die height     = sqrt(59,771.8 / 2) = 172.88 um  -> 640 rows = 172.80 um
-   die width      = 2 x 172.80                               = 345.60 um
+   top own area   = (3,376.7 + 5,493.7) / 0.54               = 16,426.7 um2
+   slices         = 4 x 70.092 x 146.07                      = 40,953.4 um2
+   die area       = 16,426.7 + 40,953.4 + 900                = 58,280.1 um2
+   die height     = sqrt(58,280.1 / 2) = 170.71 um  -> 632 rows = 170.64 um
+   die width      = 2 x 170.64                               = 341.28 um
 
-The die is 345.6 x 172.8 um (59,719.7 um2), within the outline goal of at
-most 59,800 um2 in the locked sign-off limits.
+The die is 341.28 x 170.64 um (58,236.0 um2), within the outline goal of at
+most 58,312 um2 in the locked sign-off limits. Its own area, the die less
+the slices and the keep-out, is 16,382.7 um2, and the synthesized top fills
+54.15% of it.
 
 1.1 Heights
 ------------------------------------------------------------------------------
 
-The slices stand on a strip of 12 rows, and the band takes the height left
-above them. The band must carry the wires that cross its east end on the
-horizontal layers M4 (pitch 0.048 um) and M6 (pitch 0.064 um) at 75% of
-their tracks, and M2 stays with the band's own cells. Run T4 counted 610
-such wires on M4 and M6. The die must also hold the return-path SRAM with
-its halo. The script stops if the band or the SRAM does not fit.
+The slices stand on a strip of 7 rows, and the band takes the height left
+above them. The strip holds the event port buffers, the three rows of ready
+clamps of slices 2 and 3 and the isolation register, and 7 rows still hold
+the core's M6 strap at 1.5 um. The band must carry the wires along its
+middle on M2, M4 and M6 and those across its east end on M4 and M6, each at
+75% of their tracks. Run R1 counted 792 nets across the middle and 358 on
+M4 and M6 across the east end. The die must also hold the return-path SRAM
+with its halo. The script stops if the band or the SRAM does not fit.
 
 .. code-block:: text
 
-   strip          = 12 x 0.27                                = 3.24 um
-   band           = 172.80 - 3.24 - 146.07                   = 23.49 um
-   tracks per um  = 1 / 0.048 + 1 / 0.064                    = 36.46
-   band, least    = 610 / (0.75 x 36.46)                     = 22.31 um
+   strip          = 7 x 0.27                                 = 1.89 um
+   band           = 170.64 - 1.89 - 146.07                   = 22.68 um
+   M2, M4, M6     = 1 / 0.036 + 1 / 0.048 + 1 / 0.064        = 64.24 tracks per um
+   M4, M6         = 1 / 0.048 + 1 / 0.064                    = 36.46 tracks per um
+   band, middle   = 792 / (0.75 x 64.24)                     = 16.44 um
+   band, east end = 358 / (0.75 x 36.46)                     = 13.09 um
    SRAM stack     = 166.60 + 1.08                            = 167.68 um
 
 1.2 Widths
 ------------------------------------------------------------------------------
 
-The slice row takes four slices and four channels of 2.16 um, three between
-the slices and one between slice 3 and the builder column. The channels
-hold no rows and no cells. The builder column takes the rest of the width.
-It must hold the 2048x39 SRAM (20.33 um, mirrored so that its pins face
-east) at its west side. East of the SRAM the keep-out needs 30 um, and the
-lookup channel (8.1 um) with the peer SRAMs (16.72 um) and their halos needs
-26.98 um, so the keep-out sets the column's least width.
+The slice row takes four slices and three channels of at least 0.702 um.
+Run R1 counted one or two nets across each channel, and the channels hold
+no rows and no cells. The builder column takes the rest of the width, from a
+channel of 3.456 um west of the 2048x39 SRAM (20.33 um, mirrored so that
+its pins face east). The SRAM's west face has no pins, so that channel also
+serves as its halo on that side. East of the SRAM the keep-out needs its
+halo and 30 um, and the lookup channel (8.1 um) with the peer SRAMs
+(16.72 um) and their halo needs 25.9 um, so the keep-out sets the column's
+least width.
 
 .. code-block:: text
 
-   slice row      = 4 x 70.146 + 4 x 2.16                    = 289.22 um
-   column         = 345.60 - 289.22                          = 56.38 um
-   column, least  = 1.08 + 20.33 + 1.08 + 30.00              = 52.49 um
+   slice row      = 3 x 70.848 + 70.092                      = 282.64 um
+   column         = 341.28 - 282.64 - 3.456                  = 55.19 um
+   column, least  = 20.33 + 1.08 + 30.00                     = 51.41 um
 
-The slices start on multiples of 0.432 um, where site edges meet the M5
-tracks that their pins are on, so the channels between them are 2.43, 2.00
-and 2.43 um wide, and slice 3 stands 2.86 um from the 2048x39 SRAM. The
-peer SRAMs start on multiples of 2.16 um in y, where rows meet the M4
-tracks of their pins. The peer SRAMs stand on the keep-out
-instead of against the north edge. This leaves 13.2 um of free rows above
-them, where the wires that cross the 2048x39 SRAM from the band can spread
-east at once instead of crowding the top of the lookup channel. With the
-peer SRAMs against the north edge, detailed routing did not converge in
-run A2. The macros are placed as listed below.
+The SRAM blocks M1 to M4 from the south edge up to 166.6 um, so the band's
+wires into the column pass it over the SRAM on M6 from the band's floor
+up, in the rows above it on M2, M4 and M6, or down the channel west of it on
+M3 and M5 to M6 tracks lower over it. Run R1 counted 472 nets at that edge.
+The channel is sized for what the tracks over and above the SRAM leave, and
+the script stops if it is narrower.
+
+.. code-block:: text
+
+   over the SRAM  = (166.60 - 1.89 - 146.07) x 15.63         = 291.3 tracks
+   above the SRAM = (170.64 - 166.60) x 64.24                = 259.5 tracks
+   channel, least = (472 / 0.75 - 550.8) / (1 / 0.036 + 1 / 0.048) = 1.62 um
+
+The channel is 3.456 um, eight steps of the 0.432 um pin grid, which keeps
+the column's east part as wide as in run R1. The slices start on multiples
+of 0.432 um, where site edges meet the M5 tracks that their pins are on, so
+they stand 70.848 um apart and the channels between them are 0.756 um.
+The peer SRAMs start on multiples of 2.16 um in y, where rows meet the M4
+tracks of their pins. The peer SRAMs stand on the keep-out instead of
+against the north edge. This leaves 11.0 um of free rows above them, where
+the wires that cross the 2048x39 SRAM from the band can spread east at once
+instead of crowding the top of the lookup channel. With the peer SRAMs
+against the north edge, detailed routing did not converge in run A2. The
+macros are placed as listed below.
 
 ====================================  =================  ===============  ======
 Instance                              Origin (um)        Size (um)        Orient
 ====================================  =================  ===============  ======
-``u_slice0``                          (0.000, 3.240)     70.146 x 146.07  R0
-``u_slice1``                          (72.576, 3.240)    70.146 x 146.07  R0
-``u_slice2``                          (144.720, 3.240)   70.146 x 146.07  R0
-``u_slice3``                          (217.296, 3.240)   70.146 x 146.07  R0
-``u_lookup.u_path_table.u_macro``     (290.304, 0.000)   20.33 x 166.60   MY
-``u_lookup.u_mac_table.u_macro``      (318.762, 32.400)  16.72 x 42.00    R0
-``u_lookup.u_ip_table.u_macro``       (318.762, 75.600)  16.72 x 84.00    R0
+``u_slice0``                          (0.000, 1.890)     70.092 x 146.07  R0
+``u_slice1``                          (70.848, 1.890)    70.092 x 146.07  R0
+``u_slice2``                          (141.696, 1.890)   70.092 x 146.07  R0
+``u_slice3``                          (212.544, 1.890)   70.092 x 146.07  R0
+``u_lookup.u_path_table.u_macro``     (286.092, 0.000)   20.33 x 166.60   MY
+``u_lookup.u_mac_table.u_macro``      (314.550, 32.400)  16.72 x 42.00    R0
+``u_lookup.u_ip_table.u_macro``       (314.550, 75.600)  16.72 x 84.00    R0
 ====================================  =================  ===============  ======
+
+The SRAM stands 4.86 um from the keep-out, and the peer SRAMs 10.01 um from
+the east edge, against 4.97 and 10.12 um in run R1.
 
 1.3 Results
 ------------------------------------------------------------------------------
 
-The current layout is that of runs T7 and V1-SO. Its figures are given
-below beside those of run T2, the layout through run T4, in which an
-estimate of 800 band wires set the band and the slice stack set the die.
+The current layout is that of run B2, the second of two layouts tried at
+this die (Top Outline at 54% Starting Utilization), built in run R2 with the
+slice of release 1.2, which is one site (0.054 um) narrower. Its figures
+are given below beside those of run R1, release 1.1.
 
 ==========================  ====================  ====================
-Figure                      T2                    V1-SO
+Figure                      R1                    R2
 ==========================  ====================  ====================
-Die (um)                    357.48 x 178.74       345.60 x 172.80
-Die area (um2)              63,896.0              59,719.7
-Band height (um)            29.43                 23.49
-Channels (um)               5.45                  2.00 to 2.43
-Builder column (um)         55.30                 56.38
+Die (um)                    345.60 x 172.80       341.28 x 170.64
+Die area (um2)              59,719.7              58,236.0
+Strip, band (um)            3.24, 23.49           1.89, 22.68
+Channels (um)               2.00 to 2.43          0.756
+Channel west of the SRAM    2.86                  3.456
+Builder column (um)         56.38                 55.19
 Keep-out (um)               30 x 30               30 x 30
-Top area (um2)              22,011.1              17,834.8
-Routed cells and SRAMs      4,642.6 + 5,493.7     4,765.1 + 5,493.7
-Utilization, placed         43.8%                 54.5%
-Utilization, routed         46.1%                 57.5%
+Top area (um2)              17,834.8              16,382.7
 ==========================  ====================  ====================
-
-The band of run V1-SO is 1.2 um higher than its wires need, and the column is
-3.9 um wider than its least width.
 
 1.4 Utilization
 ------------------------------------------------------------------------------
 
 Utilization is a level's own standard cells and SRAMs over its own area:
 the slice's core, and for the top the die less the slice footprints and the
-keep-out (17,834.8 um2 in the current die). Taps and fill are not counted,
-and spare cells are. The starting utilization is taken at floorplan, from
-the cells and SRAMs of the synthesized netlist over the floorplan's own area.
-Because the floorplan stage adds only taps to the netlist, the cells, SRAMs
-and area are all read from the floorplan DEF. The figure is also given after
-placement, from the placed layout with its spares, and after route.
-``make utilization`` prints the three figures for each level and fails when
-the starting utilization of either level is below 54%. The figures of the
-release 1.1 build (run R1) are listed below.
+keep-out. Taps and fill are not counted, and spare cells are. The starting
+utilization is taken at floorplan, from the cells and SRAMs of the
+synthesized netlist over the floorplan's own area. Because the floorplan
+stage adds only taps to the netlist, the cells, SRAMs and area are all read
+from the floorplan DEF. The figure is also given after placement, from the
+placed layout with its spares, and after route. ``make utilization`` prints
+the three figures for each level and fails when the starting utilization of
+either level is below 54%, unrounded. The floorplan check
+(``scripts/check_floorplan.py``) judges the starting figure in the same way
+and reports the others beside it. The figures of the release 1.2 build (run
+R2) are listed below.
 
 =========  =================  ============  ==========  ==========
 Level      Own area           At floorplan  Placed      Routed
 =========  =================  ============  ==========  ==========
-Slice      9,330.8 um2 core   54.0%         59.8%       61.0%
-Top        17,834.8 um2       49.7%         55.0%       58.2%
+Slice      9,323.2 um2 core   54.02%        59.93%      61.26%
+Top        16,382.7 um2       54.15%        59.94%      63.64%
 =========  =================  ============  ==========  ==========
 
-The slice's core was sized from its synthesized area at 54%. The top's die
-was sized from its own placed area at 54.5% (the synthesized area times the
-growth of 1.26 measured in run T2), because at 54% the same arithmetic gives
-346.14 x 173.07 um (59,906 um2), above the outline goal. At floorplan the
-top therefore stands at 49.7%, below the 54% target. A die sized from the
-synthesized area at 54% would be 341.5 x 170.8 um and place the top at about
-59%, which was not tried.
-
-The floorplan check (``scripts/check_floorplan.py``) judges the starting
-utilization in the same way. It fails on the top of run R1 and passes on its
-slice. The placed and routed figures of the layouts it reads are reported
-beside the starting figure and are not judged. The slice's core of release
-1.1, rounded up to whole sites, stood at 53.98% and fails it too.
+Both checks fail on the release 1.1 build (run R1), at the top (49.7%,
+from a die sized on the placed area) and at the slice (53.98%, from a core
+rounded up to whole sites). The slice's core is now rounded down to whole
+sites, so it starts at or above 54%.
 
 2 Power grid and bumps
 ==============================================================================
@@ -165,12 +176,13 @@ The bumps form one array at a 50 um pitch with 16 um pads. The nets
 alternate along both rows and columns, so every rail has a bump within
 about 71 um of any point, and the builder column has ground bumps too. A
 power bump over the switched region (slices 2 and 3, the channel between
-them and half of each channel beside them) carries VDD_P23, any other VDD.
+them and half a channel, 0.351 um, beyond each) carries VDD_P23, any other
+VDD.
 The array is shifted from the west and south edges in 0.5 um steps until no
 pad straddles a region edge, taking the shift with the most bumps and then
-the one nearest the centre. The region spans x = 143.64 to 288.52 um and
-y = 3.24 to 149.31 um in the current die. In run V1-SO this gives 7 x 4 bumps
-from (23.0, 11.5) um, which are 10 VDD, 4 VDD_P23 and 14 VSS. The map is
+the one nearest the centre. The region spans x = 141.345 to 282.987 um and
+y = 1.89 to 147.96 um in the current die. In run R2 this gives 7 x 4 bumps
+from (20.5, 10.5) um, which are 10 VDD, 4 VDD_P23 and 14 VSS. The map is
 written to ``build/top/bumps.csv``.
 
 2.2 Grid
@@ -185,7 +197,7 @@ M1-M2  rails                       standard cells
 M5-M6  0.12 and 0.288 um, 4.32 um  standard cells, M6 meets the slices' pins
 M7     0.544 um, 4.32 um           over every slice, joined to its M6 pins
 M8     0.9 um, 2.892 um            mesh of power and ground in turn
-M9     2.0 um, 6.300 um            mesh under the bump pads, the feed layer
+M9     2.0 um, 6.296 um            mesh under the bump pads, the feed layer
 =====  ==========================  ==============================================
 
 M8 and M9 carry no signals, so they are full meshes. Every pad covers two or
@@ -302,17 +314,17 @@ every spare but the flops is kept from repair at once; the flops are kept
 once the clock tree is built, because the tree builder stops at a kept flop.
 Their outputs are open, no clock reaches them, and they are left out of the
 scan chains. Every spare name starts with ``spare_`` and then the region.
-The regions of run R1 are listed below with the distance from any of the
+The regions of run R2 are listed below with the distance from any of the
 region's cells to the nearest spare of each type, counted in x plus y.
 
 =================  =====  ========  ========  ====================  ===========
 Region             Pitch  Clusters  Spares    Worst distance        Supply
 =================  =====  ========  ========  ====================  ===========
-Slice logic        28 um  12        228       27.7 um (limit 36)    slice VDD
-Top event strip    32 um  9         171       17.8 um (limit 40)    VDD
-Top band           32 um  8         152       28.7 um (limit 40)    VDD
-Top builder        32 um  12        228       31.8 um (limit 40)    VDD
-Top register       32 um  1         19        32.4 um (limit 40)    VDD
+Slice logic        28 um  12        228       28.4 um (limit 36)    slice VDD
+Top event strip    32 um  9         171       17.3 um (limit 40)    VDD
+Top band           32 um  8         152       28.8 um (limit 40)    VDD
+Top builder        32 um  11        209       28.3 um (limit 40)    VDD
+Top register       32 um  1         19        28.4 um (limit 40)    VDD
 fabric
 Top power          32 um  0         0         23.5 um (limit 40)    VDD
 controller
@@ -320,7 +332,7 @@ controller
 
 The power controller's 21 cells lie within reach of the strip's and band's
 clusters. A slice has 228 spares (1.3% of its cells), so slices 2 and 3
-carry theirs on VDD_P23, and the top has 570 (1.8%), all in always-on rows
+carry theirs on VDD_P23, and the top has 551 (1.7%), all in always-on rows
 outside region P23. The floorplan check counts the spares by type and
 region and checks the distance, the tie connections, the open outputs and
 the supply, and failed on a top layout with the band's spares removed.

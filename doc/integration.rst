@@ -391,7 +391,8 @@ pads. The nets alternate along both rows and columns, so every rail has a
 bump near any point of the die. A power bump over the switched region
 carries VDD_P23 and any other power bump VDD, so VDD_P23 bumps stand only
 over slices 2 and 3. The region covers slices 2 and 3, the channel between
-them and half of each channel beside them, at exactly the slices' height.
+them and half a channel (0.351 um) beyond each, at exactly the slices'
+height.
 The array is shifted from the west and south edges in 0.5 um steps until no
 pad straddles an edge of the region, taking the shift with the most bumps
 and then the one nearest the middle. The rule is derived in the Noatak-CFE
@@ -399,17 +400,16 @@ Top Floorplan, Section 2.1.
 
 The top flow writes the net, centre and pad of each bump to
 ``build/top/bumps.csv``, and the hand-off fails unless every pad lands on M9
-straps of its own net. The figures of the layout of the clean sign-off run
-are listed below.
+straps of its own net. The figures of the current layout are listed below.
 
 =======================  ============================
 Figure                   Value
 =======================  ============================
-Run                      V1-SO
-Die (um)                 345.6 x 172.8
-Keep-out (um)            315.6, 0 to 345.6, 30
+Run                      R2 (release 1.2)
+Die (um)                 341.28 x 170.64
+Keep-out (um)            311.28, 0 to 341.28, 30
 Bump array               7 x 4
-First bump centre (um)   23.0, 11.5
+First bump centre (um)   20.5, 10.5
 VDD bumps                10
 VDD_P23 bumps            4
 VSS bumps                14
@@ -526,26 +526,53 @@ SDC, every mode        port budgets counted from the register that sign-off
 LEF                    unchanged pins and outline, the same obstructions
 =====================  ========================================================
 
-10 Open items
+10 Changes in release 1.2
 ==============================================================================
 
-In the clean sign-off run V2-SO of release 1.1 both levels gave SIGNOFF
+Release 1.2 gives the top the outline that the 54% starting utilization
+gives, and narrows the slice by one site. The RTL, the pins' order and
+edges, the modes and the SDC files' contents are unchanged. The chip takes
+the views below again.
+
+=====================  ========================================================
+View                   Change
+=====================  ========================================================
+Top LEF and GDS        outline 341.28 x 170.64 um (was 345.60 x 172.80), new
+                       pin positions along every edge, the keep-out at
+                       x = 311.28 um, a new layout inside
+Bump map               7 x 4 bumps from (20.5, 10.5) um (was (23.0, 11.5)),
+                       the same nets in the same order, 10 VDD, 4 VDD_P23 and
+                       14 VSS
+Slice LEF, Liberty     70.092 x 146.07 um (was 70.146), pins on the same
+and GDS                edges, new timing from its new layout
+Netlists, SPEF,        new layouts at both levels
+Liberty of the top
+SDC, every mode        the same constraints, with the clock points and the
+                       reference pin of the new layout (Section 1.1)
+GDS, both levels       merged in KLayout with zero dates, so two builds of
+                       one commit give the same bytes
+=====================  ========================================================
+
+11 Open items
+==============================================================================
+
+In the clean sign-off run V3-SO of release 1.2 both levels gave SIGNOFF
 PASS and every own check passed. The pending list holds two rows of the
 project's own, which no sign-off check judges. They are listed below.
 
 ===========================  ===============================================  ==========================
 Item                         Figure                                           Reason
 ===========================  ===============================================  ==========================
-Starting utilization, top    49.7% at floorplan, 55.0% after placement,       die sized from the placed
-                             against 54%                                      area to keep the outline
-                                                                              goal
-Setup margin of the ECO      ten stream output registers at +38.0 to +41.9    hold buffers on the paths
-stage, top                   ps at SS, against the stage's 42 ps              that hold at FF needs
+Setup margin of the ECO      221 endpoints from +13.5 ps at SS, against the   the stage's sizing and
+stage, top                   stage's 42 ps: stream output registers, the      buffering find no step
+                             register fabric's read data, SRAM pins           that gains
+Setup margin of the ECO      four accumulator registers at +34.5 to +41.5 ps  adder chains that sizing
+stage, slice                 at SS                                            cannot shorten
 ===========================  ===============================================  ==========================
 
 Known weaknesses that no check fails are listed in the README.
 
-11 What is not provided
+12 What is not provided
 ==============================================================================
 
 The following are not part of the block, and the reasons are given with

@@ -273,17 +273,17 @@ The builder column runs up the east edge above the 30 x 30 um keep-out at the
 south-east corner. Sizes, track counts and utilization arithmetic are given in
 the Noatak-CFE Top Floorplan document.
 
-The slice's die is 70.146 x 146.07 um: 2,227.8 um2 of cells and 2,809.0 um2
+The slice's die is 70.092 x 146.07 um: 2,227.8 um2 of cells and 2,809.0 um2
 of SRAMs at 54% need a core of 9,327 um2, drawn 2.15 times as tall as wide
-(65.826 x 141.750 um) with a margin of 2.16 um. The top's die is 345.6 x
-172.8 um (59,719.7 um2). It holds the four slice footprints, the keep-out,
-and the top's own cells and SRAMs at 54.5%, which is the least utilization
-above the 54% target that keeps the outline within its goal of 59,800 um2.
-The 23.49 um band above the slices carries the 610 wires measured across
-its east end, the channels between slices are 2.16 um, and the builder
-column is 56.38 um wide against its least 52.49 um. The peer SRAMs stand on
-the keep-out, so that the band's wires spread into the free rows at the
-column's north end.
+and rounded down to whole sites (65.772 x 141.750 um, 54.02%) with a margin
+of 2.16 um. The top's die is 341.28 x 170.64 um (58,236.0 um2). It holds the
+four slice footprints, the keep-out, and the top's synthesized cells and
+SRAMs at 54.1%. The 22.68 um band above a 7-row strip carries the 792 wires
+measured along its middle, the channels between slices are 0.756 um, a
+3.456 um channel west of the 2048x39 SRAM takes band wires down to M6 over
+it, and the builder column is 55.19 um wide against its least 51.41 um.
+The peer SRAMs stand on the keep-out, so that the band's wires spread into
+the free rows at the column's north end.
 
 8 Verification
 ==============================================================================

@@ -157,7 +157,67 @@ refused every one of them (RSZ-0097), and a removal done in the database
 stopped on a buffer that the session held (ODB-0370). E2 was dropped, and
 the ten endpoints stay on the pending list with their figures.
 
-7 Not done
+7 Run R2
+==============================================================================
+
+Run R2 is the release 1.2 build: the slice one site narrower and the top in
+its new outline (Top Outline at 54% Starting Utilization). The stage's
+readings and the sign-off figures of the same layouts (whole runs R2-SO)
+are listed below.
+
+===========================================  ==========  ==========
+Figure                                       Slice       Top
+===========================================  ==========  ==========
+Stage setup at SS, before and after          20.3, 31.0  -2.6, -2.6
+Endpoints below 42 ps, before and after      82, 20      367, 367
+Passes run                                   2           1, taken back
+Changes                                      61          0
+Sign-off setup at SS                         +34.5 ps    +13.5 ps
+Sign-off endpoints below 42 ps               4           221
+Sign-off hold at FF                          +6.6 ps     +9.8 ps
+===========================================  ==========  ==========
+
+At the top the stage's first pass made the layout worse. The design repair
+before the timing repair put buffers on six nets that cross the 2048x39
+SRAM, to sharpen their edges over the block, and legalization piled them
+up beside it, so the register behind one of them lost time. Each further
+pass added more on the same net, and three passes took setup at SS from
+-2.6 to -82.3 ps in the stage's own timing. The timing repair itself made no
+change: every step it tried gained less than it cost, also with the price of
+area lowered (``area_per_period`` 20), because the paths below the margin
+are the ones below. The stage now takes back a pass that leaves any worst
+slack lower or more endpoints below a margin, and on R2 it keeps the routed
+database unchanged.
+
+The sign-off endpoints below 42 ps come from ``make eco-margin``, which
+reads the whole sign-off runs and lists every setup endpoint of ``func`` at
+SS below the margin. At the top they are 198 stream output registers behind
+``m_axis_tready`` (+18.4 ps and up), eleven bits of the register fabric's
+read data (+13.5 ps and up, from ``access_addr`` through the read decoder),
+four pins of the 2048x39 SRAM, one of the 256x64 SRAM and seven other
+registers of the packet builder. In the slice they
+are four registers of the accumulator's adder chains (+34.5 to +41.4 ps).
+
+Two things differ from run B2 of the outline record, whose top met +52.0 ps
+on the slice of release 1.1. The clock tree of R2 clocks the stream output
+registers at the registers' mean arrival, where B2's clocked them 34 ps
+after it, and it clocks the fabric's read-data register 56 ps before the
+address register that launches its worst path. The slice's one-site change
+moved every placement of the top, so neither follows from the outline.
+
+8 Run C1: stream registers clocked later
+==============================================================================
+
+In run C1 the tree stage put a delay buffer in front of the stream output
+registers on each of their 39 leaf nets, so that their mean arrival came
+40.8 ps after the registers' mean. At sign-off the ``m_axis_tready`` input
+had +85.5 ps of hold at SS and +43.6 ps at FF, and the stream outputs
++172 ps of setup, so the move looked affordable. The tree stage's hold
+repair, however, timed against its own reference register, then put seven
+hold buffers on the ``m_axis_tready`` fan-out, and sign-off read +13.0 ps
+with 259 endpoints below 42 ps. C1 was dropped, and R2 is built without it.
+
+9 Not done
 ==============================================================================
 
 Run E1 wrote no new slice views, so its top was timed against the V1 slice.

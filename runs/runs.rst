@@ -36,6 +36,12 @@ R1-SO     cfe_slice   signoff  +44.4       0     +7.8       --        0    5,694
 R1-SO     cfe_top     signoff  +38.0       0     +8.0       --        0    10,381  eco.rst
 V2-SO     cfe_slice   signoff  +44.4       0     +7.8       --        0    5,694   release.rst
 V2-SO     cfe_top     signoff  +38.0       0     +8.0       --        0    10,381  release.rst
+B1        cfe_top     grt      +45.6 (pl)  --    +6.5 (ct)  1,464     --   --      top_outline_54.rst
+B2        cfe_top     routed   +47.0       0     +11.4      0         0    10,301  top_outline_54.rst
+B2-SO     cfe_top     signoff  +52.0       0     +6.8       --        0    10,301  top_outline_54.rst
+C1        cfe_top     signoff  +13.0       0     +9.6       --        --   --      eco.rst
+R2-SO     cfe_slice   signoff  +34.5       0     +6.6       --        0    5,712   eco.rst
+R2-SO     cfe_top     signoff  +13.5       0     +9.8       --        0    10,426  eco.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -74,3 +80,12 @@ levels and the ECO stage, and R1-SO its whole sign-off runs, which recorded
 ``runs/signoff.csv``. V2-SO is ``make signoff`` in a fresh clone at commit
 952e525, release 1.1, which gave SIGNOFF PASS at both levels with every own
 check passing.
+
+Release 1.2 gives the top the outline of the 54% starting utilization. B1
+and B2 are the two outlines tried, B1 stopped with global-routing overflow
+(gcells over capacity in the overflow column; pl: placement, ct: clock
+tree), and B2, on the slice of release 1.1, routed clean and passed
+sign-off's layout and timing checks in B2-SO. R2 is the release 1.2 build,
+B2's outline with the slice one site narrower, and R2-SO its whole sign-off
+runs, which recorded ``runs/signoff.csv``. C1 clocked the stream output
+registers later and was dropped.
