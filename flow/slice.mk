@@ -33,7 +33,7 @@ SLICE_ENV = BUILD_DIR=$(SLICE) DESIGN=$(SLICE_DESIGN) SDC=$(SLICE_SDC) \
   CELL_GDS='$(CELL_GDS)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-spares slice-cts slice-route slice-eco slice-final \
-        slice-views slice-gds slice-image slice-early slice-early-placed
+        slice-views slice-gds slice-image slice-routed-image slice-early slice-early-placed
 
 # ============================================================================
 # Synthesis
@@ -165,6 +165,13 @@ slice-image: $(SLICE)/placed.png
 $(SLICE)/final.png: $(SLICE)/6_final.odb flow/common/image.tcl
 	$(SLICE_ENV) IMAGE_DEF=$(SLICE)/final.def IMAGE_FILE=$@ $(DRAW) flow/common/image.tcl \
 	  > $(SLICE)/logs/image_final.log 2>&1 || { tail -20 $(SLICE)/logs/image_final.log; exit 1; }
+
+# Routed layout for the run record, small enough to commit
+runs/cfe_slice_routed.png: $(SLICE)/6_final.odb flow/common/image.tcl
+	$(SLICE_ENV) IMAGE_DEF=$(SLICE)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.4 $(DRAW) \
+	  flow/common/image.tcl > $(SLICE)/logs/image_routed.log 2>&1 \
+	  || { tail -20 $(SLICE)/logs/image_routed.log; exit 1; }
+slice-routed-image: runs/cfe_slice_routed.png
 
 slice-early: $(SLICE)/synth.v
 	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE)/synth.v --out build/signoff_early_slice
