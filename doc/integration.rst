@@ -208,7 +208,7 @@ block without a hold check. ``scan_en`` is a constant in each mode (0 in
 
 The hand-off's SDC check of the top in ``func`` at SS reports 22
 unconstrained endpoints for the layout of run V2-SO (Noatak-CFE Releases,
-Section 3.4). They are the pins inside the top that only a scan port or
+Section 3.4), and the same 22 for that of V3-SO (Section 4.6 there). They are the pins inside the top that only a scan port or
 ``rst_n`` drives. Each is bounded by the ``set_max_delay`` of its port
 (Section 2.2), which the check does not count, because it is written from
 the port and not to the pin. A fresh timing session on the V2-SO hand-off

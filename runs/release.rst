@@ -11,6 +11,7 @@ Release  Commit   Sign-off run          Date
 =======  =======  ====================  ==========
 1.0      b954675  V1-SO, at 7396cf7     2026-12-21
 1.1      952e525  V2-SO, at 952e525     2026-12-21
+1.2      2ec8954  V3-SO, at 2ec8954     2026-12-21
 =======  =======  ====================  ==========
 
 1 Rebuilding a release
@@ -201,8 +202,8 @@ unchanged. Run V2-SO is ``make signoff`` in a fresh clone of commit 952e525,
 with ``build/`` an empty folder and an empty home folder. Both levels gave
 SIGNOFF PASS and every own check passed. Its final DEFs are byte for byte
 those of run R1 in the working tree; the top GDS files have the same size
-and differ in 1,578 bytes, which were not traced and are taken to be the
-stream's date stamps.
+and differ in 1,578 bytes, which release 1.2 traced to the stream's date
+stamps (Section 4.5).
 
 3.1 Verdicts
 ------------------------------------------------------------------------------
@@ -373,3 +374,225 @@ run.
 The Murphi model was not rerun, since the slice RTL is unchanged. Release
 1.0 was not rebuilt from its commit in this release; its last build is that
 of Section 2.4.
+
+4 Release 1.2
+==============================================================================
+
+Release 1.2 gives the top the outline that the 54% starting utilization
+gives: 341.28 x 170.64 um (58,236.0 um2) against the goal of at most
+58,312 um2, from the synthesized area, with a floorplan designed for it
+(Noatak-CFE Top Floorplan, Section 1, and Top Outline at 54% Starting
+Utilization). The slice's core is rounded down to whole sites, so that the
+slice starts at 54.02%. The RTL and the testbenches are unchanged. Run
+V3-SO is ``make signoff`` in a fresh clone of commit 2ec8954, with
+``build/`` an empty folder and an empty home folder. Both levels gave
+SIGNOFF PASS and every own check passed. Its final DEFs and GDS streams are
+byte for byte those of run R2 in the working tree.
+
+4.1 Verdicts
+------------------------------------------------------------------------------
+
+The verdict lines of V3-SO are listed below. ``make signoff`` took
+34 minutes on 15 cores, with a hand-off build of the working tree beside it
+for its first 13 minutes.
+
+.. code-block:: text
+
+   === signoff-slice
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 14 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   === signoff-slice: pass (5.7 min)
+   === signoff-top
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 392 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   === signoff-top: pass (18.0 min)
+   === own-checks
+   PASS  utilization    (2227.8 cells + 2809.0 SRAM) / 9323.2 core = 54.02% at floorplan
+         (at least 54%)
+   PASS  utilization    (3376.7 cells + 5493.7 SRAM) / (58236.0 die - 40953.4 slices
+         - 900 keep-out) = 54.15% at floorplan (at least 54%)
+   PASS  clamps         340 clamp instances (340 switched outputs)
+   PASS  spare ties     551 spares: every input on its cluster's tie cell, clock pins
+         low, outputs open, 0 faults
+   PASS  spare supply   551 of 551 spares on VDD and VSS outside region P23
+   scan-shift-slice: PASS, 4 chains, measured lengths 1074/1074/1074/1074 as reported
+   reset-sim-slice: PASS, no control output unknown in 307 samples from the first reset edge
+   reset-sim-top: PASS, no control output unknown in 308 samples from the first reset edges
+   power-off-sim: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles; none of 14755
+         always-on bits turned unknown, every clamp 0 on an unknown slice output
+   power-off-rtl: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles
+   clamp-force-rtl: PASS, 340 clamps of slices 2 and 3 checked at 31 instants
+   scan-shift-top: PASS, 21 chains, measured lengths as reported
+   flat timing: worst setup 13.5 ps (func and func_p23off, SS), worst hold 6.6 ps (FF)
+   === own-checks: pass (10.5 min)
+   3 passed, 0 failed
+
+4.2 Figures
+------------------------------------------------------------------------------
+
+The figures of V3-SO are listed below against those of V2-SO. Slack is the
+worst over the three modes and the SS, TT and FF corners. Utilization is
+given at floorplan from the synthesized netlist, after placement with the
+spares and after routing, as ``make utilization`` gives it.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 V2-SO       V3-SO       V2-SO       V3-SO
+                                       slice       slice       top         top
+=====================================  ==========  ==========  ==========  ==========
+Die (um)                               70.146 x    70.092 x    345.60 x    341.28 x
+                                       146.07      146.07      172.80      170.64
+Die area (um2)                         10,246.2    10,238.3    59,719.7    58,236.0
+Strip, band (um)                       --          --          3.24,       1.89,
+                                                               23.49       22.68
+Builder column (um)                    --          --          56.38       55.19
+Channels between slices (um)           --          --          2.00 to     0.756
+                                                               2.43
+Utilization at floorplan               53.98%      54.02%      49.7%       54.15%
+Utilization after placement            59.8%       59.93%      55.0%       59.94%
+Utilization after routing              61.0%       61.26%      58.2%       63.64%
+Setup slack                            +44.4 ps    +34.5 ps    +38.0 ps    +13.5 ps
+Hold slack                             +7.8 ps     +6.6 ps     +8.0 ps     +9.8 ps
+Flat timing, setup and hold            --          --          +38.4,      +13.5,
+                                                               +8.1 ps     +6.6 ps
+Static IR, VDD                         0.26%       0.31%       1.42%       1.43%
+Static IR, VDD_P23                     --          --          1.30%       1.44%
+Static IR, VSS                         0.26%       0.31%       1.29%       1.27%
+SLVT share, final layout               2.5%        1.4%        9.6%        8.1%
+Synthesized cells                      14,712      14,712      20,767      20,767
+Cells in the final layout              18,295      18,329      32,726      32,982
+Spare cells                            228         228         570         551
+Clamps in the final netlist            --          --          340 of 340  340 of 340
+Global-route gcells over capacity      0           0           317         187
+Clock skew                             29.8 ps     27.8 ps     33.9 ps     72.8 ps
+Workload power                         36.0 mW     36.0 mW     188.3 mW    188.5 mW
+Line, branch coverage                  100, 100%   100, 100%   98.8,       98.8,
+                                                               98.3%       98.3%
+Mutants caught, all and control        29, 18      29, 18      28, 20      28, 20
+                                       of 30, 20   of 30, 20   of 30, 20   of 30, 20
+Faults caught                          1 of 1      1 of 1      4 of 4      4 of 4
+=====================================  ==========  ==========  ==========  ==========
+
+The slice's global route wrote no congestion report at either release, and
+the top's gcells over capacity are over by 1 to 5 tracks, none left as
+overflow by the router. The top's setup slack fell by 24.5 ps and its clock
+skew rose. The outline B2, on the slice of release 1.1, had met +52.0 ps;
+the slice's one-site change moved every placement of the top, and the ECO
+stage found nothing that gains (Noatak-CFE ECO Stage and the Stream Path,
+Section 7). The 221 top endpoints and four slice endpoints under the ECO
+stage's 42 ps margin stay on the pending list. The pictures
+``cfe_top_routed.png`` and ``cfe_slice_routed.png`` are of the V3-SO
+layouts.
+
+4.3 Outline attempts
+------------------------------------------------------------------------------
+
+Two outlines were tried at the new die, each judged at placement and global
+route. Their figures are listed below; the record is Top Outline at 54%
+Starting Utilization.
+
+=======  ==========================================  ===================  ============
+Run      Floorplan                                   Global route         Sign-off
+=======  ==========================================  ===================  ============
+B1       channels 0.702 um, 12-row strip, 0.702 um   overflow, 1,464      --
+         west of the 2048x39 SRAM                    gcells, up to 178%
+B2       7-row strip, 3.456 um west of the SRAM      no overflow,         +52.0 ps,
+                                                     -16.2 ps (flow)      +6.8 ps
+=======  ==========================================  ===================  ============
+
+4.4 Release runs
+------------------------------------------------------------------------------
+
+``signoff run --release`` of each level then ran in the same clone at
+2ec8954, on the layouts of V3-SO, each with an ``--out`` folder of its own.
+Both gave SIGNOFF PASS with the release bars, nothing open and no check
+left out, and each report says release true. The two pending rows are the
+project's own and are not sign-off items.
+
+.. code-block:: text
+
+   signoff run signoff/cfe_slice.toml --release
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 16 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff run signoff/cfe_top.toml --release
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 431 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+4.5 GDS streams
+------------------------------------------------------------------------------
+
+The 1,578 bytes between the top streams of runs R1 and V2-SO were the hour,
+minute and second in the library header and the 262 cell headers, 6 bytes
+each, which the merge stamped with the time of writing; nothing else
+differed, and the slice streams were the same. Both streams are now merged
+in KLayout with zero dates, the slice's from its final DEF as the top's is,
+and the hand-off's GDS check fails on a header with a date (case
+``gds_dated``). The top and slice streams of V3-SO are byte for byte those
+of R2, built an hour apart in another folder.
+
+4.6 Hand-off
+------------------------------------------------------------------------------
+
+``make handoff`` ran in a fresh clone of commit 2ec8954 with ``build/``
+empty and an empty home folder, with the sign-off reports of V3-SO named by
+``HANDOFF_SIGNOFF_cfe_slice`` and ``HANDOFF_SIGNOFF_cfe_top``. It built both
+levels from RTL and wrote every view and report in 9.5 minutes, and exited
+0. Its final DEFs and its top GDS are byte for byte those of V3-SO. The
+chip team takes the views again that the Noatak-CFE Integration Notes,
+Section 10, list. The hand-off's own checks are listed below.
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+SDC read back against V3-SO      18 of 18 files pass; worst setup and hold per
+                                 mode and corner within 0.001 ps, output ports
+                                 within 0.04 ps, the same unconstrained
+                                 endpoints (22 in ``func``)
+GDS, repeated shapes             0 in the top stream
+GDS, cells defined twice         0
+GDS, headers with a date         0 of 272 in the top stream, 0 of 206 in the
+                                 slice stream
+Spare list                       228 in ``cfe_slice`` and 551 in ``cfe_top``
+===============================  ==============================================
+
+The top's SDC check of ``func`` at SS, as written:
+
+.. code-block:: text
+
+   item                                   sign-off  standalone  difference
+   setup_slack_func_SS_ns                   13.521      13.521       0.000
+   hold_slack_func_SS_ns                    29.720      29.720       0.000
+   output_setup/func/SS                     93.531      93.531      -0.000
+   output_hold/func/SS                     127.950     127.951       0.001
+   unconstrained endpoints                      22          22
+   sdc_check: PASS
+
+The 22 unconstrained endpoints are named, with the reason for each, in the
+Noatak-CFE Integration Notes, Section 2.3. The hand-off's static drop at
+1.25 times peak is 1.75% on VDD, 1.45% on VDD_P23 and 1.30% on VSS, against
+sign-off's 1.43%, 1.44% and 1.27%, which the report lists beside it as the
+signed-off figures. ``make handoff-selftest`` then ran in the same clone,
+and every bad input failed its check on the expected message, among them
+the new dated stream (``headers carry a date``).
+
+4.7 CI
+------------------------------------------------------------------------------
+
+``.ci/run`` with an empty home folder and only ``PATH`` in the environment
+passed in a clean clone of commit 2ec8954: 11 steps passed and none failed,
+in 10.9 minutes beside the release runs.
+
+4.8 Not run
+------------------------------------------------------------------------------
+
+The Murphi model was not rerun, since the slice RTL is unchanged. Release
+1.1 was not rebuilt from its commit in this release.

@@ -27,7 +27,7 @@ Band, east end (channel west of the SRAM)   x = 288.9            472    M2 124, 
 Over the 2048x39 SRAM                       x = 300.5, all y     506    M2 68, M4 93, M6 347
 Column's north-east strip                   y = 150, x > 335.5   284    M3 130, M5 111, M7 47
 Between the SRAM and the keep-out           y = 28               174    M3 74, M5 71, M7 29
-Channels between slices                     y = 75               1, 1, 2  M5 and M7
+Channels between slices                     y = 75               1, 2   M5 and M7
 Channel between slice 3 and the SRAM        y = 75               1      M7
 ==========================================  ===================  =====  ======================
 
@@ -88,7 +88,10 @@ the channel must carry at least 79 nets down on M3 and M5, 1.62 um. It is
 3.456 um, eight steps of the slices' 0.432 um pin grid, which leaves the
 column's east part as wide as in R1 (4.80 um between the SRAM and the
 keep-out against 4.97, and 9.96 um east of the peer SRAMs against 10.12).
-The three channels between the slices stay at 0.702 um.
+The three channels between the slices stay at 0.702 um. Given B1's
+channel of 0.702 um west of the SRAM, the floorplan script now stops with
+"the channel west of the 2048x39 SRAM is narrower than its wires need"
+(0.702 against 1.616 um), which was seen once.
 
 Placement gave +50.3 ps of setup at SS with ideal clocks, the tree
 +17.4 ps and global routing -16.2 ps in the flow's own report, with no
