@@ -196,14 +196,16 @@ SS below the margin. At the top they are 198 stream output registers behind
 read data (+13.5 ps and up, from ``access_addr`` through the read decoder),
 four pins of the 2048x39 SRAM, one of the 256x64 SRAM and seven other
 registers of the packet builder. In the slice they
-are four registers of the accumulator's adder chains (+34.5 to +41.4 ps).
+are four registers of the accumulator's adder chains (+34.5 to +41.5 ps).
 
 Two things differ from run B2 of the outline record, whose top met +52.0 ps
 on the slice of release 1.1. The clock tree of R2 clocks the stream output
-registers at the registers' mean arrival, where B2's clocked them 34 ps
-after it, and it clocks the fabric's read-data register 56 ps before the
-address register that launches its worst path. The slice's one-site change
-moved every placement of the top, so neither follows from the outline.
+registers at the registers' mean arrival, where B2's clocked them about
+34 ps after it. On the fabric's worst read path the launch and capture
+clocks part 254 ps down the tree, so sign-off's late and early derates set
+them 56 ps apart, 26 ps after the credit for the common part. The slice's
+one-site change moved every placement of the top, so neither follows from
+the outline.
 
 8 Run C1: stream registers clocked later
 ==============================================================================
