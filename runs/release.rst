@@ -387,7 +387,9 @@ slice starts at 54.02%. The RTL and the testbenches are unchanged. Run
 V3-SO is ``make signoff`` in a fresh clone of commit 2ec8954, with
 ``build/`` an empty folder and an empty home folder. Both levels gave
 SIGNOFF PASS and every own check passed. Its final DEFs and GDS streams are
-byte for byte those of run R2 in the working tree.
+byte for byte those of run R2 in the working tree. The commits after
+2ec8954 change only documents, run records, the slice's picture and the
+make rule that draws it.
 
 4.1 Verdicts
 ------------------------------------------------------------------------------
