@@ -16,7 +16,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff utilization model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff utilization correlation correlation-selftest model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -119,6 +119,35 @@ eco-margin:
 	  OUT=$(ECO_MARGIN_DIR)/cfe_top.tsv $(STA) scripts/below_margin.tcl > $(ECO_MARGIN_DIR)/cfe_top.log 2>&1 \
 	  || { tail -5 $(ECO_MARGIN_DIR)/cfe_top.log; exit 1; }
 	@grep -h "^below_margin:" $(ECO_MARGIN_DIR)/cfe_slice.log $(ECO_MARGIN_DIR)/cfe_top.log
+
+# The ECO stage's slack beside sign-off's on the same layout, from the whole
+# sign-off runs in build/signoff; reads them, never makes them
+CORRELATION_DIR ?= build/correlation
+SIGNOFF_RUNS    ?= build/signoff
+correlation_run = $(PYTHON) scripts/correlation.py --level $(1) \
+  --stage-setup $(2)/reports/5_3_eco.slacks.func_slow.tsv --stage-hold $(2)/reports/5_3_eco.slacks.func_fast.tsv \
+  --signoff-setup $(SIGNOFF_RUNS)/$(1)/timing/func/SS/sta.tsv --signoff-hold $(SIGNOFF_RUNS)/$(1)/timing/func/FF/sta.tsv \
+  --out $(CORRELATION_DIR)/$(1).txt
+
+correlation:
+	@mkdir -p $(CORRELATION_DIR)
+	@status=0; \
+	$(call correlation_run,cfe_slice,$(SLICE)) || status=1; \
+	$(call correlation_run,cfe_top,$(TOP)) || status=1; \
+	exit $$status
+
+# The comparison fails on an endpoint 8 ps off and on one the stage lacks
+correlation_case = $(PYTHON) scripts/correlation.py --level case --stage-setup tests/cases/correlation_stage_$(1).tsv \
+  --stage-hold tests/cases/correlation_stage_hold.tsv --signoff-setup tests/cases/correlation_signoff.tsv \
+  --signoff-hold tests/cases/correlation_signoff.tsv --out $(CORRELATION_DIR)/case_$(1).txt
+
+correlation-selftest:
+	@mkdir -p $(CORRELATION_DIR)
+	@$(call correlation_case,setup) > /dev/null 2>&1; test $$? -eq 1 \
+	  || { echo "correlation-selftest: an endpoint 8 ps off passed"; exit 1; }
+	@$(call correlation_case,missing) > /dev/null 2>&1; test $$? -eq 2 \
+	  || { echo "correlation-selftest: a missing endpoint passed"; exit 1; }
+	@echo "correlation-selftest: both bad inputs fail"
 
 # Reads the finished layouts, never makes them
 utilization:

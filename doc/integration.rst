@@ -43,7 +43,7 @@ Liberty    ``cfe_top_CORNER.lib``         ``flow/handoff/timing_model.tcl``, the
 Netlist    ``cfe_LEVEL_synth.v``          synthesis of each level
 Netlist    ``cfe_LEVEL.v``                final stage of each level's flow, scan inserted
 Netlist    ``cfe_top_pg.v``               ``flow/handoff/top_abstract.tcl``
-SPEF       ``cfe_LEVEL.spef``             ``flow/handoff/parasitics.tcl``
+SPEF       ``cfe_LEVEL.spef``             ``flow/common/parasitics.tcl``
 SDC        ``cfe_LEVEL_MODE_CORNER.sdc``  ``flow/handoff/sdc_write.tcl``
 UPF        ``cfe_top.upf``                ``upf/cfe_top.upf``, checked by
                                           ``scripts/handoff/check_upf.py``

@@ -13,7 +13,7 @@ ECO_TCL := flow/common/eco.tcl
 # COMMON_TCL holds the top's settings by now, so the slice's are named here
 SLICE_MODE_SDC := constraints/cfe_slice.sdc constraints/cfe_slice_shift.sdc
 SLICE_ECO_IN   := flow/slice/eco.tcl $(ECO_TCL) $(SLICE_MODE_SDC) flow/common/setup.tcl \
-                  flow/common/rc.tcl flow/common/platform.mk flow/common/stages.mk $(SLICE_SETTINGS) \
+                  flow/common/rc.tcl flow/common/platform.mk flow/common/stages.mk flow/common/parasitics.tcl $(SLICE_SETTINGS) \
                   $(LAYOUT_HOOKS_FILE)
 
 $(SLICE)/hash/eco.sha: FORCE $(SLICE)/5_2_route.odb $(SLICE_ECO_IN)

@@ -140,9 +140,9 @@ $(HANDOFF_TOP)/$(TOP_DESIGN).lef: $(HANDOFF_TOP_PHYSICAL) scripts/handoff/top_le
 # ============================================================================
 # The kit has one set of extraction rules, so each level has one SPEF, which
 # sign-off's slow, typical and fast corners all take.
-$(HANDOFF)/%.spef: $(HANDOFF_STAMP) flow/handoff/parasitics.tcl $(HANDOFF_TCL)
+$(HANDOFF)/%.spef: $(HANDOFF_STAMP) flow/common/parasitics.tcl $(HANDOFF_TCL)
 	@mkdir -p $(@D)
-	$(call handoff_timing,$(notdir $*),HANDOFF_SPEF=$@,flow/handoff/parasitics.tcl,spef_$(notdir $*))
+	$(call handoff_timing,$(notdir $*),HANDOFF_SPEF=$@,flow/common/parasitics.tcl,spef_$(notdir $*))
 
 HANDOFF_SPEF_cfe_slice = $(HANDOFF_SLICE)/$(SLICE_DESIGN).spef
 HANDOFF_SPEF_cfe_top   = $(HANDOFF_TOP)/$(TOP_DESIGN).spef

@@ -22,7 +22,7 @@ SLICE_MACROS   := fakeram_256x128
 SLICE_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLICE_JSON)"))["files"]))')
 
 COMMON_TCL     := flow/common/setup.tcl flow/common/rc.tcl flow/common/platform.mk \
-                  flow/common/stages.mk $(SLICE_SETTINGS) $(LAYOUT_HOOKS_FILE)
+                  flow/common/stages.mk flow/common/parasitics.tcl $(SLICE_SETTINGS) $(LAYOUT_HOOKS_FILE)
 
 SLICE_ENV = BUILD_DIR=$(SLICE) DESIGN=$(SLICE_DESIGN) SDC=$(SLICE_SDC) \
   SETTINGS=$(SLICE_SETTINGS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -30,7 +30,7 @@ SLICE_ENV = BUILD_DIR=$(SLICE) DESIGN=$(SLICE_DESIGN) SDC=$(SLICE_SDC) \
   SLOW_LIBS='$(SLOW_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
   MACRO_LIBS='$(call macro_libs,$(SLICE_MACROS))' RC_TCL=$(RC_TCL) \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE='$(DONT_USE)' \
-  CELL_GDS='$(CELL_GDS)'
+  CELL_GDS='$(CELL_GDS)' STA='$(STA)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-spares slice-cts slice-route slice-eco slice-final \
         slice-views slice-gds slice-image slice-routed-image slice-early slice-early-placed

@@ -31,7 +31,7 @@ SLICE_LIBS_SLOW := $(wildcard $(SLICE_VIEWS)/cfe_slice_slow.lib)
 SLICE_LIBS_FAST := $(wildcard $(SLICE_VIEWS)/cfe_slice_fast.lib)
 
 COMMON_TCL   := flow/common/setup.tcl flow/common/rc.tcl flow/common/platform.mk \
-                flow/common/stages.mk $(TOP_SETTINGS) $(LAYOUT_HOOKS_FILE)
+                flow/common/stages.mk flow/common/parasitics.tcl $(TOP_SETTINGS) $(LAYOUT_HOOKS_FILE)
 
 TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
   SETTINGS=$(TOP_SETTINGS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -41,7 +41,7 @@ TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
   FAST_LIBS='$(FAST_LIBS) $(SLICE_LIBS_FAST)' \
   MACRO_LIBS='$(call macro_libs,$(TOP_RAMS))' \
   RC_TCL=$(RC_TCL) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE='$(DONT_USE)' \
-  CELL_GDS='$(CELL_GDS)' THREADS=$(THREADS)
+  CELL_GDS='$(CELL_GDS)' THREADS=$(THREADS) STA='$(STA)'
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-spares top-ir top-cts top-grt \
         top-route top-eco top-final top-gds top-image top-routed-image top-check top-check-final top-power-sources top-early \
@@ -221,14 +221,14 @@ FLAT_LIBS_fast := $(FAST_LIBS) $(call macro_libs,$(TOP_RAMS))
 FLAT_SPEF_TOP   := $(FLAT_DIR)/$(TOP_DESIGN).spef
 FLAT_SPEF_SLICE := $(FLAT_DIR)/cfe_slice.spef
 
-$(FLAT_SPEF_TOP): $(TOP)/6_final.odb flow/handoff/parasitics.tcl
+$(FLAT_SPEF_TOP): $(TOP)/6_final.odb flow/common/parasitics.tcl
 	@mkdir -p $(FLAT_DIR)
-	$(TOP_ENV) HANDOFF_SPEF=$@ $(STA) flow/handoff/parasitics.tcl > $(FLAT_DIR)/spef_top.log 2>&1 \
+	$(TOP_ENV) HANDOFF_SPEF=$@ $(STA) flow/common/parasitics.tcl > $(FLAT_DIR)/spef_top.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/spef_top.log; exit 1; }
 
-$(FLAT_SPEF_SLICE): build/slice/6_final.odb flow/handoff/parasitics.tcl
+$(FLAT_SPEF_SLICE): build/slice/6_final.odb flow/common/parasitics.tcl
 	@mkdir -p $(FLAT_DIR)
-	$(SLICE_ENV) HANDOFF_SPEF=$@ $(STA) flow/handoff/parasitics.tcl > $(FLAT_DIR)/spef_slice.log 2>&1 \
+	$(SLICE_ENV) HANDOFF_SPEF=$@ $(STA) flow/common/parasitics.tcl > $(FLAT_DIR)/spef_slice.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/spef_slice.log; exit 1; }
 
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP_DESIGN) \

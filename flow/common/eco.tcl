@@ -12,14 +12,19 @@ set eco_dir $build_dir/eco
 # Sign-off times every mode in a session of its own, so the ECO runs one
 # session per mode for each repair, and one per mode and corner for each
 # reading. The stage's own session only drives them.
+# Readings run in the sign-off timer's own tool, from the database's DEF:
+# the layout tool's timer takes a reference register's early arrival, with
+# its pessimism removed, for an output's required time, where sign-off's
+# takes its late arrival, and read ev3_ready 27 ps worse than sign-off.
 proc eco_session {task mode corner database pass} {
-  if {![info exists ::env(PNR)]} {
-    error "eco: PNR is not set, so no session can be started"
+  set tool [expr {$task eq "time" ? "STA" : "PNR"}]
+  if {![info exists ::env($tool)]} {
+    error "eco: $tool is not set, so no session can be started"
   }
   puts "eco: pass $pass, $task $mode $corner on [file tail $database]"
   array set ::env [list ECO_TASK $task ECO_MODE $mode ECO_CORNER $corner \
     ECO_DATABASE $database ECO_PASS $pass]
-  exec {*}$::env(PNR) $::eco_script >@ stdout 2>@ stderr
+  exec {*}$::env($tool) $::eco_script >@ stdout 2>@ stderr
 }
 
 proc eco_sdc {mode} {
@@ -34,14 +39,25 @@ proc eco_margin {corner} {
   expr {$corner eq "slow" ? $::eco_setup_margin : $::eco_hold_margin}
 }
 
-# Routed database with extracted wires and one mode's constraints. The SDC
-# is read between extraction and read_spef, as sign-off reads it, so the
-# register that stands for the mean clock arrival is picked on real wires.
-proc eco_load {corners mode database spef} {
+# Sign-off's parasitics of a database, extracted once from its DEF; its
+# readings and its repair share the file
+proc eco_spef {database} {
+  set spef $::eco_dir/[file rootname [file tail $database]].spef
+  if {![file exists $spef]} {
+    signoff_spef [file rootname $database].def $spef
+  }
+  return $spef
+}
+
+# Routed database with sign-off's parasitics and one mode's constraints.
+# The SDC is read after the SPEF, as sign-off reads it, so the register
+# that stands for the mean clock arrival is picked on the same wires; the
+# SPEF is read again for the loads that the SDC sets.
+proc eco_load {corners mode database} {
+  set spef [eco_spef $database]
   read_libraries $corners
   read_db $database
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc [eco_sdc $mode]
   read_spef $spef
@@ -78,8 +94,14 @@ proc eco_read {file} {
 # ============================================================================
 proc eco_time {mode corner database pass} {
   set name $::eco_dir/pass${pass}_${mode}_$corner
-  eco_load [list $corner] $mode $database $name.spef
-  file delete $name.spef
+  set spef [eco_spef $database]
+  read_physical
+  read_libraries [list $corner]
+  read_def [file rootname $database].def
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc [eco_sdc $mode]
+  read_spef $spef
 
   set side   [eco_side $corner]
   set margin [eco_margin $corner]
@@ -89,6 +111,15 @@ proc eco_time {mode corner database pass} {
     lappend lines [format "%s\t%.1f" $endpoint $slack]
   }
   eco_write $name.endpoints.tsv [join $lines \n]\n
+
+  # Endpoints within the span of the worst, to set beside sign-off's
+  set lines {}
+  set span [expr {$side eq "max" ? 150.0 : 100.0}]
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max [expr {[worst_slack -$side] + $span}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend lines [format "%s\t%.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  eco_write $name.slacks.tsv [join $lines \n]\n
   eco_write $name.result [list worst [worst_slack -$side] below [dict size $below]]
 }
 
@@ -149,6 +180,35 @@ proc eco_compare {before after} {
   return $changes
 }
 
+# A cell that kept its place and took a master of the same outline and pin
+# shapes (another threshold voltage) keeps its wires, so its nets are not
+# routed again
+proc eco_same_footprint {before after name} {
+  if {![dict exists $before $name] || ![dict exists $after $name]} { return 0 }
+  lassign [dict get $before $name] old_master old_location
+  lassign [dict get $after $name] new_master new_location
+  if {$old_location ne $new_location} { return 0 }
+  if {$old_master eq $new_master} { return 1 }
+  expr {[eco_master_shape $old_master] eq [eco_master_shape $new_master]}
+}
+
+proc eco_master_shape {name} {
+  if {[info exists ::eco_shapes($name)]} { return $::eco_shapes($name) }
+  set master [[ord::get_db] findMaster $name]
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [$mterm getName] [lsort $boxes]
+  }
+  set ::eco_shapes($name) $shape
+  return $shape
+}
+
 # Output pin of an instance, or the driver of a new one's input net
 proc eco_driver_pin {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -199,7 +259,7 @@ proc eco_slack_before {name slacks original} {
 
 proc eco_repair {mode database pass} {
   set name $::eco_dir/pass${pass}_$mode
-  eco_load {slow fast} $mode $database $name.spef
+  eco_load {slow fast} $mode $database
   source $::flow_common_dir/rc.tcl
   use_libraries
   set block [ord::get_db_block]
@@ -207,9 +267,10 @@ proc eco_repair {mode database pass} {
   # Cells kept as they are
   # Port buffers are kept too, so sign-off still finds one at every port.
   set kept {}
+  # Supply ports reach every cell, so only signal ports count.
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach term [$net getITerms] { lappend kept [$term getInst] }
   }
   foreach pattern $::eco_keep {
@@ -240,6 +301,13 @@ proc eco_repair {mode database pass} {
 
   repair_design
   set after_design [eco_snapshot]
+
+  # Threshold voltage first, on the paths below the margin only: a swap
+  # keeps the cell's footprint and its wires
+  if {[dict size $slacks(setup)] > 0} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap
+  }
+  set after_swap [eco_snapshot]
   if {[dict size $slacks(setup)] > 0} {
     repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_options
   }
@@ -252,7 +320,9 @@ proc eco_repair {mode database pass} {
   # Unchanged cells are locked around legalization, so only new and resized
   # cells move and the routed neighbours keep their wires.
   set changed {}
-  foreach {inst change} [eco_compare $original $repaired] { dict set changed $inst $change }
+  foreach {inst change} [eco_compare $original $repaired] {
+    if {![eco_same_footprint $original $repaired $inst]} { dict set changed $inst $change }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $changed [$inst getName]]} continue
@@ -269,13 +339,15 @@ proc eco_repair {mode database pass} {
   # Changes, each with the repair that made it
   set step {}
   foreach {inst change} [eco_compare $after_setup $repaired] { dict set step $inst hold }
-  foreach {inst change} [eco_compare $after_design $after_setup] { dict set step $inst setup }
+  foreach {inst change} [eco_compare $after_swap $after_setup] { dict set step $inst setup }
+  foreach {inst change} [eco_compare $after_design $after_swap] { dict set step $inst swap }
   foreach {inst change} [eco_compare $original $after_design] { dict set step $inst limits }
   set rows {}
   set touched {}
   foreach {inst change} [eco_compare $original $placed] {
     set reason [expr {[dict exists $step $inst] ? [dict get $step $inst] : "legalization"}]
     lappend rows [list $inst $change $reason]
+    if {[eco_same_footprint $original $placed $inst]} continue
     foreach snapshot [list $original $placed] {
       if {[dict exists $snapshot $inst]} {
         foreach net [lindex [dict get $snapshot $inst] 2] { dict set touched $net 1 }
@@ -285,7 +357,6 @@ proc eco_repair {mode database pass} {
 
   if {[llength $rows] == 0} {
     global_route -end_incremental
-    file delete $name.spef
     eco_write $name.result [list changes 0 nets 0 violations 0]
     eco_write $name.changes.tsv ""
     return
@@ -316,11 +387,8 @@ proc eco_repair {mode database pass} {
   write_db  $name.odb
   write_def $name.def
 
-  # Slack after, on the extracted wires of the new route
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $name.spef
-  read_spef $name.spef
-  file delete $name.spef
+  # Slack after, on sign-off's parasitics of the new route
+  read_spef [eco_spef $name.odb]
 
   set lines {}
   foreach row $rows {
@@ -329,8 +397,8 @@ proc eco_repair {mode database pass} {
     set check  [expr {$reason eq "hold" ? "hold" : "setup"}]
     set before [eco_slack_before $inst $slacks($check) $original]
     set after  [expr {[string match removed* $change] ? "" : [eco_pin_slack [eco_driver_pin $inst] $side]}]
-    set text   [dict get {limits "slew or load limit" setup "setup at slow" hold "hold at fast"
-                          legalization "moved for a new cell"} $reason]
+    set text   [dict get {limits "slew or load limit" swap "setup at slow, threshold voltage"
+                          setup "setup at slow" hold "hold at fast" legalization "moved for a new cell"} $reason]
     lappend lines [join [list $pass $mode $inst $change $text $before $after] \t]
   }
   eco_write $name.changes.tsv [join $lines \n]\n
@@ -362,15 +430,56 @@ proc eco_count_violations {file} {
 # ============================================================================
 # Stage
 # ============================================================================
+# The readings of one database run side by side, eco_reading_jobs at a
+# time; each session's log follows in order once it has ended.
 proc eco_readings {database pass} {
+  eco_spef $database
+  set waiting {}
+  foreach mode [dict keys $::eco_modes] {
+    foreach corner {slow fast} { lappend waiting [list $mode $corner] }
+  }
+  set running {}
+  set finished {}
+  while {[llength $waiting] || [llength $running]} {
+    while {[llength $waiting] && [llength $running] < $::eco_reading_jobs} {
+      set waiting [lassign $waiting job]
+      lassign $job mode corner
+      puts "eco: pass $pass, time $mode $corner on [file tail $database]"
+      set log $::eco_dir/pass${pass}_${mode}_$corner.log
+      set env_list [list ECO_TASK=time ECO_MODE=$mode ECO_CORNER=$corner ECO_DATABASE=$database ECO_PASS=$pass]
+      set pid [exec env {*}$env_list {*}$::env(STA) $::eco_script > $log 2>@1 &]
+      lappend running [list $pid $job $log]
+    }
+    after 500
+    set still {}
+    foreach entry $running {
+      lassign $entry pid job log
+      if {[file exists /proc/$pid] && ![regexp {State:\s+Z} [eco_read_quiet /proc/$pid/status]]} {
+        lappend still $entry
+      } else {
+        lappend finished $entry
+      }
+    }
+    set running $still
+  }
   set readings {}
   foreach mode [dict keys $::eco_modes] {
     foreach corner {slow fast} {
-      eco_session time $mode $corner $database $pass
-      dict set readings $mode $corner [eco_read $::eco_dir/pass${pass}_${mode}_$corner.result]
+      set log $::eco_dir/pass${pass}_${mode}_$corner.log
+      puts -nonewline [eco_read $log]
+      set result $::eco_dir/pass${pass}_${mode}_$corner.result
+      if {![file exists $result]} {
+        error "eco: the reading of $mode at $corner on [file tail $database] ended without a result"
+      }
+      dict set readings $mode $corner [eco_read $result]
     }
   }
   return $readings
+}
+
+proc eco_read_quiet {file} {
+  if {[catch {eco_read $file} text]} { return "" }
+  return $text
 }
 
 proc eco_below {readings} {
@@ -381,11 +490,15 @@ proc eco_below {readings} {
   return $count
 }
 
+# A worst slack that falls counts only below the margin: shift mode's 1.3
+# ns at the top moving by 0.2 ps took back a pass that had lifted func from
+# 5.9 to 40.6 ps.
 proc eco_worse {before after} {
   dict for {mode corners} $before {
     dict for {corner result} $corners {
       set now [dict get $after $mode $corner]
-      if {[dict get $now worst] < [dict get $result worst] - 0.05} { return 1 }
+      set worst [dict get $now worst]
+      if {$worst < [eco_margin $corner] && $worst < [dict get $result worst] - 0.05} { return 1 }
       if {[dict get $now below] > [dict get $result below]} { return 1 }
     }
   }
@@ -410,6 +523,7 @@ proc run_eco {} {
   set database $build_dir/5_2_route.odb
   set first [eco_readings $database 0]
   set last $first
+  set last_pass 0
   set passes 0
   set changes {}
   set violations {}
@@ -446,6 +560,7 @@ proc run_eco {} {
       break
     }
     set last $readings
+    set last_pass $passes
     append changes $pass_changes
     lappend violations {*}$pass_violations
   }
@@ -456,6 +571,14 @@ proc run_eco {} {
   foreach suffix {odb def} {
     file copy -force $base.$suffix $build_dir/5_3_eco.$suffix
     file mtime $build_dir/5_3_eco.$suffix [clock seconds]
+  }
+
+  # Endpoint slacks of the database kept, for the comparison with sign-off
+  foreach mode [dict keys $::eco_modes] {
+    foreach corner {slow fast} {
+      file copy -force $eco_dir/pass${last_pass}_${mode}_$corner.slacks.tsv \
+        $build_dir/reports/5_3_eco.slacks.${mode}_$corner.tsv
+    }
   }
 
   # Change list

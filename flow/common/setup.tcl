@@ -49,6 +49,23 @@ proc read_constraints {} {
   source $::flow_common_dir/rc.tcl
 }
 
+# Parasitics of a routed DEF as sign-off extracts them, in the sign-off
+# timer's own tool with the kit's via resistance (parasitics.tcl). The
+# layout tool's own extraction leaves via resistance out, and read the top's
+# worst path 26 ps better than sign-off on release 1.2.
+proc signoff_spef {def spef} {
+  if {![info exists ::env(STA)]} {
+    error "setup: STA is not set, so no parasitics can be extracted"
+  }
+  if {![file exists $def]} {
+    error "setup: $def is missing"
+  }
+  set ::env(PARASITICS_DEF) $def
+  set ::env(HANDOFF_SPEF) $spef.tmp
+  exec {*}$::env(STA) $::flow_common_dir/parasitics.tcl > $spef.log 2>@1
+  file rename -force $spef.tmp $spef
+}
+
 proc use_libraries {} {
   set_dont_use $::env(DONT_USE)
 }

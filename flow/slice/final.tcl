@@ -16,7 +16,11 @@ save_stage 6_final
 file copy -force $build_dir/6_final.def $build_dir/final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $build_dir/final.v
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/final.spef
+# Sign-off's parasitics, with the constraints read between them as
+# sign-off reads them
+signoff_spef $build_dir/final.def $build_dir/final.spef
+read_spef $build_dir/final.spef
+read_constraints
+read_spef $build_dir/final.spef
 report_stage 6_final
 report_clock_skew -digits 1 > $build_dir/reports/6_final.skew.rpt

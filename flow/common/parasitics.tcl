@@ -1,11 +1,16 @@
 # ============================================================================
-# parasitics.tcl : hand-off SPEF of a routed level
+# parasitics.tcl : SPEF of a routed layout, as sign-off extracts it
 # ============================================================================
 # The kit has one set of extraction rules, so one SPEF serves every corner.
+# The DEF defaults to the level's final one; the ECO stage names its own.
 source $::env(FLOW_DIR)/common/setup.tcl
 
+set def $build_dir/final.def
+if {[info exists ::env(PARASITICS_DEF)]} {
+  set def $::env(PARASITICS_DEF)
+}
 read_physical
-read_def $build_dir/final.def
+read_def $def
 
 # The extractor takes via resistance from the technology, which has none.
 # Each via gets the kit's value from its RC file, given there in kohm.
