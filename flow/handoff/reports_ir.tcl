@@ -36,8 +36,10 @@ read_vcd -scope $::env(REPORT_SCOPE) $::env(REPORT_VCD)
 # Loads
 # ----------------------------------------------------------------------------
 # The top's own cells draw their power at the dump's activity. SRAMs draw
-# their specified power, and each slice copy its cells' power from its own
-# part of the dump plus its SRAMs', as the loads file gives them in mW.
+# their specified power on top of their Liberty power, which the solver
+# adds to a given load, as sign-off counts them. Each slice copy draws its
+# cells' power from its own part of the dump plus its SRAMs', as the loads
+# file gives them in mW.
 source $::env(REPORT_LOADS)
 set block [ord::get_db_block]
 set placed {}

@@ -210,8 +210,9 @@ def write_report(args):
         f"Source: {args.source}.",
         f"Activity: {args.power_source}.",
         "",
-        "The load is the cells' power in the sustained workload (power.rpt) and the SRAMs' specified",
-        "power, times 1.25. The analysis runs at peak, and its drops are scaled by 1.25, which is exact",
+        "The load is the cells' power in the sustained workload (power.rpt) and each SRAM's specified",
+        "power on top of its Liberty power, which the solver adds to a given load, as sign-off counts",
+        "them, times 1.25. The analysis runs at peak, and its drops are scaled by 1.25, which is exact",
         "for a resistive grid with fixed currents. The feed points are those of the sign-off",
         f"configuration, each checked to lie on a bump pad of its net in {args.bumps}.",
         "Each feed point is a square of the M9 strap's width (m9_width), as sign-off takes it.",
@@ -243,16 +244,18 @@ def write_report(args):
     lines += [
         "",
         f"The signed-off figures are those of the sign-off run ({args.signoff}). It loads each",
-        "slice with the power of the slice's own sign-off run and each SRAM with its specified power,",
-        "so its loads are not the hand-off's, and the two sets of figures need not agree exactly:",
+        "slice with the power of the slice's own sign-off run and each SRAM with its Liberty power",
+        "plus its specified power, and takes no 1.25 margin. Its loads are not the hand-off's, so the",
+        "two sets of figures need not agree exactly, and the hand-off's peak is the one to set beside them:",
         "",
-        f"{'rail':<8} {'sign-off mV':>12} {'sign-off %':>11} {'hand-off 1.25x %':>17}  where (sign-off)",
-        "-" * 80,
+        f"{'rail':<8} {'sign-off mV':>12} {'sign-off %':>11} {'hand-off peak %':>16} {'hand-off 1.25x %':>17}"
+        "  where (sign-off)",
+        "-" * 97,
     ]
     for net in NETS:
         pct, mv, where = signed[net]
-        worst = max(pin[3] for pin in results[net])
-        lines.append(f"{net:<8} {mv:12.2f} {pct:11.2f} {100.0 * worst / 1000.0 / supply:17.2f}  {where}")
+        worst_pct = 100.0 * max(pin[3] for pin in results[net]) / 1000.0 / supply
+        lines.append(f"{net:<8} {mv:12.2f} {pct:11.2f} {worst_pct / SCALE:16.2f} {worst_pct:17.2f}  {where}")
     lines += ["", "Maps: ir_VDD.png, ir_VDD_P23.png and ir_VSS.png, one colour scale for all three rails."]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if line.split(" ", 1)[0] in NETS))
