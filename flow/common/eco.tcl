@@ -156,6 +156,46 @@ proc eco_path_slacks {side corner margin} {
   return $slacks
 }
 
+# The tree and routing stages pad hold on estimated wires, and left up to
+# four hold buffers (150 ps at SS) on paths that sign-off's timing shows to
+# have 200 ps of hold at SS. Each hold buffer on a path under the setup
+# margin is taken out, one at a time, and put back if either corner's worst
+# hold then falls under the hold margin. The net it leaves has no extracted
+# wire until the next reading, so hold is judged short of that wire.
+proc eco_unpad {} {
+  set buffers {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $::eco_setup_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {![string match $::eco_hold_buffer_pattern $name]} continue
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]} { dict set buffers $name 1 }
+    }
+  }
+  set floor [expr {min($::eco_hold_margin, [worst_slack -min])}]
+  set taken 0
+  foreach name [lsort [dict keys $buffers]] {
+    trial_begin
+    remove_buffers [list $name]
+    set worst [expr {min([eco_worst_hold slow], [eco_worst_hold fast])}]
+    if {$worst >= $floor} {
+      trial_end 1
+      incr taken
+    } else {
+      trial_end 0
+    }
+  }
+  puts "eco: $taken of [dict size $buffers] hold buffers on setup paths taken out"
+}
+
+proc eco_worst_hold {corner} {
+  set path [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] 0]
+  get_property $path slack
+}
+
 # Changes between two snapshots: {instance change} pairs
 proc eco_compare {before after} {
   set changes {}
@@ -302,6 +342,12 @@ proc eco_repair {mode database pass} {
   repair_design
   set after_design [eco_snapshot]
 
+  # Hold buffers of earlier stages on paths under the setup margin
+  if {[dict size $slacks(setup)] > 0} {
+    eco_unpad
+  }
+  set after_unpad [eco_snapshot]
+
   # Threshold voltage first, on the paths below the margin only: a swap
   # keeps the cell's footprint and its wires
   if {[dict size $slacks(setup)] > 0} {
@@ -340,7 +386,8 @@ proc eco_repair {mode database pass} {
   set step {}
   foreach {inst change} [eco_compare $after_setup $repaired] { dict set step $inst hold }
   foreach {inst change} [eco_compare $after_swap $after_setup] { dict set step $inst setup }
-  foreach {inst change} [eco_compare $after_design $after_swap] { dict set step $inst swap }
+  foreach {inst change} [eco_compare $after_unpad $after_swap] { dict set step $inst swap }
+  foreach {inst change} [eco_compare $after_design $after_unpad] { dict set step $inst unpad }
   foreach {inst change} [eco_compare $original $after_design] { dict set step $inst limits }
   set rows {}
   set touched {}
@@ -397,7 +444,8 @@ proc eco_repair {mode database pass} {
     set check  [expr {$reason eq "hold" ? "hold" : "setup"}]
     set before [eco_slack_before $inst $slacks($check) $original]
     set after  [expr {[string match removed* $change] ? "" : [eco_pin_slack [eco_driver_pin $inst] $side]}]
-    set text   [dict get {limits "slew or load limit" swap "setup at slow, threshold voltage"
+    set text   [dict get {limits "slew or load limit" unpad "hold buffer on a setup path, hold has room"
+                          swap "setup at slow, threshold voltage"
                           setup "setup at slow" hold "hold at fast" legalization "moved for a new cell"} $reason]
     lappend lines [join [list $pass $mode $inst $change $text $before $after] \t]
   }

@@ -97,6 +97,7 @@ set eco_setup_margin   42
 # worse than the slice alone.
 set eco_hold_margin    6
 set eco_passes         3
+set eco_hold_buffer_pattern hold*
 set eco_reading_jobs   3   ;# readings side by side, each with the layout's threads
 
 # Repair by sizing and buffering only. Buffers stay, so no port loses its

@@ -176,6 +176,7 @@ set eco_setup_margin      42
 # earlier repairs left alone.
 set eco_hold_margin       $hold_margin
 set eco_passes            3
+set eco_hold_buffer_pattern hold*
 set eco_reading_jobs      3   ;# readings side by side, each with the layout's threads
 
 # Repair by sizing and buffering only. Buffers stay, so no port loses its
