@@ -97,6 +97,8 @@ set stream_edge_gap       1.0
 set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer     BUFx12_ASAP7_75t_R
 set sram_clock_buffer     BUFx8_ASAP7_75t_R
+set slice_tap_buffer      BUFx16f_ASAP7_75t_R
+set slice_tap_reach       80.0   ;# um that one tap buffer drives
 set clock_max_skew        30
 set clock_cluster_size    20
 set clock_layer_min       M4
@@ -107,6 +109,8 @@ foreach size {2 3 4 6f 8 12 16f} {
   lappend slice_delay_cells BUFx${size}_ASAP7_75t_R
 }
 set slice_delay_most      6
+set trunk_delay_most      4
+set clock_root_name       clkbuf_0_clk
 set slice_flop_share      0.27   ;# slice flops' mean between the view's earliest and latest, by flat timing
 
 # ----------------------------------------------------------------------------
