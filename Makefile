@@ -16,7 +16,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff utilization correlation correlation-selftest model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -135,6 +135,18 @@ correlation:
 	$(call correlation_run,cfe_slice,$(SLICE)) || status=1; \
 	$(call correlation_run,cfe_top,$(TOP)) || status=1; \
 	exit $$status
+
+# Standard-cell leakage of both final netlists at SS, by threshold voltage;
+# reads the netlists, never makes them
+LEAKAGE_DIR ?= build/leakage
+leakage_run = LEAKAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(4)' LEAKAGE_LIBS='$(SLOW_LIBS) $(3)' LEAKAGE_NETLIST=$(2) LEAKAGE_TOP=$(1) LEAKAGE_OUT=$(LEAKAGE_DIR)/$(1).txt \
+  $(STA) scripts/leakage.tcl > $(LEAKAGE_DIR)/$(1).log 2>&1 || { tail -5 $(LEAKAGE_DIR)/$(1).log; exit 1; }
+
+leakage:
+	@mkdir -p $(LEAKAGE_DIR)
+	@$(call leakage_run,cfe_slice,$(SLICE)/final.v,$(call macro_libs,$(SLICE_MACROS)),$(call macro_lefs,$(SLICE_MACROS)))
+	@$(call leakage_run,cfe_top,$(TOP)/final.v,$(call macro_libs,$(TOP_RAMS)) $(SLICE)/views/cfe_slice_slow.lib,$(call macro_lefs,$(TOP_RAMS)) $(SLICE)/views/cfe_slice.lef)
+	@cat $(LEAKAGE_DIR)/cfe_slice.txt $(LEAKAGE_DIR)/cfe_top.txt
 
 # The comparison fails on an endpoint 8 ps off and on one the stage lacks
 correlation_case = $(PYTHON) scripts/correlation.py --level case --stage-setup tests/cases/correlation_stage_$(1).tsv \
