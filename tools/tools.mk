@@ -27,6 +27,13 @@ DRAW          = QT_QPA_PLATFORM=offscreen $(DRAW_TOOL) -exit -no_splash -threads
 # command's own timer
 STA           = $(STA_TOOL) -exit -no_splash -threads $(THREADS)
 
+# Timing of netlists and SPEF without a layout database, in the same timing
+# engine as the sign-off command; sessions run side by side, so each gets a
+# share of the threads
+TIMER_TOOL    := sta
+TIMER_THREADS ?= 4
+TIMER         = $(TIMER_TOOL) -no_splash -exit -threads $(TIMER_THREADS)
+
 # The layout scripts source this file for the tool's own commands
 LAYOUT_HOOKS_FILE := $(TOOLS_DIR)/layout_hooks.tcl
 export LAYOUT_HOOKS := $(abspath $(LAYOUT_HOOKS_FILE))
