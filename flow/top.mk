@@ -236,9 +236,19 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP_D
   FLAT_TOP_SPEF=$(FLAT_SPEF_TOP) FLAT_BLOCK_SPEF=$(FLAT_SPEF_SLICE) \
   FLAT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' FLAT_SDC='$(FLAT_SDC_$(1))'
 
+# The sessions run side by side, FLAT_JOBS at a time, each with the timer's
+# share of threads; a session that fails or writes no report fails the check.
+FLAT_JOBS   ?= 3
+FLAT_RUNS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+flat_corner  = $(lastword $(subst _, ,$(1)))
+flat_mode    = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
+
 top-flat-timing: $(TOP)/6_final.odb $(FLAT_SPEF_TOP) $(FLAT_SPEF_SLICE)
 	@mkdir -p $(FLAT_DIR)
-	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
-	  $(call flat_env,$(mode),$(corner)) $(PNR) scripts/flat_timing.tcl \
-	    > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 || { tail -20 $(FLAT_DIR)/$(mode)_$(corner).log; exit 1; }; \
-	  cat $(FLAT_DIR)/$(mode)_$(corner).rpt;))
+	@rm -f $(addprefix $(FLAT_DIR)/,$(addsuffix .rpt,$(FLAT_RUNS)))
+	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_RUNS))
+	@for run in $(FLAT_RUNS); do cat $(FLAT_DIR)/$$run.rpt || exit 1; done
+
+flat-session-%:
+	@$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*)) $(TIMER) scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$*.log 2>&1 || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }

@@ -2,7 +2,9 @@
 # flat_timing.tcl : timing across the top and the slices, flat
 # ============================================================================
 # Make passes the libraries, netlists, parasitics, mode and corner in the
-# environment: one session times one mode at one corner.
+# environment: one session times one mode at one corner. It runs in the
+# timing engine of the sign-off command, without a layout database, so that
+# port budgets count from the same reference register as at sign-off.
 
 set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
@@ -79,6 +81,20 @@ with_output_to_variable detail {
 set file [open $prefix.paths.rpt w]
 puts $file $detail
 close $file
+
+# Clock skew of func at the slow corner, as the flat timing sees it: over
+# the top's registers alone, and over those and the slices' flops
+if {$mode eq "func" && $corner eq "slow"} {
+  source [file join [file dirname [info script]] clock_skew.tcl]
+  set slice_patterns {}
+  foreach instance $::env(FLAT_BLOCKS) { lappend slice_patterns $instance/* }
+  set top_skew  [write_clock_skew clk $prefix.skew_top "flat timing, $mode, $corner, top registers" $slice_patterns]
+  set flat_skew [write_clock_skew clk $prefix.skew_flat "flat timing, $mode, $corner, top registers and slice flops"]
+  set report [open $prefix.rpt a]
+  puts $report [format "clock skew  %8.1f ps  top registers" $top_skew]
+  puts $report [format "clock skew  %8.1f ps  top registers and slice flops" $flat_skew]
+  close $report
+}
 
 puts [exec cat $prefix.rpt]
 
