@@ -9,7 +9,7 @@ cfe_slice,exceptions,2
 cfe_slice,hold_slack_ns,0.00659
 cfe_slice,period_ns,0.84
 cfe_slice,power_mw,36.013
-cfe_slice,setup_slack_ns,0.034538
+cfe_slice,setup_slack_ns,0.042802
 cfe_slice,synth_cells,14712
 cfe_slice,timed_endpoints,27042
 cfe_slice,wire_length_um,110032
@@ -19,11 +19,11 @@ cfe_top,core_area_um2,58236
 cfe_top,die_area_um2,58236
 cfe_top,excepted_endpoints,3830
 cfe_top,exceptions,24
-cfe_top,hold_slack_ns,0.009796
+cfe_top,hold_slack_ns,0.008376
 cfe_top,max_delays_ns,2.84
 cfe_top,period_ns,0.84
 cfe_top,power_mw,188.544
-cfe_top,setup_slack_ns,0.013521
+cfe_top,setup_slack_ns,0.044219
 cfe_top,synth_cells,20767
 cfe_top,timed_endpoints,39571
 cfe_top,wire_length_um,418789
