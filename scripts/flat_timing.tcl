@@ -68,19 +68,31 @@ foreach {name selection} $groups {
 }
 close $report
 
-with_output_to_variable detail {
-  foreach {name selection} $groups {
-    puts "==== $name"
-    report_checks -path_delay max {*}$selection -fields {slew cap fanout} -digits 1
-    report_checks -path_delay min {*}$selection -digits 1
-  }
-  puts "==== worst"
-  report_checks -path_delay max -group_path_count 5 -digits 1
-  report_checks -path_delay min -group_path_count 5 -digits 1
-}
-set file [open $prefix.paths.rpt w]
-puts $file $detail
+# Paths of each group and the worst, written by the report commands' own
+# redirection; a file with no path fails the session
+set paths_file $prefix.paths.rpt
+set file [open $paths_file w]
 close $file
+proc flat_paths_heading {file text} {
+  set out [open $file a]
+  puts $out "==== $text"
+  close $out
+}
+foreach {name selection} $groups {
+  flat_paths_heading $paths_file $name
+  report_checks -path_delay max {*}$selection -fields {slew cap fanout} -digits 1 >> $paths_file
+  report_checks -path_delay min {*}$selection -digits 1 >> $paths_file
+}
+flat_paths_heading $paths_file worst
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $paths_file
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths_file
+set file [open $paths_file]
+set written [regexp -all {Startpoint:} [read $file]]
+close $file
+if {$written == 0} {
+  puts "flat timing: FAIL, no path written to $paths_file"
+  exit 1
+}
 
 # Clock skew of func at the slow corner, as the flat timing sees it: over
 # the top's registers alone, and over those and the slices' flops
