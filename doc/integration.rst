@@ -553,26 +553,65 @@ GDS, both levels       merged in KLayout with zero dates, so two builds of
                        one commit give the same bytes
 =====================  ========================================================
 
-11 Open items
+11 Changes in release 1.3
 ==============================================================================
 
-In the clean sign-off run V3-SO of release 1.2 both levels gave SIGNOFF
-PASS and every own check passed. The pending list holds two rows of the
-project's own, which no sign-off check judges. They are listed below.
+Release 1.3 rebuilds the layouts of both levels to recover setup margin:
+the top's clock tree hangs the slices on its root and its SRAM clock
+buffers beside their leaves, and the ECO stage swaps threshold voltage on
+the paths under its margin and takes unneeded hold buffers out
+(Noatak-CFE Margin and Clock Tree, Release 1.3). The RTL, the pins, both
+outlines, the bump map, the modes and the SDC files' constraints are
+unchanged. The chip takes the views below again.
+
+=====================  ========================================================
+View                   Change
+=====================  ========================================================
+Netlists, SPEF         new layouts at both levels: threshold-voltage swaps,
+                       hold buffers, the top's clock tree
+Slice Liberty          new timing from the slice's new layout
+Top Liberty            new timing from the top's new layout
+SDC, every mode        the same constraints, with the clock points and the
+                       reference pin of the new layout (Section 1.1)
+GDS, both levels       new layouts inside the same outlines
+LEF, both levels       the same outline, pins and obstructions, written again
+                       from the new layouts
+=====================  ========================================================
+
+The hand-off's static drop is given at 1.25 times peak load, which is how
+the block's IR budget is set (Section 5), and sign-off's ``ir`` check gives
+the drop of its own run. Both add each SRAM's specified load to its Liberty
+power (3.3 mW for a 256x128). Release 1.2's report gave 1.75% on VDD at
+1.25 times peak against sign-off's 1.43%, and the difference is the factor
+of 1.25: at peak the hand-off read 1.40%. In release 1.3 the hand-off reads
+1.40% on VDD at peak against sign-off's 1.42%, and 1.16% and 1.04% on
+VDD_P23 and VSS against 1.44% and 1.27%, lower because its solver matches
+fewer of the top's cell pins, as ``ir.rpt`` states. ``ir.rpt`` now gives
+both its figures beside sign-off's, and sign-off's are the signed-off ones.
+
+12 Open items
+==============================================================================
+
+In the clean sign-off run V5-SO of release 1.3 both levels gave SIGNOFF
+PASS and every own check passed, and no setup endpoint of either level lies
+under the ECO stage's 42 ps margin at SS. The pending list holds two rows
+of the project's own, which no sign-off check judges. They are listed
+below.
 
 ===========================  ===============================================  ==========================
 Item                         Figure                                           Reason
 ===========================  ===============================================  ==========================
-Setup margin of the ECO      221 endpoints from +13.5 ps at SS, against the   the stage's sizing and
-stage, top                   stage's 42 ps: stream output registers, the      buffering find no step
-                             register fabric's read data, SRAM pins           that gains
-Setup margin of the ECO      four accumulator registers at +34.5 to +41.5 ps  adder chains that sizing
-stage, slice                 at SS                                            cannot shorten
+Clock skew of the top        44.5 ps at SS, against the 33.9 ps of release    a level-6 net at the
+                             1.1 that release 1.3 aimed at                    congested north-east edge
+                                                                              routes with a detour
+Port reference of the        the slice's tree stage picks the register of     the change moved the top,
+slice's layout stages        its port budgets before any wire                 whose re-placed layout
+                                                                              failed (run A3)
 ===========================  ===============================================  ==========================
 
 Known weaknesses that no check fails are listed in the README.
 
-12 What is not provided
+13 What is not provided
 ==============================================================================
 
 The following are not part of the block, and the reasons are given with

@@ -225,3 +225,18 @@ with 259 endpoints below 42 ps. C1 was dropped, and R2 is built without it.
 Run E1 wrote no new slice views, so its top was timed against the V1 slice.
 Sign-off's equivalence, DRC, LVS and antenna checks were not run on E1; R1's
 whole sign-off runs passed them.
+
+10 Release 1.3
+==============================================================================
+
+In release 1.3 the stage extracts each database as sign-off does and takes
+its readings in the sign-off timer, one mode and corner a session; the
+repairs still run in the layout tool on the same parasitics. Before sizing
+and buffering, it takes hold buffers off the paths under the margin where
+hold keeps its margin without them, and then swaps threshold voltage on
+those paths. The stage's readings in Sections 4 to 7 are those of the
+stage before this change; its readings now equal sign-off's on the same
+layout. The
+runs, figures and causes are in Noatak-CFE Margin and Clock Tree, Release
+1.3, and the stage's slack beside sign-off's in Noatak-CFE ECO Stage
+against Sign-off, Release 1.3.

@@ -42,6 +42,16 @@ B2-SO     cfe_top     signoff  +52.0       0     +6.8       --        0    10,30
 C1        cfe_top     signoff  +13.0       0     +9.6       --        --   --      eco.rst
 R2-SO     cfe_slice   signoff  +34.5       0     +6.6       --        0    5,712   eco.rst
 R2-SO     cfe_top     signoff  +13.5       0     +9.8       --        0    10,426  eco.rst
+A1-SO     cfe_top     signoff  +40.6       --    --         --        --   --      margin.rst
+S1-SO     cfe_slice   signoff  +42.8       0     +6.6       --        --   --      margin.rst
+A2        cfe_top     grt      -14.2 (grt) --    +8.6       276       --   --      margin.rst
+A2-SO     cfe_top     signoff  +44.2       0     +8.4       --        --   --      margin.rst
+S2-SO     cfe_slice   signoff  +43.9       0     +7.9       --        --   --      margin.rst
+A3        cfe_top     eco      -0.6 (eco)  --    --         167       --   --      margin.rst
+V4-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   release.rst
+V4-SO     cfe_top     signoff  +44.2       0     +8.4       232       0    10,520  release.rst
+V5-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   release.rst
+V5-SO     cfe_top     signoff  +44.2       0     +8.4       232       0    10,520  release.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -89,3 +99,19 @@ sign-off's layout and timing checks in B2-SO. R2 is the release 1.2 build,
 B2's outline with the slice one site narrower, and R2-SO its whole sign-off
 runs, which recorded ``runs/signoff.csv``. C1 clocked the stream output
 registers later and was dropped.
+
+Release 1.3 recovers the setup margin (Noatak-CFE Margin and Clock Tree,
+Release 1.3). A1-SO, S1-SO, A2-SO and S2-SO ran sign-off's slack, clocks,
+electrical and parasitics checks only; their hold is at FF. A1 hung the
+slices on level-2 nets of the top's tree and was built on an earlier
+machine, whose folders are lost. S1 is the slice with the ECO stage's
+threshold-voltage step and hold-buffer removal, and A2 the top on S1 with
+the slices hung on the clock root; A2's global-route figure is the layout
+tool's own reading. S2 picked the slice's port reference on the stages'
+wires, and A3, the top on S2, stopped in the ECO stage at -0.6 ps in the
+stage's sign-off reading; both were dropped, and release 1.3 builds S1 and
+A2. V4-SO is
+``make signoff`` in a fresh clone of commit 8c8066b, which failed only the
+top's record check on the new setup slack, and V5-SO the same at commit
+ce35479 after the figures were recorded, release 1.3; both build S1 and A2
+byte for byte.
