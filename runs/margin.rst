@@ -30,9 +30,9 @@ S1       cfe_slice  ECO: threshold voltage first, hold buffers    +24.7 ps     +
                     taken off setup paths
 A2       cfe_top    slices on the clock root, trunk delay, the    +35.1 ps     +44.2 ps    yes
                     constraints read on the final tree; on S1
-S2a      cfe_slice  port reference picked on the tree's and      +20.7 ps     +41.8 ps    no
-                    global route's wires                                       (stage)
-S2       cfe_slice  S2a, and the repairs aim 2 ps over the       +20.7 ps     +43.9 ps    no
+S2a      cfe_slice  port reference picked on the tree's and       +20.7 ps     +41.8 ps    no
+                    global route's wires (ECO stage's reading)
+S2       cfe_slice  S2a, and the repairs aim 2 ps over the        +20.7 ps     +43.9 ps    no
                     margin
 A3       cfe_top    A2's flow with the 2 ps aim, on S2's views    -38.2 ps     --          no
 =======  =========  ============================================  ===========  ==========  ===========

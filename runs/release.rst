@@ -12,6 +12,7 @@ Release  Commit   Sign-off run          Date
 1.0      b954675  V1-SO, at 7396cf7     2026-12-21
 1.1      952e525  V2-SO, at 952e525     2026-12-21
 1.2      2ec8954  V3-SO, at 2ec8954     2026-12-21
+1.3      ce35479  V5-SO, at ce35479     2026-12-22
 =======  =======  ====================  ==========
 
 1 Rebuilding a release
@@ -598,3 +599,210 @@ in 10.9 minutes beside the release runs.
 
 The Murphi model was not rerun, since the slice RTL is unchanged. Release
 1.1 was not rebuilt from its commit in this release.
+
+5 Release 1.3
+==============================================================================
+
+Release 1.3 recovers the setup margin that release 1.2 gave away, with the
+RTL, the testbenches, both outlines and all pins unchanged; the causes,
+changes and attempts are in Noatak-CFE Margin and Clock Tree, Release 1.3.
+Run V5-SO is ``make signoff`` in a fresh clone of commit ce35479, with
+``build/`` an empty folder and an empty home folder. Both levels gave
+SIGNOFF PASS and every own check passed. Its final DEFs are byte for byte
+those of runs S1 and A2 and of run V4-SO, and its top GDS that of V4-SO.
+The commits after ce35479 change documents, run records and the flat
+timing's path file (commit 501469d), and build the same layouts.
+
+Run V4-SO, the same in a fresh clone of commit 8c8066b, passed the slice
+and every own check, and failed the top only on sign-off's record check:
+its setup slack of +44.2 ps lay outside 2% of the period from the +13.5 ps
+recorded for release 1.2. The figures were written with the sign-off
+command's ``--record`` on V4-SO's layouts (commit ce35479, which changes
+nothing else). The figures below are V5-SO's.
+
+5.1 Verdicts
+------------------------------------------------------------------------------
+
+The verdict lines of V5-SO are listed below. ``make signoff`` took 107
+minutes on 15 cores, with CI beside it for its first 26 minutes and the
+hand-off build and the top's release run beside its last 55.
+
+.. code-block:: text
+
+   === signoff-slice
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 31 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   === signoff-slice: pass (18.4 min)
+   === signoff-top
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 1006 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   === signoff-top: pass (48.1 min)
+   === own-checks
+   PASS  utilization    (2227.8 cells + 2809.0 SRAM) / 9323.2 core = 54.02% at floorplan
+         (at least 54%)
+   PASS  utilization    (3376.7 cells + 5493.7 SRAM) / (58236.0 die - 40953.4 slices
+         - 900 keep-out) = 54.15% at floorplan (at least 54%)
+   PASS  clamps         340 clamp instances (340 switched outputs)
+   PASS  spare ties     551 spares: every input on its cluster's tie cell, clock pins
+         low, outputs open, 0 faults
+   PASS  spare supply   551 of 551 spares on VDD and VSS outside region P23
+   scan-shift-slice: PASS, 4 chains, measured lengths 1074/1074/1074/1074 as reported
+   reset-sim-slice: PASS, no control output unknown in 307 samples from the first reset edge
+   reset-sim-top: PASS, no control output unknown in 308 samples from the first reset edges
+   power-off-sim: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles; none of 14755
+         always-on bits turned unknown
+   power-off-rtl: PASS, 4201 cycles, VDD_P23 off 2 times for 1483 cycles
+   clamp-force-rtl: PASS, 340 clamps of slices 2 and 3 checked at 31 instants
+   scan-shift-top: PASS, 21 chains, measured lengths as reported
+   flat timing: worst setup 42.8 ps (func and func_p23off, SS), worst hold 6.6 ps (FF),
+         clock skew 44.5 ps over the top's registers and over those and the slices' flops
+   === own-checks: pass (40.9 min)
+   3 passed, 0 failed
+
+The flat timing's path files (``build/top/flat/*.paths.rpt``) came out
+empty in V5-SO, since sta's session did not capture the reports; the
+verdicts and figures above come from its summary. Commit 501469d, after
+the release, writes them by the reports' own redirection and fails on an
+empty one.
+
+5.2 Figures
+------------------------------------------------------------------------------
+
+The figures of V5-SO are listed below against those of V3-SO. Slack is the
+worst over the three modes and the SS, TT and FF corners. Utilization is
+given at floorplan from the synthesized netlist, after placement with the
+spares and after routing, as ``make utilization`` gives it; SLVT share and
+leakage as ``make leakage`` gives them.
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 V3-SO       V5-SO       V3-SO       V5-SO
+                                       slice       slice       top         top
+=====================================  ==========  ==========  ==========  ==========
+Setup slack, sign-off                  +34.5 ps    +42.8 ps    +13.5 ps    +44.2 ps
+Setup endpoints under 42 ps at SS      4           0           221         0
+Hold slack, sign-off                   +6.6 ps     +6.6 ps     +9.8 ps     +8.4 ps
+Flat timing, setup and hold            --          --          +13.5,      +42.8,
+                                                               +6.6 ps     +6.6 ps
+Clock skew, sign-off                   27.8 ps     27.8 ps     72.8 ps     44.5 ps
+Clock skew, own script (flat timing)   --          --          --          44.5 ps
+Port registers from the mean, worst    --          21.8 ps     --          16.7 ps
+Utilization at floorplan               54.02%      54.02%      54.15%      54.15%
+Utilization after placement            59.93%      59.93%      59.94%      59.93%
+Utilization after routing              61.26%      61.21%      63.64%      64.21%
+Cells in the final layout              18,329      18,266      32,982      34,038
+Spare cells                            228         228         551         551
+Synthesized cells                      14,712      14,712      20,767      20,767
+SLVT share, final netlist              1.38%       1.39%       8.06%       8.28%
+Leakage at SS, standard cells          52.0 uW     51.2 uW     255.4 uW    282.0 uW
+Workload power                         36.0 mW     36.0 mW     188.5 mW    188.5 mW
+Static IR, VDD                         0.31%       0.31%       1.43%       1.42%
+Static IR, VDD_P23                     --          --          1.44%       1.44%
+Static IR, VSS                         0.31%       0.31%       1.27%       1.27%
+Global-route gcells over capacity      0           0           187         232
+Line, branch coverage                  100, 100%   100, 100%   98.8,       98.8,
+                                                               98.3%       98.3%
+Mutants caught, all and control        29, 18      29, 18      28, 20      27, 20
+                                       of 30, 20   of 30, 20   of 30, 20   of 30, 20
+Faults caught                          1 of 1      1 of 1      4 of 4      4 of 4
+=====================================  ==========  ==========  ==========  ==========
+
+The die, outlines, strip, band, channels and pins are those of release 1.2.
+The slice's global route wrote no congestion report, and the top's gcells
+over capacity are over by 1 to 5 tracks, none left as overflow by the
+router. The pictures ``cfe_top_routed.png`` and ``cfe_slice_routed.png``
+are of the V5-SO layouts. The top's ECO stage added 436 hold buffers, 436
+of the 1,056 cells that the top's final layout has over release 1.2's.
+
+5.3 The ECO stage against sign-off
+------------------------------------------------------------------------------
+
+``make correlation`` on V4-SO's whole sign-off runs, whose layouts V5-SO
+repeats, gives a largest difference of 0.0 ps at both levels over each
+level's 20 worst setup and 10 worst hold endpoints (Noatak-CFE ECO Stage
+against Sign-off, Release 1.3).
+
+5.4 Release runs
+------------------------------------------------------------------------------
+
+``signoff run --release`` of each level then ran in the same clone at
+ce35479, on the layouts of V5-SO, each with an ``--out`` folder of its own
+and one at a time, the top's in 46 minutes beside the hand-off build and
+the slice's in 9 minutes after it. Both
+gave SIGNOFF PASS with the release bars, nothing open and no check left
+out, and each report says release true. The two pending rows are the
+project's own and are not sign-off items.
+
+.. code-block:: text
+
+   signoff run signoff/cfe_slice.toml --release
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 35 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff run signoff/cfe_top.toml --release
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 1174 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+5.5 Hand-off
+------------------------------------------------------------------------------
+
+``make handoff`` ran in a fresh clone of commit ce35479 with ``build/``
+empty and an empty home folder, with the sign-off reports of V5-SO named by
+``HANDOFF_SIGNOFF_cfe_slice`` and ``HANDOFF_SIGNOFF_cfe_top``. It built both
+levels from RTL and wrote every view and report in 46 minutes, beside the
+end of V5-SO and the top's release run, and exited 0. Its final DEFs and its
+top GDS are byte for byte those of V5-SO. The chip takes the views again
+that the Noatak-CFE Integration Notes, Section 11, list. All 18 standalone
+SDC files read back against V5-SO and passed; the top's ``func`` at SS, as
+written:
+
+.. code-block:: text
+
+   item                                   sign-off  standalone  difference
+   setup_slack_func_SS_ns                   44.219      44.219      -0.000
+   hold_slack_func_SS_ns                    24.394      24.394      -0.000
+   output_setup/func/SS                     95.098      95.098      -0.000
+   output_hold/func/SS                     123.660     123.660       0.000
+   unconstrained endpoints                      22          22
+   sdc_check: PASS
+
+The hand-off's static drop, at peak and at 1.25 times peak, beside
+sign-off's at peak:
+
+.. code-block:: text
+
+   rail      sign-off  hand-off, peak  hand-off, 1.25 x peak
+   VDD         1.42%        1.40%            1.75%
+   VDD_P23     1.44%        1.16%            1.44%
+   VSS         1.27%        1.04%            1.29%
+
+The hand-off's GDS check found the four slice copies equal to the slice's
+stream and no repeated shape. ``make handoff-selftest`` was not run in this
+release; its checks are unchanged since release 1.2.
+
+5.6 CI
+------------------------------------------------------------------------------
+
+``.ci/run`` with an empty home folder and only ``PATH`` in the environment
+passed in a clean clone of commit ce35479: 11 steps passed and none failed,
+and it exited 0, in 25.7 minutes beside the first half of V5-SO. It had
+passed in the same way at commit 8c8066b beside V4-SO. In both, the top's
+mutation run caught 27 of 30 mutants (20 of 20 control mutants), over its
+bar of 85%: the proof of the mutant at ``cfe_p23_ctrl.sv`` line 95 was not
+decided within the sign-off command's limit under that load (Noatak-CFE
+Margin and Clock Tree, Release 1.3, Section 6).
+
+5.7 Not run
+------------------------------------------------------------------------------
+
+The Murphi model was not rerun, since the RTL is unchanged. Release 1.2 was
+not rebuilt from its commit in this release.

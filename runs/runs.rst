@@ -44,7 +44,7 @@ R2-SO     cfe_slice   signoff  +34.5       0     +6.6       --        0    5,712
 R2-SO     cfe_top     signoff  +13.5       0     +9.8       --        0    10,426  eco.rst
 A1-SO     cfe_top     signoff  +40.6       --    --         --        --   --      margin.rst
 S1-SO     cfe_slice   signoff  +42.8       0     +6.6       --        --   --      margin.rst
-A2        cfe_top     grt      -14.2 (grt) --    +8.6       276       --   --      margin.rst
+A2        cfe_top     grt      -14.2(grt)  --    +8.6       276       --   --      margin.rst
 A2-SO     cfe_top     signoff  +44.2       0     +8.4       --        --   --      margin.rst
 S2-SO     cfe_slice   signoff  +43.9       0     +7.9       --        --   --      margin.rst
 A3        cfe_top     eco      -0.6 (eco)  --    --         167       --   --      margin.rst
