@@ -37,7 +37,7 @@ S2       cfe_slice  S2a, and the repairs aim 2 ps over the        +20.7 ps     +
 A3       cfe_top    A2's flow with the 2 ps aim, on S2's views    -38.2 ps     --          no
 =======  =========  ============================================  ===========  ==========  ===========
 
-A1 was built on the machine of the previous session, whose build folders
+A1 was built on an earlier build machine, whose build folders
 were lost with it, so it has no picture here. Its sign-off subset read
 +40.6 ps at ``u_reg_fabric.slice_rdata_q[127]``, behind four hold buffers
 (about 150 ps at SS) that the tree and global-route stages had put there
@@ -310,7 +310,7 @@ the loads are counted (commit a6895af).
 The top's mutant at ``cfe_p23_ctrl.sv`` line 95 is decided by an
 equivalence proof that the sign-off command caps at about 26 s of CPU, with
 20 s for its first step, whatever ``patience`` or thread count it is given.
-On the previous machine it was decided in about 6 s in five runs under an
+On an earlier build machine it was decided in about 6 s in five runs under an
 8-thread load, and once, with a model build of 13.4 s, it was not. On this
 release's machine it was decided in none of four runs: CI of commits
 8c8066b and ce35479 and the clean runs V4-SO and V5-SO, so each counted 27
