@@ -175,7 +175,7 @@ top-check: $(TOP)/3_4_spares.odb
 	  --floorplan $(TOP)/2_1_floorplan.def --placed $(TOP)/3_4_spares.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 	python3 scripts/power_sources.py --check --bumps $(TOP)/bumps.csv --def $(TOP)/3_4_spares.def \
-	  --config signoff/cfe_top.toml
+	  --config signoff/cfe_top_common.toml
 
 # The same rules on the routed top, where repair could still have merged or
 # buffered a clamp
@@ -187,7 +187,7 @@ top-check-final: $(TOP)/6_final.odb
 # Sign-off feed points under the bump pads, written into the configuration
 top-power-sources: $(TOP)/6_final.odb
 	python3 scripts/power_sources.py --bumps $(TOP)/bumps.csv --def $(TOP)/final.def \
-	  --config signoff/cfe_top.toml
+	  --config signoff/cfe_top_common.toml
 
 top-early: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth.v --out build/signoff_early_top
@@ -205,7 +205,10 @@ top-run:
 # ============================================================================
 # The top and every slice copy from their final netlists and parasitics, in
 # each mode at the slow and the fast corner, one session each.
-FLAT_DIR     := $(TOP)/flat
+# FLAT_LAYOUT names the top's build: the released top, or the ECO's
+FLAT_LAYOUT    ?= $(TOP)
+FLAT_LAYOUT_DB ?= $(TOP)/6_final.odb
+FLAT_DIR     := $(FLAT_LAYOUT)/flat
 FLAT_MODES   := func func_p23off shift
 FLAT_CORNERS := slow fast
 FLAT_SDC_func        := constraints/cfe_top.sdc
@@ -221,9 +224,9 @@ FLAT_LIBS_fast := $(FAST_LIBS) $(call macro_libs,$(TOP_RAMS))
 FLAT_SPEF_TOP   := $(FLAT_DIR)/$(TOP_DESIGN).spef
 FLAT_SPEF_SLICE := $(FLAT_DIR)/cfe_slice.spef
 
-$(FLAT_SPEF_TOP): $(TOP)/6_final.odb flow/common/parasitics.tcl
+$(FLAT_SPEF_TOP): $(FLAT_LAYOUT_DB) flow/common/parasitics.tcl
 	@mkdir -p $(FLAT_DIR)
-	$(TOP_ENV) HANDOFF_SPEF=$@ $(STA) flow/common/parasitics.tcl > $(FLAT_DIR)/spef_top.log 2>&1 \
+	$(TOP_ENV) BUILD_DIR=$(FLAT_LAYOUT) HANDOFF_SPEF=$@ $(STA) flow/common/parasitics.tcl > $(FLAT_DIR)/spef_top.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/spef_top.log; exit 1; }
 
 $(FLAT_SPEF_SLICE): build/slice/6_final.odb flow/common/parasitics.tcl
@@ -232,7 +235,7 @@ $(FLAT_SPEF_SLICE): build/slice/6_final.odb flow/common/parasitics.tcl
 	  || { tail -20 $(FLAT_DIR)/spef_slice.log; exit 1; }
 
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP_DESIGN) \
-  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='build/slice/final.v $(TOP)/final.v' \
+  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='build/slice/final.v $(FLAT_LAYOUT)/final.v' \
   FLAT_TOP_SPEF=$(FLAT_SPEF_TOP) FLAT_BLOCK_SPEF=$(FLAT_SPEF_SLICE) \
   FLAT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' FLAT_SDC='$(FLAT_SDC_$(1))'
 
@@ -243,7 +246,7 @@ FLAT_RUNS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(m
 flat_corner  = $(lastword $(subst _, ,$(1)))
 flat_mode    = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
 
-top-flat-timing: $(TOP)/6_final.odb $(FLAT_SPEF_TOP) $(FLAT_SPEF_SLICE)
+top-flat-timing: $(FLAT_LAYOUT_DB) $(FLAT_SPEF_TOP) $(FLAT_SPEF_SLICE)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(addprefix $(FLAT_DIR)/,$(addsuffix .rpt,$(FLAT_RUNS)))
 	@$(MAKE) --no-print-directory -j$(FLAT_JOBS) $(addprefix flat-session-,$(FLAT_RUNS))

@@ -466,7 +466,33 @@ def centre(component, sizes):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def check_spares(design, sizes, pins, settings, report):
+def read_spare_record(path):
+    """Spares that a metal-only ECO used, with the net of each pin."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise MissingInput(f"spare record {path}: {error.strerror}")
+    header = lines[0].split("\t") if lines else []
+    if "spare" not in header or "cell" not in header or "pins" not in header:
+        raise MissingInput(f"spare record {path}: no header with spare, cell and pins")
+    used = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = dict(zip(header, line.split("\t")))
+        if len(line.split("\t")) != len(header):
+            raise MissingInput(f"spare record {path} line {number}: {len(line.split(chr(9)))} fields, {len(header)} expected")
+        connections = {}
+        for item in fields["pins"].split():
+            pin, _, net = item.partition("=")
+            if not net:
+                raise MissingInput(f"spare record {path} line {number}: {item} is no pin=net")
+            connections[pin] = net.replace("\\", "")
+        used[fields["spare"]] = (fields["cell"], connections)
+    if not used:
+        raise MissingInput(f"spare record {path}: no spare listed")
+    return used
+
+
+def check_spares(design, sizes, pins, settings, report, record=None):
     needed = ["spare_prefix", "spare_distance", "spare_mix", "spare_tie_low", "spare_tie_high", "spare_regions"]
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -487,8 +513,9 @@ def check_spares(design, sizes, pins, settings, report):
     if not spares:
         return
     by_name = {c[0]: c for c in spares}
+    used = read_spare_record(record) if record else {}
     name_form = re.compile(rf"{re.escape(prefix)}([a-z]+)_(\d+)_([a-z]+?)(\d*)")
-    counts, places, strays = {}, {}, []
+    counts, places, free_places, strays = {}, {}, {}, []
     for component in spares:
         match = name_form.fullmatch(component[0])
         if not match or match.group(1) not in regions or masters.get(match.group(3)) != component[1]:
@@ -497,6 +524,8 @@ def check_spares(design, sizes, pins, settings, report):
         region, kind = match.group(1), match.group(3)
         counts[(region, kind)] = counts.get((region, kind), 0) + 1
         places.setdefault(kind, []).append(centre(component, sizes))
+        if component[0] not in used:
+            free_places.setdefault(kind, []).append(centre(component, sizes))
     report.line(not strays, "spare names", f"{len(spares) - len(strays)} of {len(spares)} named by region and type "
                 "with the master of their type" + (f", first {strays[0]}" if strays else ""))
 
@@ -506,7 +535,8 @@ def check_spares(design, sizes, pins, settings, report):
         row = [counts.get((region, kind), 0) for region in regions]
         report.info("spare counts", f"{kind:<8}" + "".join(f"{n:>10}" for n in row) + f"{sum(row):>10}")
 
-    # Every cell of a region has each type within the distance
+    # Every cell of a region has each type within the distance, as placed.
+    # Spares that an ECO used are left out of a second, informative figure.
     for region in regions:
         patterns = settings.get(f"spare_{region}", "").split()
         members = region_members(design, sizes, patterns, prefix)
@@ -525,6 +555,18 @@ def check_spares(design, sizes, pins, settings, report):
         report.line(worst <= distance, "spare reach", f"{region}: {len(members)} cells, {own} spares of its own, "
                     f"worst distance to a type {worst:.1f} um (at most {distance:.1f})"
                     + (f", {where}" if worst > distance else ""))
+        if used:
+            free_worst, free_where = 0.0, ""
+            for kind in masters:
+                if kind in ("tielo", "tiehi"):
+                    continue
+                for member in members:
+                    x, y = centre(member, sizes)
+                    near = min((abs(x - sx) + abs(y - sy) for sx, sy in free_places.get(kind, [])), default=float("inf"))
+                    if near > free_worst:
+                        free_worst, free_where = near, f"{kind} from {member[0]}"
+            report.info("spare reach", f"{region}: worst distance to a free spare of a type after the ECO "
+                        f"{free_worst:.1f} um, {free_where}")
 
     # Inputs on the cluster's tie cells, outputs open
     net_of, driver = {}, {}
@@ -533,9 +575,29 @@ def check_spares(design, sizes, pins, settings, report):
             net_of[(inst, pin)] = net
             if inst in by_name and pins[by_name[inst][1]].get(pin) == "OUTPUT":
                 driver[net] = inst
+    # Spares that the ECO record lists are wired as recorded
+    bad = []
+    for name, (cell, connections) in used.items():
+        if name not in by_name:
+            bad.append(f"{name} of the record is no spare of this layout")
+            continue
+        if by_name[name][1] != cell:
+            bad.append(f"{name} is {by_name[name][1]}, recorded as {cell}")
+        for pin in pins[by_name[name][1]]:
+            found = net_of.get((name, pin), "")
+            found = found.replace("\\", "") if found else "no net"
+            if connections.get(pin, "no net") != found:
+                bad.append(f"{name} {pin} is on {found}, recorded on {connections.get(pin, 'no net')}")
+    if record:
+        report.line(not bad, "spares used", f"{len(used)} spares of the ECO record wired as recorded, {len(bad)} faults")
+        for text in bad[:EXAMPLES]:
+            report.info("spares used", text)
+
     bad = []
     for component in spares:
         name, master = component[0], component[1]
+        if name in used:
+            continue
         tie = master in (masters["tielo"], masters["tiehi"])
         for pin, direction in pins[master].items():
             net = net_of.get((name, pin))
@@ -551,7 +613,7 @@ def check_spares(design, sizes, pins, settings, report):
                 bad.append(f"{name} {pin} is on {net or 'no net'}, not on a {wanted} of the spares")
             elif source.rsplit("_", 1)[0] != name.rsplit("_", 1)[0]:
                 bad.append(f"{name} {pin} is tied from another cluster ({source})")
-    report.line(not bad, "spare ties", f"{len(spares)} spares: every input on its cluster's tie cell, clock pins low, "
+    report.line(not bad, "spare ties", f"{len(spares) - len(used)} spares: every input on its cluster's tie cell, clock pins low, "
                 f"outputs open, {len(bad)} faults")
     for text in bad[:EXAMPLES]:
         report.info("spare ties", text)
@@ -609,6 +671,7 @@ def main():
     parser.add_argument("--routed", help="routed DEF, for its utilization")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spare-record", help="spares used by a metal-only ECO, with their pins")
     args = parser.parse_args()
 
     report = Report()
@@ -641,7 +704,7 @@ def main():
         slvt, count = check(design, sizes, settings, report, figures)
         if args.level == "top":
             check_clamps(design, sizes, outputs, settings, report)
-        check_spares(design, sizes, pins, settings, report)
+        check_spares(design, sizes, pins, settings, report, args.spare_record)
         share = slvt / count if count else 0.0
         report.line(share <= SLVT_LIMIT, "slvt", f"{int(slvt)} of {int(count)} cells, {100 * share:.1f}% (at most {100 * SLVT_LIMIT:.0f}%)")
     except (MissingInput, utilization.MissingInput) as error:

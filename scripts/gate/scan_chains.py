@@ -53,6 +53,9 @@ def bus_bits(connection):
     return [connection]
 
 
+GATES = ("AND2", "AO21", "AO22", "NAND2", "AOI22", "OAI22")
+
+
 class Wiring:
     def __init__(self, netlist, module):
         kit = kit_modules()
@@ -90,6 +93,11 @@ class Wiring:
             elif cell.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = pins["A"]
+            elif self.gated_input(cell, pins)[0] and not self.gated_input(cell, pins)[1] and cell.startswith("AO2"):
+                net = self.gated_input(cell, pins)[0]
+            elif cell.startswith(("NAND", "AOI", "OAI")) and self.gated_input(cell, pins)[0]:
+                inversions += 1
+                net = self.gated_input(cell, pins)[0]
             elif cell.startswith("AND") and pin == "Y":
                 for input_pin in sorted(pins):
                     if input_pin == "Y":
@@ -102,6 +110,25 @@ class Wiring:
                 return None
             depth += 1
         return net, inversions
+
+    def tied(self, net):
+        driver = self.drivers.get(net)
+        return driver is not None and self.cells[driver[0]][0].startswith("TIE")
+
+    def gated_input(self, cell, pins):
+        """Chain input of a scan output gate, and whether the gate inverts.
+
+        The gate ANDs the chain with scan_en: AND2, AO21 or AO22 with the OR
+        inputs tied low, or NAND2 or AOI22 before an inverter. The input that
+        does not come from the scan_en port through buffers is the chain's.
+        """
+        if not cell.startswith(GATES):
+            return None, 0
+        inputs = [pins[pin] for pin in sorted(pins) if pin != "Y" and not self.tied(pins[pin])]
+        chain = [net for net in inputs if self.back(net, lambda net: net == "scan_en") is None]
+        if len(inputs) != 2 or len(chain) != 1:
+            return None, 0
+        return chain[0], 1 if cell.startswith(("NAND", "AOI", "OAI")) else 0
 
     def chain(self, out_net, in_net):
         """Flops from in_net to out_net, each with the polarity it holds."""
@@ -124,6 +151,10 @@ class Wiring:
                 flops.append(name)
                 parity.append(inversions)
                 net = pins["SI"]
+            elif self.gated_input(cell, pins)[0]:
+                chain_net, inverts = self.gated_input(cell, pins)
+                inversions += inverts
+                net = chain_net
             else:
                 return {"problem": f"net {net} is driven by {cell} {name}"}
             if len(flops) > 100000:
