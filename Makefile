@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/top_eco.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include flow/handoff_reports.mk
@@ -16,7 +17,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-check signoff-slice signoff-top own-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: ci slice-check signoff-slice signoff-top signoff-top-eco own-checks top-eco-checks gate-sims-eco scan-out-checks flat-timing-eco handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -76,11 +77,32 @@ signoff-top: slice-views
 	$(MAKE) --no-print-directory top-gds
 	$(SIGNOFF) run signoff/cfe_top.toml
 
-own-checks: floorplan-check
-	$(MAKE) --no-print-directory top-check-final gate-sims top-flat-timing
+# Release 1.4 is the released top of 1.3 with the scan ECO, so the gate
+# sims and the flat timing read the ECO's netlist, and the new scan output
+# bench must fail on the released top and pass on the ECO's.
+signoff-top-eco: slice-views
+	$(MAKE) --no-print-directory top-gds top-eco-gds
+	$(SIGNOFF) run signoff/cfe_top_eco.toml
+
+OWN_CHECKS := floorplan-check top-eco-checks gate-sims-eco scan-out-checks flat-timing-eco
+
+top-eco-checks:
+	$(MAKE) --no-print-directory top-check-final top-eco-base top-eco-check top-eco-check-selftest
+
+gate-sims-eco:
+	$(MAKE) --no-print-directory gate-sims GATE_TOP_NETLIST=$(TOP_ECO)/final.v GATE=build/gate_eco
+
+scan-out-checks:
+	$(MAKE) --no-print-directory scan-out-sim scan-out-sim-base
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory top-flat-timing FLAT_LAYOUT=$(TOP_ECO) FLAT_LAYOUT_DB=$(TOP_ECO)/7_2_final.odb
+
+own-checks:
+	$(PYTHON) scripts/run_steps.py $(OWN_CHECKS)
 
 signoff:
-	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top own-checks
+	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top-eco $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views and reports

@@ -162,9 +162,9 @@ handoff-power: $(REPORT_DIR)/power.rpt
 # the specified SRAM power, on the final top's grid.
 REPORT_IR                = $(REPORT_WORK)/ir
 
-$(REPORT_IR)/sources_VSS.vsrc: signoff/cfe_top.toml $(TOP)/bumps.csv $(TOP_SETTINGS) scripts/handoff/report_ir.py
+$(REPORT_IR)/sources_VSS.vsrc: signoff/cfe_top_common.toml $(TOP)/bumps.csv $(TOP_SETTINGS) scripts/handoff/report_ir.py
 	@$(PYTHON) scripts/handoff/report_ir.py sources --settings $(TOP_SETTINGS) --bumps $(TOP)/bumps.csv \
-	  --config signoff/cfe_top.toml --out $(REPORT_IR)
+	  --config signoff/cfe_top_common.toml --out $(REPORT_IR)
 
 $(REPORT_IR)/ir_blocks.csv: $(REPORT_DIR)/power.rpt $(REPORT_IR)/sources_VSS.vsrc flow/handoff/reports_ir.tcl
 	$(if $(STA),,$(error handoff reports: STA, the sign-off timer's command, is not set))
@@ -174,7 +174,7 @@ $(REPORT_IR)/ir_blocks.csv: $(REPORT_DIR)/power.rpt $(REPORT_IR)/sources_VSS.vsr
 	@$(TOP_ENV) REPORT_OUT=$(REPORT_IR) REPORT_SOURCES=$(REPORT_IR) \
 	  REPORT_VCD=$(REPORT_ACTIVITY)/activity.vcd REPORT_SCOPE=cfe_top_tb/dut \
 	  REPORT_LIBS='$(REPORT_TOP_LIBS_TYPICAL)' REPORT_DEF=$(TOP)/final.def REPORT_SPEF=$(TOP)/final.spef \
-	  REPORT_SDC=$(TOP_SDC) REPORT_LOADS=$(REPORT_POWER)/loads.tcl \
+	  REPORT_SDC=$(TOP_SDC) REPORT_LOADS=$(REPORT_POWER)/loads.tcl REPORT_POWER=$(REPORT_POWER) \
 	  $(STA) flow/handoff/reports_ir.tcl > $(REPORT_IR)/ir.log 2>&1 \
 	  || { tail -20 $(REPORT_IR)/ir.log; exit 1; }
 	@test -s $@ || { tail -20 $(REPORT_IR)/ir.log; echo "ir: FAIL, no result"; exit 1; }

@@ -7,9 +7,9 @@
 
 TOP_ECO      := build/top_eco
 TOP_ECO_BASE := eco/release_1_3_top.sha256
-TOP_ECO_ENV   = $(TOP_ENV) BUILD_DIR=$(TOP_ECO) SCAN_ECO_BASE=$(TOP)/6_final.odb
+TOP_ECO_ENV   = $(TOP_ENV) BUILD_DIR=$(TOP_ECO) SDC=$(TOP_ECO)/constraints/cfe_top.sdc SCAN_ECO_BASE=$(TOP)/6_final.odb
 
-.PHONY: top-eco top-eco-gds top-eco-base
+.PHONY: top-eco top-eco-gds top-eco-base top-eco-sdc
 
 # ============================================================================
 # Base
@@ -21,15 +21,43 @@ top-eco-base: $(TOP)/6_final.odb
 	@echo "top-eco-base: PASS, $(TOP)/final.def is the released top ($$(cut -c1-16 $(TOP_ECO_BASE)))"
 
 # ============================================================================
+# Constraints
+# ============================================================================
+# scan_en is held at 0 in the functional modes, so every gated scan output
+# is constant 0 there and the released bound on the scan outputs matches no
+# path. The functional constraints of the gated top are the released ones
+# without that bound and its hold exception. Shift keeps its own file.
+TOP_ECO_SDC        := $(TOP_ECO)/constraints/cfe_top.sdc
+TOP_ECO_SDC_P23OFF := $(TOP_ECO)/constraints/cfe_top_p23off.sdc
+TOP_ECO_BOUND      := -to $$scan_outputs
+
+$(TOP_ECO_SDC): constraints/cfe_top.sdc flow/top_eco.mk
+	@mkdir -p $(@D)
+	@test $$(grep -c -- '$(TOP_ECO_BOUND)$$' $<) -eq 2 \
+	  || { echo "top-eco: $< does not hold the two scan output exceptions"; exit 1; }
+	@grep -v -- '$(TOP_ECO_BOUND)$$' $< > $@.tmp
+	@printf '%s\n' '' '# Gated scan outputs: scan_out is constant 0 while scan_en is 0, so the' \
+	  '# bound and hold exception of the released top on scan_out are left out.' >> $@.tmp
+	@mv $@.tmp $@
+	@echo "top-eco: $@ is $< without its two exceptions to scan_out"
+
+$(TOP_ECO_SDC_P23OFF): constraints/cfe_top_p23off.sdc $(TOP_ECO_SDC)
+	@test $$(grep -c '^source constraints/cfe_top.sdc$$' $<) -eq 1 \
+	  || { echo "top-eco: $< does not source constraints/cfe_top.sdc"; exit 1; }
+	@sed 's|^source constraints/cfe_top.sdc$$|source $(TOP_ECO_SDC)|' $< > $@
+
+top-eco-sdc: $(TOP_ECO_SDC) $(TOP_ECO_SDC_P23OFF)
+
+# ============================================================================
 # Stages
 # ============================================================================
-$(TOP_ECO)/hash/scan_eco.sha: FORCE $(TOP)/6_final.odb $(TOP_ECO_BASE) flow/top/scan_eco.tcl $(COMMON_TCL)
+$(TOP_ECO)/hash/scan_eco.sha: FORCE $(TOP)/6_final.odb $(TOP_ECO_BASE) $(TOP_ECO)/constraints/cfe_top.sdc flow/top/scan_eco.tcl $(COMMON_TCL)
 	$(content_hash)
 $(TOP_ECO)/7_1_scan_eco.odb: $(TOP_ECO)/hash/scan_eco.sha
 	@$(MAKE) --no-print-directory top-eco-base
 	$(call run_layout,$(TOP_ECO_ENV),$(TOP_ECO),flow/top/scan_eco.tcl,scan_eco)
 
-$(TOP_ECO)/hash/scan_eco_final.sha: FORCE $(TOP_ECO)/7_1_scan_eco.odb flow/top/scan_eco_final.tcl flow/common/parasitics.tcl $(COMMON_TCL)
+$(TOP_ECO)/hash/scan_eco_final.sha: FORCE $(TOP_ECO)/7_1_scan_eco.odb $(TOP_ECO_SDC_P23OFF) flow/top/scan_eco_final.tcl flow/common/parasitics.tcl $(COMMON_TCL)
 	$(content_hash)
 $(TOP_ECO)/7_2_final.odb: $(TOP_ECO)/hash/scan_eco_final.sha
 	$(call run_layout,$(TOP_ECO_ENV),$(TOP_ECO),flow/top/scan_eco_final.tcl,scan_eco_final)
@@ -68,3 +96,4 @@ top-eco-check-selftest: $(TOP_ECO)/7_2_final.odb
 	  test $$? -eq 1 || { echo "top-eco-check-selftest: a record with one spare left out passed"; exit 1; }
 	@grep -m3 "spare ties" $(TOP_ECO)/reports/record_one_left_out.txt
 	@echo "top-eco-check-selftest: PASS, the record without $$(sed -n 2p $(TOP_ECO_RECORD) | cut -f2) fails"
+

@@ -8,6 +8,19 @@ synth = "build/top/synth.v"
 def   = "build/top/final.def"
 gds   = "build/top/final.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfe_top.sdc"]
+
+[[mode]]
+name = "func_p23off"
+sdc  = ["constraints/cfe_top_p23off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfe_top_shift.sdc"]
+
 # Faults
 # Crossings are searched in the netlist of files.def, so the patched RTL is
 # synthesized and floorplanned and that database stands in for the layout.

@@ -3,19 +3,6 @@
 # ============================================================================
 design = "designs/cfe_top.json"
 
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/cfe_top.sdc"]
-
-[[mode]]
-name = "func_p23off"
-sdc  = ["constraints/cfe_top_p23off.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cfe_top_shift.sdc"]
-
 # Macros
 [[macro]]
 name  = "fakeram7_2048x39"

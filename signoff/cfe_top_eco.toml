@@ -16,6 +16,21 @@ start  = "build/top/final.def"
 keep   = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "metal-only ECO on release 1.3: each scan_out bit ANDed with scan_en on spare cells"
 
+# Modes
+# The functional modes read the released constraints without the bound on
+# the scan outputs, which are constant 0 there (flow/top_eco.mk).
+[[mode]]
+name = "func"
+sdc  = ["build/top_eco/constraints/cfe_top.sdc"]
+
+[[mode]]
+name = "func_p23off"
+sdc  = ["build/top_eco/constraints/cfe_top_p23off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfe_top_shift.sdc"]
+
 [[goal]]
 figure = "cells_added"
 max    = 0

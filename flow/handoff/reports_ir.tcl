@@ -35,30 +35,73 @@ read_vcd -scope $::env(REPORT_SCOPE) $::env(REPORT_VCD)
 # ----------------------------------------------------------------------------
 # Loads
 # ----------------------------------------------------------------------------
-# The top's own cells draw their power at the dump's activity. SRAMs draw
-# their specified power on top of their Liberty power, which the solver
-# adds to a given load, as sign-off counts them. Each slice copy draws its
-# cells' power from its own part of the dump plus its SRAMs', as the loads
-# file gives them in mW.
+# The top's own cells draw their power at the dump's activity. A load given
+# to the solver replaces the instance's Liberty power instead of adding to
+# it, so each SRAM is given its Liberty power from this session plus its
+# specified power, as sign-off counts them. Each slice copy draws its cells'
+# power and its SRAMs' specified power from the loads file, plus its SRAMs'
+# Liberty power from its own power report. The loads file gives mW.
+package require json
 source $::env(REPORT_LOADS)
 set block [ord::get_db_block]
-set placed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
+set scene [sta::cmd_scene]
+set given_mw [dict create]
+foreach inst [sta::network_leaf_instances] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set name [$db_inst getName]
+  set master [[$db_inst getMaster] getName]
   if {[dict exists $instance_mw $name]} {
-    set power [dict get $instance_mw $name]
+    set file [open $::env(REPORT_POWER)/slice_$name.json]
+    set slice [json::json2dict [read $file]]
+    close $file
+    set power [expr {[dict get $instance_mw $name] + 1000.0 * [dict get $slice Macro total]}]
   } elseif {[dict exists $master_mw $master]} {
-    set power [dict get $master_mw $master]
+    set liberty_w [lindex [sta::instance_power $inst $scene] 3]
+    set power [expr {1000.0 * $liberty_w + [dict get $master_mw $master]}]
   } else {
     continue
   }
   set_pdnsim_inst_power -inst $name -power [expr {$power / 1000.0}]
-  lappend placed $name $power
+  dict set given_mw $name $power
 }
-if {[llength $placed] / 2 != [dict size $instance_mw] + $master_count} {
-  puts "ir: FAIL, loads for [dict keys $instance_mw] and $master_count macros, set on [dict keys $placed]"
+if {[dict size $given_mw] != [dict size $instance_mw] + $master_count} {
+  puts "ir: FAIL, loads for [dict keys $instance_mw] and $master_count macros, set on [dict keys $given_mw]"
   exit 1
+}
+
+# Load of each rail
+# Every instance that draws power is put on the rails of its supply pins,
+# for the check of the solver's total and of the instances it attaches. It
+# must have a power and a ground pin on a rail, or it draws on one side only.
+set rails {VDD VDD_P23 VSS}
+set rail_load [dict create]
+foreach net $rails {
+  dict set rail_load $net [dict create]
+}
+set no_rail [dict create]
+foreach inst [sta::network_leaf_instances] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set name [$db_inst getName]
+  if {[dict exists $given_mw $name]} {
+    set power [dict get $given_mw $name]
+  } else {
+    set power [expr {1000.0 * [lindex [sta::instance_power $inst $scene] 3]}]
+  }
+  if {$power <= 0.0} {
+    continue
+  }
+  set supplied {}
+  foreach iterm [$db_inst getITerms] {
+    set type [$iterm getSigType]
+    set net [$iterm getNet]
+    if {$type in {POWER GROUND} && $net ne "NULL" && [dict exists $rail_load [$net getName]]} {
+      dict set rail_load [$net getName] $name $power
+      lappend supplied $type
+    }
+  }
+  if {"POWER" ni $supplied || "GROUND" ni $supplied} {
+    dict set no_rail $name [[$db_inst getMaster] getName]
+  }
 }
 
 # Grid resistance
@@ -87,11 +130,65 @@ dict for {name value} $kohm_per_um {
 # ----------------------------------------------------------------------------
 # Drop per rail
 # ----------------------------------------------------------------------------
-foreach net {VDD VDD_P23 VSS} {
+# Each rail's total in the solver must be its load above, and every loaded
+# instance on the rail must have a pin in the voltage file. An instance that
+# the solver leaves out draws nothing, so either fault fails the report.
+set summary [open $out_dir/ir_loads.csv w]
+puts $summary "rail,instances,load_mw,solver_mw,unmatched,unmatched_masters"
+set faults {}
+foreach net $rails {
   set volts [expr {$net eq "VSS" ? 0.0 : $supply_voltage}]
   set_pdnsim_net_voltage -net $net -voltage $volts
-  analyze_power_grid -net $net -vsrc $::env(REPORT_SOURCES)/sources_$net.vsrc \
-    -voltage_file $out_dir/ir_$net.csv
+  tee -variable solver_log [list analyze_power_grid -net $net -vsrc $::env(REPORT_SOURCES)/sources_$net.vsrc \
+    -voltage_file $out_dir/ir_$net.csv]
+
+  set solver_mw -1.0
+  regexp {Total power\s*:\s*(\S+)} $solver_log -> solver_w
+  if {[info exists solver_w]} {
+    set solver_mw [expr {1000.0 * $solver_w}]
+    unset solver_w
+  }
+  set attached [dict create]
+  set voltages [open $out_dir/ir_$net.csv]
+  gets $voltages
+  while {[gets $voltages line] >= 0} {
+    dict set attached [lindex [split $line ,] 0] 1
+  }
+  close $voltages
+
+  set loads [dict get $rail_load $net]
+  set load_mw 0.0
+  set unmatched [dict create]
+  dict for {name power} $loads {
+    set load_mw [expr {$load_mw + $power}]
+    if {![dict exists $attached $name]} {
+      set master [[$block findInst $name] getMaster]
+      dict incr unmatched [$master getName]
+    }
+  }
+  set missing [tcl::mathop::+ 0 {*}[dict values $unmatched]]
+  puts $summary [format "%s,%d,%.4f,%.4f,%d,%s" $net [dict size $loads] $load_mw $solver_mw $missing \
+    [join [lmap {master count} $unmatched {string cat $master=$count}] " "]]
+  puts [format "ir: %s load %.2f mW on %d instances, solver %.2f mW, unmatched %d %s" \
+    $net $load_mw [dict size $loads] $solver_mw $missing $unmatched]
+
+  # The solver prints its total to three digits
+  if {abs($solver_mw - $load_mw) > 0.01 * $load_mw} {
+    lappend faults "$net solver total $solver_mw mW against a load of $load_mw mW"
+  }
+  if {$missing} {
+    lappend faults "$net leaves out $missing loaded instances ($unmatched)"
+  }
+}
+close $summary
+if {[dict size $no_rail]} {
+  lappend faults "[dict size $no_rail] loaded instances lack a power or ground pin on a rail: [lrange $no_rail 0 19]"
+}
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "ir: FAIL, $fault"
+  }
+  exit 1
 }
 
 # Block outlines and the die, for the maps
@@ -110,4 +207,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $outlines
-puts "ir: loads set on [expr {[llength $placed] / 2}] instances"
+puts "ir: loads set on [dict size $given_mw] instances"

@@ -24,5 +24,5 @@ report_clock_skew -digits 1 > $build_dir/reports/7_2_final.skew.rpt
 # scan_en to scan_out, which sign-off holds constant in every mode. The
 # interface allows 5 ns before the first bit of an unload is strobed.
 report_checks -path_delay max -scenes slow -from [get_ports scan_en] -to [get_ports {scan_out[*]}] \
-  -group_path_count 21 -endpoint_path_count 1 -format end -digits 1 \
+  -unconstrained -group_path_count 21 -endpoint_path_count 1 -format end -digits 1 \
   > $build_dir/reports/scan_enable_delay.rpt
