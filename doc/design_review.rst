@@ -223,3 +223,30 @@ S6   The off sequence could act  serious   DRAIN waits at least    top power
                                                                    cycle before
                                                                    the hold)
 ===  ==========================  ========  ======================  =============
+
+3 Findings after release
+==============================================================================
+
+A reading of release 1.3 against the interface specification found the
+case below. Its fix went into the released top as a metal-only ECO on its
+spare cells (Noatak-CFE Scan Output ECO, Release 1.4).
+
+===  ==========================  ========  ======================  =============
+No.  Failing case                Severity  Fix as built            Covered by
+===  ==========================  ========  ======================  =============
+P1   The slices' scan_out ends   moderate  Each scan_out bit is    scan output
+     on flops without reset, so            its chain's output      simulation
+     scan_out[7:0] is unknown              ANDed with scan_en, so  (scan-out-sim,
+     from reset until each                 it is 0 while scan_en   fails on
+     chain's last flop is                  is low (Section 2.8).   release 1.3's
+     loaded. In func and                   The gates are spare     netlist), scan
+     func_p23off every bit that            cells of the released   shift
+     no clamp holds follows its            top, wired by the scan  simulation
+     chain's last flop: bits 20            ECO stage.              (scan-shift-top)
+     to 16 always and bits 15                                      on the ECO's
+     to 8 while VDD_P23 is on.                                     netlist
+     A chip that simulates from
+     reset sees unknown outputs,
+     and its test-out wiring
+     switches in mission mode.
+===  ==========================  ========  ======================  =============

@@ -97,3 +97,25 @@ top-eco-check-selftest: $(TOP_ECO)/7_2_final.odb
 	@grep -m3 "spare ties" $(TOP_ECO)/reports/record_one_left_out.txt
 	@echo "top-eco-check-selftest: PASS, the record without $$(sed -n 2p $(TOP_ECO_RECORD) | cut -f2) fails"
 
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# The north-west corner that the ECO changed, and the whole top, with the
+# changed nets and used spares highlighted
+TOP_ECO_IMAGE_AREA := 0 135 150 170.64
+
+runs/top_eco_region.png runs/top_eco_whole.png &: $(TOP_ECO)/7_2_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(TOP_ECO)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF) \
+	  --nets $(TOP_ECO)/reports/scan_eco_nets.txt --record $(TOP_ECO_RECORD) --area $(TOP_ECO_IMAGE_AREA) \
+	  --region runs/top_eco_region.png --whole runs/top_eco_whole.png
+
+.PHONY: top-eco-image
+top-eco-image: runs/top_eco_region.png runs/top_eco_whole.png
+
+# Nets whose wiring differs from the released top's, each marked as changed
+# by the ECO or moved by the router
+.PHONY: top-eco-nets
+top-eco-nets: $(TOP_ECO)/7_2_final.odb scripts/rerouted_nets.py
+	python3 scripts/rerouted_nets.py --before $(TOP)/final.def --after $(TOP_ECO)/final.def \
+	  --changed $(TOP_ECO)/reports/scan_eco_nets.txt --out $(TOP_ECO)/reports/rerouted_nets.tsv

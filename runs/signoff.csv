@@ -27,3 +27,18 @@ cfe_top,setup_slack_ns,0.044219
 cfe_top,synth_cells,20767
 cfe_top,timed_endpoints,39571
 cfe_top,wire_length_um,418789
+cfe_top_eco,bench_event_interval_cycles,2
+cfe_top_eco,cell_area_um2,5026.05
+cfe_top_eco,core_area_um2,58236
+cfe_top_eco,die_area_um2,58236
+cfe_top_eco,excepted_endpoints,3762
+cfe_top_eco,exceptions,22
+cfe_top_eco,hold_slack_ns,0.008376
+cfe_top_eco,max_delays_ns,2.84
+cfe_top_eco,period_ns,0.84
+cfe_top_eco,power_mw,188.546
+cfe_top_eco,rerouted,104
+cfe_top_eco,setup_slack_ns,0.044219
+cfe_top_eco,synth_cells,20767
+cfe_top_eco,timed_endpoints,39537
+cfe_top_eco,wire_length_um,422976
