@@ -316,7 +316,8 @@ Port                       Dir   Width  Function
 ``scan_en``                in    1      scan shift enable
 ``scan_in``                in    21     chain 4N+k is slice N's chain k,
                                         16 to 19 top on ``clk``, 20 on ``hclk``
-``scan_out``               out   21
+``scan_out``               out   21     chain outputs while ``scan_en`` is
+                                        high, 0 while it is low (Section 2.8)
 =========================  ====  =====  ========================================
 
 The event ports behave as the slice's (Section 1.2), with the hold of
@@ -511,3 +512,29 @@ one for the slice's reset register, 256 for the initialization walker and
 one for the ready register. A release close to a clock edge can add one
 cycle in silicon. Slices 2 and 3 follow the power sequencer. The first access after
 either reset ends is served normally.
+
+2.8 Scan outputs
+------------------------------------------------------------------------------
+
+Each bit of ``scan_out`` is its chain's output ANDed with ``scan_en``.
+Whenever ``scan_en`` is low, every bit of ``scan_out`` is 0. This holds from
+the end of reset, when both ``rst_n`` and ``hresetn`` are high, under any
+traffic, and in every power state of slices 2 and 3: in RUN, DRAIN, OFF and
+WAKE, with VDD_P23 on or cut, and in the two-port configuration that keeps
+VDD_P23 off from boot. So the test outputs never switch in mission mode.
+
+While ``scan_en`` is high, ``scan_out[N]`` shows the last flop of chain N
+(Section 7 of the Noatak-CFE Integration Notes lists the chains), and no
+chain inverts. After as many shift edges of its clock as the chain has
+flops, the bits that entered at ``scan_in[N]`` leave at ``scan_out[N]`` in
+the same order, the first bit shifted in leaving first. Chains 0 to 19 shift on ``clk`` and chain 20 on
+``hclk``. ``scan_en`` may be high only while VDD_P23 is on.
+
+A test pattern is loaded with ``scan_en`` high, captured by one edge of each
+clock with ``scan_en`` low, and unloaded with ``scan_en`` high again. During
+the capture ``scan_out`` stays 0. The first bit of the unload is the value
+that the capture left in the chain's last flop. It appears at ``scan_out``
+once ``scan_en`` is high, before the first shift edge, and a tester may
+strobe it from 5 ns after ``scan_en`` rises until that edge. ``scan_en``
+must therefore rise at least 5 ns before the first shift edge of the unload,
+and each further bit may be strobed after each shift edge as in the load.
