@@ -1,9 +1,10 @@
 # ============================================================================
 # handoff.mk : views of both levels for chip integration
 # ============================================================================
-# The views are read from the finished layouts of $(SLICE) and $(TOP) and
-# never make them: run slice-views and top-gds first. Logs, reports and
-# intermediate files stay beside the views in $(HANDOFF).
+# The views are read from the finished layouts of $(SLICE) and of the top
+# in $(HANDOFF_TOP_BUILD) and never make them: run slice-views, top-gds and
+# top-eco-gds first. Logs, reports and intermediate files stay beside the
+# views in $(HANDOFF).
 
 HANDOFF          ?= build/handoff
 HANDOFF_SLICE     = $(HANDOFF)/$(SLICE_DESIGN)
@@ -19,15 +20,26 @@ HANDOFF_SIGNOFF_CORNER_slow    := SS
 HANDOFF_SIGNOFF_CORNER_typical := TT
 HANDOFF_SIGNOFF_CORNER_fast    := FF
 HANDOFF_SIGNOFF_cfe_slice      ?= build/signoff/cfe_slice
-HANDOFF_SIGNOFF_cfe_top        ?= build/signoff/cfe_top
+HANDOFF_SIGNOFF_cfe_top        ?= build/signoff/cfe_top_eco
+
+# Top of the hand-off
+# Release 1.4 hands off the scan ECO on the released top. The synthesized
+# netlist, bump plan and chain reports are not changed by the ECO, so they
+# are still read from $(TOP).
+HANDOFF_TOP_BUILD ?= $(TOP_ECO)
+HANDOFF_TOP_DB    ?= $(HANDOFF_TOP_BUILD)/7_2_final.odb
+
+# The released top, whose LEF the hand-off LEF must equal
+HANDOFF_RELEASED_BUILD ?= $(TOP)
+HANDOFF_RELEASED_DB    ?= $(HANDOFF_RELEASED_BUILD)/6_final.odb
 
 # Constraints of each mode and level
 HANDOFF_SDC_cfe_slice_func        := constraints/cfe_slice.sdc
 HANDOFF_SDC_cfe_slice_func_p23off := constraints/cfe_slice.sdc
 HANDOFF_SDC_cfe_slice_shift       := constraints/cfe_slice_shift.sdc
-HANDOFF_SDC_cfe_top_func          := constraints/cfe_top.sdc
-HANDOFF_SDC_cfe_top_func_p23off   := constraints/cfe_top_p23off.sdc
-HANDOFF_SDC_cfe_top_shift         := constraints/cfe_top_shift.sdc
+HANDOFF_SDC_cfe_top_func          ?= $(TOP_ECO_SDC)
+HANDOFF_SDC_cfe_top_func_p23off   ?= $(TOP_ECO_SDC_P23OFF)
+HANDOFF_SDC_cfe_top_shift         ?= constraints/cfe_top_shift.sdc
 
 # Supplies on each level's pins: power, then ground
 HANDOFF_POWER_cfe_slice  := VDD
@@ -41,10 +53,12 @@ HANDOFF_TCL = flow/common/setup.tcl flow/common/rc.tcl $(SLICE_SETTINGS) $(TOP_S
   flow/handoff/session.tcl
 
 HANDOFF_SLICE_VIEWS = $(SLICE)/views
+HANDOFF_TOP_SDCS = $(sort $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_cfe_top_$(mode))))
 HANDOFF_INPUTS = $(SLICE)/6_final.odb $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/synth.v $(SLICE)/final.v \
   $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_$(corner).lib) \
-  $(TOP)/6_final.odb $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v $(TOP)/final.v $(TOP)/bumps.csv
+  $(HANDOFF_TOP_DB) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.v \
+  $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP_SDCS) $(TOP)/synth.v $(TOP)/bumps.csv $(HANDOFF_RELEASED_DB)
 
 # The databases have rules of their own in the level's make file, which a
 # prerequisite would run. Their names, sizes and dates go into a hash
@@ -58,14 +72,21 @@ $(HANDOFF)/hash/inputs.sha: FORCE
 
 HANDOFF_STAMP = $(HANDOFF)/hash/inputs.sha
 
+# The ECO's constraints have rules of their own in top_eco.mk as well, so
+# the stamp stands in for every file of the top's build.
+# $(call handoff_sources,FILES)
+handoff_sources = $(foreach file,$(1),$(if $(filter $(HANDOFF_TOP_BUILD)/%,$(file)),$(HANDOFF_STAMP),$(file)))
+
 # Layout sessions of each level. The top reads the slice views of $(SLICE),
-# which replace the ones that TOP_ENV names.
+# which replace the ones that TOP_ENV names, and the layout and functional
+# constraints of $(HANDOFF_TOP_BUILD), which replace those of $(TOP).
 HANDOFF_ENV_cfe_slice = $(SLICE_ENV) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_ENV_cfe_top   = $(TOP_ENV) HANDOFF_WORK=$(HANDOFF_WORK) \
   MACRO_LEFS='$(call macro_lefs,$(TOP_RAMS)) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef' \
   SLOW_LIBS='$(SLOW_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_slow.lib' \
   TYPICAL_LIBS='$(TYPICAL_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_typical.lib' \
-  FAST_LIBS='$(FAST_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_fast.lib'
+  FAST_LIBS='$(FAST_LIBS) $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_fast.lib' \
+  BUILD_DIR=$(HANDOFF_TOP_BUILD) HANDOFF_DB=$(HANDOFF_TOP_DB) SDC=$(HANDOFF_SDC_cfe_top_func)
 
 # $(call handoff_layout,DESIGN,ENVIRONMENT,SCRIPT,LOG)
 handoff_layout = $(call run_layout,$(HANDOFF_ENV_$(1)) $(2),$(HANDOFF),$(3),$(4))
@@ -91,12 +112,12 @@ endef
 # Each copy names its source in a variable: as a prerequisite, a file that
 # the level's make file builds would run that level's flow.
 $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds:     HANDOFF_FROM = $(SLICE)/final.gds
-$(HANDOFF_TOP)/$(TOP_DESIGN).gds:         HANDOFF_FROM = $(TOP)/final.gds
+$(HANDOFF_TOP)/$(TOP_DESIGN).gds:         HANDOFF_FROM = $(HANDOFF_TOP_BUILD)/final.gds
 $(HANDOFF_SLICE)/$(SLICE_DESIGN).lef:     HANDOFF_FROM = $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef
 $(HANDOFF_SLICE)/$(SLICE_DESIGN)_synth.v: HANDOFF_FROM = $(SLICE)/synth.v
 $(HANDOFF_SLICE)/$(SLICE_DESIGN).v:       HANDOFF_FROM = $(SLICE)/final.v
 $(HANDOFF_TOP)/$(TOP_DESIGN)_synth.v:     HANDOFF_FROM = $(TOP)/synth.v
-$(HANDOFF_TOP)/$(TOP_DESIGN).v:           HANDOFF_FROM = $(TOP)/final.v
+$(HANDOFF_TOP)/$(TOP_DESIGN).v:           HANDOFF_FROM = $(HANDOFF_TOP_BUILD)/final.v
 
 HANDOFF_COPIES = $(HANDOFF_SLICE)/$(SLICE_DESIGN).gds $(HANDOFF_TOP)/$(TOP_DESIGN).gds \
   $(HANDOFF_SLICE)/$(SLICE_DESIGN).lef \
@@ -135,6 +156,36 @@ $(HANDOFF_TOP)/$(TOP_DESIGN).lef: $(HANDOFF_TOP_PHYSICAL) scripts/handoff/top_le
 	  --report $(HANDOFF_REPORTS)/lef.rpt --out $@.tmp
 	mv $@.tmp $@
 
+# ----------------------------------------------------------------------------
+# LEF of the released top
+# ----------------------------------------------------------------------------
+# The ECO only rewires spare cells, so the top's abstract must stay the one
+# that the chip already holds. The released top's LEF is written from
+# $(HANDOFF_RELEASED_DB) by the same steps, and the two must be equal byte
+# for byte.
+HANDOFF_RELEASED = $(HANDOFF_WORK)/released
+HANDOFF_RELEASED_PHYSICAL = $(HANDOFF_RELEASED)/$(TOP_DESIGN).abstract.lef \
+  $(HANDOFF_RELEASED)/$(TOP_DESIGN).straps.csv $(HANDOFF_RELEASED)/$(TOP_DESIGN).outline.csv \
+  $(HANDOFF_RELEASED)/$(TOP_DESIGN).ports.csv $(HANDOFF_RELEASED)/$(TOP_DESIGN)_pg.v
+
+$(HANDOFF_RELEASED_PHYSICAL) &: $(HANDOFF_STAMP) flow/handoff/top_abstract.tcl $(HANDOFF_TCL)
+	$(call handoff_layout,cfe_top,HANDOFF_WORK=$(HANDOFF_RELEASED) BUILD_DIR=$(HANDOFF_RELEASED_BUILD) \
+	  HANDOFF_DB=$(HANDOFF_RELEASED_DB) SDC=$(TOP_SDC),flow/handoff/top_abstract.tcl,top_abstract_released)
+
+$(HANDOFF_RELEASED)/$(TOP_DESIGN).lef: $(HANDOFF_RELEASED_PHYSICAL) scripts/handoff/top_lef.py
+	python3 scripts/handoff/top_lef.py --abstract $(HANDOFF_RELEASED)/$(TOP_DESIGN).abstract.lef \
+	  --straps $(HANDOFF_RELEASED)/$(TOP_DESIGN).straps.csv --outline $(HANDOFF_RELEASED)/$(TOP_DESIGN).outline.csv \
+	  --ports $(HANDOFF_RELEASED)/$(TOP_DESIGN).ports.csv --bumps $(TOP)/bumps.csv \
+	  --report $(HANDOFF_RELEASED)/lef.rpt --out $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF_REPORTS)/lef_released.rpt: $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_RELEASED)/$(TOP_DESIGN).lef \
+                                     scripts/handoff/compare_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff/compare_lef.py --released $(HANDOFF_RELEASED)/$(TOP_DESIGN).lef \
+	  --handoff $(HANDOFF_TOP)/$(TOP_DESIGN).lef --out $@.tmp
+	mv $@.tmp $@
+
 # ============================================================================
 # SPEF
 # ============================================================================
@@ -153,7 +204,7 @@ HANDOFF_SPEF_cfe_top   = $(HANDOFF_TOP)/$(TOP_DESIGN).spef
 # The slice's models come from its own flow. The top's are written here,
 # one corner a session, and both get their supplies on every pin.
 $(HANDOFF_WORK)/$(TOP_DESIGN)_%.lib: $(HANDOFF_SPEF_cfe_top) flow/handoff/timing_model.tcl \
-                                     $(TOP_SDC) $(HANDOFF_TCL)
+                                     $(call handoff_sources,$(HANDOFF_SDC_cfe_top_func)) $(HANDOFF_TCL)
 	$(call handoff_layout,cfe_top,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF_cfe_top), \
 	  flow/handoff/timing_model.tcl,model_$*)
 
@@ -245,7 +296,7 @@ handoff_sdc_check = $(HANDOFF_ENV_$(1)) $(call handoff_sdc_env,$(1),$(2),$(3)) H
 # $(call handoff_sdc_rules,DESIGN,MODE,CORNER)
 define handoff_sdc_rules
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_REPORTS)/$(1)_$(2)_$(3).slacks &: $(HANDOFF_NETLIST_$(1)) \
-    $(HANDOFF_SPEF_$(1)) $(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_SDC_$(1)_func) flow/handoff/sdc_write.tcl \
+    $(HANDOFF_SPEF_$(1)) $(call handoff_sources,$(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_SDC_$(1)_func)) flow/handoff/sdc_write.tcl \
     $$(HANDOFF_KIT_COPIES) $$(HANDOFF_TCL)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_REPORTS)
 	$$(call handoff_timing,$(1),$$(call handoff_sdc_env,$(1),$(2),$(3)),flow/handoff/sdc_write.tcl,sdc_$(1)_$(2)_$(3))
@@ -289,7 +340,7 @@ HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_TOP
   $(HANDOFF_TOP)/$(TOP_DESIGN).upf
 
 HANDOFF_CHECKS = $(HANDOFF_REPORTS)/gds.rpt $(HANDOFF_REPORTS)/read_back.rpt $(HANDOFF_SDC_CHECKS) \
-  $(HANDOFF_REPORTS)/sdc_clocks.rpt
+  $(HANDOFF_REPORTS)/sdc_clocks.rpt $(HANDOFF_REPORTS)/lef_released.rpt
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@cd $(HANDOFF) && find $(SLICE_DESIGN) $(TOP_DESIGN) -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
@@ -301,8 +352,8 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 # Every check must fail here, each on one bad copy of its input: slice
 # constraints without the output delay of ev_ready and with 2 ps more setup
 # uncertainty, a port on two supplies, a bump moved off its straps, a UPF
-# without the supply of scan_out, a top stream with one slice too few and a
-# spare list without a cell.
+# without the supply of scan_out, a top stream with one slice too few, a
+# spare list without a cell and a top LEF with one pin moved by two tracks.
 HANDOFF_BAD = $(HANDOFF)/bad
 
 # $(call handoff_must_fail,NAME,EXPECTED MESSAGE,COMMAND): the command must
@@ -316,6 +367,9 @@ define handoff_must_fail
 	echo "handoff-selftest: $(1): $$(grep -m1 -e '$(2)' $(HANDOFF_BAD)/$(1).log)"
 endef
 
+HANDOFF_MOVED_PIN := scan_en
+HANDOFF_MOVED_BY  := 0 0.096
+
 handoff_bad_sdc = ( $(call handoff_sdc_check,cfe_slice,func,slow,$(HANDOFF_BAD)/$(1).sdc,$(HANDOFF_BAD)/$(1).rpt) )
 
 handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
@@ -327,6 +381,8 @@ handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
 	sed '2s/^VDD,/VDD_P23,/' $(TOP)/bumps.csv > $(HANDOFF_BAD)/bumps.csv
 	sed '/-ports {scan_out}/d' upf/cfe_top.upf > $(HANDOFF_BAD)/cfe_top.upf
 	echo "instance,cell,x_um,y_um,orientation,power,ground,region" > $(HANDOFF_BAD)/spares.csv
+	python3 tests/cases/lef_pin_moved.py $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_MOVED_PIN) \
+	  $(HANDOFF_MOVED_BY) $(HANDOFF_BAD)/pin_moved.lef
 	$(call handoff_must_fail,sdc_output_delay,FAIL: unconstrained,$(call handoff_bad_sdc,sdc_output_delay))
 	$(call handoff_must_fail,sdc_uncertainty,FAIL: setup_slack_func_SS_ns differs,$(call handoff_bad_sdc,sdc_uncertainty))
 	$(call handoff_must_fail,liberty,clk reaches VDD VDD_P23,python3 scripts/handoff/liberty_supplies.py \
@@ -354,3 +410,6 @@ handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
 	$(call handoff_must_fail,spares,has no spare cells,python3 scripts/handoff/report_spares.py \
 	  --level cfe_slice $(HANDOFF_BAD)/spares.csv --level cfe_top $(HANDOFF_BAD)/spares.csv \
 	  --out $(HANDOFF_BAD)/spares.rpt)
+	$(call handoff_must_fail,lef_released,pin $(HANDOFF_MOVED_PIN) differs,python3 scripts/handoff/compare_lef.py \
+	  --released $(HANDOFF_RELEASED)/$(TOP_DESIGN).lef --handoff $(HANDOFF_BAD)/pin_moved.lef \
+	  --out $(HANDOFF_BAD)/lef_released.rpt)

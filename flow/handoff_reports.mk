@@ -11,8 +11,11 @@ REPORT_DIR          = $(HANDOFF)/reports
 REPORT_WORK         = $(HANDOFF)/work/reports
 
 # The layout databases are read, never made, from here: their rules would
-# hash and rebuild the stages. A missing one fails the report.
-REPORT_TOP_DB      := $(TOP)/6_final.odb
+# hash and rebuild the stages. A missing one fails the report. The top is
+# the one of the hand-off (handoff.mk), and its chain reports stay in $(TOP)
+# because the ECO moves no chain flop.
+REPORT_TOP          = $(HANDOFF_TOP_BUILD)
+REPORT_TOP_DB       = $(HANDOFF_TOP_DB)
 REPORT_SLICE_DB    := $(SLICE)/6_final.odb
 REPORT_SLICE_VIEWS := $(SLICE)/views
 
@@ -35,28 +38,28 @@ REPORT_MODES_flat   := func func_p23off shift
 
 REPORT_SDC_slice_func        := constraints/cfe_slice.sdc
 REPORT_SDC_slice_shift       := constraints/cfe_slice_shift.sdc
-REPORT_SDC_top_func          := constraints/cfe_top.sdc
-REPORT_SDC_top_func_p23off   := constraints/cfe_top_p23off.sdc
-REPORT_SDC_top_shift         := constraints/cfe_top_shift.sdc
-REPORT_SDC_flat_func         := $(REPORT_SDC_top_func)
-REPORT_SDC_flat_func_p23off  := $(REPORT_SDC_top_func_p23off)
-REPORT_SDC_flat_shift        := $(REPORT_SDC_top_shift)
+REPORT_SDC_top_func           = $(HANDOFF_SDC_cfe_top_func)
+REPORT_SDC_top_func_p23off    = $(HANDOFF_SDC_cfe_top_func_p23off)
+REPORT_SDC_top_shift          = $(HANDOFF_SDC_cfe_top_shift)
+REPORT_SDC_flat_func          = $(REPORT_SDC_top_func)
+REPORT_SDC_flat_func_p23off   = $(REPORT_SDC_top_func_p23off)
+REPORT_SDC_flat_shift         = $(REPORT_SDC_top_shift)
 
 REPORT_KIT_slow     := $(SLOW_LIBS)
 REPORT_KIT_fast     := $(FAST_LIBS)
 
 REPORT_INPUTS_slice := $(SLICE)/final.spef
-REPORT_INPUTS_top   := $(TOP)/final.spef $(REPORT_SLICE_VIEWS)/cfe_slice_slow.lib \
+REPORT_INPUTS_top    = $(REPORT_TOP)/final.spef $(REPORT_SLICE_VIEWS)/cfe_slice_slow.lib \
                        $(REPORT_SLICE_VIEWS)/cfe_slice_fast.lib
-REPORT_INPUTS_flat  := $(TOP)/final.v $(TOP)/final.spef $(SLICE)/final.v $(SLICE)/final.spef
+REPORT_INPUTS_flat   = $(REPORT_TOP)/final.v $(REPORT_TOP)/final.spef $(SLICE)/final.v $(SLICE)/final.spef
 
 # $(call report_timing_env,LEVEL,CORNER)
 report_timing_env_slice = REPORT_DB=$(REPORT_SLICE_DB) REPORT_SPEF=$(SLICE)/final.spef \
   REPORT_LIBS='$(REPORT_KIT_$(1)) $(call macro_libs,$(SLICE_MACROS))'
-report_timing_env_top = REPORT_DB=$(REPORT_TOP_DB) REPORT_SPEF=$(TOP)/final.spef \
+report_timing_env_top = REPORT_DB=$(REPORT_TOP_DB) REPORT_SPEF=$(REPORT_TOP)/final.spef \
   REPORT_LIBS='$(REPORT_KIT_$(1)) $(call macro_libs,$(TOP_RAMS)) $(REPORT_SLICE_VIEWS)/cfe_slice_$(1).lib'
-report_timing_env_flat = REPORT_DESIGN=$(TOP_DESIGN) REPORT_NETLISTS='$(SLICE)/final.v $(TOP)/final.v' \
-  REPORT_SPEF=$(TOP)/final.spef REPORT_BLOCK_SPEF=$(SLICE)/final.spef \
+report_timing_env_flat = REPORT_DESIGN=$(TOP_DESIGN) REPORT_NETLISTS='$(SLICE)/final.v $(REPORT_TOP)/final.v' \
+  REPORT_SPEF=$(REPORT_TOP)/final.spef REPORT_BLOCK_SPEF=$(SLICE)/final.spef \
   REPORT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' \
   REPORT_LIBS='$(REPORT_KIT_$(1)) $(call macro_libs,$(TOP_RAMS))'
 
@@ -66,7 +69,8 @@ REPORT_TIMING_RUNS :=
 # $(call report_timing_rule,LEVEL,MODE,CORNER)
 define report_timing_rule
 REPORT_TIMING_RUNS += $(REPORT_TIMING_DIR)/$(1)_$(2)_$(3).summary
-$(REPORT_TIMING_DIR)/$(1)_$(2)_$(3).summary: $(REPORT_INPUTS_$(1)) $(REPORT_SDC_$(1)_$(2)) flow/handoff/reports_timing.tcl
+$(REPORT_TIMING_DIR)/$(1)_$(2)_$(3).summary: $(REPORT_INPUTS_$(1)) $(call handoff_sources,$(REPORT_SDC_$(1)_$(2))) \
+    flow/handoff/reports_timing.tcl
 	@$(call report_require,$(REPORT_TOP_DB) $(REPORT_SLICE_DB))
 	@mkdir -p $$(dir $$@)
 	@rm -f $$@
@@ -85,8 +89,9 @@ $(REPORT_DIR)/timing.rpt: $(REPORT_TIMING_RUNS) scripts/handoff/report_timing.py
 	$(PYTHON) scripts/handoff/report_timing.py --runs $(REPORT_TIMING_DIR) --out $@ \
 	  --paths $(REPORT_DIR)/timing \
 	  --source "slice $(REPORT_SLICE_DB) with $(SLICE)/final.spef; top $(REPORT_TOP_DB) with \
-	  $(TOP)/final.spef and $(REPORT_SLICE_VIEWS)/cfe_slice_CORNER.lib; flat $(TOP)/final.v and \
-	  $(SLICE)/final.v with their SPEF"
+	  $(REPORT_TOP)/final.spef and $(REPORT_SLICE_VIEWS)/cfe_slice_CORNER.lib; flat $(REPORT_TOP)/final.v and \
+	  $(SLICE)/final.v with their SPEF; top and flat constraints $(REPORT_SDC_top_func) and \
+	  $(REPORT_SDC_top_func_p23off) in func and func_p23off"
 handoff-timing: $(REPORT_DIR)/timing.rpt
 
 # ============================================================================
@@ -100,16 +105,16 @@ REPORT_ACTIVITY_CYCLES  ?= 600
 REPORT_ACTIVITY_SOURCES := tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv \
   tb/models/fakeram_256x64.sv tb/cfe_tb_pkg.sv tb/cfe_top_tb.sv scripts/handoff/report_activity.sv
 
-$(REPORT_ACTIVITY)/window.txt: $(TOP)/final.v $(SLICE)/final.v $(REPORT_ACTIVITY_SOURCES) scripts/handoff/report_activity.py
+$(REPORT_ACTIVITY)/window.txt: $(REPORT_TOP)/final.v $(SLICE)/final.v $(REPORT_ACTIVITY_SOURCES) scripts/handoff/report_activity.py
 	@rm -f $@ $(REPORT_ACTIVITY)/activity.vcd
 	@$(PYTHON) scripts/handoff/report_activity.py --out $(REPORT_ACTIVITY) \
-	  --netlist $(TOP)/final.v --netlist $(SLICE)/final.v $(addprefix --source ,$(REPORT_ACTIVITY_SOURCES))
-	@echo "activity: workload on $(TOP)/final.v and $(SLICE)/final.v"
+	  --netlist $(REPORT_TOP)/final.v --netlist $(SLICE)/final.v $(addprefix --source ,$(REPORT_ACTIVITY_SOURCES))
+	@echo "activity: workload on $(REPORT_TOP)/final.v and $(SLICE)/final.v"
 	@$(SIM_TOOL) sim -f $(REPORT_ACTIVITY)/sim.f --top cfe_top_tb --top report_activity --seed 1 \
 	  $(GATE_SIM_FLAGS) +test=workload +activity_vcd=$(REPORT_ACTIVITY)/activity.vcd \
 	  +activity_cycles=$(REPORT_ACTIVITY_CYCLES) > $(REPORT_ACTIVITY)/sim.log 2>&1; \
 	$(PYTHON) scripts/handoff/report_activity.py --log $(REPORT_ACTIVITY)/sim.log --summary $@ \
-	  --netlist $(TOP)/final.v --netlist $(SLICE)/final.v
+	  --netlist $(REPORT_TOP)/final.v --netlist $(SLICE)/final.v
 
 # ============================================================================
 # Power
@@ -134,14 +139,14 @@ $(REPORT_POWER)/slice_u_slice3.json: $(REPORT_ACTIVITY)/window.txt $(SLICE)/fina
 	  || { tail -20 $(REPORT_POWER)/slice.log; exit 1; }
 	@test -s $@ || { tail -20 $(REPORT_POWER)/slice.log; echo "power: FAIL, no slice power"; exit 1; }
 
-$(REPORT_POWER)/top.json: $(REPORT_ACTIVITY)/window.txt $(TOP)/final.spef \
+$(REPORT_POWER)/top.json: $(REPORT_ACTIVITY)/window.txt $(REPORT_TOP)/final.spef \
                           $(REPORT_SLICE_VIEWS)/cfe_slice_typical.lib flow/handoff/reports_power.tcl
 	@$(call report_require,$(REPORT_TOP_DB))
 	@mkdir -p $(REPORT_POWER)
 	@rm -f $@
 	@echo "power: top"
 	@$(report_power_env) REPORT_LEVEL=top REPORT_LIBS='$(REPORT_TOP_LIBS_TYPICAL)' REPORT_DB=$(REPORT_TOP_DB) \
-	  REPORT_SPEF=$(TOP)/final.spef REPORT_SDC=$(TOP_SDC) \
+	  REPORT_SPEF=$(REPORT_TOP)/final.spef REPORT_SDC=$(REPORT_SDC_top_func) \
 	  $(PNR) flow/handoff/reports_power.tcl > $(REPORT_POWER)/top.log 2>&1 \
 	  || { tail -20 $(REPORT_POWER)/top.log; exit 1; }
 	@test -s $@ || { tail -20 $(REPORT_POWER)/top.log; echo "power: FAIL, no top power"; exit 1; }
@@ -168,13 +173,13 @@ $(REPORT_IR)/sources_VSS.vsrc: signoff/cfe_top_common.toml $(TOP)/bumps.csv $(TO
 
 $(REPORT_IR)/ir_blocks.csv: $(REPORT_DIR)/power.rpt $(REPORT_IR)/sources_VSS.vsrc flow/handoff/reports_ir.tcl
 	$(if $(STA),,$(error handoff reports: STA, the sign-off timer's command, is not set))
-	@$(call report_require,$(TOP)/final.def)
+	@$(call report_require,$(REPORT_TOP)/final.def)
 	@rm -f $@
 	@echo "ir: drop of VDD, VDD_P23 and VSS"
-	@$(TOP_ENV) REPORT_OUT=$(REPORT_IR) REPORT_SOURCES=$(REPORT_IR) \
+	@$(TOP_ENV) BUILD_DIR=$(REPORT_TOP) REPORT_OUT=$(REPORT_IR) REPORT_SOURCES=$(REPORT_IR) \
 	  REPORT_VCD=$(REPORT_ACTIVITY)/activity.vcd REPORT_SCOPE=cfe_top_tb/dut \
-	  REPORT_LIBS='$(REPORT_TOP_LIBS_TYPICAL)' REPORT_DEF=$(TOP)/final.def REPORT_SPEF=$(TOP)/final.spef \
-	  REPORT_SDC=$(TOP_SDC) REPORT_LOADS=$(REPORT_POWER)/loads.tcl REPORT_POWER=$(REPORT_POWER) \
+	  REPORT_LIBS='$(REPORT_TOP_LIBS_TYPICAL)' REPORT_DEF=$(REPORT_TOP)/final.def REPORT_SPEF=$(REPORT_TOP)/final.spef \
+	  REPORT_SDC=$(REPORT_SDC_top_func) REPORT_LOADS=$(REPORT_POWER)/loads.tcl REPORT_POWER=$(REPORT_POWER) \
 	  $(STA) flow/handoff/reports_ir.tcl > $(REPORT_IR)/ir.log 2>&1 \
 	  || { tail -20 $(REPORT_IR)/ir.log; exit 1; }
 	@test -s $@ || { tail -20 $(REPORT_IR)/ir.log; echo "ir: FAIL, no result"; exit 1; }
@@ -186,16 +191,16 @@ $(REPORT_DIR)/ir.rpt: $(REPORT_IR)/ir_blocks.csv signoff/cfe_top.limits.toml scr
 	$(PYTHON) scripts/handoff/report_ir.py report --settings $(TOP_SETTINGS) --bumps $(TOP)/bumps.csv \
 	  --limits signoff/cfe_top.limits.toml --ir $(REPORT_IR) --out $@ \
 	  --signoff $(HANDOFF_SIGNOFF_cfe_top)/report.json \
-	  --source "$(TOP)/final.def and $(TOP)/final.spef" --power-source "$(REPORT_ACTIVITY)/activity.vcd"
+	  --source "$(REPORT_TOP)/final.def and $(REPORT_TOP)/final.spef" --power-source "$(REPORT_ACTIVITY)/activity.vcd"
 handoff-ir: $(REPORT_DIR)/ir.rpt
 
 # ============================================================================
 # Scan chains
 # ============================================================================
-$(REPORT_DIR)/scan_chains.rpt: $(TOP)/final.v $(TOP)/reports/scan_chains.txt $(SLICE)/reports/scan_chains.txt \
+$(REPORT_DIR)/scan_chains.rpt: $(REPORT_TOP)/final.v $(TOP)/reports/scan_chains.txt $(SLICE)/reports/scan_chains.txt \
                                scripts/handoff/report_scan.py
 	@mkdir -p $(REPORT_DIR)
-	$(PYTHON) scripts/handoff/report_scan.py --top-netlist $(TOP)/final.v --top-chains $(TOP)/reports/scan_chains.txt \
+	$(PYTHON) scripts/handoff/report_scan.py --top-netlist $(REPORT_TOP)/final.v --top-chains $(TOP)/reports/scan_chains.txt \
 	  --slice-chains $(SLICE)/reports/scan_chains.txt --out $@
 handoff-scan: $(REPORT_DIR)/scan_chains.rpt
 
@@ -216,7 +221,8 @@ $(REPORT_SPARES)/spares_cfe_slice.csv: FORCE flow/handoff/spares.tcl
 $(REPORT_SPARES)/spares_cfe_top.csv: FORCE flow/handoff/spares.tcl
 	@$(call report_require,$(REPORT_TOP_DB))
 	@mkdir -p $(REPORT_SPARES)
-	@$(TOP_ENV) HANDOFF_DB=$(REPORT_TOP_DB) HANDOFF_SPARES=$@ $(PNR) flow/handoff/spares.tcl > $(REPORT_SPARES)/cfe_top.log 2>&1 \
+	@$(TOP_ENV) BUILD_DIR=$(REPORT_TOP) HANDOFF_DB=$(REPORT_TOP_DB) HANDOFF_SPARES=$@ $(PNR) flow/handoff/spares.tcl \
+	  > $(REPORT_SPARES)/cfe_top.log 2>&1 \
 	  || { tail -20 $(REPORT_SPARES)/cfe_top.log; exit 1; }
 	@tail -1 $(REPORT_SPARES)/cfe_top.log
 
@@ -238,12 +244,12 @@ REPORT_GATE              = $(REPORT_WORK)/gate
 REPORT_POWER_OFF_INPUTS := tb/gate/power_off_tb.sv tb/gate/gate_ahb_master.sv scripts/gate/power_off.py \
   scripts/gate.mk scripts/handoff/report_power_off.py
 
-$(REPORT_WORK)/power_off.pass: $(TOP)/final.v $(SLICE)/final.v $(REPORT_POWER_OFF_INPUTS)
+$(REPORT_WORK)/power_off.pass: $(REPORT_TOP)/final.v $(SLICE)/final.v $(REPORT_POWER_OFF_INPUTS)
 	@mkdir -p $(REPORT_DIR) $(REPORT_WORK)
 	@rm -f $@
-	@echo "power-off: simulation of $(TOP)/final.v and $(SLICE)/final.v"
+	@echo "power-off: simulation of $(REPORT_TOP)/final.v and $(SLICE)/final.v"
 	@status=0; $(MAKE) --no-print-directory power-off-sim GATE=$(REPORT_GATE) \
-	  GATE_SLICE_NETLIST=$(SLICE)/final.v GATE_TOP_NETLIST=$(TOP)/final.v \
+	  GATE_SLICE_NETLIST=$(SLICE)/final.v GATE_TOP_NETLIST=$(REPORT_TOP)/final.v \
 	  > $(REPORT_WORK)/power_off.txt 2>&1 || status=$$?; \
 	tail -3 $(REPORT_WORK)/power_off.txt; \
 	$(PYTHON) scripts/handoff/report_power_off.py --log $(REPORT_GATE)/power_off/sim.log \

@@ -11,7 +11,7 @@ set work   $::env(HANDOFF_WORK)
 file mkdir $work
 
 read_libraries [list $corner]
-read_db $build_dir/6_final.odb
+read_db $::env(HANDOFF_DB)
 
 set source [open $::env(SDC)]
 set text [read $source]

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 set work $::env(HANDOFF_WORK)
 file mkdir $work
 
-read_db $build_dir/6_final.odb
+read_db $::env(HANDOFF_DB)
 
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]

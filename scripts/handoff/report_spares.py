@@ -18,7 +18,8 @@ def main():
     faults = []
     lines = ["Spare cells of the finished layouts, read from each level's final database.",
              "Each instance is listed in spares_LEVEL.csv with its cell, origin in um,",
-             "orientation, supply nets and region.", ""]
+             "orientation, supply nets, region and use: free, used (its output drives a pin",
+             "or port, so a fix has taken it) or tie.", ""]
     for design, path in args.level:
         try:
             rows = list(csv.DictReader(open(path)))
@@ -32,9 +33,17 @@ def main():
         unsupplied = [row["instance"] for row in rows if not row["power"] or not row["ground"]]
         if unsupplied:
             faults.append(f"{design}: {len(unsupplied)} spare cells without a supply, {unsupplied[0]} first")
+        uses = Counter(row.get("use") for row in rows)
+        unknown = set(uses) - {"free", "used", "tie"}
+        if unknown:
+            faults.append(f"{design}: spare cells of unknown use {sorted(map(str, unknown))}")
+        if not uses["free"]:
+            faults.append(f"{design} has no free spare cell")
+        lines.append(f"  {uses['free']} free, {uses['used']} used, {uses['tie']} ties")
         supplies = Counter((row["power"], row["ground"]) for row in rows)
         regions = Counter(row["region"] or "none" for row in rows)
         cells = Counter(row["cell"] for row in rows)
+        used = Counter(row["cell"] for row in rows if row.get("use") == "used")
         lines.append("")
         lines.append(f"  {'supply':24} {'cells':>6}")
         for (power, ground), count in sorted(supplies.items()):
@@ -44,9 +53,9 @@ def main():
         for region, count in sorted(regions.items()):
             lines.append(f"  {region:24} {count:6d}")
         lines.append("")
-        lines.append(f"  {'cell':24} {'count':>6}")
+        lines.append(f"  {'cell':24} {'count':>6} {'used':>6}")
         for cell, count in sorted(cells.items()):
-            lines.append(f"  {cell:24} {count:6d}")
+            lines.append(f"  {cell:24} {count:6d} {used[cell]:6d}")
         lines.append("")
 
     lines += [f"FAIL: {fault}" for fault in faults]
