@@ -234,19 +234,54 @@ spare cells (Noatak-CFE Scan Output ECO, Release 1.4).
 ===  ==========================  ========  ======================  =============
 No.  Failing case                Severity  Fix as built            Covered by
 ===  ==========================  ========  ======================  =============
-P1   The slices' scan_out ends   moderate  Each scan_out bit is    scan output
-     on flops without reset, so            its chain's output      simulation
-     scan_out[7:0] is unknown              ANDed with scan_en, so  (scan-out-sim,
-     from reset until each                 it is 0 while scan_en   fails on
-     chain's last flop is                  is low (Section 2.8).   release 1.3's
-     loaded. In func and                   The gates are spare     netlist), scan
-     func_p23off every bit that            cells of the released   shift
-     no clamp holds follows its            top, wired by the scan  simulation
-     chain's last flop: bits 20            ECO stage.              (scan-shift-top)
-     to 16 always and bits 15                                      on the ECO's
-     to 8 while VDD_P23 is on.                                     netlist
+P1   Some of the slices'         moderate  Each scan_out bit is    scan output
+     chains end on flops                   its chain's output      simulation
+     without reset, so their               ANDed with scan_en, so  (scan-out-sim,
+     scan_out bits are unknown             it is 0 while scan_en   fails on
+     from reset until loaded               is low (Section 2.8).   release 1.3's
+     (bits 1 to 3 at the first             The gates are spare     netlist), scan
+     failing instant on release            cells of the released   shift
+     1.3), and those of slices             top, wired by the scan  simulation
+     2 and 3 again after each              ECO stage.              (scan-shift-top)
+     wake. In func and                                             on the ECO's
+     func_p23off every bit that                                    netlist
+     no clamp holds follows its
+     chain's last flop: bits 20
+     to 16 always and bits 15
+     to 8 while VDD_P23 is on.
      A chip that simulates from
      reset sees unknown outputs,
      and its test-out wiring
      switches in mission mode.
 ===  ==========================  ========  ======================  =============
+
+Row P1 was read by a reviewer with no part in the change, from the sources
+and without a build. The review accepted the fix as built in every power
+state, since each gate lies after the clamp in the always-on rows. Its
+findings and what became of each are listed below.
+
+==========================================  ===================================
+Finding                                     Outcome
+==========================================  ===================================
+The row named all of scan_out[7:0] as       row reworded
+unknown from reset
+The RTL still passes the slices' chains     open: the RTL is frozen and the
+to scan_out ungated, so RTL and the 1.4     ECO is metal-only; the next full
+netlist differ at the scan ports            build needs the gate in the RTL
+The patch would fail the project's own      open, as above: the patch gates at
+equivalence of the top, which compares      stitching only
+scan_out[15:0] with scan_en at 0
+The patch's gates took the scan_en port     patch changed: after the port
+net ahead of its port buffer, and its       buffer, procedures in the top's
+procedures sat in the scan script that      own stitch script
+the slice shares
+The ECO stage accepts a tie-high net on     open; the bench and the spare
+an unused input without checking its        record check would catch a
+polarity                                    constant output
+The delay from scan_en to scan_out (1.80    open: the 5 ns of Section 2.8 is
+ns at SS) is reported but not held to a     met but not checked by a limit
+limit, and the bench runs without delays
+The bench sets no least sample count per    open
+phase and lets an unknown pass where the
+last flop captured one
+==========================================  ===================================

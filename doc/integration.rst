@@ -277,6 +277,18 @@ lists 14 outputs and 28 endpoints, because its case analysis holds
 ``shift``, which gives no port a budget, lists 519 outputs and 995 endpoints
 (the hand-off check counts 22 and 476). The audit is written at SS only.
 
+Release 1.4 gates every ``scan_out`` bit with ``scan_en`` (Section 7). Its
+``func`` and ``func_p23off`` files are the released ones without the two
+lines that bounded the paths to ``scan_out`` (``cfe_top.sdc`` lines 104 and
+105), since each port is now driven by a gate whose ``scan_en`` input the
+mode's case analysis holds at 0. The timer takes the 21 ports as constant 0,
+so sign-off's audit of ``func`` at SS in run V6-SO lists 1 ``output_delay``
+row (``pmc_p23_off_ack``) and 23 ``endpoints`` rows instead of 22 and 44,
+with the 25 ``input_delay`` rows unchanged; the exceptions fall from 24 to
+22 and the excepted endpoints from 3,830 to 3,762. No bound was loosened:
+the outputs no longer switch in these modes. The ``shift`` file is
+unchanged and keeps its 2,000 ps bound on ``scan_out``.
+
 3 Clocks and resets
 ==============================================================================
 
@@ -478,6 +490,17 @@ chain 18, so a pattern that loads it with 1 reads 0 from every output
 of slices 2 and 3. ``scan_en`` is low in functional operation and whenever
 VDD_P23 is off (Section 4.2).
 
+From release 1.4 each ``scan_out`` bit is its chain's output ANDed with
+``scan_en`` by spare cells in the always-on rows, after the clamps, so
+``scan_out`` is 0 whenever ``scan_en`` is low, from the end of reset and in
+every power state (interface specification, Section 2.8). The first bit of
+an unload appears once ``scan_en`` is high, before the first shift edge;
+the delay from ``scan_en`` to ``scan_out`` is at most 1.80 ns at SS in the
+layout's timer, and a tester may strobe from 5 ns after ``scan_en`` rises.
+The RTL still passes the chains to the ports ungated, so an RTL simulation
+of the chip sees the chains' values at ``scan_out``; the gates are in the
+netlist, the SPEF and the GDS of the top.
+
 8 Spare cells and metal-only fixes
 ==============================================================================
 
@@ -505,6 +528,12 @@ nets) and a hold check after the change. A spare used at a slice changes
 that slice's views, so the top takes the slice's new LEF, Liberty and GDS
 and is timed again. The floorplan check requires every spare to be unused,
 so a release that uses spares also changes that rule.
+
+Release 1.4 uses 42 of the top's spares for the scan output gates, all in
+the clusters near the west edge (Noatak-CFE Scan Output ECO, Release 1.4),
+and 509 stay free. The spare list of the hand-off marks each spare as
+free, used or tie. The check of the ECO's top reads the stage's record:
+every used spare is wired as recorded and every other one is still tied.
 
 9 Changes in release 1.1
 ==============================================================================
@@ -589,11 +618,43 @@ VDD_P23 and VSS against 1.44% and 1.27%, lower because its solver matches
 fewer of the top's cell pins, as ``ir.rpt`` states. ``ir.rpt`` now gives
 both its figures beside sign-off's, and sign-off's are the signed-off ones.
 
-12 Open items
+12 Changes in release 1.4
 ==============================================================================
 
-In the clean sign-off run V5-SO of release 1.3 both levels gave SIGNOFF
-PASS and every own check passed, and no setup endpoint of either level lies
+Release 1.4 is a metal-only ECO on release 1.3's top: the scan outputs are
+gated with ``scan_en`` by spare cells, with no cell added, removed, moved
+or resized. The slice, the RTL, the pins, the outline, the bump map and
+the ``shift`` constraints are unchanged. The chip takes the top's views
+below again and keeps the rest, the slice's among them.
+
+=====================  ========================================================
+View                   Change
+=====================  ========================================================
+Top GDS                42 spares wired, 104 nets rerouted on M2 and above
+Top netlist            the gates between the chains and ``scan_out``
+Top SPEF               the changed and the moved nets
+Top Liberty            new timing from the changed top; ``scan_out`` is
+                       constant 0 in ``func`` and ``func_p23off``
+Top SDC, func and      without the two bounds on ``scan_out`` (Section 2.3)
+func_p23off
+Spare list             used spares marked
+Top LEF                unchanged; the hand-off checks that
+                       it equals the released top's byte for byte
+=====================  ========================================================
+
+The hand-off's IR solver now takes the loads that sign-off counts, and in
+run V6-SO's hand-off it reads VDD_P23 at 1.43% and VSS at 1.28% at peak,
+against sign-off's 1.44% and 1.27%, and matches every cell's supply pins
+(74,941 instances on VDD, 2 on VDD_P23 and 74,943 on VSS). On VDD it reads
+1.89% at peak against sign-off's 1.42%, at the same SRAM; that difference
+is not explained and is an open item. Sign-off's figures are the
+signed-off ones (Noatak-CFE Releases, Section 6.4).
+
+13 Open items
+==============================================================================
+
+In the clean sign-off run V6-SO of release 1.4 ``cfe_slice`` and
+``cfe_top_eco`` gave SIGNOFF PASS and every own check passed, and no setup endpoint of either level lies
 under the ECO stage's 42 ps margin at SS. The pending list holds two rows
 of the project's own, which no sign-off check judges. They are listed
 below.
@@ -611,7 +672,7 @@ slice's layout stages        its port budgets before any wire                 wh
 
 Known weaknesses that no check fails are listed in the README.
 
-13 What is not provided
+14 What is not provided
 ==============================================================================
 
 The following are not part of the block, and the reasons are given with

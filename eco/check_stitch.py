@@ -174,7 +174,7 @@ def expected_source(chain):
     return f"\\gen_isolation[{slice_index}].gen_clamp[{local}].u_clamp.u_and", "Y"
 
 
-def check_chain(netlist, chains, chain):
+def check_chain(netlist, chains, chain, enable):
     port = f"{OUTPUTS}[{chain}]"
     port_net = netlist.port_net(port)
     found = netlist.driver(port_net)
@@ -194,13 +194,13 @@ def check_chain(netlist, chains, chain):
     master, pins = netlist.cells[gate]
     if master != GATE_CELL or pin != "Y":
         return f"driven by {gate} ({master}), not by {GATE_CELL}", None
-    others = netlist.loads(gated)
+    others = [load for load in netlist.loads(gated) if load != (buffer, "A")]
     if others:
         return f"{gated} also drives {others[0][0]}/{others[0][1]}", None
     inputs = sorted(pins.get(name, "") for name in ("A", "B"))
-    if ENABLE not in inputs or inputs.count(ENABLE) != 1:
-        return f"{gate} takes {' and '.join(inputs)}, not exactly one {ENABLE}", None
-    chain_net = inputs[1 - inputs.index(ENABLE)]
+    if enable not in inputs or inputs.count(enable) != 1:
+        return f"{gate} takes {' and '.join(inputs)}, not exactly one {enable} (buffered {ENABLE})", None
+    chain_net = inputs[1 - inputs.index(enable)]
 
     if chain >= SLICES * SLICE_CHAINS:
         if chain not in chains:
@@ -246,12 +246,20 @@ def main():
     if netlist.ports.get(ENABLE, (None,))[0] != "input":
         problems.append(f"no input port {ENABLE}")
 
+    # The gates take scan_en after its port buffer, the port's only load
+    enable = None
+    enable_loads = netlist.loads(netlist.port_net(ENABLE))
+    if len(enable_loads) == 1 and netlist.cells[enable_loads[0][0]][0].startswith("BUF"):
+        enable = netlist.cells[enable_loads[0][0]][1].get("Y")
+    if not enable:
+        problems.append(f"{ENABLE} does not end on exactly one port buffer")
+
     for problem in problems:
         print(f"check_stitch: {problem}")
     print(f"{'port':<14}{'gate':<20}{'chain net':<28}{'from':<64}{'to port':>8}")
     for chain in range(max(width, total)):
         port = f"{OUTPUTS}[{chain}]"
-        problem, found = check_chain(netlist, chains, chain)
+        problem, found = check_chain(netlist, chains, chain, enable)
         if problem:
             problems.append(f"{port}: {problem}")
             print(f"{port:<14}FAIL {problem}")

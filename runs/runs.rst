@@ -52,6 +52,8 @@ V4-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706
 V4-SO     cfe_top     signoff  +44.2       0     +8.4       232       0    10,520  release.rst
 V5-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   release.rst
 V5-SO     cfe_top     signoff  +44.2       0     +8.4       232       0    10,520  release.rst
+V6-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   release.rst
+V6-SO     cfe_top_eco signoff  +44.2       0     +8.4       --        0    10,520  scan_eco.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -114,4 +116,7 @@ A2. V4-SO is
 ``make signoff`` in a fresh clone of commit 8c8066b, which failed only the
 top's record check on the new setup slack, and V5-SO the same at commit
 ce35479 after the figures were recorded, release 1.3; both build S1 and A2
-byte for byte.
+byte for byte. V6-SO is ``make signoff`` in a fresh clone of commit
+dec5acc, release 1.4: the same slice and base top, byte for byte, and the
+scan ECO on that top, signed off as ``cfe_top_eco`` (Noatak-CFE Scan Output
+ECO, Release 1.4).
