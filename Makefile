@@ -13,6 +13,7 @@ include tools/equiv.mk
 include flow/handoff.mk
 include flow/handoff_reports.mk
 -include scripts/gate.mk
+-include scripts/breakdown.mk
 include scripts/scan_out.mk
 include eco/eco_patch.mk
 include model/murphi/Makefile.inc
