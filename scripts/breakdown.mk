@@ -32,11 +32,11 @@ define breakdown_dump
 	done
 endef
 
-# $(call breakdown_tables,LEVEL,RUN,DATABASES,SYNTH,LIMITS)
+# $(call breakdown_tables,LEVEL,RUN,DATABASES,SYNTH,LIMITS,BLOCKS)
 define breakdown_tables
 	$(call breakdown_dump,$(1),$(3))
 	@$(PYTHON) $(BREAKDOWN_SCRIPTS)/power.py --level $(1) --report $(BREAKDOWN_SIGNOFF)/$(2)/report.json \
-	  --instances $(BREAKDOWN_SIGNOFF)/$(2)/power/instances.tsv --limits $(5) \
+	  --instances $(BREAKDOWN_SIGNOFF)/$(2)/power/instances.tsv --limits $(5) --blocks $(6) \
 	  --cells $(BREAKDOWN_OUT)/$(1)/$(basename $(notdir $(lastword $(3)))).tsv --nets $(BREAKDOWN_OUT)/$(1)/nets.tsv \
 	  --synth $(4) --out $(BREAKDOWN_OUT)/$(1).power.txt
 	@$(PYTHON) $(BREAKDOWN_SCRIPTS)/stages.py --level $(1) --synth $(4) \
@@ -55,7 +55,7 @@ breakdown-slice:
 	$(call breakdown_tables,cfe_slice,cfe_slice,$(BREAKDOWN_SLICE_DBS),$(BREAKDOWN_BUILD)/slice/synth.v,signoff/cfe_slice.limits.toml)
 
 breakdown-top:
-	$(call breakdown_tables,cfe_top,$(BREAKDOWN_TOP_RUN),$(BREAKDOWN_TOP_DBS),$(BREAKDOWN_BUILD)/top/synth.v,signoff/cfe_top.limits.toml signoff/cfe_top_common.toml)
+	$(call breakdown_tables,cfe_top,$(BREAKDOWN_TOP_RUN),$(BREAKDOWN_TOP_DBS),$(BREAKDOWN_BUILD)/top/synth.v,signoff/cfe_top.limits.toml signoff/cfe_top_common.toml,cfe_slice=$(BREAKDOWN_SIGNOFF)/cfe_slice/report.json)
 
 breakdown:
 	@status=0; \

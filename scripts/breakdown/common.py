@@ -148,14 +148,15 @@ class Netlist:
         return [(i, p) for i, p, d in self.nets[net] if self.driver.get(net) != (i, p)]
 
     def clock_network(self):
-        """Buffers, inverters and gates reached from clock ports, and each sink's gate."""
+        """Buffers, inverters and gates reached from clock ports, and each
+        sink's gate and root port."""
         roots = [net for net, (inst, pin) in self.driver.items()
                  if inst == "PORT" and self.types.get(net) == "CLOCK"]
-        tree, gates, sink_gate = set(), set(), {}
-        stack = [(net, None) for net in roots]
+        tree, gates, sink_gate, sink_root = set(), set(), {}, {}
+        stack = [(net, None, self.driver[net][1]) for net in roots]
         seen = set()
         while stack:
-            net, gate = stack.pop()
+            net, gate, root = stack.pop()
             if net in seen:
                 continue
             seen.add(net)
@@ -165,19 +166,21 @@ class Netlist:
                 master = self.master(inst)
                 if CLOCK_GATE.match(master) and pin == "CLK":
                     gates.add(inst)
+                    sink_root[(inst, pin)] = root
                     for out in self.outputs(inst):
-                        stack.append((out, inst))
+                        stack.append((out, inst, root))
                 elif is_buffer(master) and not inst.startswith("spare_"):
                     tree.add(inst)
                     for out in self.outputs(inst):
-                        stack.append((out, gate))
+                        stack.append((out, gate, root))
                 else:
                     sink_gate[(inst, pin)] = gate
-        return tree, gates, sink_gate
+                    sink_root[(inst, pin)] = root
+        return tree, gates, sink_gate, sink_root
 
 
 def assign_roles(netlist, synth_names):
-    tree, gates, _ = netlist.clock_network()
+    tree, _, _, _ = netlist.clock_network()
     roles = {}
     for name, (master, _, _) in netlist.cells.items():
         role = name_role(name, master)
@@ -196,7 +199,8 @@ def assign_roles(netlist, synth_names):
 
 def assign_units(netlist, roles, fanout_limit=32):
     """Named cells keep their first level; the others take the majority of
-    their neighbours through signal nets, repeated until nothing changes."""
+    their neighbours through signal nets, repeated until nothing changes.
+    Hardened blocks do not vote, so the top's cells at their pins stay top's."""
     units = {}
     for name in netlist.cells:
         role = roles[name]
@@ -204,6 +208,9 @@ def assign_units(netlist, roles, fanout_limit=32):
             continue
         if role in ("port buffers", "scan port buffers", "spares", "clock tree"):
             units[name] = f"({role})"
+            continue
+        if role == "hardened slices":
+            units[name] = name
             continue
         unit = unit_of(name)
         if unit:
@@ -217,7 +224,7 @@ def assign_units(netlist, roles, fanout_limit=32):
                 if netlist.types.get(net) == "CLOCK" or len(netlist.nets[net]) > fanout_limit:
                     continue
                 for inst, _, _ in netlist.nets[net]:
-                    if inst in units and not units[inst].startswith("("):
+                    if inst in units and not units[inst].startswith("(") and roles[inst] != "hardened slices":
                         votes[units[inst]] += 1
             if votes:
                 units[name] = votes.most_common(1)[0][0]

@@ -75,13 +75,21 @@ def main():
         fail(error)
 
     roles = assign_roles(netlist, synth)
-    _, gates, sink_gate = netlist.clock_network()
+    _, gates, sink_gate, sink_root = netlist.clock_network()
     registers = [name for name, role in roles.items() if role == "registers"]
 
+    def cycle(pin):
+        root = sink_root.get(pin)
+        if root is None or root not in activity or activity[root][0] <= 0:
+            return period
+        return 2.0 / activity[root][0]
+
+    clocks = {root: 2e9 / activity[root][0] for root in set(sink_root.values()) if activity.get(root, (0,))[0] > 0}
     rates, missing = {}, []
     for name in registers:
         outputs = [pin for pin, net in netlist.pins[name].items() if netlist.direction[(name, pin)] == "OUTPUT"]
-        toggles = [activity[f"{name}.{pin}"][0] * period for pin in outputs if f"{name}.{pin}" in activity]
+        toggles = [activity[f"{name}.{pin}"][0] * cycle((name, "CLK")) for pin in outputs
+                   if f"{name}.{pin}" in activity]
         if not toggles:
             missing.append(name)
             continue
@@ -116,9 +124,10 @@ def main():
             if gate in (None, "untraced"):
                 entry["idle free"] += 1
 
-    text = [f"{args.level}: registers traced from their clock pins, toggle rates from sign-off's "
-            f"workload annotation at {period * 1e9:.3f} ns; idle means the output toggles in under "
-            f"{100 * IDLE:.0f}% of cycles.", ""]
+    text = [f"{args.level}: registers traced from their clock pins to the clock ports "
+            + ", ".join(f"{root} ({value:.3f} ns)" for root, value in sorted(clocks.items()))
+            + f". Toggle rates are per cycle of the register's own clock, from sign-off's workload annotation. "
+            f"Idle means the output toggles in under {100 * IDLE:.0f}% of cycles.", ""]
     body = []
     totals = defaultdict(float)
     for unit in sorted(units, key=lambda key: -units[key]["registers"]):
@@ -145,7 +154,7 @@ def main():
         kinds = defaultdict(int)
         for inst, pin in sinks:
             kinds[f"{roles.get(inst, 'port')} {pin}"] += 1
-        body.append([gate, f"{100 * enable[1]:.2f}%", f"{enable[0] * period:.4f}",
+        body.append([gate, f"{100 * enable[1]:.2f}%", f"{enable[0] * cycle((gate, 'CLK')):.4f}",
                      f"{100 * test[1]:.2f}%" if test else "-", len(sinks),
                      ", ".join(f"{count} {key}" for key, count in sorted(kinds.items()))])
     if not body:

@@ -48,6 +48,16 @@ def read_stated(paths):
     return stated
 
 
+def read_blocks(pairs):
+    stated = {}
+    for pair in pairs:
+        master, _, path = pair.partition("=")
+        if not path:
+            raise BadInput(f"--blocks takes MASTER=REPORT, not {pair!r}")
+        stated[master] = read_report(path)["power_mw"]
+    return stated
+
+
 def read_instances(path):
     lines = read_lines(path)
     if lines[0].split("\t") != COLUMNS:
@@ -73,7 +83,7 @@ def compare(rows, stated, figures):
     pairs = [("internal", sums[0], figures["internal_power_mw"]),
              ("switching", sums[1], figures["switching_power_mw"]),
              ("leakage", sums[2], figures["leakage_power_mw"]),
-             ("stated macro power", added, figures["power_mw"] - figures["internal_power_mw"]
+             ("stated macro and block power", added, figures["power_mw"] - figures["internal_power_mw"]
               - figures["switching_power_mw"] - figures["leakage_power_mw"]),
              ("total", sums[3] + added, figures["power_mw"])]
     lines, bad = [], []
@@ -120,6 +130,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--instances", required=True)
     parser.add_argument("--limits", nargs="+", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--cells")
     parser.add_argument("--nets")
     parser.add_argument("--synth")
@@ -130,12 +141,16 @@ def main():
     try:
         figures = read_report(args.report)
         stated = read_stated(args.limits)
+        stated.update(read_blocks(args.blocks))
         rows = read_instances(args.instances)
     except BadInput as error:
         fail(error)
 
     checks, bad = compare(rows, stated, figures)
-    text = [f"{args.level}: power of sign-off's instances against its totals", ""]
+    text = [f"{args.level}: power of sign-off's instances against its totals. Stated power is what "
+            f"sign-off adds for each instance of a master beside its table: "
+            + (", ".join(f"{master} {value:.4f} mW" for master, value in sorted(stated.items())) or "none")
+            + ".", ""]
     text.append(table(["figure", "summed mW", "sign-off mW", "difference mW", "relative"], checks,
                       f"{args.level}: sums against sign-off"))
 
@@ -173,7 +188,7 @@ def main():
 
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(text))
-    print("\n".join(text[:4]))
+    print("\n".join(text[:5]))
     if bad:
         print(f"breakdown: FAIL, {args.level} sums differ from sign-off by more than "
               f"{100 * TOLERANCE:.0f}%: {', '.join(bad)}", file=sys.stderr)
