@@ -107,6 +107,7 @@ def causes(level, stage, role, members, netlist, roles, synth):
     tracer = Tracer(netlist, roles, synth)
     by_root = defaultdict(list)
     categories = defaultdict(lambda: [0, set(), [], []])
+    kinds = defaultdict(Counter)
     untraced = 0
     for name in members:
         if name not in netlist.cells:
@@ -127,8 +128,9 @@ def causes(level, stage, role, members, netlist, roles, synth):
         entry = categories[f"{source} -> {target}"]
         entry[0] += 1
         entry[1].add(root)
+        kinds[root][f"{source} -> {target}"] += 1
 
-    spans, fanouts, keys = {}, {}, {}
+    spans, fanouts = {}, {}
     for root in by_root:
         driver, net = root
         leaves = tracer.leaves(net) if net in netlist.nets else []
@@ -137,8 +139,6 @@ def causes(level, stage, role, members, netlist, roles, synth):
     for key, entry in categories.items():
         entry[2] = [fanouts[root] for root in entry[1]]
         entry[3] = [spans[root] for root in entry[1]]
-        for root in entry[1]:
-            keys.setdefault(root, key)
 
     title = f"{level}: {stage} adds {len(members)} {role}, by the net they sit on"
     body = []
@@ -152,8 +152,9 @@ def causes(level, stage, role, members, netlist, roles, synth):
     body = []
     for root, names in sorted(by_root.items(), key=lambda item: -len(item[1]))[:8]:
         (inst, pin), net = root
-        body.append([net, f"{inst}/{pin}", len(names), fanouts[root], f"{spans[root]:.1f}", keys[root]])
-    text.append(table(["net before repair", "driver", "cells", "net fan-out", "span um", "kind"], body,
+        body.append([net, f"{inst}/{pin}", len(names), fanouts[root], f"{spans[root]:.1f}",
+                     kinds[root].most_common(1)[0][0]])
+    text.append(table(["net before repair" if role in ("repair buffers", "hold buffers") else "net", "driver", "cells", "net fan-out", "span um", "kind"], body,
                       f"{level}: {stage} {role}, the nets with most cells"))
     return "\n".join(text)
 
