@@ -1,0 +1,308 @@
+==============================================================================
+Noatak-CFE Power and Area, Release 1.5
+==============================================================================
+
+Release 1.5 recovers power and cells at both levels, each group of cells at
+its cause, without giving away timing margin. This record starts with the
+breakdown of release 1.4, against which every change of the release is
+measured.
+
+1 Baseline: release 1.4 as built
+==============================================================================
+
+1.1 Run
+------------------------------------------------------------------------------
+
+Run PR0 is ``make signoff`` in a fresh checkout of commit dec5acc (release
+1.4) with an empty build folder. Its top's base layout has the final DEF of
+run V6-SO byte for byte (sha256 3320046f91890e59), and both levels gave
+SIGNOFF PASS, ``cfe_slice`` and ``cfe_top_eco``. The tables below were
+written by ``make breakdown`` from PR0's stage databases and sign-off runs.
+Power is sign-off's, on its workload at TT: the instance table of its power
+check, summed by the role of each cell and by the unit that holds it. Its
+totals agree with sign-off's to 0.000% at both levels. Leakage at SS comes
+from ``make leakage``.
+
+The figures that the release is judged by are listed below.
+
+===================================  ============  ============
+Figure (run PR0)                     Slice         Top
+===================================  ============  ============
+Workload power                       36.006 mW     188.546 mW
+Power of the level's own cells       11.127 mW     14.180 mW
+Cells synthesized, final, spares     14,712,       20,767,
+                                     18,266, 228   34,038, 551
+Leakage at SS                        51.2 uW       282.0 uW
+SLVT cells, leakage at SS            257, 12.5 uW  2,865, 196.5 uW
+===================================  ============  ============
+
+The block's power is the top's own cells, its three SRAMs and each slice at
+the power of the slice's own sign-off run. An SRAM counts with the power
+that the specification gives it (9, 6 and 5 mW, 9 mW each in the slice) on
+top of its Liberty power, which is mostly its clock pin: 1.345 pJ on each
+edge, so 3.2 mW whether it is accessed or not.
+
+1.2 Slice
+------------------------------------------------------------------------------
+
+Power by cell role is listed below.
+
+=================  =====  ===========  ============  ==========  =========  ========  =======
+role               cells  internal mW  switching mW  leakage mW  stated mW  total mW  share
+=================  =====  ===========  ============  ==========  =========  ========  =======
+clock tree           225       0.9332        1.7344     0.00006      0.000    2.6676    7.41%
+registers           4296       6.3098        0.2454     0.00159      0.000    6.5568   18.21%
+SRAMs                  2       6.4367        0.1848     0.25780     18.000   24.8793   69.10%
+data logic         10227       0.3335        0.4607     0.00256      0.000    0.7967    2.21%
+repair buffers      2179       0.1671        0.6403     0.00109      0.000    0.8085    2.25%
+repair logic         122       0.0090        0.0130     0.00016      0.000    0.0222    0.06%
+hold buffers         922       0.0770        0.0706     0.00010      0.000    0.1477    0.41%
+port buffers         278       0.0504        0.0762     0.00007      0.000    0.1266    0.35%
+scan port buffers      8       0.0000        0.0001     0.00000      0.000    0.0002    0.00%
+tie cells              9       0.0000        0.0000     0.00000      0.000    0.0000    0.00%
+spares               228       0.0000        0.0000     0.00003      0.000    0.0000    0.00%
+total              18496      14.3167        3.4255     0.26346     18.000   36.0057  100.00%
+=================  =====  ===========  ============  ==========  =========  ========  =======
+
+Power by unit is listed below. The clock tree and the port buffers are
+rows of their own.
+
+===================  =====  ===========  ============  ==========  =========  ========  =======
+unit                 cells  internal mW  switching mW  leakage mW  stated mW  total mW  share
+===================  =====  ===========  ============  ==========  =========  ========  =======
+u_state_ram           1658       7.0099        0.4948     0.25814     18.000   25.7628   71.55%
+(clock tree)           225       0.9332        1.7344     0.00006      0.000    2.6676    7.41%
+u_tracker             5895       2.1032        0.2953     0.00091      0.000    2.3994    6.66%
+u_accum               4448       1.8674        0.3176     0.00242      0.000    2.1875    6.08%
+u_notify              3675       1.6065        0.3551     0.00095      0.000    1.9625    5.45%
+u_ingress              926       0.4189        0.1257     0.00026      0.000    0.5449    1.51%
+u_regs                1113       0.3244        0.0172     0.00058      0.000    0.3421    0.95%
+(port buffers)         278       0.0504        0.0762     0.00007      0.000    0.1266    0.35%
+(unassigned)            42       0.0029        0.0091     0.00004      0.000    0.0120    0.03%
+(scan port buffers)      8       0.0000        0.0001     0.00000      0.000    0.0002    0.00%
+(spares)               228       0.0000        0.0000     0.00003      0.000    0.0000    0.00%
+total                18496      14.3167        3.4255     0.26346     18.000   36.0057  100.00%
+===================  =====  ===========  ============  ==========  =========  ========  =======
+
+The cells that each stage adds and removes after synthesis are listed
+below, by role.
+
+=================  =============  ========  =========  ==========  ==========  =========  ==========  =======  =======  =========  =======  =======
+role               2_1_floorplan  2_2_scan  2_3_power  3_1_gplace  3_2_stitch  3_3_place  3_4_spares  4_cts    5_1_grt  5_2_route  5_3_eco  6_final
+=================  =============  ========  =========  ==========  ==========  =========  ==========  =======  =======  =========  =======  =======
+clock tree                     .         .          .           .           .          .           .  +225/-0        .          .        .        .
+data logic                     .         .          .  +0/-83               .  +0/-89              .  +0/-16         .          .        .        .
+repair buffers                 .         .          .  +2185/-0             .  +22/-27             .  +7/-8          .          .        .        .
+repair logic                   .         .          .           .           .  +108/-0             .  +51/-37        .          .        .        .
+hold buffers                   .         .          .           .           .  +1/-0               .  +536/-0  +387/-0          .  +0/-2          .
+port buffers                   .         .          .  +278/-0              .          .           .        .        .          .        .        .
+scan port buffers              .         .          .           .  +8/-0               .           .        .        .          .        .        .
+tie cells                      .         .          .           .           .  +8/-0               .        .        .          .        .        .
+spares                         .         .          .           .           .          .  +228/-0           .        .          .        .        .
+=================  =============  ========  =========  ==========  ==========  =========  ==========  =======  =======  =========  =======  =======
+
+The large groups have these causes.
+
+- The 2,185 repair buffers of global placement sit on nets of high fan-out
+  and long span: 413 on the scan enable tree (4,296 SE pins over 196 um),
+  1,112 on logic nets of median fan-out 8, 447 behind registers.
+- The 536 hold buffers of the tree stage sit mostly on the SRAMs' write
+  data and address (258), which need 50 ps of hold. The SRAMs were clocked
+  with the leaf registers, and the write record register beside them.
+- The 387 hold buffers of the global-route stage repair no miss. The stage
+  found no endpoint under its 3 ps margin, and the router padded 554
+  endpoints that met hold narrowly, for coupling it expects (126 on scan
+  chains, 147 on SRAM inputs).
+
+Registers behind a clock gate and without one, with the registers that
+toggle in under 5% of the workload's cycles (idle), are listed below by
+unit. The slice has no clock gate.
+
+===========  =========  =============  =============  ================  ====  =============  ===========  ================
+unit         registers  behind a gate  from the root  clock not traced  idle  idle, ungated  register mW  idle register mW
+===========  =========  =============  =============  ================  ====  =============  ===========  ================
+u_tracker         1451              0           1451                 0  1334           1334       2.0280            1.8180
+u_accum           1132              0           1132                 0   372            372       1.8400            0.5332
+u_notify           991              0            991                 0   701            701       1.5483            0.9901
+u_state_ram        276              0            276                 0    86             86       0.4467            0.1226
+u_ingress          228              0            228                 0    36             36       0.3783            0.0490
+u_regs             218              0            218                 0   212            212       0.3156            0.3046
+total             4296              0           4296                 0  2741           2741       6.5568            3.8176
+===========  =========  =============  =============  ================  ====  =============  ===========  ================
+
+The ten registers with the most idle power are listed below. Each of the
+flow tracker's twelve entries and the record queue's four is written in a
+few cycles of every hundred and clocked in all of them.
+
+============================  ====  =====  =========  ==============  ===========  ======  =======
+register                      bits  gated  idle bits  median toggles  max toggles  mW      idle mW
+============================  ====  =====  =========  ==============  ===========  ======  =======
+u_tracker.entry_owd            384      0        384           1.45%        2.36%  0.5215   0.5215
+u_tracker.entry_arrival        384      0        384           1.00%        2.27%  0.5172   0.5172
+u_tracker.entry_marked_avg     192      0        192           0.36%        1.09%  0.2730   0.2730
+u_tracker.entry_gradient_avg   192      0        192           1.36%        2.09%  0.2599   0.2599
+u_tracker.entry_notify_time    180      0        180           1.00%        1.91%  0.2433   0.2433
+u_notify.entry_gradient        128      0        127           4.09%        5.00%  0.1814   0.1799
+u_notify.entry_arrival         128      0        125           2.36%        5.36%  0.1765   0.1722
+u_notify.entry_owd             128      0        118           3.73%        5.45%  0.1812   0.1667
+u_notify.entry_psn              96      0         93           3.64%        5.82%  0.1354   0.1310
+============================  ====  =====  =========  ==============  ===========  ======  =======
+
+1.3 Top
+------------------------------------------------------------------------------
+
+Power by cell role is listed below.
+
+=================  =====  ===========  ============  ==========  =========  ========  =======
+role               cells  internal mW  switching mW  leakage mW  stated mW  total mW  share
+=================  =====  ===========  ============  ==========  =========  ========  =======
+clock tree           378       1.6213        2.7814     0.00010      0.000    4.4028    2.34%
+clock gates            2       0.0023        0.0029     0.00000      0.000    0.0053    0.00%
+registers           6002       8.4071        0.0324     0.00196      0.000    8.4414    4.48%
+SRAMs                  3       9.6431        0.3133     0.38670     20.000   30.3431   16.09%
+hardened slices        4       0.0000        0.0000     0.00000    144.023  144.0230   76.39%
+data logic         14116       0.0853        0.1221     0.00814      0.000    0.2155    0.11%
+isolation clamps     340       0.0023        0.0027     0.00004      0.000    0.0050    0.00%
+repair buffers      8537       0.1646        0.4573     0.03859      0.000    0.6605    0.35%
+repair logic         273       0.0041        0.0051     0.00139      0.000    0.0106    0.01%
+hold buffers        3269       0.1339        0.0866     0.00047      0.000    0.2210    0.12%
+port buffers        1082       0.1517        0.0658     0.00050      0.000    0.2180    0.12%
+scan port buffers     10       0.0000        0.0000     0.00000      0.000    0.0000    0.00%
+tie cells             29       0.0000        0.0000     0.00000      0.000    0.0000    0.00%
+spares               551       0.0000        0.0000     0.00007      0.000    0.0001    0.00%
+total              34596      20.2156        3.8696     0.43797    164.023  188.5462  100.00%
+=================  =====  ===========  ============  ==========  =========  ========  =======
+
+Power by unit is listed below.
+
+===================  =====  ===========  ============  ==========  =========  ========  =======
+unit                 cells  internal mW  switching mW  leakage mW  stated mW  total mW  share
+===================  =====  ===========  ============  ==========  =========  ========  =======
+u_slice0                 1       0.0000        0.0000     0.00000     36.006   36.0057   19.10%
+u_slice1                 1       0.0000        0.0000     0.00000     36.006   36.0057   19.10%
+u_slice2                 1       0.0000        0.0000     0.00000     36.006   36.0057   19.10%
+u_slice3                 1       0.0000        0.0000     0.00000     36.006   36.0057   19.10%
+u_lookup              4638      10.3663        0.6088     0.39542     20.000   31.3706   16.64%
+u_fb_ingress         13139       4.7584        0.0789     0.01750      0.000    4.8548    2.57%
+(clock tree)           378       1.6213        2.7814     0.00010      0.000    4.4028    2.34%
+u_pkt_build           6514       2.2807        0.1449     0.00641      0.000    2.4321    1.29%
+u_reg_fabric          4474       0.7323        0.0598     0.00939      0.000    0.8015    0.43%
+(port buffers)        1082       0.1517        0.0658     0.00050      0.000    0.2180    0.12%
+(unassigned)          1090       0.1195        0.0804     0.00112      0.000    0.2010    0.11%
+u_ahb_slave            917       0.1015        0.0304     0.00383      0.000    0.1357    0.07%
+u_reg_bridge            82       0.0289        0.0046     0.00005      0.000    0.0335    0.02%
+u_p23_ctrl             152       0.0301        0.0002     0.00065      0.000    0.0310    0.02%
+gen_isolation[3]       782       0.0067        0.0066     0.00162      0.000    0.0148    0.01%
+gen_isolation[2]       731       0.0049        0.0048     0.00109      0.000    0.0108    0.01%
+(top level)             10       0.0059        0.0000     0.00000      0.000    0.0059    0.00%
+u_core_reset_sync       33       0.0032        0.0000     0.00025      0.000    0.0035    0.00%
+u_clock_gate2            1       0.0012        0.0015     0.00000      0.000    0.0026    0.00%
+u_clock_gate3            1       0.0012        0.0015     0.00000      0.000    0.0026    0.00%
+u_ahb_reset_sync         7       0.0019        0.0000     0.00000      0.000    0.0019    0.00%
+(spares)               551       0.0000        0.0000     0.00007      0.000    0.0001    0.00%
+(scan port buffers)     10       0.0000        0.0000     0.00000      0.000    0.0000    0.00%
+total                34596      20.2156        3.8696     0.43797    164.023  188.5462  100.00%
+===================  =====  ===========  ============  ==========  =========  ========  =======
+
+The cells that each stage adds and removes after synthesis are listed
+below, by role. The two ECO stages of release 1.4 add no cell.
+
+=================  =============  ========  ========  ========  ==========  ==========  =========  ==========  =======  =========  =========  =======  =======  ============  =========
+role               2_1_floorplan  2_2_scan  2_3_grid  2_4_pins  3_1_gplace  3_2_stitch  3_3_place  3_4_spares  4_cts    5_1_grt    5_2_route  5_3_eco  6_final  7_1_scan_eco  7_2_final
+=================  =============  ========  ========  ========  ==========  ==========  =========  ==========  =======  =========  =========  =======  =======  ============  =========
+clock tree                     .         .         .         .           .           .          .           .  +378/-0          .          .        .        .             .          .
+data logic                     .         .         .         .  +0/-17               .  +0/-169             .        .  +0/-119            .        .        .             .          .
+repair buffers                 .         .         .         .  +2786/-0             .  +1189/-73           .  +113/-0  +4552/-37          .  +7/-0          .             .          .
+repair logic                   .         .         .         .           .           .  +157/-0             .        .  +144/-28           .        .        .             .          .
+hold buffers                   .         .         .         .           .           .  +4/-0               .  +609/-0  +2223/-0           .  +436/-3        .             .          .
+port buffers                   .         .         .         .  +1082/-0             .          .           .        .          .          .        .        .             .          .
+scan port buffers              .         .         .         .           .  +10/-0              .           .        .          .          .        .        .             .          .
+tie cells                      .         .         .         .           .           .  +29/-0              .  +0/-2            .          .        .        .             .          .
+spares                         .         .         .         .           .           .          .  +551/-0           .          .          .        .        .             .          .
+=================  =============  ========  ========  ========  ==========  ==========  =========  ==========  =======  =========  =========  =======  =======  ============  =========
+
+The large groups have these causes.
+
+- The 4,552 repair buffers of the global-route stage are 4,423 load_slew
+  buffers. The router found 9 slew misses and 307 long wires, and 4,006
+  nets into or over the slices whose edges it sharpens against coupling
+  from their neighbours (RSZ-9972). 2,114 sit on logic nets, 1,380 behind
+  registers, 273 on the scan enable tree, 388 on nets from slice pins and
+  clamps to top registers.
+- The 2,223 hold buffers of the global-route stage sit on 185 endpoints
+  that the router's timer put under the 5 ps margin (worst -29.3 ps) and
+  on many that met it narrowly: 655 from slice pins and 551 from clamps to
+  top registers (the record queues' link registers), 337 before output
+  ports, 293 on SRAM inputs, 190 on scan chains.
+- The ECO stage's 436 hold buffers were added where the sign-off timer
+  read 10 endpoints under 5 ps, all of them slice 0's ev_data and ev_valid
+  pins (2.7 to 4.9 ps). The repair, in the router's timer with both
+  corners loaded, found 14 and padded others: 424 of the buffers sit on
+  nets from input port buffers to slice pins.
+- The 609 hold buffers of the tree stage sit mostly behind the lookup's
+  stage registers (388) and on scan chains (74).
+
+Registers behind a clock gate and without one, with the idle registers,
+are listed below by unit. The two clock gates of the top are those of
+slices 2 and 3, enabled 99.9% of the workload.
+
+=================  =========  =============  =============  ================  ====  =============  ===========  ================
+unit               registers  behind a gate  from the root  clock not traced  idle  idle, ungated  register mW  idle register mW
+=================  =========  =============  =============  ================  ====  =============  ===========  ================
+u_fb_ingress            3377              0           3377                 0  3377           3377       4.7329            4.7329
+u_pkt_build             1559              0           1559                 0  1342           1342       2.2503            1.9236
+u_reg_fabric             498              0            498                 0   493            493       0.7081            0.7000
+u_lookup                 416              0            416                 0   412            412       0.5925            0.5818
+u_ahb_slave               99              0             99                 0    94             94       0.0889            0.0837
+u_reg_bridge              24              0             24                 0    17             17       0.0277            0.0197
+u_p23_ctrl                21              0             21                 0    21             21       0.0301            0.0301
+(top level)                4              0              4                 0     4              4       0.0059            0.0059
+u_ahb_reset_sync           2              0              2                 0     2              2       0.0019            0.0019
+u_core_reset_sync          2              0              2                 0     2              2       0.0032            0.0032
+total                   6002              0           6002                 0  5764           5764       8.4414            8.0828
+=================  =========  =============  =============  ================  ====  =============  ===========  ================
+
+The ten registers with the most idle power are listed below. Every record
+queue register is idle: each half of an entry is written once a record.
+
+=============================================  ====  =====  =========  ==============  ===========  ======  =======
+register                                       bits  gated  idle bits  median toggles  max toggles  mW      idle mW
+=============================================  ====  =====  =========  ==============  ===========  ======  =======
+u_fb_ingress.gen_queue[0].u_queue.first_half    388      0        388           0.00%        0.22%  0.5480   0.5480
+u_fb_ingress.gen_queue[1].u_queue.first_half    388      0        388           0.01%        0.22%  0.5477   0.5477
+u_fb_ingress.gen_queue[3].u_queue.first_half    388      0        388           0.00%        0.22%  0.5477   0.5477
+u_fb_ingress.gen_queue[2].u_queue.first_half    388      0        388           0.01%        0.22%  0.5472   0.5472
+u_fb_ingress.gen_queue[3].u_queue.second_half   320      0        320           0.08%        0.14%  0.4428   0.4428
+u_fb_ingress.gen_queue[1].u_queue.second_half   320      0        320           0.08%        0.15%  0.4426   0.4426
+u_fb_ingress.gen_queue[2].u_queue.second_half   320      0        320           0.08%        0.15%  0.4420   0.4420
+u_fb_ingress.gen_queue[0].u_queue.second_half   320      0        320           0.08%        0.13%  0.4416   0.4416
+u_lookup.peer_record                            179      0        179           1.18%        3.87%  0.2546   0.2546
+=============================================  ====  =====  =========  ==============  ===========  ======  =======
+
+1.4 Leakage by threshold voltage
+------------------------------------------------------------------------------
+
+Leakage at SS by threshold voltage (``make leakage``) is listed below.
+Of the top's 2,865 SLVT cells, 2,072 are repair buffers (1,252 rebuffer
+and 820 load_slew cells), and they leak 70% of its total.
+
+=====  ===========================  ===========================
+Vt     Slice cells, uW              Top cells, uW
+=====  ===========================  ===========================
+RVT    17,442 (94.31%), 30.4        28,029 (81.03%), 50.8
+LVT    795 (4.30%), 8.3             3,695 (10.68%), 34.8
+SLVT   257 (1.39%), 12.5            2,865 (8.28%), 196.5
+All    18,494, 51.2                 34,589, 282.0
+=====  ===========================  ===========================
+
+1.5 What the breakdown leaves out
+------------------------------------------------------------------------------
+
+Roles are assigned by cell name and master first (hold*, rebuffer*,
+load_slew*, input*, output*, spare_*) and then by the nets, so a router
+cell of another name would land in another role. Cells that a later stage
+removed are counted but not traced to their nets. Units of unnamed cells
+follow the majority of their neighbours. Activity comes from sign-off's
+zero-delay workload, so glitches are not counted, and bits that toggle
+near 5% of cycles can fall on either side of the idle line. The top counts
+each slice with the slice's own power, whatever the top's traffic.
