@@ -2,6 +2,7 @@
   "top": "cfe_slice",
   "files": [
     "rtl/common/cfe_sram_256x128.sv",
+    "rtl/common/cfe_clock_gate.sv",
     "rtl/slice/cfe_ev_ingress.sv",
     "rtl/slice/cfe_flow_tracker.sv",
     "rtl/slice/cfe_state_ram.sv",

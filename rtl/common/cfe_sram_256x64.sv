@@ -4,14 +4,26 @@
 module cfe_sram_256x64 (
   input  logic         clk,
   input  logic         ce,
+  input  logic         test_enable,
   input  logic         we,
   input  logic [7:0]   addr,
   input  logic [63:0]  wdata,
   output logic [63:0]  rdata
 );
 
+  // The macro draws its clock power on every edge, so it is clocked only in
+  // cycles that access it, and always while scan shifts.
+  logic sram_clk;
+
+  cfe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (sram_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -135,6 +135,7 @@ module cfe_slice #(
   ) u_tracker (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .s1_valid           (s1_valid),
     .s1_flow            (s1_flow),
     .s1_arrival         (s1_arrival),
@@ -173,6 +174,7 @@ module cfe_slice #(
   cfe_state_ram u_state_ram (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .init_done          (init_done),
     .s0_valid           (s0_valid),
     .s0_flow            (s0_flow),
@@ -257,6 +259,7 @@ module cfe_slice #(
   cfe_notify u_notify (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .feedback_enable    (feedback_enable),
     .min_interval       (min_interval),
     .s1_psn             (s1_psn),

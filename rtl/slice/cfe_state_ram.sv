@@ -4,6 +4,7 @@
 module cfe_state_ram (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         init_done,
 
   // Read for the event entering S1
@@ -106,12 +107,13 @@ module cfe_state_ram (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
 
     cfe_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (bank_enable[bank]),
-      .we    (write_enable),
-      .addr  (address),
-      .wdata (write_record),
-      .rdata (bank_rdata[bank])
+      .clk         (clk),
+      .ce          (bank_enable[bank]),
+      .test_enable (scan_en),
+      .we          (write_enable),
+      .addr        (address),
+      .wdata       (write_record),
+      .rdata       (bank_rdata[bank])
     );
 
   end

@@ -4,6 +4,7 @@
 module cfe_lookup (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   output logic         slot_end,
   input  logic         record_valid,
@@ -232,30 +233,33 @@ module cfe_lookup (
   assign mac_wdata = {table_wdata, mac_stage};
 
   cfe_sram_2048x39 u_path_table (
-    .clk   (clk),
-    .ce    (path_ce),
-    .we    (path_we),
-    .addr  (path_addr),
-    .wdata (path_wdata),
-    .rdata (path_rdata)
+    .clk         (clk),
+    .ce          (path_ce),
+    .test_enable (scan_en),
+    .we          (path_we),
+    .addr        (path_addr),
+    .wdata       (path_wdata),
+    .rdata       (path_rdata)
   );
 
   cfe_sram_256x128 u_ip_table (
-    .clk   (clk),
-    .ce    (ip_ce),
-    .we    (ip_we),
-    .addr  (ip_addr),
-    .wdata (ip_wdata),
-    .rdata (ip_rdata)
+    .clk         (clk),
+    .ce          (ip_ce),
+    .test_enable (scan_en),
+    .we          (ip_we),
+    .addr        (ip_addr),
+    .wdata       (ip_wdata),
+    .rdata       (ip_rdata)
   );
 
   cfe_sram_256x64 u_mac_table (
-    .clk   (clk),
-    .ce    (mac_ce),
-    .we    (mac_we),
-    .addr  (mac_addr),
-    .wdata (mac_wdata),
-    .rdata (mac_rdata)
+    .clk         (clk),
+    .ce          (mac_ce),
+    .test_enable (scan_en),
+    .we          (mac_we),
+    .addr        (mac_addr),
+    .wdata       (mac_wdata),
+    .rdata       (mac_rdata)
   );
 
 endmodule

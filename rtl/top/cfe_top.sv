@@ -446,6 +446,7 @@ module cfe_top (
   cfe_fb_ingress u_fb_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .fb_valid     (slice_fb_valid),
     .fb_last      (slice_fb_last),
     .fb_data      (slice_fb_data),
@@ -460,6 +461,7 @@ module cfe_top (
   cfe_lookup u_lookup (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .slot_end      (slot_end),
     .record_valid  (record_valid),
     .record        (record),
@@ -506,8 +508,11 @@ module cfe_top (
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
-  // Chains 16 to 20 belong to the top and are stitched by the scan flow
-  assign scan_out[15:0]  = {slice_scan_out[3], slice_scan_out[2], slice_scan_out[1], slice_scan_out[0]};
+  // Chains 16 to 20 belong to the top and are stitched by the scan flow,
+  // which gates their ends as below. Every scan output reads 0 while
+  // scan_en is low, so that the chains' contents never reach the pins in
+  // functional operation.
+  assign scan_out[15:0]  = {slice_scan_out[3], slice_scan_out[2], slice_scan_out[1], slice_scan_out[0]} & {16{scan_en}};
   assign scan_out[20:16] = '0;
 
 endmodule
