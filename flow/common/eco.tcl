@@ -196,6 +196,74 @@ proc eco_worst_hold {corner} {
   get_property $path slack
 }
 
+# Hold is repaired only at the endpoints that the sign-off timer's reading
+# of this mode put under the margin. The layout tool's timer, with both
+# corners loaded, found 14 endpoints under it where the reading found 10,
+# and its repair padded others that met it, 436 buffers in all. Every other
+# endpoint under the margin in this session gets a hold false path that
+# lives only in the session, so the repair leaves it alone. The margin is
+# raised by the most that this timer reads a listed endpoint better than
+# the sign-off timer does, so each listed endpoint is repaired to the
+# margin as sign-off reads it.
+proc eco_unslashed {name} {
+  string map {\\ {}} $name
+}
+
+proc eco_repair_hold {mode pass} {
+  set file $::eco_dir/pass[expr {$pass - 1}]_${mode}_fast.endpoints.tsv
+  set listed {}
+  foreach line [split [eco_read $file] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] endpoint slack
+    if {![string is double -strict $slack]} {
+      error "eco: unreadable line in [file tail $file]: $line"
+    }
+    dict set listed [eco_unslashed $endpoint] $slack
+  }
+
+  # An endpoint repaired for an earlier mode of this pass has a stale reading
+  set repaired_file $::eco_dir/pass${pass}_hold_repaired.txt
+  if {[file exists $repaired_file]} {
+    foreach name [split [eco_read $repaired_file] \n] {
+      if {$name ne ""} { dict unset listed $name }
+    }
+  }
+  if {[dict size $listed] == 0} {
+    puts "eco: no hold endpoint of $mode under the margin is left to repair"
+    return
+  }
+  set out [open $repaired_file a]
+  foreach name [dict keys $listed] { puts $out $name }
+  close $out
+
+  set others {}
+  set found {}
+  set offset 0.0
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$::eco_hold_margin + 50.0}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [eco_unslashed [get_full_name $pin]]
+    if {[dict exists $listed $name]} {
+      dict set found $name 1
+      set offset [expr {max($offset, [get_property $path slack] - [dict get $listed $name])}]
+    } elseif {[get_property $path slack] < $::eco_hold_margin + 50.0} {
+      lappend others $pin
+    }
+  }
+  foreach name [dict keys $listed] {
+    if {![dict exists $found $name]} {
+      error "eco: hold endpoint $name of the sign-off reading is not timed in the repair session"
+    }
+  }
+  if {[llength $others] > 0} {
+    set_false_path -hold -to $others
+  }
+  set margin [expr {$::eco_hold_margin + $offset}]
+  puts [format "eco: hold repair of %d endpoints to %.1f ps, %d others left alone" \
+    [dict size $listed] $margin [llength $others]]
+  repair_timing -hold -hold_margin $margin -hold_missed_only {*}$::eco_hold_options
+}
+
 # Changes between two snapshots: {instance change} pairs
 proc eco_compare {before after} {
   set changes {}
@@ -358,9 +426,7 @@ proc eco_repair {mode database pass} {
     repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_options
   }
   set after_setup [eco_snapshot]
-  if {[dict size $slacks(hold)] > 0} {
-    repair_timing -hold -hold_margin $::eco_hold_margin {*}$::eco_hold_options
-  }
+  eco_repair_hold $mode $pass
   set repaired [eco_snapshot]
 
   # Unchanged cells are locked around legalization, so only new and resized

@@ -79,6 +79,67 @@ proc box_centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Clock gate of each SRAM, from the SRAM wrapper
+proc sram_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm clk] getNet]
+    set gate ""
+    if {$net ne "NULL"} {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set gate [$term getInst] }
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "clock: [$inst getName] has no clock gate of its own"
+    }
+    lappend gates $gate [$inst findITerm clk]
+  }
+  return $gates
+}
+
+# An SRAM's clock gate stands beside the leaf buffer nearest the SRAM's
+# clock pin and drives the SRAM's wire alone. It is fed from the tree the
+# given number of buffers above that leaf buffer, so the SRAM is clocked
+# that much ahead of the leaf's registers: its inputs need 50 ps of hold
+# and its output has 218 ps from the clock, and a gate fed beside the leaf
+# put two hold buffers on most write data bits.
+proc hang_sram_gates {gates master levels} {
+  set block [ord::get_db_block]
+  set leaves [leaf_clock_nets]
+  foreach {gate pin} $gates {
+    lassign [box_centre $pin] x y
+    set best ""
+    set best_distance 1e30
+    dict for {net driver} $leaves {
+      if {[$driver findITerm A] eq "NULL"} continue
+      lassign [box_centre $driver] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    set feed [[$best findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+      set driver ""
+      foreach term [$feed getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_buffers} break
+      set feed [[$driver findITerm A] getNet]
+    }
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    lassign [box_centre $best] bx by
+    $gate setLocation $bx $by
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    puts "clock: [[$pin getInst] getName] gated by [$gate getName] beside [$best getName], fed from [$feed getName]"
+  }
+}
+
 # Nets that drive flop clock pins, each with its driving instance
 proc leaf_clock_nets {} {
   set leaves {}

@@ -11,16 +11,12 @@ set_routing_layers -signal $route_layer_min-$route_layer_max -clock $clock_layer
 # ============================================================================
 # Clock tree
 # ============================================================================
-# The SRAM clock pins are taken off the tree builder, which would give them
-# a macro tree of their own clocked well ahead of the flops. Each is hung on
-# the nearest leaf of the register tree once that is built.
-set block [ord::get_db_block]
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $pin
-  $pin disconnect
+# The SRAMs' clock gates are taken off the tree builder, which would give
+# them a macro tree of their own clocked well ahead of the flops. Each is
+# hung beside a leaf of the register tree once that is built.
+set sram_gates [sram_clock_gates]
+foreach {gate pin} $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -29,22 +25,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # Spare flops are kept from repair once the tree no longer needs them free
 hold_spare_flops
 
-set leaves [leaf_clock_nets]
-foreach pin $sram_clocks {
-  lassign [box_centre $pin] x y
-  set best ""
-  set best_distance 1e30
-  dict for {net driver} $leaves {
-    lassign [box_centre $driver] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  puts "clock: [[$pin getInst] getName] hung on [$best getName]"
-}
+hang_sram_gates $sram_gates $sram_clock_gate $sram_clock_lead
+detailed_placement
+global_connect
 
 # ============================================================================
 # Timing repair
@@ -57,7 +40,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement
 

@@ -34,6 +34,8 @@ set place_density      0.62
 # Clock tree
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer  BUFx12_ASAP7_75t_R
+set sram_clock_gate    ICGx3_ASAP7_75t_R
+set sram_clock_lead    2      ;# tree buffers that the SRAMs' clock leads the registers'
 set clock_max_skew     30
 set clock_cluster_size 20
 

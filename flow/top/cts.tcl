@@ -10,16 +10,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The SRAM clock pins are taken off the tree builder, which would give them
-# a macro tree of their own clocked well ahead of the flops, and are hung on
-# the nearest leaf of the register tree afterwards.
+# The SRAMs' clock gates are taken off the tree builder, which would give
+# them a macro tree of their own clocked well ahead of the flops, and are
+# hung beside leaves of the register tree afterwards.
 set block [ord::get_db_block]
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $pin
-  $pin disconnect
+set sram_gates [sram_clock_gates]
+foreach {gate pin} $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # The slices, or the clock gates of slices 2 and 3, are taken off as well.
@@ -57,40 +54,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # Spare flops are kept from repair once the tree no longer needs them free
 hold_spare_flops
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer: its clock then arrives with that
-# leaf's, and the leaf's edges stay sharp.
-set leaves [leaf_clock_nets]
-set index 0
-foreach pin $sram_clocks {
-  lassign [box_centre $pin] x y
-  set best ""
-  set best_distance 1e30
-  dict for {net driver} $leaves {
-    lassign [box_centre $driver] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  # The buffer stands beside the leaf buffer, so the shared net only gets
-  # its input pin, and it drives the long wire to the SRAM alone. Placed at
-  # the SRAM, its wire made the shared net twice as heavy as the others and
-  # clocked 380 registers up to 60 ps late after routing.
-  set feed [[$best findITerm A] getNet]
-  lassign [box_centre $best] bx by
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$index]
-  $buffer setLocation $bx $by
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts "clock: [[$pin getInst] getName] beside [$best getName], fed from [$feed getName]"
-  incr index
-}
+# Each SRAM's gate drives the long wire to its SRAM alone. Placed at the
+# SRAM, a buffer's wire made the shared net twice as heavy as the others
+# and clocked 380 registers up to 60 ps late after routing.
+hang_sram_gates $sram_gates $sram_clock_gate $sram_clock_lead
 global_connect
 
 # Port budgets now count from the tree's mean arrival, so the constraints
@@ -297,7 +264,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 

@@ -78,6 +78,7 @@ set scan_domains          {{clk 4} {hclk 1}}
 set scan_first_chain      16
 set scan_band             5.4
 set scan_sync_pattern     {*sync*stage1*}
+set scan_out_gate         AND2x2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement and routing
@@ -96,7 +97,8 @@ set stream_edge_gap       1.0
 # ----------------------------------------------------------------------------
 set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer     BUFx12_ASAP7_75t_R
-set sram_clock_buffer     BUFx8_ASAP7_75t_R
+set sram_clock_gate       ICGx5_ASAP7_75t_R
+set sram_clock_lead       1      ;# tree buffers that the SRAMs' clock leads the registers'
 set slice_tap_buffer      BUFx16f_ASAP7_75t_R
 set slice_tap_reach       80.0   ;# um that one tap buffer drives
 set clock_max_skew        30
