@@ -8,19 +8,17 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
 include flow/eco.mk
-include flow/top_eco.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include flow/handoff_reports.mk
 -include scripts/gate.mk
 -include scripts/breakdown.mk
 include scripts/scan_out.mk
-include eco/eco_patch.mk
 include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-check signoff-slice signoff-top signoff-top-eco own-checks top-eco-checks gate-sims-eco scan-out-checks scan-out-sim-base flat-timing-eco handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -80,47 +78,18 @@ signoff-top: slice-views
 	$(MAKE) --no-print-directory top-gds
 	$(SIGNOFF) run signoff/cfe_top.toml
 
-# Release 1.4 is the released top of 1.3 with the scan ECO, so the gate
-# sims and the flat timing read the ECO's netlist, and the new scan output
-# bench must fail on the released top and pass on the ECO's.
-signoff-top-eco: slice-views
-	$(MAKE) --no-print-directory top-gds top-eco-gds
-	$(SIGNOFF) run signoff/cfe_top_eco.toml
-
-OWN_CHECKS := floorplan-check top-eco-checks gate-sims-eco scan-out-checks flat-timing-eco
-
-top-eco-checks:
-	$(MAKE) --no-print-directory top-check-final top-eco-base top-eco-check top-eco-check-selftest
-
-gate-sims-eco:
-	$(MAKE) --no-print-directory gate-sims GATE_TOP_NETLIST=$(TOP_ECO)/final.v GATE=build/gate_eco
+# The scan output bench and the strobe check read the final top, the
+# strobe check also the parasitics of its sign-off run.
+OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing
 
 scan-out-checks:
-	$(MAKE) --no-print-directory scan-out-sim scan-out-sim-base
-
-# The same bench on the released top of 1.3 must fail, and its first
-# failing bit and instant are shown: that is what the ECO fixes.
-SCAN_OUT_BASE_DIR := build/gate/scan_out_base
-
-scan-out-sim-base:
-	@mkdir -p $(SCAN_OUT_BASE_DIR)
-	@if $(MAKE) --no-print-directory scan-out-sim SCAN_OUT_TOP_NETLIST=$(TOP)/final.v \
-	      SCAN_OUT_DIR=$(SCAN_OUT_BASE_DIR) SCAN_OUT_NAME=scan-out-sim-base \
-	      > $(SCAN_OUT_BASE_DIR)/make.log 2>&1; then \
-	  cat $(SCAN_OUT_BASE_DIR)/make.log; \
-	  echo "scan-out-sim-base: FAIL, the bench passes on the released top"; exit 1; fi
-	@grep -q '^RESULT FAIL first failure: ' $(SCAN_OUT_BASE_DIR)/sim.log \
-	  || { tail -20 $(SCAN_OUT_BASE_DIR)/make.log; echo "scan-out-sim-base: FAIL, the bench did not run to its verdict"; exit 1; }
-	@echo "scan-out-sim-base: PASS, the bench fails on the released top: $$(grep -m1 '^RESULT FAIL' $(SCAN_OUT_BASE_DIR)/sim.log | sed 's/^RESULT FAIL //; s/; failures a phase.*//')"
-
-flat-timing-eco:
-	$(MAKE) --no-print-directory top-flat-timing FLAT_LAYOUT=$(TOP_ECO) FLAT_LAYOUT_DB=$(TOP_ECO)/7_2_final.odb
+	$(MAKE) --no-print-directory scan-out-sim scan-strobe scan-strobe-selftest
 
 own-checks:
 	$(PYTHON) scripts/run_steps.py $(OWN_CHECKS)
 
 signoff:
-	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top-eco $(OWN_CHECKS)
+	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views and reports
@@ -130,7 +99,7 @@ signoff:
 HANDOFF_JOBS ?= 4
 
 handoff: slice-views
-	$(MAKE) --no-print-directory top-gds top-eco-gds
+	$(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views handoff-reports
 
 # ----------------------------------------------------------------------------

@@ -94,15 +94,13 @@ set_false_path -hold -to $async_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# The chains carry nothing while scan_en is low, and the scan ports have no
+# The chains carry nothing while scan_en is low, and the scan inputs have no
 # functional budget. They are bounded by one core period so that their wires
-# stay short, and their hold is not checked.
+# stay short, and their hold is not checked. Every scan output is gated with
+# scan_en, so it is constant 0 in this mode and needs no bound.
 set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
 set_max_delay -ignore_clock_latency $core_period -from $scan_inputs
 set_false_path -hold -from $scan_inputs
-set_max_delay -ignore_clock_latency $core_period -to $scan_outputs
-set_false_path -hold -to $scan_outputs
 
 # ----------------------------------------------------------------------------
 # clk and hclk crossings

@@ -2,8 +2,8 @@
 # handoff.mk : views of both levels for chip integration
 # ============================================================================
 # The views are read from the finished layouts of $(SLICE) and of the top
-# in $(HANDOFF_TOP_BUILD) and never make them: run slice-views, top-gds and
-# top-eco-gds first. Logs, reports and intermediate files stay beside the
+# in $(HANDOFF_TOP_BUILD) and never make them: run slice-views and top-gds
+# first. Logs, reports and intermediate files stay beside the
 # views in $(HANDOFF).
 
 HANDOFF          ?= build/handoff
@@ -20,25 +20,18 @@ HANDOFF_SIGNOFF_CORNER_slow    := SS
 HANDOFF_SIGNOFF_CORNER_typical := TT
 HANDOFF_SIGNOFF_CORNER_fast    := FF
 HANDOFF_SIGNOFF_cfe_slice      ?= build/signoff/cfe_slice
-HANDOFF_SIGNOFF_cfe_top        ?= build/signoff/cfe_top_eco
+HANDOFF_SIGNOFF_cfe_top        ?= build/signoff/cfe_top
 
 # Top of the hand-off
-# Release 1.4 hands off the scan ECO on the released top. The synthesized
-# netlist, bump plan and chain reports are not changed by the ECO, so they
-# are still read from $(TOP).
-HANDOFF_TOP_BUILD ?= $(TOP_ECO)
-HANDOFF_TOP_DB    ?= $(HANDOFF_TOP_BUILD)/7_2_final.odb
-
-# The released top, whose LEF the hand-off LEF must equal
-HANDOFF_RELEASED_BUILD ?= $(TOP)
-HANDOFF_RELEASED_DB    ?= $(HANDOFF_RELEASED_BUILD)/6_final.odb
+HANDOFF_TOP_BUILD ?= $(TOP)
+HANDOFF_TOP_DB    ?= $(HANDOFF_TOP_BUILD)/6_final.odb
 
 # Constraints of each mode and level
 HANDOFF_SDC_cfe_slice_func        := constraints/cfe_slice.sdc
 HANDOFF_SDC_cfe_slice_func_p23off := constraints/cfe_slice.sdc
 HANDOFF_SDC_cfe_slice_shift       := constraints/cfe_slice_shift.sdc
-HANDOFF_SDC_cfe_top_func          ?= $(TOP_ECO_SDC)
-HANDOFF_SDC_cfe_top_func_p23off   ?= $(TOP_ECO_SDC_P23OFF)
+HANDOFF_SDC_cfe_top_func          ?= constraints/cfe_top.sdc
+HANDOFF_SDC_cfe_top_func_p23off   ?= constraints/cfe_top_p23off.sdc
 HANDOFF_SDC_cfe_top_shift         ?= constraints/cfe_top_shift.sdc
 
 # Supplies on each level's pins: power, then ground
@@ -58,7 +51,7 @@ HANDOFF_INPUTS = $(SLICE)/6_final.odb $(SLICE)/final.def $(SLICE)/final.gds $(SL
   $(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/$(SLICE_DESIGN)_$(corner).lib) \
   $(HANDOFF_TOP_DB) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.v \
-  $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP_SDCS) $(TOP)/synth.v $(TOP)/bumps.csv $(HANDOFF_RELEASED_DB)
+  $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP_SDCS) $(TOP)/synth.v $(TOP)/bumps.csv
 
 # The databases have rules of their own in the level's make file, which a
 # prerequisite would run. Their names, sizes and dates go into a hash
@@ -72,8 +65,8 @@ $(HANDOFF)/hash/inputs.sha: FORCE
 
 HANDOFF_STAMP = $(HANDOFF)/hash/inputs.sha
 
-# The ECO's constraints have rules of their own in top_eco.mk as well, so
-# the stamp stands in for every file of the top's build.
+# The top's files have rules of their own in top.mk, so the stamp stands
+# in for every file of the top's build.
 # $(call handoff_sources,FILES)
 handoff_sources = $(foreach file,$(1),$(if $(filter $(HANDOFF_TOP_BUILD)/%,$(file)),$(HANDOFF_STAMP),$(file)))
 
@@ -157,34 +150,24 @@ $(HANDOFF_TOP)/$(TOP_DESIGN).lef: $(HANDOFF_TOP_PHYSICAL) scripts/handoff/top_le
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
-# LEF of the released top
+# LEF of the previous release
 # ----------------------------------------------------------------------------
-# The ECO only rewires spare cells, so the top's abstract must stay the one
-# that the chip already holds. The released top's LEF is written from
-# $(HANDOFF_RELEASED_DB) by the same steps, and the two must be equal byte
-# for byte.
-HANDOFF_RELEASED = $(HANDOFF_WORK)/released
-HANDOFF_RELEASED_PHYSICAL = $(HANDOFF_RELEASED)/$(TOP_DESIGN).abstract.lef \
-  $(HANDOFF_RELEASED)/$(TOP_DESIGN).straps.csv $(HANDOFF_RELEASED)/$(TOP_DESIGN).outline.csv \
-  $(HANDOFF_RELEASED)/$(TOP_DESIGN).ports.csv $(HANDOFF_RELEASED)/$(TOP_DESIGN)_pg.v
+# The chip holds the LEF views of release 1.4. Outlines, pins and pin order
+# are kept, so each level's LEF must equal that release's, and any
+# difference is listed for the chip.
+HANDOFF_RELEASED ?= tests/fixtures/release_1_4
 
-$(HANDOFF_RELEASED_PHYSICAL) &: $(HANDOFF_STAMP) flow/handoff/top_abstract.tcl $(HANDOFF_TCL)
-	$(call handoff_layout,cfe_top,HANDOFF_WORK=$(HANDOFF_RELEASED) BUILD_DIR=$(HANDOFF_RELEASED_BUILD) \
-	  HANDOFF_DB=$(HANDOFF_RELEASED_DB) SDC=$(TOP_SDC),flow/handoff/top_abstract.tcl,top_abstract_released)
-
-$(HANDOFF_RELEASED)/$(TOP_DESIGN).lef: $(HANDOFF_RELEASED_PHYSICAL) scripts/handoff/top_lef.py
-	python3 scripts/handoff/top_lef.py --abstract $(HANDOFF_RELEASED)/$(TOP_DESIGN).abstract.lef \
-	  --straps $(HANDOFF_RELEASED)/$(TOP_DESIGN).straps.csv --outline $(HANDOFF_RELEASED)/$(TOP_DESIGN).outline.csv \
-	  --ports $(HANDOFF_RELEASED)/$(TOP_DESIGN).ports.csv --bumps $(TOP)/bumps.csv \
-	  --report $(HANDOFF_RELEASED)/lef.rpt --out $@.tmp
-	mv $@.tmp $@
-
-$(HANDOFF_REPORTS)/lef_released.rpt: $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_RELEASED)/$(TOP_DESIGN).lef \
+$(HANDOFF_REPORTS)/lef_released.rpt: $(HANDOFF_TOP)/$(TOP_DESIGN).lef $(HANDOFF_SLICE)/$(SLICE_DESIGN).lef \
+                                     $(HANDOFF_RELEASED)/$(TOP_DESIGN).lef $(HANDOFF_RELEASED)/$(SLICE_DESIGN).lef \
                                      scripts/handoff/compare_lef.py
 	@mkdir -p $(@D)
+	@status=0; \
 	python3 scripts/handoff/compare_lef.py --released $(HANDOFF_RELEASED)/$(TOP_DESIGN).lef \
-	  --handoff $(HANDOFF_TOP)/$(TOP_DESIGN).lef --out $@.tmp
-	mv $@.tmp $@
+	  --handoff $(HANDOFF_TOP)/$(TOP_DESIGN).lef --out $@.top || status=1; \
+	python3 scripts/handoff/compare_lef.py --released $(HANDOFF_RELEASED)/$(SLICE_DESIGN).lef \
+	  --handoff $(HANDOFF_SLICE)/$(SLICE_DESIGN).lef --out $@.slice || status=1; \
+	cat $@.top $@.slice > $@.tmp; rm -f $@.top $@.slice; \
+	test $$status -eq 0 && mv $@.tmp $@
 
 # ============================================================================
 # SPEF

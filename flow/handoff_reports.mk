@@ -12,8 +12,7 @@ REPORT_WORK         = $(HANDOFF)/work/reports
 
 # The layout databases are read, never made, from here: their rules would
 # hash and rebuild the stages. A missing one fails the report. The top is
-# the one of the hand-off (handoff.mk), and its chain reports stay in $(TOP)
-# because the ECO moves no chain flop.
+# the one of the hand-off (handoff.mk).
 REPORT_TOP          = $(HANDOFF_TOP_BUILD)
 REPORT_TOP_DB       = $(HANDOFF_TOP_DB)
 REPORT_SLICE_DB    := $(SLICE)/6_final.odb

@@ -86,3 +86,10 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [[fault]]
 patch = "tests/faults/slice_late_forward_select.patch"
 fails = "bench"
+
+# Power
+# Release 1.5 takes 5% off the slice's workload power of release 1.4
+# (36.0 mW in run V6-SO).
+[[goal]]
+figure = "power_mw"
+max    = 34.2

@@ -29,3 +29,10 @@ patch = "tests/faults/top_isolate_unsynchronized.patch"
 build = "make top-floorplan && cp build/top/2_1_floorplan.def build/top/final.def"
 fails = "crossings:synchroniser/pmc_p23_off_req"
 
+
+# Power
+# Release 1.5 takes 5% off the block's workload power of release 1.4
+# (188.5 mW in run V6-SO, the four slices included).
+[[goal]]
+figure = "power_mw"
+max    = 179.0

@@ -6,7 +6,6 @@ module cfe_flow_tracker #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // Event entering S1
   input  logic         s1_valid,
@@ -184,36 +183,18 @@ module cfe_flow_tracker #(
   logic [15:0] entry_marked_avg   [TRACKER_DEPTH];
   logic [14:0] entry_notify_time  [TRACKER_DEPTH];
 
-  // Each entry is written in a few cycles of every hundred, so its two
-  // groups of registers are clocked only in the cycle that writes them.
   for (genvar entry = 0; entry < TRACKER_DEPTH; entry++) begin : g_entry
 
-    logic arrival_clk;
-    logic average_clk;
-
-    cfe_clock_gate u_arrival_gate (
-      .clk         (clk),
-      .enable      (s1_valid && allocate_slot == slot_t'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (arrival_clk)
-    );
-
-    cfe_clock_gate u_average_gate (
-      .clk         (clk),
-      .enable      (s6_valid && s6_slot == slot_t'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (average_clk)
-    );
-
-    always_ff @(posedge arrival_clk) begin
-      entry_arrival[entry] <= s1_arrival;
-      entry_owd[entry]     <= s1_owd;
-    end
-
-    always_ff @(posedge average_clk) begin
-      entry_gradient_avg[entry] <= s6_gradient_avg;
-      entry_marked_avg[entry]   <= s6_marked_avg;
-      entry_notify_time[entry]  <= s6_notify_time;
+    always_ff @(posedge clk) begin
+      if (s1_valid && allocate_slot == slot_t'(entry)) begin
+        entry_arrival[entry] <= s1_arrival;
+        entry_owd[entry]     <= s1_owd;
+      end
+      if (s6_valid && s6_slot == slot_t'(entry)) begin
+        entry_gradient_avg[entry] <= s6_gradient_avg;
+        entry_marked_avg[entry]   <= s6_marked_avg;
+        entry_notify_time[entry]  <= s6_notify_time;
+      end
     end
 
   end

@@ -4,7 +4,6 @@
 module cfe_notify (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         feedback_enable,
   input  logic [13:0]  min_interval,
 
@@ -153,39 +152,21 @@ module cfe_notify (
     s8_entry <= s7_entry;
   end
 
-  // Each entry is written once a record, so its registers are clocked only
-  // in the cycle that writes them.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
 
-    logic record_clk;
-    logic rate_clk;
-
-    cfe_clock_gate u_record_gate (
-      .clk         (clk),
-      .enable      (s6_valid && room && queue_tail == 2'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (record_clk)
-    );
-
-    cfe_clock_gate u_rate_gate (
-      .clk         (clk),
-      .enable      (s8_pushed && s8_entry == 2'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (rate_clk)
-    );
-
-    always_ff @(posedge record_clk) begin
-      entry_flow[entry]         <= s6_flow;
-      entry_psn[entry]          <= s6_psn;
-      entry_arrival[entry]      <= s6_arrival;
-      entry_owd[entry]          <= s6_owd;
-      entry_gradient[entry]     <= s6_gradient;
-      entry_gradient_avg[entry] <= s6_gradient_avg;
-      entry_marked_avg[entry]   <= s6_marked_avg;
-    end
-
-    always_ff @(posedge rate_clk) begin
-      entry_rate_avg[entry] <= s8_rate_avg;
+    always_ff @(posedge clk) begin
+      if (s6_valid && room && queue_tail == 2'(entry)) begin
+        entry_flow[entry]         <= s6_flow;
+        entry_psn[entry]          <= s6_psn;
+        entry_arrival[entry]      <= s6_arrival;
+        entry_owd[entry]          <= s6_owd;
+        entry_gradient[entry]     <= s6_gradient;
+        entry_gradient_avg[entry] <= s6_gradient_avg;
+        entry_marked_avg[entry]   <= s6_marked_avg;
+      end
+      if (s8_pushed && s8_entry == 2'(entry)) begin
+        entry_rate_avg[entry] <= s8_rate_avg;
+      end
     end
 
   end

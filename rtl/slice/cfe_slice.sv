@@ -135,7 +135,6 @@ module cfe_slice #(
   ) u_tracker (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
     .s1_valid           (s1_valid),
     .s1_flow            (s1_flow),
     .s1_arrival         (s1_arrival),
@@ -259,7 +258,6 @@ module cfe_slice #(
   cfe_notify u_notify (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
     .feedback_enable    (feedback_enable),
     .min_interval       (min_interval),
     .s1_psn             (s1_psn),

@@ -4,7 +4,6 @@
 module cfe_fb_ingress (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   input  logic [3:0]        fb_valid,
   input  logic [3:0]        fb_last,
@@ -41,7 +40,6 @@ module cfe_fb_ingress (
     cfe_record_queue u_queue (
       .clk               (clk),
       .rst_n             (rst_n),
-      .scan_en           (scan_en),
       .fb_valid          (fb_valid[slice]),
       .fb_last           (fb_last[slice]),
       .fb_data           (fb_data[slice]),

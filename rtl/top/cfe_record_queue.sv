@@ -4,7 +4,6 @@
 module cfe_record_queue (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic         fb_valid,
   input  logic         fb_last,
@@ -97,35 +96,15 @@ module cfe_record_queue (
   // --------------------------------------------------------------------------
   // Storage
   // --------------------------------------------------------------------------
-  // Each half is written once a record, so its registers are clocked only
-  // in the cycle that writes them.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
-
-    logic first_clk;
-    logic second_clk;
-
-    cfe_clock_gate u_first_gate (
-      .clk         (clk),
-      .enable      (first_enable[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (first_clk)
-    );
-
-    cfe_clock_gate u_second_gate (
-      .clk         (clk),
-      .enable      (second_enable[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (second_clk)
-    );
-
-    always_ff @(posedge first_clk) begin
-      first_half[entry] <= {link_data[111:48], link_data[39:16], link_data[8:0]};
+    always_ff @(posedge clk) begin
+      if (first_enable[entry]) begin
+        first_half[entry] <= {link_data[111:48], link_data[39:16], link_data[8:0]};
+      end
+      if (second_enable[entry]) begin
+        second_half[entry] <= {link_data[79:48], link_data[47:0]};
+      end
     end
-
-    always_ff @(posedge second_clk) begin
-      second_half[entry] <= {link_data[79:48], link_data[47:0]};
-    end
-
   end
 
   // Count and its flags for both outcomes of the pop

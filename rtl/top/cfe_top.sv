@@ -446,7 +446,6 @@ module cfe_top (
   cfe_fb_ingress u_fb_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
     .fb_valid     (slice_fb_valid),
     .fb_last      (slice_fb_last),
     .fb_data      (slice_fb_data),

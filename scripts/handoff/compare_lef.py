@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_lef.py : hand-off LEF against the released top's LEF
+# compare_lef.py : hand-off LEF against a previous release's LEF
 # ============================================================================
 import argparse
 import hashlib
@@ -24,7 +24,7 @@ def blocks(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--released", required=True, help="LEF written from the released top")
+    parser.add_argument("--released", required=True, help="LEF of the previous release")
     parser.add_argument("--handoff", required=True, help="LEF of the hand-off")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -41,7 +41,7 @@ def main():
             if not any(key.startswith("pin ") for key in parts) or not parts["obstructions"]:
                 faults.append(f"{path} holds no macro with pins and obstructions")
 
-    lines = [f"Hand-off LEF {args.handoff}", f"against the released top's {args.released}", ""]
+    lines = [f"Hand-off LEF {args.handoff}", f"against the previous release's {args.released}", ""]
     if len(data) == 2:
         for name in ("released", "handoff"):
             lines.append(f"{name:<10} {len(data[name]):>10} bytes  sha256 {hashlib.sha256(data[name]).hexdigest()}")
