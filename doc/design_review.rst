@@ -227,9 +227,12 @@ S6   The off sequence could act  serious   DRAIN waits at least    top power
 3 Findings after release
 ==============================================================================
 
-A reading of release 1.3 against the interface specification found the
-case below. Its fix went into the released top as a metal-only ECO on its
-spare cells (Noatak-CFE Scan Output ECO, Release 1.4).
+A reading of release 1.3 against the interface specification found case
+P1. Its fix went into the released top as a metal-only ECO on its spare
+cells (Noatak-CFE Scan Output ECO, Release 1.4), and into the RTL and scan
+stitching of release 1.5. The power breakdown of release 1.4 found case P2,
+which release 1.5 fixes in the RTL after freeze, with the power report as
+the reason (Noatak-CFE Power and Area, Release 1.5).
 
 ===  ==========================  ========  ======================  =============
 No.  Failing case                Severity  Fix as built            Covered by
@@ -239,20 +242,35 @@ P1   Some of the slices'         moderate  Each scan_out bit is    scan output
      without reset, so their               ANDed with scan_en, so  (scan-out-sim,
      scan_out bits are unknown             it is 0 while scan_en   fails on
      from reset until loaded               is low (Section 2.8).   release 1.3's
-     (bits 1 to 3 at the first             The gates are spare     netlist), scan
-     failing instant on release            cells of the released   shift
-     1.3), and those of slices             top, wired by the scan  simulation
-     2 and 3 again after each              ECO stage.              (scan-shift-top)
-     wake. In func and                                             on the ECO's
-     func_p23off every bit that                                    netlist
+     (bits 1 to 3 at the first             Release 1.4 wired       netlist), scan
+     failing instant on release            spare cells by ECO;     shift
+     1.3), and those of slices             release 1.5 has the     simulation
+     2 and 3 again after each              gate in the RTL (bits   (scan-shift-top),
+     wake. In func and                     15 to 0) and at         strobe check
+     func_p23off every bit that            stitching (20 to 16).   (scan-strobe)
      no clamp holds follows its
      chain's last flop: bits 20
      to 16 always and bits 15
      to 8 while VDD_P23 is on.
      A chip that simulates from
-     reset sees unknown outputs,
-     and its test-out wiring
-     switches in mission mode.
+     reset sees unknown
+     outputs, and its test-out
+     wiring switches in mission
+     mode.
+
+P2   Every SRAM is clocked in    minor     Each SRAM wrapper       slice and top
+     every cycle and draws                 gates the macro's       bench, scan
+     1.345 pJ on each clock                clock with its chip     shift
+     edge whether it is                    enable through a clock  simulation,
+     accessed or not: 3.2 mW               gate, which scan_en     sign-off
+     each at TT, 16.1 mW of the            opens. The gate stands  power and
+     block's 188.5 mW in                   beside a leaf of the    equivalence
+     release 1.4. The state                register tree
+     RAM's banks are accessed              (Noatak-CFE Top
+     in 72% and 49% of the                 Floorplan, Section 5).
+     workload's cycles, the
+     lookup's tables in far
+     fewer.
 ===  ==========================  ========  ======================  =============
 
 Row P1 was read by a reviewer with no part in the change, from the sources
@@ -265,22 +283,23 @@ Finding                                     Outcome
 ==========================================  ===================================
 The row named all of scan_out[7:0] as       row reworded
 unknown from reset
-The RTL still passes the slices' chains     open: the RTL is frozen and the
-to scan_out ungated, so RTL and the 1.4     ECO is metal-only; the next full
-netlist differ at the scan ports            build needs the gate in the RTL
-The patch would fail the project's own      open, as above: the patch gates at
-equivalence of the top, which compares      stitching only
-scan_out[15:0] with scan_en at 0
+The RTL still passes the slices' chains     closed in release 1.5: the gate
+to scan_out ungated, so RTL and the 1.4     is in the RTL
+netlist differ at the scan ports
+The patch would fail the project's own      closed in release 1.5: bits 15 to
+equivalence of the top, which compares      0 are gated in the RTL, 20 to 16
+scan_out[15:0] with scan_en at 0            at stitching
 The patch's gates took the scan_en port     patch changed: after the port
 net ahead of its port buffer, and its       buffer, procedures in the top's
 procedures sat in the scan script that      own stitch script
 the slice shares
-The ECO stage accepts a tie-high net on     open; the bench and the spare
-an unused input without checking its        record check would catch a
-polarity                                    constant output
-The delay from scan_en to scan_out (1.80    open: the 5 ns of Section 2.8 is
-ns at SS) is reported but not held to a     met but not checked by a limit
-limit, and the bench runs without delays
+The ECO stage accepts a tie-high net on     closed with the ECO stage, which
+an unused input without checking its        release 1.5 retires
+polarity
+The delay from scan_en to scan_out (1.80    closed in release 1.5 for the
+ns at SS) is reported but not held to a     delay (scan-strobe, at SS with
+limit, and the bench runs without delays    sign-off's parasitics); the bench
+                                            still runs without delays
 The bench sets no least sample count per    open
 phase and lets an unknown pass where the
 last flop captured one

@@ -336,3 +336,30 @@ carry theirs on VDD_P23, and the top has 551 (1.7%), all in always-on rows
 outside region P23. The floorplan check counts the spares by type and
 region and checks the distance, the tie connections, the open outputs and
 the supply, and failed on a top layout with the band's spares removed.
+
+5 SRAM clock gates
+==============================================================================
+
+Each SRAM wrapper clocks its macro through a clock gate whose enable is the
+SRAM's chip enable and whose test enable is ``scan_en`` (release 1.5). The
+tree builder would give the gates a macro tree of their own, clocked well
+ahead of the registers, so their clock pins are taken off before the tree is
+built. Each gate is then placed beside the leaf buffer nearest its SRAM's
+clock pin, sized up to drive the wire to the SRAM alone, and fed from the
+tree the number of buffers above that leaf that the level's settings give.
+The gate's delay stands in for the leaf buffer's, so the SRAM is clocked
+that many buffers ahead of the leaf's registers.
+
+===========  ============  ====  ===============================================
+Level        Gate          Lead  Reason
+===========  ============  ====  ===============================================
+Slice        ICGx3         2     The SRAM's inputs need 50 ps of hold and the
+                                 write record register stands beside them. Fed
+                                 beside the leaf, the gates left 258 hold
+                                 buffers on write data and address; two
+                                 buffers ahead, 7.
+Top          ICGx5         1     The register fabric's writes reach the lookup
+                                 SRAMs over some 400 um. Two buffers ahead, the
+                                 write data missed setup by 14 ps at global
+                                 route.
+===========  ============  ====  ===============================================
