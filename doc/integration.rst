@@ -113,9 +113,9 @@ Report                              Contents
 ``timing.rpt``, ``timing/``         setup and hold of the slice, the top and the flat design,
                                     per mode at SS and FF, with the 20 worst endpoints of each
                                     check and their paths
-``ir.rpt``, ``ir_VDD.png``,         static drop of each rail at 1.25 times peak, with a map of
-``ir_VDD_P23.png``, ``ir_VSS.png``  each rail, beside sign-off's figures, which are the
-                                    signed-off ones (estimate)
+``ir.rpt``, ``ir_VDD.png``,         static drop of each rail at peak and at 1.25 times peak,
+``ir_VDD_P23.png``, ``ir_VSS.png``  with a map of each rail, beside sign-off's figures, which
+                                    are the signed-off ones (estimate)
 ``power.rpt``, ``power/``           power of the top and of each slice at TT with the sustained
                                     workload's activity (estimate)
 ``scan_chains.rpt``                 every chain traced in the final top netlist (Section 7)
@@ -128,6 +128,24 @@ Report                              Contents
 ``spares.rpt``,                     every spare cell of both levels with its cell, place,
 ``spares_LEVEL.csv``                orientation, supply and region (Section 8)
 ==================================  ==========================================================
+
+``ir.rpt`` sets the top's drop at peak against the top's share of 2.0% and
+its drop at 1.25 times peak against 2.5% (Section 5). The grid solver draws
+an SRAM's Liberty power on top of a load given to it, and leaves that power
+out of its printed total, so each SRAM is given its specified power alone.
+Release 1.4's first hand-off gave each SRAM both, which drew 3.3 mW more on
+each top SRAM and read VDD 0.49 points high at the MAC table's SRAM (1.89%
+at peak against 1.40% once corrected). The corrected hand-off agrees with
+sign-off within 0.03 points on every rail, as the table below gives at
+peak for release 1.4's layout.
+
+=======  ========  ===================  ================
+Rail     Sign-off  Hand-off, corrected  Hand-off, before
+=======  ========  ===================  ================
+VDD      1.42%     1.40%                1.89%
+VDD_P23  1.44%     1.43%                1.43%
+VSS      1.27%     1.26%                1.28%
+=======  ========  ===================  ================
 
 2 Pins
 ==============================================================================
@@ -645,10 +663,11 @@ Top LEF                unchanged; the hand-off checks that
 The hand-off's IR solver now takes the loads that sign-off counts, and in
 run V6-SO's hand-off it reads VDD_P23 at 1.43% and VSS at 1.28% at peak,
 against sign-off's 1.44% and 1.27%, and matches every cell's supply pins
-(74,941 instances on VDD, 2 on VDD_P23 and 74,943 on VSS). On VDD it reads
-1.89% at peak against sign-off's 1.42%, at the same SRAM; that difference
-is not explained and is an open item. Sign-off's figures are the
-signed-off ones (Noatak-CFE Releases, Section 6.4).
+(74,941 instances on VDD, 2 on VDD_P23 and 74,943 on VSS). On VDD it read
+1.89% at peak against sign-off's 1.42%, at the same SRAM, because each SRAM
+drew its Liberty power twice. With that corrected it reads 1.40% (Section
+1.2). Sign-off's figures are the signed-off ones (Noatak-CFE Releases,
+Section 6.4).
 
 13 Open items
 ==============================================================================

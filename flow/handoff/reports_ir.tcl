@@ -35,17 +35,19 @@ read_vcd -scope $::env(REPORT_SCOPE) $::env(REPORT_VCD)
 # ----------------------------------------------------------------------------
 # Loads
 # ----------------------------------------------------------------------------
-# The top's own cells draw their power at the dump's activity. A load given
-# to the solver replaces the instance's Liberty power instead of adding to
-# it, so each SRAM is given its Liberty power from this session plus its
-# specified power, as sign-off counts them. Each slice copy draws its cells'
-# power and its SRAMs' specified power from the loads file, plus its SRAMs'
-# Liberty power from its own power report. The loads file gives mW.
+# The top's own cells draw their power at the dump's activity. Each SRAM is
+# given its specified power alone: the solver draws an SRAM's Liberty power
+# on top of a given load, though its printed total counts only the given
+# load. Giving the sum drew each top SRAM's Liberty power twice (3.3 mW),
+# which read VDD 0.49 points high at the MAC table. Each slice copy draws its
+# cells' power and its SRAMs' specified power from the loads file, plus its
+# SRAMs' Liberty power from its own power report. The loads file gives mW.
 package require json
 source $::env(REPORT_LOADS)
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 set given_mw [dict create]
+set unprinted_mw [dict create]
 foreach inst [sta::network_leaf_instances] {
   set db_inst [sta::sta_to_db_inst $inst]
   set name [$db_inst getName]
@@ -56,8 +58,12 @@ foreach inst [sta::network_leaf_instances] {
     close $file
     set power [expr {[dict get $instance_mw $name] + 1000.0 * [dict get $slice Macro total]}]
   } elseif {[dict exists $master_mw $master]} {
-    set liberty_w [lindex [sta::instance_power $inst $scene] 3]
-    set power [expr {1000.0 * $liberty_w + [dict get $master_mw $master]}]
+    set liberty_mw [expr {1000.0 * [lindex [sta::instance_power $inst $scene] 3]}]
+    set power [expr {$liberty_mw + [dict get $master_mw $master]}]
+    set_pdnsim_inst_power -inst $name -power [expr {[dict get $master_mw $master] / 1000.0}]
+    dict set given_mw $name $power
+    dict set unprinted_mw $name $liberty_mw
+    continue
   } else {
     continue
   }
@@ -130,11 +136,13 @@ dict for {name value} $kohm_per_um {
 # ----------------------------------------------------------------------------
 # Drop per rail
 # ----------------------------------------------------------------------------
-# Each rail's total in the solver must be its load above, and every loaded
-# instance on the rail must have a pin in the voltage file. An instance that
-# the solver leaves out draws nothing, so either fault fails the report.
+# Each rail's total in the solver must be its load above less the SRAMs'
+# Liberty power, which the solver draws but leaves out of its total. Every
+# loaded instance on the rail must have a pin in the voltage file. An
+# instance that the solver leaves out draws nothing, so either fault fails
+# the report.
 set summary [open $out_dir/ir_loads.csv w]
-puts $summary "rail,instances,load_mw,solver_mw,unmatched,unmatched_masters"
+puts $summary "rail,instances,load_mw,solver_mw,expected_mw,unmatched,unmatched_masters"
 set faults {}
 foreach net $rails {
   set volts [expr {$net eq "VSS" ? 0.0 : $supply_voltage}]
@@ -158,23 +166,28 @@ foreach net $rails {
 
   set loads [dict get $rail_load $net]
   set load_mw 0.0
+  set expected_mw 0.0
   set unmatched [dict create]
   dict for {name power} $loads {
     set load_mw [expr {$load_mw + $power}]
+    set expected_mw [expr {$expected_mw + $power}]
+    if {[dict exists $unprinted_mw $name]} {
+      set expected_mw [expr {$expected_mw - [dict get $unprinted_mw $name]}]
+    }
     if {![dict exists $attached $name]} {
       set master [[$block findInst $name] getMaster]
       dict incr unmatched [$master getName]
     }
   }
   set missing [tcl::mathop::+ 0 {*}[dict values $unmatched]]
-  puts $summary [format "%s,%d,%.4f,%.4f,%d,%s" $net [dict size $loads] $load_mw $solver_mw $missing \
-    [join [lmap {master count} $unmatched {string cat $master=$count}] " "]]
-  puts [format "ir: %s load %.2f mW on %d instances, solver %.2f mW, unmatched %d %s" \
-    $net $load_mw [dict size $loads] $solver_mw $missing $unmatched]
+  puts $summary [format "%s,%d,%.4f,%.4f,%.4f,%d,%s" $net [dict size $loads] $load_mw $solver_mw $expected_mw \
+    $missing [join [lmap {master count} $unmatched {string cat $master=$count}] " "]]
+  puts [format "ir: %s load %.2f mW on %d instances, solver %.2f mW of %.2f expected, unmatched %d %s" \
+    $net $load_mw [dict size $loads] $solver_mw $expected_mw $missing $unmatched]
 
   # The solver prints its total to three digits
-  if {abs($solver_mw - $load_mw) > 0.01 * $load_mw} {
-    lappend faults "$net solver total $solver_mw mW against a load of $load_mw mW"
+  if {abs($solver_mw - $expected_mw) > 0.01 * $expected_mw} {
+    lappend faults "$net solver total $solver_mw mW against $expected_mw mW expected"
   }
   if {$missing} {
     lappend faults "$net leaves out $missing loaded instances ($unmatched)"

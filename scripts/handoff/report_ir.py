@@ -73,8 +73,9 @@ def write_sources(args):
 # Drop of each rail
 # ----------------------------------------------------------------------------
 def read_voltages(path):
-    """Instance, x, y, volts of every pin on the rail."""
+    """Instance, x, y, volts of every pin on the rail, and the lines not read."""
     rows = []
+    unread = []
     with open(path, newline="") as file:
         reader = csv.reader(file)
         next(reader, None)
@@ -82,8 +83,8 @@ def read_voltages(path):
             try:
                 rows.append((fields[0], float(fields[-3]), float(fields[-2]), float(fields[-1])))
             except (ValueError, IndexError):
-                continue
-    return rows
+                unread.append(reader.line_num)
+    return rows, unread
 
 
 def colour(fraction):
@@ -178,6 +179,7 @@ def write_report(args):
     supply = float(values["supply_voltage"])
     limits = tomllib.loads(Path(args.limits).read_text())
     share_pct = float(limits["limits"]["ir_drop_pct"])
+    scaled_share_pct = SCALE * share_pct
     folder = Path(args.ir)
 
     blocks = {}
@@ -191,17 +193,27 @@ def write_report(args):
                 blocks[row["instance"]] = box
     bumps = read_bumps(args.bumps)
 
+    # Drops are kept at 1.25 x peak, as the maps show them
     results = {}
     for net in NETS:
+        path = folder / f"ir_{net}.csv"
+        try:
+            rows, unread = read_voltages(path)
+        except OSError as error:
+            print(f"ir: FAIL, {error}")
+            return 1
+        if unread:
+            print(f"ir: FAIL, {path} has {len(unread)} lines that are not a pin's voltage, first line {unread[0]}")
+            return 1
+        if not rows:
+            print(f"ir: FAIL, {path} holds no voltage")
+            return 1
         pins = []
-        for name, x, y, volts in read_voltages(folder / f"ir_{net}.csv"):
+        for name, x, y, volts in rows:
             drop = volts if net == "VSS" else supply - volts
             pins.append((name, x, y, 1000.0 * SCALE * drop))
-        if not pins:
-            print(f"ir: FAIL, {folder / f'ir_{net}.csv'} holds no voltage")
-            return 1
         results[net] = pins
-    top_mv = max(share_pct / 100 * supply * 1000,
+    top_mv = max(scaled_share_pct / 100 * supply * 1000,
                  max(pin[3] for pins in results.values() for pin in pins))
 
     lines = [
@@ -211,9 +223,11 @@ def write_report(args):
         f"Activity: {args.power_source}.",
         "",
         "The load is the cells' power in the sustained workload (power.rpt) and each SRAM's specified",
-        "power on top of its Liberty power, as sign-off counts them, times 1.25. A given load replaces",
-        "an instance's Liberty power in the solver, so each SRAM and each slice is given the sum, and",
-        "the solver's total on each rail is checked against it within 1% (ir_loads.csv).",
+        "power on top of its Liberty power, as sign-off counts them. A given load replaces a cell's",
+        "Liberty power in the solver, so each slice is given the sum of its cells and SRAMs. An SRAM",
+        "is given its specified power alone, because the solver draws the SRAM's Liberty power on top",
+        "of a given load and leaves it out of its printed total. The printed total on each rail is",
+        "checked within 1% against the load less the SRAMs' Liberty power (ir_loads.csv).",
         "The analysis runs at peak, and its drops are scaled by 1.25, which is exact",
         "for a resistive grid with fixed currents. The feed points are those of the sign-off",
         f"configuration, each checked to lie on a bump pad of its net in {args.bumps}.",
@@ -225,21 +239,30 @@ def write_report(args):
         "a slice's own grid (its own share of the budget) is not in these figures. The SRAMs have a",
         "typical view only.",
         "",
-        f"The top's share of the 3% budget is {share_pct:.1f}%, which holds at 1.25 x peak.",
-        "The worst drop of each rail is given below at peak and at 1.25 x peak, the mean at 1.25 x peak:",
+        "Release 1.4's hand-off gave each SRAM the sum, so the solver drew its Liberty power twice",
+        "(3.3 mW more on each top SRAM, 10.0 mW on VDD). VDD then read 1.89% at peak at the MAC",
+        "table's SRAM against sign-off's 1.42%, and 1.40% without it, so the cause is 0.49 points.",
+        "It put 0.02 points on VSS as well, and none on VDD_P23, which feeds no SRAM. The worst point",
+        "of VSS and VDD_P23 is at a slice.",
         "",
-        f"{'rail':<8} {'peak mV':>8} {'peak %':>7} {'1.25x mV':>9} {'1.25x %':>8} {'share %':>8} "
+        f"The top's share of the limit is {share_pct:.1f}% at peak, which is {scaled_share_pct:.1f}% at 1.25 x peak,",
+        "and the slice's share makes up 3% at 1.25 x peak. Each figure below is set against the share",
+        "at its own load. The worst drop of each rail is given at peak and at 1.25 x peak, the mean",
+        "at 1.25 x peak:",
+        "",
+        f"{'rail':<8} {'peak mV':>8} {'peak %':>7} {'share %':>8} {'1.25x mV':>9} {'1.25x %':>8} {'share %':>8} "
         f"{'verdict':<7} {'mean mV':>8}  where",
-        "-" * 104,
+        "-" * 113,
     ]
     for net in NETS:
         pins = results[net]
         name, x, y, worst = max(pins, key=lambda pin: pin[3])
         pct = 100.0 * worst / 1000.0 / supply
-        verdict = "met" if pct <= share_pct else "MISSED"
+        peak_pct = pct / SCALE
+        verdict = "met" if peak_pct <= share_pct and pct <= scaled_share_pct else "MISSED"
         mean = sum(pin[3] for pin in pins) / len(pins)
-        lines.append(f"{net:<8} {worst / SCALE:8.2f} {pct / SCALE:7.2f} {worst:9.2f} {pct:8.2f} "
-                     f"{share_pct:8.2f} {verdict:<7} {mean:8.2f}  {name} at ({x:.1f}, {y:.1f}) um")
+        lines.append(f"{net:<8} {worst / SCALE:8.2f} {peak_pct:7.2f} {share_pct:8.2f} {worst:9.2f} {pct:8.2f} "
+                     f"{scaled_share_pct:8.2f} {verdict:<7} {mean:8.2f}  {name} at ({x:.1f}, {y:.1f}) um")
         note = f"Worst {worst:.2f} mV ({pct:.2f}% of {supply:.2f} V) at {name.replace(chr(92), '')}"
         draw_map(Path(args.out).parent / f"ir_{net}.png", net, pins, blocks, die, bumps, top_mv,
                  f"cfe_top {net} static drop, 1.25 x peak (ESTIMATE)", note[:110], f"From {args.source}")
@@ -247,17 +270,17 @@ def write_report(args):
         "",
         f"The signed-off figures are those of the sign-off run ({args.signoff}). It loads each",
         "slice with the power of the slice's own sign-off run and each SRAM with its Liberty power",
-        "plus its specified power, and takes no 1.25 margin. Its loads are not the hand-off's, so the",
-        "two sets of figures need not agree exactly, and the hand-off's peak is the one to set beside them:",
+        "plus its specified power, at peak. Its loads are not exactly the hand-off's, so the hand-off's",
+        "peak is the figure to set beside it:",
         "",
-        f"{'rail':<8} {'sign-off mV':>12} {'sign-off %':>11} {'hand-off peak %':>16} {'hand-off 1.25x %':>17}"
+        f"{'rail':<8} {'sign-off mV':>12} {'sign-off %':>11} {'hand-off peak %':>16} {'difference':>11}"
         "  where (sign-off)",
         "-" * 97,
     ]
     for net in NETS:
         pct, mv, where = signed[net]
-        worst_pct = 100.0 * max(pin[3] for pin in results[net]) / 1000.0 / supply
-        lines.append(f"{net:<8} {mv:12.2f} {pct:11.2f} {worst_pct / SCALE:16.2f} {worst_pct:17.2f}  {where}")
+        peak_pct = 100.0 * max(pin[3] for pin in results[net]) / 1000.0 / supply / SCALE
+        lines.append(f"{net:<8} {mv:12.2f} {pct:11.2f} {peak_pct:16.2f} {peak_pct - pct:+11.2f}  {where}")
     lines += ["", "Maps: ir_VDD.png, ir_VDD_P23.png and ir_VSS.png, one colour scale for all three rails."]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if line.split(" ", 1)[0] in NETS))
