@@ -261,7 +261,52 @@ proc eco_repair_hold {mode pass} {
   set margin [expr {$::eco_hold_margin + $offset}]
   puts [format "eco: hold repair of %d endpoints to %.1f ps, %d others left alone" \
     [dict size $listed] $margin [llength $others]]
-  repair_timing -hold -hold_margin $margin -hold_missed_only {*}$::eco_hold_options
+  repair_timing -hold -hold_margin $margin -setup_margin $::eco_setup_margin -hold_missed_only {*}$::eco_hold_options
+}
+
+# Leakage recovery on the finished repair. Each logic cell of LVT or SLVT
+# off the clock network takes the highest threshold voltage, of the same
+# footprint, that keeps the worst setup slack through it at the margin plus
+# a guard for the difference between this timer and sign-off's. Cells with
+# the most slack go first. SLVT cells were 8% of the top's cells and 70% of
+# its leakage in release 1.4, placed by repairs whose paths later gained
+# slack.
+proc eco_recover_vt {} {
+  set floor [expr {$::eco_setup_margin + $::eco_recover_guard}]
+  set candidates {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|FILLER|DECAP|TAP|TIE)} $base]} continue
+    set name [get_full_name $cell]
+    if {[string match spare_* $name]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch]} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1} continue
+    set net [[sta::sta_to_db_pin $outputs] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set slack [get_property $outputs slack_max]
+    if {$slack < $floor || $slack > 1e6} continue
+    lappend candidates [list $slack $cell $outputs $base $vt]
+  }
+
+  set swapped 0
+  foreach item [lsort -real -decreasing -index 0 $candidates] {
+    lassign $item slack cell output base vt
+    set current ${base}_ASAP7_75t_$vt
+    foreach target [expr {$vt eq "SL" ? {R L} : {R}}] {
+      set lib_cell [get_lib_cells -quiet */${base}_ASAP7_75t_$target]
+      if {$lib_cell eq ""} continue
+      replace_cell $cell $lib_cell
+      if {[get_property $output slack_max] >= $floor} {
+        incr swapped
+        break
+      }
+      replace_cell $cell [get_lib_cells */$current]
+    }
+  }
+  puts "eco: [llength $candidates] LVT and SLVT cells with room, $swapped moved to a higher threshold voltage"
 }
 
 # Changes between two snapshots: {instance change} pairs
@@ -407,27 +452,34 @@ proc eco_repair {mode database pass} {
   }
   global_route -start_incremental
 
-  repair_design
-  set after_design [eco_snapshot]
+  set recover [expr {$::env(ECO_TASK) eq "recover"}]
+  if {$recover} {
+    foreach snapshot {after_design after_unpad after_swap after_setup} { set $snapshot $original }
+    eco_recover_vt
+    set repaired [eco_snapshot]
+  } else {
+    repair_design
+    set after_design [eco_snapshot]
 
-  # Hold buffers of earlier stages on paths under the setup margin
-  if {[dict size $slacks(setup)] > 0} {
-    eco_unpad
-  }
-  set after_unpad [eco_snapshot]
+    # Hold buffers of earlier stages on paths under the setup margin
+    if {[dict size $slacks(setup)] > 0} {
+      eco_unpad
+    }
+    set after_unpad [eco_snapshot]
 
-  # Threshold voltage first, on the paths below the margin only: a swap
-  # keeps the cell's footprint and its wires
-  if {[dict size $slacks(setup)] > 0} {
-    repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap
+    # Threshold voltage first, on the paths below the margin only: a swap
+    # keeps the cell's footprint and its wires
+    if {[dict size $slacks(setup)] > 0} {
+      repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap
+    }
+    set after_swap [eco_snapshot]
+    if {[dict size $slacks(setup)] > 0} {
+      repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_options
+    }
+    set after_setup [eco_snapshot]
+    eco_repair_hold $mode $pass
+    set repaired [eco_snapshot]
   }
-  set after_swap [eco_snapshot]
-  if {[dict size $slacks(setup)] > 0} {
-    repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_options
-  }
-  set after_setup [eco_snapshot]
-  eco_repair_hold $mode $pass
-  set repaired [eco_snapshot]
 
   # Unchanged cells are locked around legalization, so only new and resized
   # cells move and the routed neighbours keep their wires.
@@ -450,7 +502,7 @@ proc eco_repair {mode database pass} {
 
   # Changes, each with the repair that made it
   set step {}
-  foreach {inst change} [eco_compare $after_setup $repaired] { dict set step $inst hold }
+  foreach {inst change} [eco_compare $after_setup $repaired] { dict set step $inst [expr {$recover ? "recover" : "hold"}] }
   foreach {inst change} [eco_compare $after_swap $after_setup] { dict set step $inst setup }
   foreach {inst change} [eco_compare $after_unpad $after_swap] { dict set step $inst swap }
   foreach {inst change} [eco_compare $after_design $after_unpad] { dict set step $inst unpad }
@@ -512,7 +564,8 @@ proc eco_repair {mode database pass} {
     set after  [expr {[string match removed* $change] ? "" : [eco_pin_slack [eco_driver_pin $inst] $side]}]
     set text   [dict get {limits "slew or load limit" unpad "hold buffer on a setup path, hold has room"
                           swap "setup at slow, threshold voltage"
-                          setup "setup at slow" hold "hold at fast" legalization "moved for a new cell"} $reason]
+                          setup "setup at slow" hold "hold at fast" legalization "moved for a new cell"
+                          recover "leakage, threshold voltage up where setup has room"} $reason]
     lappend lines [join [list $pass $mode $inst $change $text $before $after] \t]
   }
   eco_write $name.changes.tsv [join $lines \n]\n
@@ -677,6 +730,29 @@ proc run_eco {} {
     set last_pass $passes
     append changes $pass_changes
     lappend violations {*}$pass_violations
+  }
+
+  # Leakage recovery on the database kept, taken back as a pass is
+  set recovered 0
+  if {$::eco_recover_guard ne ""} {
+    set recover_pass [expr {$passes + 1}]
+    set mode [lindex [dict keys $::eco_modes] 0]
+    eco_session recover $mode both $database $recover_pass
+    set result [eco_read $eco_dir/pass${recover_pass}_$mode.result]
+    if {[dict get $result changes] > 0} {
+      set candidate $eco_dir/pass${recover_pass}_$mode.odb
+      set readings [eco_readings $candidate $recover_pass]
+      if {[eco_worse $last $readings]} {
+        puts "eco: leakage recovery taken back"
+      } else {
+        set database $candidate
+        set last $readings
+        set last_pass $recover_pass
+        set recovered [dict get $result changes]
+        append changes [eco_read $eco_dir/pass${recover_pass}_$mode.changes.tsv]
+        lappend violations [dict get $result violations]
+      }
+    }
   }
 
   # Database

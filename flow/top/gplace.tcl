@@ -10,8 +10,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 # at the builder's east edge.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# buffer_ports passes over a few inputs that go straight into logic. Each
-# such port gets its buffer here, since sign-off wants one on every port.
+# buffer_ports passes over a few inputs that go straight into logic, some
+# beside a buffer of synthesis. Each port whose net has any load but a
+# single buffer gets its buffer here, since sign-off wants one between
+# every port and its logic.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -24,11 +26,7 @@ foreach port [get_ports -filter "direction == input"] {
   if {$net eq "" || [get_full_name $port] in $clock_ports} continue
   set loads [get_pins -of_objects $net -filter "direction == input"]
   if {[llength $loads] == 0} continue
-  set buffered 0
-  foreach load $loads {
-    if {[string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} { set buffered 1 }
-  }
-  if {$buffered} continue
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
   insert_buffer -buffer_cell $port_buffer -net $net -buffer_name port_buffer -net_name port_net
   lappend added [get_full_name $port]
 }
