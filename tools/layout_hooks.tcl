@@ -21,3 +21,9 @@ proc trial_end {keep} {
 proc report_failing_ends {file} {
   report_failing_paths -format tsv -max_count 200 -file $file
 }
+
+# Hold repair of the endpoints that miss the margin, without padding the
+# ones that meet it narrowly
+proc repair_hold_misses {margin args} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
+}
