@@ -261,7 +261,7 @@ proc eco_repair_hold {mode pass} {
   set margin [expr {$::eco_hold_margin + $offset}]
   puts [format "eco: hold repair of %d endpoints to %.1f ps, %d others left alone" \
     [dict size $listed] $margin [llength $others]]
-  repair_timing -hold -hold_margin $margin -setup_margin $::eco_setup_margin -hold_missed_only {*}$::eco_hold_options
+  repair_hold_misses $margin -setup_margin $::eco_setup_margin {*}$::eco_hold_options
 }
 
 # Leakage recovery on the finished repair. Each logic cell of LVT or SLVT

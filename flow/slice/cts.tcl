@@ -40,7 +40,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_hold_misses 5
 detailed_placement
 check_placement
 

@@ -15,7 +15,7 @@ global_route -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 3 -hold_missed_only
+repair_hold_misses 3
 detailed_placement
 check_placement
 global_route -start_incremental

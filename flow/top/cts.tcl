@@ -264,7 +264,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_misses $hold_margin
 detailed_placement
 check_placement
 

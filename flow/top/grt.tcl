@@ -20,7 +20,7 @@ read_constraints
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_misses $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
