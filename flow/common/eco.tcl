@@ -264,6 +264,42 @@ proc eco_repair_hold {mode pass} {
   repair_hold_misses $margin -setup_margin $::eco_setup_margin {*}$::eco_hold_options
 }
 
+# Setup margin of the repair, raised by the most that this timer reads an
+# endpoint better than the sign-off timer's reading of this mode did, or
+# nothing where that reading lists no endpoint under the margin. The raise
+# is at most 30 ps, and 30 where an endpoint is not found. With the
+# plain margin the repair left the register fabric's read path at 30.0 ps,
+# which this timer read over 42.
+proc eco_setup_target {mode pass} {
+  set file $::eco_dir/pass[expr {$pass - 1}]_${mode}_slow.endpoints.tsv
+  set listed {}
+  foreach line [split [eco_read $file] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] endpoint slack
+    if {![string is double -strict $slack]} {
+      error "eco: unreadable line in [file tail $file]: $line"
+    }
+    dict set listed [eco_unslashed $endpoint] $slack
+  }
+  if {[dict size $listed] == 0} { return "" }
+
+  set offset 0.0
+  set found 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$::eco_setup_margin + 100.0}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set name [eco_unslashed [get_full_name [get_property $path endpoint]]]
+    if {![dict exists $listed $name]} continue
+    incr found
+    set offset [expr {max($offset, [get_property $path slack] - [dict get $listed $name])}]
+  }
+  if {$found < [dict size $listed]} {
+    set offset 30.0
+  }
+  set margin [expr {$::eco_setup_margin + min($offset, 30.0)}]
+  puts [format "eco: setup repair of %d endpoints to %.1f ps" [dict size $listed] $margin]
+  return $margin
+}
+
 # Leakage recovery on the finished repair. Each logic cell of LVT or SLVT
 # off the clock network takes the highest threshold voltage, of the same
 # footprint, that keeps the worst setup slack through it at the margin plus
@@ -469,12 +505,13 @@ proc eco_repair {mode database pass} {
 
     # Threshold voltage first, on the paths below the margin only: a swap
     # keeps the cell's footprint and its wires
-    if {[dict size $slacks(setup)] > 0} {
-      repair_timing -setup -setup_margin $::eco_setup_margin -sequence vt_swap
+    set setup_margin [eco_setup_target $mode $pass]
+    if {$setup_margin ne ""} {
+      repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
     }
     set after_swap [eco_snapshot]
-    if {[dict size $slacks(setup)] > 0} {
-      repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_options
+    if {$setup_margin ne ""} {
+      repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_options
     }
     set after_setup [eco_snapshot]
     eco_repair_hold $mode $pass
