@@ -27,3 +27,9 @@ proc report_failing_ends {file} {
 proc repair_hold_misses {margin args} {
   repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
 }
+
+# Price of setup against area in repairs, as a percentage of area that 1%
+# of period is worth
+proc set_setup_price {percent} {
+  set_opt_config -area_per_period $percent
+}
