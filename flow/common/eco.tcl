@@ -505,7 +505,10 @@ proc eco_repair {mode database pass} {
 
     # Threshold voltage first, on the paths below the margin only: a swap
     # keeps the cell's footprint and its wires
+    # A few late paths cost little area to mend, and the repair's default
+    # price left the register fabric's read path 10 ps under the margin.
     set setup_margin [eco_setup_target $mode $pass]
+    set_setup_price $::eco_setup_price
     if {$setup_margin ne ""} {
       repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
     }
