@@ -106,7 +106,8 @@ handoff: slice-views
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
-            early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-rtl
+            early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-clamps \
+            clamp-force-clamps-selftest scan-strobe-selftest
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)

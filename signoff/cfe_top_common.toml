@@ -225,10 +225,12 @@ says    = "always-on bits turned unknown"
 
 # The slice RTL ties scan_out low, so a clamp of a scan output with its
 # select inverted is found only by forcing the slice outputs in the RTL.
+# The bench's clamp check finds it; its port check wants the scan outputs
+# ungated (gate.mk).
 [[fault]]
 patch   = "tests/faults/top_scan_clamp_select.patch"
-command = "make clamp-force-rtl"
-says    = "first scan_out[10] is 0 instead of 1"
+command = "make clamp-force-clamps"
+says    = "1 of 340 clamps wrong"
 
 [[fault]]
 patch = "tests/faults/top_drain_early_idle.patch"
