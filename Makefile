@@ -79,8 +79,9 @@ signoff-top: slice-views
 	$(SIGNOFF) run signoff/cfe_top.toml
 
 # The scan output bench and the strobe check read the final top, the
-# strobe check also the parasitics of its sign-off run.
-OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing
+# strobe check also the parasitics of its sign-off run. clamp-force-rtl
+# fails on the gated scan outputs and is listed in signoff/pending.
+OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing clamp-force-rtl
 
 scan-out-checks:
 	$(MAKE) --no-print-directory scan-out-sim scan-strobe scan-strobe-selftest

@@ -23,7 +23,7 @@ GATE_TOP_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
 .PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl clamp-force-clamps clamp-force-clamps-selftest \
         scan-shift-top
 
-gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl clamp-force-clamps scan-shift-top
+gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-clamps scan-shift-top
 
 # ----------------------------------------------------------------------------
 # Scan shift
