@@ -452,6 +452,12 @@ proc eco_repair {mode database pass} {
   source $::flow_common_dir/rc.tcl
   use_libraries
   set block [ord::get_db_block]
+  set task $::env(ECO_TASK)
+  set original_ports {}
+  if {$task eq "ports"} {
+    set original_ports [eco_snapshot]
+    puts "eco: port buffers put back on [join [buffer_bare_inputs] {, }]"
+  }
 
   # Cells kept as they are
   # Port buffers are kept too, so sign-off still finds one at every port.
@@ -488,8 +494,12 @@ proc eco_repair {mode database pass} {
   }
   global_route -start_incremental
 
-  set recover [expr {$::env(ECO_TASK) eq "recover"}]
-  if {$recover} {
+  set recover [expr {$task eq "recover"}]
+  if {$task eq "ports"} {
+    set original $original_ports
+    foreach snapshot {after_design after_unpad after_swap after_setup} { set $snapshot $original }
+    set repaired [eco_snapshot]
+  } elseif {$recover} {
     foreach snapshot {after_design after_unpad after_swap after_setup} { set $snapshot $original }
     eco_recover_vt
     set repaired [eco_snapshot]
@@ -508,7 +518,9 @@ proc eco_repair {mode database pass} {
     # A few late paths cost little area to mend, and the repair's default
     # price left the register fabric's read path 10 ps under the margin.
     set setup_margin [eco_setup_target $mode $pass]
-    set_setup_price $::eco_setup_price
+    if {[info exists ::eco_setup_price]} {
+      set_setup_price $::eco_setup_price
+    }
     if {$setup_margin ne ""} {
       repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
     }
@@ -542,7 +554,9 @@ proc eco_repair {mode database pass} {
 
   # Changes, each with the repair that made it
   set step {}
-  foreach {inst change} [eco_compare $after_setup $repaired] { dict set step $inst [expr {$recover ? "recover" : "hold"}] }
+  foreach {inst change} [eco_compare $after_setup $repaired] {
+    dict set step $inst [dict get {ports ports recover recover repair hold} $task]
+  }
   foreach {inst change} [eco_compare $after_swap $after_setup] { dict set step $inst setup }
   foreach {inst change} [eco_compare $after_unpad $after_swap] { dict set step $inst swap }
   foreach {inst change} [eco_compare $after_design $after_unpad] { dict set step $inst unpad }
@@ -605,7 +619,8 @@ proc eco_repair {mode database pass} {
     set text   [dict get {limits "slew or load limit" unpad "hold buffer on a setup path, hold has room"
                           swap "setup at slow, threshold voltage"
                           setup "setup at slow" hold "hold at fast" legalization "moved for a new cell"
-                          recover "leakage, threshold voltage up where setup has room"} $reason]
+                          recover "leakage, threshold voltage up where setup has room"
+                          ports "port buffer put back"} $reason]
     lappend lines [join [list $pass $mode $inst $change $text $before $after] \t]
   }
   eco_write $name.changes.tsv [join $lines \n]\n
@@ -728,12 +743,24 @@ proc run_eco {} {
   file delete -force $eco_dir
   file mkdir $eco_dir
   set database $build_dir/5_2_route.odb
+
+  # Port buffers that timed placement took out are put back first, and
+  # stay whatever the passes after them do
+  set changes {}
+  set violations {}
+  set mode [lindex [dict keys $::eco_modes] 0]
+  eco_session ports $mode both $database 0
+  set result [eco_read $eco_dir/pass0_$mode.result]
+  if {[dict get $result changes] > 0} {
+    set database $eco_dir/pass0_$mode.odb
+    append changes [eco_read $eco_dir/pass0_$mode.changes.tsv]
+    lappend violations [dict get $result violations]
+  }
+
   set first [eco_readings $database 0]
   set last $first
   set last_pass 0
   set passes 0
-  set changes {}
-  set violations {}
 
   # Passes
   set taken_back 0

@@ -140,6 +140,27 @@ proc hang_sram_gates {gates master levels} {
   }
 }
 
+# Inputs that meet logic or several cells get a port buffer of their own
+proc buffer_bare_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added {}
+  foreach port [get_ports -filter "direction == input"] {
+    set net [get_nets -of_objects $port]
+    if {$net eq "" || [get_full_name $port] in $clock_ports} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    insert_buffer -buffer_cell $::port_buffer -net $net -buffer_name port_buffer -net_name port_net
+    lappend added [get_full_name $port]
+  }
+  return $added
+}
+
 # Nets that drive flop clock pins, each with its driving instance
 proc leaf_clock_nets {} {
   set leaves {}

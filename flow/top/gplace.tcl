@@ -11,32 +11,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # buffer_ports passes over a few inputs that go straight into logic, some
-# beside a buffer of synthesis, and timed global placement takes some port
-# buffers out again (ten address inputs in run V7-B). Each input whose net
-# has any load but a single buffer gets its buffer, here and once more
-# after global placement, since sign-off wants one between every port and
-# its logic.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-proc buffer_bare_inputs {clock_ports} {
-  set added {}
-  foreach port [get_ports -filter "direction == input"] {
-    set net [get_nets -of_objects $port]
-    if {$net eq "" || [get_full_name $port] in $clock_ports} continue
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 0} continue
-    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
-    insert_buffer -buffer_cell $::port_buffer -net $net -buffer_name port_buffer -net_name port_net
-    lappend added [get_full_name $port]
-  }
-  return $added
-}
-set added [buffer_bare_inputs $clock_ports]
+# beside a buffer of synthesis. Each input whose net has any load but a
+# single buffer gets its buffer here, since sign-off wants one between
+# every port and its logic. Timed global placement takes some out again,
+# which the ECO stage puts back.
+set added [buffer_bare_inputs]
 
 # The clamps of slices 2 and 3 are kept from repair, so buffer_ports leaves
 # the scan outputs that they drive. Those get their buffer here, with the
@@ -147,6 +126,5 @@ global_placement -timing_driven -density $place_density
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-puts "place: port buffers added after placement on [join [buffer_bare_inputs $clock_ports] {, }]"
 
 save_stage 3_1_gplace
