@@ -744,13 +744,16 @@ proc run_eco {} {
   file mkdir $eco_dir
   set database $build_dir/5_2_route.odb
 
-  # Port buffers that timed placement took out are put back first, and
-  # stay whatever the passes after them do
+  # Port buffers that timed placement took out of the top are put back
+  # first, and stay whatever the passes after them do
   set changes {}
   set violations {}
   set mode [lindex [dict keys $::eco_modes] 0]
-  eco_session ports $mode both $database 0
-  set result [eco_read $eco_dir/pass0_$mode.result]
+  set result {changes 0}
+  if {[info exists ::port_buffer]} {
+    eco_session ports $mode both $database 0
+    set result [eco_read $eco_dir/pass0_$mode.result]
+  }
   if {[dict get $result changes] > 0} {
     set database $eco_dir/pass0_$mode.odb
     append changes [eco_read $eco_dir/pass0_$mode.changes.tsv]
