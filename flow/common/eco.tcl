@@ -517,7 +517,11 @@ proc eco_repair {mode database pass} {
     # keeps the cell's footprint and its wires
     # A few late paths cost little area to mend, and the repair's default
     # price left the register fabric's read path 10 ps under the margin.
-    set setup_margin [eco_setup_target $mode $pass]
+    if {$::eco_setup_from_signoff} {
+      set setup_margin [eco_setup_target $mode $pass]
+    } else {
+      set setup_margin [expr {[dict size $slacks(setup)] > 0 ? $::eco_setup_margin : ""}]
+    }
     if {[info exists ::eco_setup_price]} {
       set_setup_price $::eco_setup_price
     }

@@ -106,4 +106,9 @@ set eco_reading_jobs   3   ;# readings side by side, each with the layout's thre
 # buffer, and the clock tree is left as built.
 set eco_setup_options  {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
 set eco_hold_options   {}
+# The slice's setup repair aims at the stage timer's own reading. Aimed at
+# the sign-off timer's (run V7-C) it moved the slice's views, and the top,
+# whose timed placement follows small changes of the slice's timing, lost
+# 97 ps at SS when placed on them.
+set eco_setup_from_signoff 0
 set eco_recover_guard  10     ;# ps over the setup margin that a threshold swap leaves

@@ -189,5 +189,6 @@ set eco_reading_jobs      3   ;# readings side by side, each with the layout's t
 # buffer, and the clock tree is left as built.
 set eco_setup_options     {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
 set eco_hold_options      {}
+set eco_setup_from_signoff 1   ;# setup repair to the margin as the sign-off timer reads it
 set eco_setup_price       20     ;# percent of area that 1% of period is worth in the ECO
 set eco_recover_guard     10     ;# ps over the setup margin that a threshold swap leaves
