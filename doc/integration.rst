@@ -263,7 +263,7 @@ Top chain heads, SI (5)         endpoints      first flop of chains 16 to 20, fe
                                 endpoints      sequencer's register (``cfe_p23_ctrl.sv``   synchronized by the power controller, in
                                                lines 88, 99 and 140)                       ``shift`` as ``scan_out[7:0]``
 ``scan_out[7:0]`` (8)           output_delay,  chain outputs of slices 0 and 1, defined    ``cfe_top.sdc`` lines 104 and 105
-                                endpoints      only in shift (``cfe_top.sv`` line 510)     (840 ps), in ``shift``
+                                endpoints      only in shift (``cfe_top.sv`` line 510)     (840 ps) up to release 1.3, in ``shift``
                                                                                            ``cfe_top_shift.sdc`` lines 56 and 57
                                                                                            (2,000 ps)
 ``scan_out[15:8]`` (8)          output_delay,  chain outputs of slices 2 and 3 through     as ``scan_out[7:0]``, and held at 0 in
@@ -305,7 +305,11 @@ row (``pmc_p23_off_ack``) and 23 ``endpoints`` rows instead of 22 and 44,
 with the 25 ``input_delay`` rows unchanged; the exceptions fall from 24 to
 22 and the excepted endpoints from 3,830 to 3,762. No bound was loosened:
 the outputs no longer switch in these modes. The ``shift`` file is
-unchanged and keeps its 2,000 ps bound on ``scan_out``.
+unchanged and keeps its 2,000 ps bound on ``scan_out``. In release 1.5 the
+gates stand in the RTL (``scan_out[15:0]``, ``cfe_top.sv`` line 514) and in
+scan stitching (``scan_out[20:16]``, ``flow/top/stitch.tcl``), and the two
+lines are gone from ``cfe_top.sdc`` itself, whose scan input bound is now
+lines 101 to 103. The table above names the lines of release 1.3.
 
 3 Clocks and resets
 ==============================================================================
@@ -669,7 +673,32 @@ drew its Liberty power twice. With that corrected it reads 1.40% (Section
 1.2). Sign-off's figures are the signed-off ones (Noatak-CFE Releases,
 Section 6.4).
 
-13 Open items
+13 Changes in release 1.5
+==============================================================================
+
+Release 1.5 is a full build of both levels from changed RTL and a changed
+flow, signed off as ``cfe_top``; the scan ECO stage of release 1.4 is
+retired. Outlines, pins, pin order and the bump map are those of release
+1.4, and ``make handoff`` holds each level's LEF against release 1.4's
+(``tests/fixtures/release_1_4``). The chip takes every view of both levels
+again. The changes that it sees are listed below.
+
+=====================  ========================================================
+Change                 Effect at the chip
+=====================  ========================================================
+SRAM clock gates       each SRAM is clocked only in cycles that access it, or
+                       while ``scan_en`` is high; no port changes
+Scan output gate in    ``scan_out`` is 0 while ``scan_en`` is low in the RTL as
+the RTL                in the netlist (Section 2.8 of the interface
+                       specification); the ``func`` SDC has no bound on
+                       ``scan_out`` (Section 2.3)
+Power                  workload power of the block and of a slice as given in
+                       the README, both under release 1.4's
+Hold and leakage       fewer hold buffers and fewer SLVT cells at both levels
+Spare cells            all of them free again: the ECO's 42 are back in place
+=====================  ========================================================
+
+14 Open items
 ==============================================================================
 
 In the clean sign-off run V6-SO of release 1.4 ``cfe_slice`` and
@@ -691,7 +720,7 @@ slice's layout stages        its port budgets before any wire                 wh
 
 Known weaknesses that no check fails are listed in the README.
 
-14 What is not provided
+15 What is not provided
 ==============================================================================
 
 The following are not part of the block, and the reasons are given with

@@ -306,3 +306,136 @@ follow the majority of their neighbours. Activity comes from sign-off's
 zero-delay workload, so glitches are not counted, and bits that toggle
 near 5% of cycles can fall on either side of the idle line. The top counts
 each slice with the slice's own power, whatever the top's traffic.
+
+2 Attempts
+==============================================================================
+
+Each attempt was judged at global route where it could be, and on a full
+sign-off run where that stage could not show its effect. The attempts are
+listed below in the order they were made.
+
+2.1 PR1: SRAM clock gates and hold repair of misses alone
+------------------------------------------------------------------------------
+
+Each SRAM wrapper gates its macro's clock with its chip enable (design
+review row P2). The gates are hung beside a leaf of the register tree
+(Noatak-CFE Top Floorplan, Section 5). Hold repair in the tree and
+global-route stages takes only the endpoints that miss the margin, and the
+ECO stage's hold repair only those that the sign-off timer reads under it,
+with every other endpoint set aside for that session alone.
+
+Fed beside the leaf, the slice's gates left the SRAMs clocked about with
+the write record register, and the tree stage put 598 hold buffers in,
+192 chains of them on write data. Fed two tree buffers ahead, the stage put
+in 224, 7 on the SRAMs. The global-route stage then added 5 buffers, not
+387. The slice's sign-off run gave 33.32 mW (36.01 in PR0), setup +43.4
+ps, hold +6.2 ps, and 17,840 final cells with spares (18,494).
+
+The top with the same two-buffer lead missed setup at global route by 23.2
+ps (PR0 14.2). The register fabric's writes reach the lookup SRAMs over
+about 400 um, and the lead took 36 ps from them (``wd_in`` at -14.0 ps).
+The top's SRAMs are therefore fed one buffer ahead, as their clock buffers
+were in release 1.4. Its tree and global-route stages put in 631 hold
+buffers (PR0 2,832).
+
+2.2 PR2: clock gates on the idle register arrays
+------------------------------------------------------------------------------
+
+The flow tracker's entries, the record queue's entries in the slice and
+the top's record queue halves were clocked through per-entry clock gates
+in the RTL, each written only in the cycle of its enable. The slice fell
+to 29.60 mW and 10,843 synthesized cells (14,712). The gates take the
+enable multiplexers away, so the synthesized area fell 13% and the slice
+sized at 54% came out at 9,618.7 um2 (10,238.3), a new outline. The top,
+sized the same way, failed its floorplan rule for the channel west of the
+2048x39 SRAM. Sign-off's RTL check also read the gated arrays as a
+memory it has no cell for (``$mem_v2``). The change was taken back: it
+needs a new outline for the chip and a register form that the RTL check
+reads, which this release does not give.
+
+2.3 PR3: first full build (run V7-A)
+------------------------------------------------------------------------------
+
+Run V7-A built both levels from the PR1 flow, the top's SRAMs one buffer
+ahead. The slice passed every sign-off check but the record, which moves
+with any change of power. The top reached +59.5 ps of setup at SS before
+its ECO stage (PR0 35.1). The sign-off timer put 186 endpoints under the 5
+ps hold margin, all but five of them the slices' ``ev_data`` pins behind
+the input port buffers (worst -1.0 ps). The ECO's hold repair lifted every
+one to +5.4 ps with 175 buffers and 36 resized cells, but its sizing took
+``u_reg_fabric.u_notify_count.bytes[25]`` from above 59 ps to 14.2 ps of
+setup, so the whole pass was taken back and the top failed hold by 1.0 ps
+at FF. Ten address inputs met logic beside a buffer of synthesis, and
+failed sign-off's port buffer rule. Leakage at SS rose to 68.2 uW in the
+slice and 307.5 uW in the top (SLVT 528 and 3,466 cells).
+
+2.4 PR4: no SLVT cell in slew and load repair (top, at global route)
+------------------------------------------------------------------------------
+
+The top's repair of slew and load ran with every SLVT cell barred, which
+setup repair could still use. At global route the top held 2,546 SLVT
+cells instead of 3,466, but 33,792 cells instead of 32,633: the LVT
+buffers are weaker, and 1,159 more of them were needed. That is over the
+cell target, so the change was dropped.
+
+2.5 PR5: hold repair within the setup margin, and leakage recovery
+------------------------------------------------------------------------------
+
+The ECO stage's hold repair keeps the setup margin of 42 ps, so its sizing
+can no longer take a path under it. After the repair passes a recovery
+pass moves each LVT and SLVT logic cell off the clock network to the
+highest threshold voltage, of the same footprint, that keeps the worst
+setup slack through it 10 ps above the margin. The pass needs no routing,
+since the cells keep their pins, and is taken back like any other if the
+sign-off timer then reads a slack under a margin. The top's floorplan
+buffers every input that meets more than one buffer.
+
+In run V7-B the slice's recovery pass moved 1,109 of 1,583 cells with room,
+and the slice ended at 50.9 uW of leakage at SS (PR0 51.2) with 282 SLVT
+cells, setup +42.9 ps and hold +6.2 ps in the stage's reading. The top's
+moved 3,801 of 5,809 and its leakage fell from 307.5 to 193.0 uW, with
+1,743 SLVT cells. Its routed top needed far less repair than V7-A's: one
+setup endpoint under 42 ps (``u_reg_fabric.bus_rdata[28]``, 32.0 ps) and
+three hold endpoints under 5 ps (``u_ahb_slave`` address and write phase
+registers, 3.6 to 4.8 ps). The repair pass mended the hold endpoints, but
+the read path fell to 30.0 ps, so the pass was taken back, and the
+recovery was made on the unrepaired top.
+
+2.6 PR6: setup repair to the margin as sign-off reads it
+------------------------------------------------------------------------------
+
+The ECO stage's setup repair takes its margin from the sign-off timer's
+list of endpoints under 42 ps, raised by the most that the repair's own
+timer reads one of them better (at most 30 ps), and runs only where that
+list has an endpoint. In run V7-C the raise was 0: the repair's timer read
+the read path as late as sign-off, but it sized six cells of the event
+ready outputs, stopped with the message that further steps gained less
+than they cost at its default price of area, and left the read path at
+30.2 ps. The pass was taken back again.
+
+2.7 PR7: setup repair at a higher price of period
+------------------------------------------------------------------------------
+
+The ECO stage sets the price of 1% of period to 20% of area for its setup
+repair, which mends a few late paths and has no bearing on the earlier
+stages.
+
+2.8 The top's placement and the slice's views
+------------------------------------------------------------------------------
+
+The first clean run of the PR7 flow (commit 3b645b9, with the port buffers
+put back by the ECO stage) built the slice repaired to the sign-off
+reading, byte for byte V7-C's slice, and placed the top on its views. That
+top routed with setup at -97.2 ps at SS and 648 endpoints under the
+margin: the core reset synchronizer's paths to ``ev0_ready`` and
+``ev1_ready`` (27 buffers over 335 um, -156.9 ps at global route) and
+``m_axis_tready`` to the stream output registers' enables (-80.0 ps).
+V7-C's top, placed on the views of V7-B's slice, had routed at +32.0 ps.
+Run PR7 on another copy gave -159.0 ps at global route on the
+``m_axis_tready`` paths. The top's timed placement therefore follows small
+changes of the slice's timing views by up to 190 ps on these paths, and
+neither PR6 nor PR7 is at fault. The release keeps the slice repaired on
+its stage's own reading, as in V7-B, so that the top is placed on the
+views it was closed on, and the top's ECO alone aims at the sign-off
+reading. The cause of the sensitivity is not mended (Section 4).
+

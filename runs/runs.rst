@@ -54,6 +54,14 @@ V5-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706
 V5-SO     cfe_top     signoff  +44.2       0     +8.4       232       0    10,520  release.rst
 V6-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   release.rst
 V6-SO     cfe_top_eco signoff  +44.2       0     +8.4       --        0    10,520  scan_eco.rst
+PR0       cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   power.rst
+PR0       cfe_top_eco signoff  +44.2       0     +8.4       --        0    10,520  power.rst
+V7-A      cfe_slice   signoff  +43.4       0     +6.2       --        0    5,638   power.rst
+V7-A      cfe_top     signoff  --          --    -1.0       --        0    --      power.rst
+V7-B      cfe_slice   signoff  +42.9       0     +6.2       --        0    5,638   power.rst
+V7-C      cfe_slice   signoff  +50.7       0     +6.1       --        0    5,638   power.rst
+V7-C      cfe_top     signoff  +32.5       0     +3.6       --        0    10,370  power.rst
+V7-X      cfe_top     eco      -95.7       --    +5.2       --        0    --      power.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -120,3 +128,10 @@ byte for byte. V6-SO is ``make signoff`` in a fresh clone of commit
 dec5acc, release 1.4: the same slice and base top, byte for byte, and the
 scan ECO on that top, signed off as ``cfe_top_eco`` (Noatak-CFE Scan Output
 ECO, Release 1.4).
+
+PR0 is ``make signoff`` in a fresh clone of commit dec5acc on this
+machine, the baseline of release 1.5, byte for byte V6-SO's top. V7-A to
+V7-C are sign-off runs of the working tree during release 1.5 (Noatak-CFE
+Power and Area, Release 1.5, Section 2), and V7-X the first clean run of
+commit 3b645b9, stopped after the top's ECO stage.
+
