@@ -53,9 +53,9 @@ V4-SO     cfe_top     signoff  +44.2       0     +8.4       232       0    10,52
 V5-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   release.rst
 V5-SO     cfe_top     signoff  +44.2       0     +8.4       232       0    10,520  release.rst
 V6-SO     cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   release.rst
-V6-SO     cfe_top_eco signoff  +44.2       0     +8.4       --        0    10,520  scan_eco.rst
+V6-SO     cfe_top     signoff  +44.2       0     +8.4       --        0    10,520  scan_eco.rst
 PR0       cfe_slice   signoff  +42.8       0     +6.6       0         0    5,706   power.rst
-PR0       cfe_top_eco signoff  +44.2       0     +8.4       --        0    10,520  power.rst
+PR0       cfe_top     signoff  +44.2       0     +8.4       --        0    10,520  power.rst
 V7-A      cfe_slice   signoff  +43.4       0     +6.2       --        0    5,638   power.rst
 V7-A      cfe_top     signoff  --          --    -1.0       --        0    --      power.rst
 V7-B      cfe_slice   signoff  +42.9       0     +6.2       --        0    5,638   power.rst
