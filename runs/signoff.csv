@@ -26,7 +26,7 @@ cfe_top,power_mw,167.929
 cfe_top,setup_slack_ns,0.032474
 cfe_top,synth_cells,20700
 cfe_top,timed_endpoints,39546
-cfe_top,wire_length_um,430891
+cfe_top,wire_length_um,409076
 cfe_top_eco,bench_event_interval_cycles,2
 cfe_top_eco,cell_area_um2,5026.05
 cfe_top_eco,core_area_um2,58236
