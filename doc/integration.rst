@@ -701,21 +701,24 @@ Spare cells            all of them free again: the ECO's 42 are back in place
 14 Open items
 ==============================================================================
 
-In the clean sign-off run V6-SO of release 1.4 ``cfe_slice`` and
-``cfe_top_eco`` gave SIGNOFF PASS and every own check passed, and no setup endpoint of either level lies
-under the ECO stage's 42 ps margin at SS. The pending list holds two rows
-of the project's own, which no sign-off check judges. They are listed
-below.
+In the clean sign-off run V7-SO of release 1.5 (commit 5a606ac)
+``cfe_slice`` gave SIGNOFF PASS, and ``cfe_top`` passed every check but the
+record of its wire length, which commit 57fd0d3 records. The top's clock
+skew is 22.6 ps at SS, so the row that aimed at 33.9 ps is closed. The
+pending list holds four rows of the project's own, which no sign-off check
+judges. They are listed below.
 
 ===========================  ===============================================  ==========================
 Item                         Figure                                           Reason
 ===========================  ===============================================  ==========================
-Clock skew of the top        44.5 ps at SS, against the 33.9 ps of release    a level-6 net at the
-                             1.1 that release 1.3 aimed at                    congested north-east edge
-                                                                              routes with a detour
-Port reference of the        the slice's tree stage picks the register of     the change moved the top,
-slice's layout stages        its port budgets before any wire                 whose re-placed layout
-                                                                              failed (run A3)
+Top leakage at SS            316.3 uW against 255.4 uW aimed at (282.0 in     the recovery pass was
+                             release 1.4; 193.0 in run V7-C)                  taken back
+Setup margin of two top      ``ev0_ready`` 40.2 ps, ``ev1_ready`` 41.3 ps     the router's port
+outputs                      against the ECO stage's 42 ps                    reference differs
+Clamp force bench ports      32 port faults, 0 of 340 clamps wrong            the locked bench wants
+                                                                              ``scan_out`` ungated
+Port reference of the        the slice's tree stage picks the register of     the change moved the top
+slice's layout stages        its port budgets before any wire                 (run A3)
 ===========================  ===============================================  ==========================
 
 Known weaknesses that no check fails are listed in the README.
