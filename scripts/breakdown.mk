@@ -9,12 +9,11 @@ PYTHON             ?= python3
 BREAKDOWN_BUILD    ?= build
 BREAKDOWN_OUT      ?= build/breakdown
 BREAKDOWN_SIGNOFF  ?= $(BREAKDOWN_BUILD)/signoff
-BREAKDOWN_TOP_RUN  ?= cfe_top_eco
+BREAKDOWN_TOP_RUN  ?= cfe_top
 BREAKDOWN_SCRIPTS  := scripts/breakdown
 
 BREAKDOWN_SLICE_DBS = $(sort $(wildcard $(BREAKDOWN_BUILD)/slice/[2-6]_*.odb))
-BREAKDOWN_TOP_DBS   = $(sort $(wildcard $(BREAKDOWN_BUILD)/top/[2-6]_*.odb)) \
-                      $(sort $(wildcard $(BREAKDOWN_BUILD)/top_eco/7_*.odb))
+BREAKDOWN_TOP_DBS   = $(sort $(wildcard $(BREAKDOWN_BUILD)/top/[2-6]_*.odb))
 
 .PHONY: breakdown breakdown-slice breakdown-top breakdown-selftest
 
