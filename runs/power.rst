@@ -439,3 +439,61 @@ its stage's own reading, as in V7-B, so that the top is placed on the
 views it was closed on, and the top's ECO alone aims at the sign-off
 reading. The cause of the sensitivity is not mended (Section 4).
 
+3 Release against baseline
+==============================================================================
+
+Run V7-SO is ``make signoff`` in a fresh clone of commit 5a606ac. Its
+breakdown (``make breakdown``) is set beside PR0's below. Both levels'
+outlines, pins and utilization at floorplan are those of release 1.4.
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              Slice PR0       Slice V7-SO     Top PR0         Top V7-SO
+==================================  ==============  ==============  ==============  ==============
+Workload power (block for the top)  36.006 mW       33.300 mW       188.546 mW      167.850 mW
+SRAM Liberty power                  6.879 mW        4.263 mW        10.343 mW       0.871 mW
+Clock tree                          2.668 mW        2.677 mW        4.403 mW        4.212 mW
+Registers                           6.557 mW        6.536 mW        8.441 mW        8.444 mW
+Final cells, spares apart           18,266          17,612          34,045          31,760
+Hold buffers                        922             237             3,269           1,501
+Repair buffers                      2,179           2,327           8,537           7,859
+Leakage at SS                       51.2 uW         50.9 uW         282.0 uW        316.3 uW
+SLVT cells                          257             282             2,865           3,398
+Setup at SS                         +42.8 ps        +42.9 ps        +44.2 ps        +40.2 ps
+Endpoints under 42 ps at SS         0               0               0               2
+Hold at FF                          +6.6 ps         +6.2 ps         +8.4 ps         +5.1 ps
+Static IR at peak, worst rail       0.31%           0.24%           1.44%           1.33%
+Top clock skew at SS                --              --              44.5 ps         22.6 ps
+Utilization at floorplan            54.02%          54.03%          54.15%          54.14%
+Spares                              228             228             551 (42 used)   532
+==================================  ==============  ==============  ==============  ==============
+
+The SRAM clock gates give the whole gain. The state RAM's banks are
+enabled in 72% and 49% of the workload's cycles, the lookup's tables in
+under 5%. The top's hold buffers now come from the tree stage (1,150, most
+of them on the paths from slice pins and clamps into the record queues and
+on the lookup's stage registers) and the global-route stage (351); the ECO
+stage added none. The IR drop fell on every rail of the top: VDD 1.20%,
+VDD_P23 1.33% and VSS 1.25% against 1.42%, 1.44% and 1.27%.
+
+4 Left open
+==============================================================================
+
+The items below were not reached or not mended in this release.
+
+- The top's leakage at SS (316.3 uW) is over the 255.4 uW target after
+  three attempts (PR3, PR4, PR5). The recovery pass reached 193.0 uW in
+  V7-C, and is taken back whenever it moves an endpoint that already sits
+  under the margin by more than 0.05 ps.
+- ``ev0_ready`` and ``ev1_ready`` end at 40.2 and 41.3 ps, under the 42 ps
+  margin. The router reads these output paths 21 ps worse than sign-off,
+  and its repair of them was taken back.
+- The top's timed placement follows small changes of the slice's views
+  (Section 2.8).
+- Clock gating of the idle register arrays (PR2) waits for a release that
+  may change the outline.
+- The release runs (``signoff run --release``), ``make handoff`` and
+  ``make handoff-selftest`` were not run for release 1.5, and the
+  pictures were not redrawn. CI passed (13 passed, 0 failed) on commit
+  3b645b9, whose flow differs from 5a606ac's only in the slice's ECO
+  setup aim.
+
