@@ -469,9 +469,8 @@ Spares                              228             228             551 (42 used
 
 The SRAM clock gates give the whole gain. The state RAM's banks are
 enabled in 72% and 49% of the workload's cycles, the lookup's tables in
-4% to 6%. The top's hold buffers now come from the tree stage (1,150, most
-of them on the paths from slice pins and clamps into the record queues and
-on the lookup's stage registers) and the global-route stage (351); the ECO
+4% to 6%. The top's hold buffers now come from the tree stage (1,150) and the
+global-route stage (351), whose causes were not traced in this run; the ECO
 stage added none. The IR drop fell on every rail of the top: VDD 1.20%,
 VDD_P23 1.33% and VSS 1.25% against 1.42%, 1.44% and 1.27%.
 
