@@ -307,9 +307,29 @@ proc eco_setup_target {mode pass} {
 # the most slack go first. SLVT cells were 8% of the top's cells and 70% of
 # its leakage in release 1.4, placed by repairs whose paths later gained
 # slack.
+#
+# Where a level sets eco_recover_hold_guard, cells with a pin on a net of a
+# hold path at the fast corner within that guard of the hold margin keep
+# their threshold voltage: a swap changes a cell's input capacitance and so
+# the delay of the net that drives it. In run V8-A the top's recovery moved
+# 4,091 cells and took a scan input's hold at FF from 5.05 to 4.85 ps, so
+# the whole pass was taken back.
 proc eco_recover_vt {} {
   set floor [expr {$::eco_setup_margin + $::eco_recover_guard}]
+  set held_nets {}
+  if {[info exists ::eco_recover_hold_guard]} {
+    foreach path [find_timing_paths -path_delay min -scenes fast \
+                    -slack_max [expr {$::eco_hold_margin + $::eco_recover_hold_guard}] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net ne ""} { dict set held_nets [get_full_name $net] 1 }
+      }
+    }
+    puts "eco: [dict size $held_nets] nets on hold paths within $::eco_recover_hold_guard ps of the margin keep their cells"
+  }
   set candidates {}
+  set held 0
   foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
@@ -324,6 +344,17 @@ proc eco_recover_vt {} {
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set slack [get_property $outputs slack_max]
     if {$slack < $floor || $slack > 1e6} continue
+    if {[dict size $held_nets] > 0} {
+      set on_hold_path 0
+      foreach pin [get_pins -of_objects $cell] {
+        set pin_net [get_nets -quiet -of_objects $pin]
+        if {$pin_net ne "" && [dict exists $held_nets [get_full_name $pin_net]]} { set on_hold_path 1 }
+      }
+      if {$on_hold_path} {
+        incr held
+        continue
+      }
+    }
     lappend candidates [list $slack $cell $outputs $base $vt]
   }
 
@@ -342,7 +373,7 @@ proc eco_recover_vt {} {
       replace_cell $cell [get_lib_cells */$current]
     }
   }
-  puts "eco: [llength $candidates] LVT and SLVT cells with room, $swapped moved to a higher threshold voltage"
+  puts "eco: [llength $candidates] LVT and SLVT cells with room, $swapped moved to a higher threshold voltage, $held kept for hold"
 }
 
 # Changes between two snapshots: {instance change} pairs

@@ -34,6 +34,89 @@ foreach port [get_ports -filter "direction == output"] {
 puts "place: port buffers added on [join $added {, }]"
 
 # ----------------------------------------------------------------------------
+# Event ready gates on a reset branch of their own
+# ----------------------------------------------------------------------------
+# Each ev*_ready is its slice's ready gated by the core reset. In V7-SO the
+# gate's reset input hung on a deep branch of the reset net's buffer tree,
+# 337 ps from the synchronizer in the north to the port in the south, and
+# ev0_ready and ev1_ready ended under the 42 ps margin (40.2 and 41.3 ps at
+# SS); the branch that placement gave them swung by up to 190 ps between
+# builds. The gate inputs that reach the synchronizer's last stage through
+# inverters and buffers alone are moved to one new driver fed by the
+# synchronizer, an inverter or a buffer by the parity of the path, so that
+# repair buffers one wire from the synchronizer to the ports. The logic is
+# unchanged: the new driver gives the same value as the chain it bypasses.
+# In run V8-A the four ready outputs read 115 to 120 ps at SS before the
+# ECO stage.
+proc driver_term {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return ""
+}
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} { lappend inputs $term }
+  }
+  return $inputs
+}
+set block [ord::get_db_block]
+set branches {}
+foreach port [$block getBTerms] {
+  if {![string match $ready_port_pattern [$port getName]]} continue
+  set gate_out [driver_term [$port getNet]]
+  if {$gate_out eq ""} { error "place: no driver on [$port getName]" }
+  # Back through the port buffer to the gate
+  set gate [$gate_out getInst]
+  if {[string match BUF* [[$gate getMaster] getName]]} {
+    set gate_out [driver_term [[lindex [signal_inputs $gate] 0] getNet]]
+    set gate [$gate_out getInst]
+  }
+  foreach pin [signal_inputs $gate] {
+    set inverted 0
+    set source [driver_term [$pin getNet]]
+    for {set step 0} {$step < 6 && $source ne ""} {incr step} {
+      set inst [$source getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential]} break
+      if {[llength [signal_inputs $inst]] != 1} { set source ""; break }
+      if {[string match INV* $master]} {
+        set inverted [expr {!$inverted}]
+      } elseif {![string match BUF* $master]} {
+        set source ""; break
+      }
+      set source [driver_term [[lindex [signal_inputs $inst] 0] getNet]]
+    }
+    if {$source eq "" || ![string match $core_reset_register [[$source getInst] getName]]} continue
+    dict lappend branches [list [$source getNet] $inverted] $pin
+  }
+}
+if {[dict size $branches] == 0} {
+  error "place: no ready gate reaches $core_reset_register"
+}
+set branch_count 0
+dict for {key pins} $branches {
+  lassign $key source_net inverted
+  set cell [expr {$inverted ? $reset_branch_inverter : $reset_branch_buffer}]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "place: no cell $cell" }
+  set driver [odb::dbInst_create $block $master reset_branch_$branch_count]
+  set net [odb::dbNet_create $block reset_branch_net_$branch_count]
+  [$driver findITerm A] connect $source_net
+  [$driver findITerm Y] connect $net
+  set names {}
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+    lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  puts "place: reset branch $branch_count, [expr {$inverted ? {inverter} : {buffer}}] from [$source_net getName] to [join $names {, }]"
+  incr branch_count
+}
+
+# ----------------------------------------------------------------------------
 # Stream output registers at their pins
 # ----------------------------------------------------------------------------
 # Each register that drives a stream output, through its port buffer, is

@@ -15,6 +15,8 @@ set builder_units         {u_fb_ingress u_lookup u_pkt_build u_icrc u_axis_out}
 set clamp_pattern         {gen_isolation*u_clamp.u_and}
 set clamp_count           340
 set isolation_register    {u_p23_ctrl.isolate$_DFFE_PP_}
+set core_reset_register   {u_core_reset_sync.stage2*}
+set ready_port_pattern    {ev*_ready}
 set clamp_rows            3
 
 # ----------------------------------------------------------------------------
@@ -87,6 +89,8 @@ set min_routing_layer     M2
 set max_routing_layer     M7
 set place_density         0.62
 set port_buffer           BUFx2_ASAP7_75t_R
+set reset_branch_inverter INVx4_ASAP7_75t_R
+set reset_branch_buffer   BUFx4_ASAP7_75t_R
 set row_h_um              0.27
 set stream_lanes          3
 set stream_lane_width     1.5
@@ -192,3 +196,4 @@ set eco_hold_options      {}
 set eco_setup_from_signoff 1   ;# setup repair to the margin as the sign-off timer reads it
 set eco_setup_price       20     ;# percent of area that 1% of period is worth in the ECO
 set eco_recover_guard     10     ;# ps over the setup margin that a threshold swap leaves
+set eco_recover_hold_guard 5     ;# ps over the hold margin at FF within which a cell keeps its threshold voltage
