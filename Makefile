@@ -108,7 +108,7 @@ handoff: slice-views
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
             early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-clamps \
-            clamp-force-clamps-selftest scan-strobe-selftest
+            clamp-force-clamps-selftest scan-strobe-selftest pins-release-selftest
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)
@@ -182,3 +182,24 @@ utilization:
 	  --placed $(TOP)/3_4_spares.def --routed $(TOP)/final.def --settings $(TOP_SETTINGS) \
 	  --lef $(UTIL_LEFS) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pins as released
+# ----------------------------------------------------------------------------
+# Both levels keep the pins of release 1.4. The pin files in flow/ are
+# generated from that release's hand-off LEF and committed; this remakes
+# them. The self-test fails a pin with two shapes.
+PINS_RELEASE = tests/fixtures/release_1_4
+pins_from_lef = $(PYTHON) scripts/pins_from_lef.py --lef $(PINS_RELEASE)/$(1).lef --macro $(1) \
+  --source "release 1.4's hand-off LEF ($(PINS_RELEASE)/$(1).lef)" --out flow/$(2)/pins_release.tcl
+
+pins-release:
+	$(call pins_from_lef,cfe_slice,slice)
+	$(call pins_from_lef,cfe_top,top)
+
+pins-release-selftest:
+	@out=$$($(PYTHON) scripts/pins_from_lef.py --lef tests/cases/pins_two_shapes.lef --macro cfe_case \
+	  --source case --out /dev/null 2>&1); status=$$?; \
+	if [ $$status -eq 1 ] && echo "$$out" | grep -q "pin b has 2 shapes"; then \
+	  echo "pins-release-selftest: a pin with two shapes fails"; \
+	else echo "pins-release-selftest: FAIL, a pin with two shapes gave exit $$status: $$out"; exit 1; fi

@@ -94,7 +94,7 @@ $(TOP)/hash/floorplan.sha: HASH_EXTRA = $(shell cat $(SLICE_LEF) $(SLICE_LIBS_SL
 $(eval $(call top_step,floorplan,2_1_floorplan,$(TOP)/synth.v))
 $(eval $(call top_step,scan,2_2_scan,$(TOP)/2_1_floorplan.odb,flow/scan/swap.tcl))
 $(eval $(call top_step,grid,2_3_grid,$(TOP)/2_2_scan.odb))
-$(eval $(call top_step,pins,2_4_pins,$(TOP)/2_3_grid.odb))
+$(eval $(call top_step,pins,2_4_pins,$(TOP)/2_3_grid.odb,flow/top/pins_release.tcl))
 $(eval $(call top_step,gplace,3_1_gplace,$(TOP)/2_4_pins.odb,$(TOP_SDC)))
 $(eval $(call top_step,stitch,3_2_stitch,$(TOP)/3_1_gplace.odb,flow/scan/swap.tcl flow/scan/stitch.tcl))
 $(eval $(call top_step,place,3_3_place,$(TOP)/3_2_stitch.odb,$(TOP_SDC)))

@@ -90,23 +90,12 @@ foreach inst $macros {
 # ============================================================================
 # Pins
 # ============================================================================
-set centre [expr {$die_width / 2}]
-
-# Clock at the north edge centre
-place_pin -pin_name clk -layer $pin_layer_ver -location [list $centre $die_height] -force_to_die_boundary
-
-# Events on the south edge
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $core_lx $core_ux] \
-  -pin_names [get_ports {ev_valid ev_ready ev_data[*]}]
-
-# Register bus, reset, status and scan west of the clock on the north edge
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $core_lx [expr {$centre - 1.0}]] \
-  -pin_names [get_ports {reg_* rst_n idle init_done scan_*}]
-
-# Record link east of the clock
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre + 1.0}] $core_ux] \
-  -pin_names [get_ports {fb_*}]
-
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -corner_avoidance 2.0
+# Every pin stands where release 1.4 put it, so that the slice's LEF and
+# the top's wiring to it stay as released. Release 1.4 placed them by edge
+# and interface (clock at the north edge centre, events on the south edge,
+# register bus, reset, status and scan west of the clock, the record link
+# east of it); placed again on release 1.5's netlist, 1,460 pins of the
+# two levels moved. The file is generated from release 1.4's hand-off LEF.
+source $::env(FLOW_DIR)/slice/pins_release.tcl
 
 save_stage 2_1_floorplan
