@@ -23,8 +23,18 @@ proc eco_session {task mode corner database pass} {
   }
   puts "eco: pass $pass, $task $mode $corner on [file tail $database]"
   array set ::env [list ECO_TASK $task ECO_MODE $mode ECO_CORNER $corner \
-    ECO_DATABASE $database ECO_PASS $pass]
+    ECO_DATABASE $database ECO_PASS $pass ECO_READING $::eco_reading_pass \
+    ECO_LIMITS $::eco_limits_repair]
   exec {*}$::env($tool) $::eco_script >@ stdout 2>@ stderr
+}
+
+# The pass whose readings a repair session works from: the last pass kept,
+# which is the one before unless a pass was taken back and run again
+set eco_reading_pass 0
+set eco_limits_repair 1
+proc eco_reading {pass} {
+  if {[info exists ::env(ECO_READING)]} { return $::env(ECO_READING) }
+  return [expr {$pass - 1}]
 }
 
 proc eco_sdc {mode} {
@@ -210,7 +220,7 @@ proc eco_unslashed {name} {
 }
 
 proc eco_repair_hold {mode pass} {
-  set file $::eco_dir/pass[expr {$pass - 1}]_${mode}_fast.endpoints.tsv
+  set file $::eco_dir/pass[eco_reading $pass]_${mode}_fast.endpoints.tsv
   set listed {}
   foreach line [split [eco_read $file] \n] {
     if {$line eq ""} continue
@@ -271,7 +281,7 @@ proc eco_repair_hold {mode pass} {
 # plain margin the repair left the register fabric's read path at 30.0 ps,
 # which this timer read over 42.
 proc eco_setup_target {mode pass} {
-  set file $::eco_dir/pass[expr {$pass - 1}]_${mode}_slow.endpoints.tsv
+  set file $::eco_dir/pass[eco_reading $pass]_${mode}_slow.endpoints.tsv
   set listed {}
   foreach line [split [eco_read $file] \n] {
     if {$line eq ""} continue
@@ -535,7 +545,11 @@ proc eco_repair {mode database pass} {
     eco_recover_vt
     set repaired [eco_snapshot]
   } else {
-    repair_design
+    if {![info exists ::env(ECO_LIMITS)] || $::env(ECO_LIMITS)} {
+      repair_design
+    } else {
+      puts "eco: no slew or load repair in this pass"
+    }
     set after_design [eco_snapshot]
 
     # Hold buffers of earlier stages on paths under the setup margin
@@ -734,6 +748,19 @@ proc eco_readings {database pass} {
   return $readings
 }
 
+# Endpoints under the margins of one mode at both corners, as the reading
+# of a pass gave them
+proc eco_mode_endpoints {mode pass} {
+  set endpoints {}
+  foreach corner {slow fast} {
+    foreach line [split [eco_read $::eco_dir/pass${pass}_${mode}_$corner.endpoints.tsv] \n] {
+      if {[string trim $line] eq ""} continue
+      lappend endpoints "$corner [lindex [split $line \t] 0]"
+    }
+  }
+  return $endpoints
+}
+
 proc eco_read_quiet {file} {
   if {[catch {eco_read $file} text]} { return "" }
   return $text
@@ -804,14 +831,31 @@ proc run_eco {} {
   set taken_back 0
   while {$passes < $::eco_passes && [eco_below $last] > 0} {
     incr passes
+    set ::eco_reading_pass $last_pass
     set made 0
     set start $database
     set pass_changes {}
     set pass_violations {}
+    set repaired_endpoints {}
     foreach mode [dict keys $::eco_modes] {
       set below 0
       foreach corner {slow fast} { incr below [dict get $last $mode $corner below] }
       if {$below == 0} continue
+      # A mode whose endpoints under the margins were all repaired for an
+      # earlier mode of this pass gets no session: its electrical repair
+      # alone would resize again what the earlier session sized, and in run
+      # V9-A func_p23off's took a stream output register from 44 ps to -20.7
+      # ps of setup after func's repair had met every margin.
+      set endpoints [eco_mode_endpoints $mode $last_pass]
+      set left 0
+      foreach endpoint $endpoints {
+        if {![dict exists $repaired_endpoints $endpoint]} { incr left }
+      }
+      if {$left == 0} {
+        puts "eco: pass $passes, $mode has no endpoint under a margin that an earlier mode did not repair"
+        continue
+      }
+      foreach endpoint $endpoints { dict set repaired_endpoints $endpoint 1 }
       eco_session repair $mode both $database $passes
       set result [eco_read $eco_dir/pass${passes}_$mode.result]
       if {[dict get $result changes] == 0} continue
@@ -829,6 +873,17 @@ proc run_eco {} {
     if {[eco_worse $last $readings]} {
       set database $start
       set taken_back $passes
+      # The slew and load repair works on the router's own limits, which
+      # include sharper edges on nets into and over the slices than
+      # sign-off's Liberty and SDC limits. In run V9-B it resized and
+      # buffered 13 such nets, left a stream output register at 6.7 ps of
+      # setup, and so took back the hold repair with it. A pass taken back
+      # with such changes is run once more without them.
+      if {$::eco_limits_repair && [string match "*slew or load limit*" $pass_changes]} {
+        puts "eco: pass $passes taken back; the next pass runs without the slew and load repair"
+        set ::eco_limits_repair 0
+        continue
+      }
       break
     }
     set last $readings
