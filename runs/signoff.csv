@@ -12,7 +12,7 @@ cfe_slice,power_mw,33.2996
 cfe_slice,setup_slack_ns,0.050728
 cfe_slice,synth_cells,14708
 cfe_slice,timed_endpoints,27048
-cfe_slice,wire_length_um,108454
+cfe_slice,wire_length_um,106090
 cfe_top,bench_event_interval_cycles,2
 cfe_top,cell_area_um2,4876.43
 cfe_top,core_area_um2,58236
