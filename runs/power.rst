@@ -439,60 +439,136 @@ its stage's own reading, as in V7-B, so that the top is placed on the
 views it was closed on, and the top's ECO alone aims at the sign-off
 reading. The cause of the sensitivity is not mended (Section 4).
 
+2.9 PR8: the event ready gates on a reset branch of their own (run V8-A)
+------------------------------------------------------------------------------
+
+In V7-SO the gate behind each ``ev*_ready`` output took the core reset
+from a deep branch of the reset net's buffer tree: 20 buffers and
+inverters over about 280 um from the synchronizer in the north of the die
+to the ports on its south edge, 337 ps at SS, and ``ev0_ready`` and
+``ev1_ready`` ended at 40.2 and 41.3 ps. This was also the path that swung
+by up to 190 ps with the slice's views (Section 2.8). Before global
+placement the top's flow now moves the gate inputs that reach the
+synchronizer's last stage through inverters and buffers alone onto one new
+driver fed by the synchronizer (an inverter, by the path's parity), so
+that repair buffers a single wire from the synchronizer to the four ready
+gates. The logic is unchanged.
+
+Run V8-A built the top on V7-SO's slice with this change. Before its ECO
+stage the sign-off timer read the four ready outputs at 115 to 120 ps and
+the worst setup endpoint at 45.0 ps (``u_pkt_build.u_icrc.second_sums[33]``),
+with no endpoint under 42 ps; 22 hold endpoints at FF were under 5 ps
+(worst 1.6 ps, the AHB slave's address and write data registers and stream
+output registers), and the ECO's hold repair lifted them to +5.05 ps with
+14 changes. The leakage recovery pass then moved 4,091 cells and was taken
+back, because it took the scan input of ``u_reg_fabric.src_ip[85]`` from
+5.05 to 4.85 ps of hold at FF: a cell's threshold voltage changes its input
+capacitance, and so the delay of the net that drives it.
+
+2.10 PR9: recovery kept off hold paths near the margin (run V8-B)
+------------------------------------------------------------------------------
+
+At the top the recovery pass now leaves alone every cell with a pin on a
+net of a hold path at FF within 5 ps of the hold margin, as the repair
+session times it. In run V8-B, the V8-A flow with this change, 228 nets
+were held and 62 cells kept their threshold voltage; 4,057 of 5,895 cells
+with room moved, and the pass was kept with setup at +45.1 ps and hold at
++5.05 ps at FF in the sign-off timer. The top's leakage at SS fell to 175.5
+uW (target 255.4 uW, V7-SO 316.3 uW) with 1,486 SLVT cells (4.60%), and
+its wire length to 404,420 um (V7-SO 409,076). The slice's flow is
+unchanged: its settings do not set the guard, and the clean run V8-SO
+rebuilt its final DEF as V7-SO's, byte for byte.
+
+2.11 PR10: release 1.4's pins, and the ECO's passes (runs V9-A to V9-C)
+------------------------------------------------------------------------------
+
+``make handoff`` on the clean run V7-SO3 (commit 319d371) failed its LEF
+comparison: placed again on release 1.5's netlist, 1,460 pins of the slice
+and the top stood elsewhere than in release 1.4's hand-off LEF. The slice's
+floorplan and the top's pin stage now fix every signal pin at its place in
+that LEF (``make pins-release`` writes the pin files from it). On these pins
+the slice's routed database read +16.0 ps of setup and +3.3 ps of hold at
+FF (30 and 54 endpoints under the margins); its ECO stage met both margins
+in one pass (+42.2 and +6.0 ps, 110 changes). The slice's leakage at SS is
+48.5 uW, its cells 17,508 spares apart, its wire length 106,090 um (-2.2%),
+and its workload power 33.23 mW.
+
+Run V9-A built the top on that slice. Its routed database read +42.1 ps of
+setup and two SRAM inputs under the hold margin at FF
+(``u_lookup.u_path_table.u_macro/addr_in[3]`` at 2.9 ps and
+``u_lookup.u_mac_table.u_macro/wd_in[30]`` at 3.1 ps). The ECO's first pass
+mended both, but its electrical repair, which works on the router's own
+sharper limits for nets into and over the slices, resized and buffered 13
+such nets; ``func_p23off``'s session sized again what ``func``'s had
+sized, and a stream output register ended at -20.7 ps, so the pass was
+taken back with its hold repair. In V9-B a mode whose endpoints under the
+margins were all repaired by an earlier mode of the pass gets no session;
+``func``'s electrical repair alone still left a stream output register at
+6.7 ps. In V9-C a pass taken back with slew or load changes runs once more
+without them: the second pass kept two changes, and the top ended at +42.4
+ps of setup and +5.0 ps of hold at FF, with no endpoint under a margin,
+181.6 uW of leakage at SS, 31,636 cells spares apart and 407,340 um of
+wire. Every signal pin of both final DEFs stands where release 1.4's LEF
+has it.
+
 3 Release against baseline
 ==============================================================================
 
-Run V7-SO is ``make signoff`` in a fresh clone of commit 5a606ac. Its
-breakdown (``make breakdown``) is set beside PR0's below. Both levels'
-outlines, pins and utilization at floorplan are those of release 1.4.
+Run V9-SO is ``make signoff`` in a fresh clone of commit bea3d02, the
+release. Its breakdown (``make breakdown`` on V9-SO's build) is set beside
+PR0's below, with V7-SO, the first clean run of the release's flow before
+PR8 to PR10, for the top. Both levels' outlines, pins and utilization at
+floorplan are those of release 1.4, and both hand-off LEFs equal release
+1.4's byte for byte.
 
-==================================  ==============  ==============  ==============  ==============
-Figure                              Slice PR0       Slice V7-SO     Top PR0         Top V7-SO
-==================================  ==============  ==============  ==============  ==============
-Workload power (block for the top)  36.006 mW       33.300 mW       188.546 mW      167.850 mW
-SRAM Liberty power                  6.879 mW        4.263 mW        10.343 mW       0.871 mW
-Clock tree                          2.668 mW        2.677 mW        4.403 mW        4.212 mW
-Registers                           6.557 mW        6.536 mW        8.441 mW        8.444 mW
-Final cells, spares apart           18,266          17,612          34,045          31,760
-Hold buffers                        922             237             3,269           1,501
-Repair buffers                      2,179           2,327           8,537           7,859
-Leakage at SS                       51.2 uW         50.9 uW         282.0 uW        316.3 uW
-SLVT cells                          257             282             2,865           3,398
-Setup at SS                         +42.8 ps        +42.9 ps        +44.2 ps        +40.2 ps
-Endpoints under 42 ps at SS         0               0               0               2
-Hold at FF                          +6.6 ps         +6.2 ps         +8.4 ps         +5.1 ps
-Static IR at peak, worst rail       0.31%           0.24%           1.44%           1.33%
-Top clock skew at SS                --              --              44.5 ps         22.6 ps
-Utilization at floorplan            54.02%          54.03%          54.15%          54.14%
-Spares                              228             228             551 (42 used)   532
-==================================  ==============  ==============  ==============  ==============
+==================================  ============  ============  ============  ============  ============
+Figure                              Slice PR0     Slice V9-SO   Top PR0       Top V7-SO     Top V9-SO
+==================================  ============  ============  ============  ============  ============
+Workload power (block for the top)  36.006 mW     33.229 mW     188.546 mW    167.850 mW    167.559 mW
+SRAM Liberty power                  6.879 mW      4.256 mW      10.343 mW     0.871 mW      0.870 mW
+Clock tree                          2.668 mW      2.670 mW      4.403 mW      4.212 mW      4.226 mW
+Registers                           6.557 mW      6.532 mW      8.441 mW      8.444 mW      8.445 mW
+Final cells, spares apart           18,266        17,508        34,045        31,760        31,636
+Hold buffers                        922           184           3,269         1,501         1,297
+Repair buffers                      2,179         2,227         8,537         7,859         7,951
+Leakage at SS                       51.2 uW       48.5 uW       282.0 uW      316.3 uW      181.6 uW
+SLVT cells                          257           240           2,865         3,398         1,653
+Setup at SS                         +42.8 ps      +42.2 ps      +44.2 ps      +40.2 ps      +42.4 ps
+Endpoints under 42 ps at SS         0             0             0             2             0
+Hold at FF                          +6.6 ps       +6.0 ps       +8.4 ps       +5.1 ps       +5.0 ps
+Hold at SS                          --            +26.7 ps      --            +20.4 ps      +16.6 ps
+Static IR at peak, worst rail       0.31%         0.27%         1.44%         1.33%         1.33%
+Top clock skew at SS                --            --            44.5 ps       22.6 ps       16.3 ps
+Utilization at floorplan            54.02%        54.03%        54.15%        54.14%        54.14%
+Spares                              228           228           551 (42 used) 532           532
+==================================  ============  ============  ============  ============  ============
 
-The SRAM clock gates give the whole gain. The state RAM's banks are
-enabled in 72% and 49% of the workload's cycles, the lookup's tables in
-4% to 6%. The top's hold buffers now come from the tree stage (1,150) and the
-global-route stage (351), whose causes were not traced in this run; the ECO
-stage added none. The IR drop fell on every rail of the top: VDD 1.20%,
-VDD_P23 1.33% and VSS 1.25% against 1.42%, 1.44% and 1.27%.
+The SRAM clock gates give nearly all of the power gain. The state RAM's
+banks are enabled in 72% and 49% of the workload's cycles, the lookup's
+tables in 4% to 6%. The top's leakage fell by the recovery pass that PR9
+let stand (3,660 cells to a higher threshold voltage in V9-SO), and the
+slice's by its own recovery. The IR drop at the top is VDD 1.17%, VDD_P23
+1.33% and VSS 1.16% (release 1.4: 1.42%, 1.44% and 1.27%), and in the
+slice 0.24% on VDD and 0.27% on VSS (0.31%). The top's hold buffers come
+from the tree and global-route stages, whose causes were not traced in
+this run; its ECO stage added one (V9-SO) where release 1.4's added 436.
 
 4 Left open
 ==============================================================================
 
 The items below were not reached or not mended in this release.
 
-- The top's leakage at SS (316.3 uW) is over the 255.4 uW target after
-  three attempts (PR3, PR4, PR5). The recovery pass reached 193.0 uW in
-  V7-C, and is taken back whenever it moves an endpoint that already sits
-  under the margin by more than 0.05 ps.
-- ``ev0_ready`` and ``ev1_ready`` end at 40.2 and 41.3 ps, under the 42 ps
-  margin. The router reads these output paths 21 ps worse than sign-off,
-  and its repair of them was taken back.
 - The top's timed placement follows small changes of the slice's views
-  (Section 2.8).
+  (Section 2.8). PR8 took the core reset's paths to the ready outputs out
+  of it; the stream enables from ``m_axis_tready`` were not traced again.
+- The ECO stage's slew and load repair works on the router's own sharper
+  limits for nets into and over the slices; a pass that it spoils is run
+  again without it (PR10), but it is not judged against sign-off's limits.
+- The flat timing in ``func`` at SS reads 9.3 ps on ``scan_in[14]`` to a
+  scan input of slice 3, under the ``func`` constraints' bound of the scan
+  inputs (a path that ``scan_en`` low keeps from capture), through the
+  slice's own hold buffers on that input. The top's sign-off, which times
+  the slice from its Liberty view, reads +42.4 ps; the flat timing read
+  +42.9 ps in V7-SO and +20.0 ps in V8-SO.
 - Clock gating of the idle register arrays (PR2) waits for a release that
   may change the outline.
-- The release runs (``signoff run --release``), ``make handoff`` and
-  ``make handoff-selftest`` were not run for release 1.5, and the
-  pictures were not redrawn. CI passed (13 passed, 0 failed) on commit
-  3b645b9, whose flow differs from 5a606ac's only in the slice's ECO
-  setup aim.
-

@@ -62,6 +62,20 @@ V7-B      cfe_slice   signoff  +42.9       0     +6.2       --        0    5,638
 V7-C      cfe_slice   signoff  +50.7       0     +6.1       --        0    5,638   power.rst
 V7-C      cfe_top     signoff  +32.5       0     +3.6       --        0    10,370  power.rst
 V7-X      cfe_top     eco      -95.7       --    +5.2       --        0    --      power.rst
+V7-SO     cfe_slice   signoff  +42.9       0     +6.2       --        0    5,638   release.rst
+V7-SO     cfe_top     signoff  +40.2       0     +5.1       --        0    10,310  release.rst
+V7-SO3    cfe_slice   signoff  +42.9       0     +6.2       --        0    5,638   release.rst
+V7-SO3    cfe_top     signoff  +40.2       0     +5.1       --        0    10,310  release.rst
+V8-A      cfe_top     eco      +45.0       --    +5.1       --        --   --      power.rst
+V8-B      cfe_top     eco      +45.1       --    +5.1       --        --   --      power.rst
+V8-SO     cfe_slice   signoff  +42.9       0     +6.2       --        0    5,638   release.rst
+V8-SO     cfe_top     signoff  +45.1       0     +5.1       --        0    10,300  release.rst
+V9-A      cfe_top     eco      +42.2       --    +2.9       --        --   --      power.rst
+V9-B      cfe_top     eco      +42.2       --    +2.9       --        --   --      power.rst
+V9-C      cfe_slice   eco      +42.2       --    +6.0       --        --   5,626   power.rst
+V9-C      cfe_top     eco      +42.4       --    +5.0       --        --   10,289  power.rst
+V9-SO     cfe_slice   signoff  +42.2       0     +6.0       --        0    5,626   release.rst
+V9-SO     cfe_top     signoff  +42.4       0     +5.0       --        0    10,289  release.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -135,3 +149,12 @@ V7-C are sign-off runs of the working tree during release 1.5 (Noatak-CFE
 Power and Area, Release 1.5, Section 2), and V7-X the first clean run of
 commit 3b645b9, stopped after the top's ECO stage.
 
+V7-SO is ``make signoff`` in a fresh clone of commit 5a606ac, and V7-SO3 of
+commit 319d371 (its layouts byte for byte V7-SO's; V7-SO2 was stopped).
+V8-A and V8-B built the top on V7-SO's slice with the event ready gates'
+reset branch, V8-B also with the recovery's hold guard; their figures are
+the ECO stage's readings in the sign-off timer after its repair passes, and
+V8-SO is ``make signoff`` of commit 17f9bfa. V9-A to V9-C built both levels
+on release 1.4's pins, with the ECO's pass changes of Noatak-CFE Power and
+Area, Release 1.5, Section 2.11, and V9-SO is ``make signoff`` of commit
+bea3d02, release 1.5.
