@@ -147,6 +147,20 @@ VDD_P23  1.44%     1.43%                1.43%
 VSS      1.27%     1.26%                1.28%
 =======  ========  ===================  ================
 
+On release 1.5's layout (run V9-SO) the hand-off reads VDD 0.96% at peak
+against sign-off's 1.17%, VDD_P23 1.29% against 1.33% and VSS 1.13%
+against 1.16%. Set point by point against sign-off's ``ir/VDD.voltage.csv``,
+the two solvers agree within 0.4 mV on the die but in the south strip
+under slices 2 and 3 (x from 160 to 280 um, below the slices), where
+sign-off reads up to 3.7 mV more drop, 8.17 mV at the event input buffers
+near x = 237 um against the hand-off's 4.51 mV there. Sign-off's
+per-segment currents (``ir/VDD.current.csv``) show that stretch of the
+strip fed along its M6 strap from the M8 and M9 grid beside the switched
+slices, with almost no M7 to M9 above it. The two solvers therefore
+differ on that feed path's resistance; which part of it (strap, vias or
+the grid's end connections) was not traced in this release, and the
+hand-off's VDD figure there is the lower by 0.21 points.
+
 2 Pins
 ==============================================================================
 
@@ -696,25 +710,24 @@ Power                  workload power of the block and of a slice as given in
                        the README, both under release 1.4's
 Hold and leakage       fewer hold buffers and fewer SLVT cells at both levels
 Spare cells            all of them free again: the ECO's 42 are back in place
+Pins                   every signal pin of both levels fixed at its place in
+                       release 1.4's LEF; both hand-off LEFs equal 1.4's byte
+                       for byte
 =====================  ========================================================
 
 14 Open items
 ==============================================================================
 
-In the clean sign-off run V7-SO of release 1.5 (commit 5a606ac)
-``cfe_slice`` gave SIGNOFF PASS, and ``cfe_top`` passed every check but the
-record of its wire length, which commit 57fd0d3 records. The top's clock
-skew is 22.6 ps at SS, so the row that aimed at 33.9 ps is closed. The
-pending list holds four rows of the project's own, which no sign-off check
-judges. They are listed below.
+In the clean sign-off run V9-SO of release 1.5 (commit bea3d02) both
+``cfe_slice`` and ``cfe_top`` gave SIGNOFF PASS. The top's leakage at SS is
+181.6 uW and no setup endpoint of either level is under 42 ps at SS, so the
+rows of the release's leakage and setup margin are closed. The pending list
+holds two rows of the project's own, which no sign-off check judges. They
+are listed below.
 
 ===========================  ===============================================  ==========================
 Item                         Figure                                           Reason
 ===========================  ===============================================  ==========================
-Top leakage at SS            316.3 uW against 255.4 uW aimed at (282.0 in     the recovery pass was
-                             release 1.4; 193.0 in run V7-C)                  taken back
-Setup margin of two top      ``ev0_ready`` 40.2 ps, ``ev1_ready`` 41.3 ps     the router's port
-outputs                      against the ECO stage's 42 ps                    reference differs
 Clamp force bench ports      32 port faults, 0 of 340 clamps wrong            the locked bench wants
                                                                               ``scan_out`` ungated
 Port reference of the        the slice's tree stage picks the register of     the change moved the top
