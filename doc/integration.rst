@@ -152,14 +152,24 @@ against sign-off's 1.17%, VDD_P23 1.29% against 1.33% and VSS 1.13%
 against 1.16%. Set point by point against sign-off's ``ir/VDD.voltage.csv``,
 the two solvers agree within 0.4 mV on the die but in the south strip
 under slices 2 and 3 (x from 160 to 280 um, below the slices), where
-sign-off reads up to 3.7 mV more drop, 8.17 mV at the event input buffers
+sign-off reads up to 3.7 mV more drop: 8.17 mV at the event input buffers
 near x = 237 um against the hand-off's 4.51 mV there. Sign-off's
 per-segment currents (``ir/VDD.current.csv``) show that stretch of the
 strip fed along its M6 strap from the M8 and M9 grid beside the switched
-slices, with almost no M7 to M9 above it. The two solvers therefore
-differ on that feed path's resistance; which part of it (strap, vias or
-the grid's end connections) was not traced in this release, and the
-hand-off's VDD figure there is the lower by 0.21 points.
+slices, with almost no M7 to M9 above it, so its drop follows the strip's
+own load closely. The layer and via resistances are the same in both
+solvers. The loads are not: per instance, sign-off gives the strip's cells
+in that stretch 0.190 mW and the hand-off 0.072 mW, and along the whole
+strip 0.468 against 0.167 mW, while above the strip the two agree within
+16% in every 40 um column.
+The cells that differ are the event input buffers, the hold buffers on
+event data and the ready gates of slices 2 and 3 with their output
+buffers (``output597`` 3.4 uW in sign-off, 0.04 uW in the hand-off): the
+hand-off's timer takes activity from the dump's ports and a few pins, not
+its inner nets, so the nets behind the event ports switch too little.
+The hand-off's VDD figure is therefore 0.21 points low, an artefact of
+its activity; sign-off's 1.17% is the figure that counts. The report
+(``ir.rpt``) sets both figures side by side but does not carry this cause.
 
 2 Pins
 ==============================================================================
