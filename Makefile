@@ -4,6 +4,7 @@
 SHELL         := /bin/bash
 .DEFAULT_GOAL := ci
 
+include flow/common/grade.mk
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
@@ -69,14 +70,14 @@ floorplan-check: slice-check slice-views
 # ----------------------------------------------------------------------------
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the slice's verdict.
-signoff-slice: slice-views slice-gds
-	$(SIGNOFF) run signoff/cfe_slice.toml
+signoff-slice: slice-views slice-gds $(SLICE_DESIGN_JSON)
+	$(SIGNOFF) run $(SLICE_CONFIG)
 
 # The top's levels check reads the slice's verdict from build/signoff, so
 # make signoff runs signoff-slice first; signoff-top alone does not repeat it.
-signoff-top: slice-views
+signoff-top: slice-views $(TOP_DESIGN_JSON)
 	$(MAKE) --no-print-directory top-gds
-	$(SIGNOFF) run signoff/cfe_top.toml
+	$(SIGNOFF) run $(TOP_CONFIG)
 
 # The scan output bench and the strobe check read the final top, the
 # strobe check also the parasitics of its sign-off run. clamp-force-rtl
@@ -89,8 +90,16 @@ scan-out-checks:
 own-checks:
 	$(PYTHON) scripts/run_steps.py $(OWN_CHECKS)
 
-signoff:
+# Each speed grade is built and signed off in its own folder, one after
+# the other; a grade's failure does not stop the next.
+signoff-grade:
 	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top $(OWN_CHECKS)
+
+signoff:
+	$(PYTHON) scripts/run_steps.py $(addprefix signoff-grade-,$(GRADES))
+
+signoff-grade-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-grade
 
 # ----------------------------------------------------------------------------
 # Hand-off views and reports
@@ -120,20 +129,20 @@ UTIL_LEFS = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_RAMS)) $(SLICE_LEF)
 
 # Sign-off endpoints under the ECO stage's setup margin, from the whole
 # sign-off runs in build/signoff; reads them, never makes them
-ECO_MARGIN_DIR := build/eco_margin
+ECO_MARGIN_DIR := $(BUILD)/eco_margin
 eco-margin:
 	@mkdir -p $(ECO_MARGIN_DIR)
-	SIGNOFF_DIR=build/signoff/cfe_slice SDC=constraints/cfe_slice.sdc MODE=func MARGIN_PS=42 \
+	SIGNOFF_DIR=$(SIGNOFF_SLICE_DIR) SDC=constraints/cfe_slice.sdc MODE=func MARGIN_PS=$(SETUP_MARGIN_PS) \
 	  OUT=$(ECO_MARGIN_DIR)/cfe_slice.tsv $(STA) scripts/below_margin.tcl > $(ECO_MARGIN_DIR)/cfe_slice.log 2>&1 \
 	  || { tail -5 $(ECO_MARGIN_DIR)/cfe_slice.log; exit 1; }
-	SIGNOFF_DIR=build/signoff/cfe_top SDC=constraints/cfe_top.sdc MODE=func MARGIN_PS=42 \
+	SIGNOFF_DIR=$(SIGNOFF_TOP_DIR) SDC=constraints/cfe_top.sdc MODE=func MARGIN_PS=$(SETUP_MARGIN_PS) \
 	  OUT=$(ECO_MARGIN_DIR)/cfe_top.tsv $(STA) scripts/below_margin.tcl > $(ECO_MARGIN_DIR)/cfe_top.log 2>&1 \
 	  || { tail -5 $(ECO_MARGIN_DIR)/cfe_top.log; exit 1; }
 	@grep -h "^below_margin:" $(ECO_MARGIN_DIR)/cfe_slice.log $(ECO_MARGIN_DIR)/cfe_top.log
 
 # The ECO stage's slack beside sign-off's on the same layout, from the whole
 # sign-off runs in build/signoff; reads them, never makes them
-CORRELATION_DIR ?= build/correlation
+CORRELATION_DIR ?= $(BUILD)/correlation
 SIGNOFF_RUNS    ?= build/signoff
 correlation_run = $(PYTHON) scripts/correlation.py --level $(1) \
   --stage-setup $(2)/reports/5_3_eco.slacks.func_slow.tsv --stage-hold $(2)/reports/5_3_eco.slacks.func_fast.tsv \
@@ -143,13 +152,13 @@ correlation_run = $(PYTHON) scripts/correlation.py --level $(1) \
 correlation:
 	@mkdir -p $(CORRELATION_DIR)
 	@status=0; \
-	$(call correlation_run,cfe_slice,$(SLICE)) || status=1; \
-	$(call correlation_run,cfe_top,$(TOP)) || status=1; \
+	$(call correlation_run,cfe_slice$(GRADE_SUFFIX),$(SLICE)) || status=1; \
+	$(call correlation_run,cfe_top$(GRADE_SUFFIX),$(TOP)) || status=1; \
 	exit $$status
 
 # Standard-cell leakage of both final netlists at SS, by threshold voltage;
 # reads the netlists, never makes them
-LEAKAGE_DIR ?= build/leakage
+LEAKAGE_DIR ?= $(BUILD)/leakage
 leakage_run = LEAKAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(4)' LEAKAGE_LIBS='$(SLOW_LIBS) $(3)' LEAKAGE_NETLIST=$(2) LEAKAGE_TOP=$(1) LEAKAGE_OUT=$(LEAKAGE_DIR)/$(1).txt \
   $(STA) scripts/leakage.tcl > $(LEAKAGE_DIR)/$(1).log 2>&1 || { tail -5 $(LEAKAGE_DIR)/$(1).log; exit 1; }
 

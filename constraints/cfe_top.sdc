@@ -3,7 +3,13 @@
 # ============================================================================
 # Units are ps and fF.
 
-set core_period   840
+# The speed grade's core period comes from the environment; the standard
+# grade runs at 840 ps.
+if {[info exists ::env(CFE_CORE_PERIOD_PS)]} {
+  set core_period $::env(CFE_CORE_PERIOD_PS)
+} else {
+  set core_period 840
+}
 set fabric_period 1333
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # first. Logs, reports and intermediate files stay beside the
 # views in $(HANDOFF).
 
-HANDOFF          ?= build/handoff
+HANDOFF          ?= $(BUILD)/handoff
 HANDOFF_SLICE     = $(HANDOFF)/$(SLICE_DESIGN)
 HANDOFF_TOP       = $(HANDOFF)/$(TOP_DESIGN)
 HANDOFF_WORK      = $(HANDOFF)/work
@@ -19,8 +19,8 @@ HANDOFF_MODES    := func func_p23off shift
 HANDOFF_SIGNOFF_CORNER_slow    := SS
 HANDOFF_SIGNOFF_CORNER_typical := TT
 HANDOFF_SIGNOFF_CORNER_fast    := FF
-HANDOFF_SIGNOFF_cfe_slice      ?= build/signoff/cfe_slice
-HANDOFF_SIGNOFF_cfe_top        ?= build/signoff/cfe_top
+HANDOFF_SIGNOFF_cfe_slice      ?= $(SIGNOFF_SLICE_DIR)
+HANDOFF_SIGNOFF_cfe_top        ?= $(SIGNOFF_TOP_DIR)
 
 # Top of the hand-off
 HANDOFF_TOP_BUILD ?= $(TOP)

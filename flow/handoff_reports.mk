@@ -6,7 +6,7 @@ include tools/sim.mk
 endif
 
 PYTHON             ?= python3
-HANDOFF            ?= build/handoff
+HANDOFF            ?= $(BUILD)/handoff
 REPORT_DIR          = $(HANDOFF)/reports
 REPORT_WORK         = $(HANDOFF)/work/reports
 

@@ -9,11 +9,14 @@ endif
 ifndef PLATFORM_DIR
 include flow/common/platform.mk
 endif
+ifndef CORE_PERIOD_PS
+include flow/common/grade.mk
+endif
 ifndef run_layout
 include flow/common/stages.mk
 endif
 
-SLICE          := build/slice
+SLICE          := $(BUILD)/slice
 SLICE_DESIGN   := cfe_slice
 SLICE_JSON     := designs/cfe_slice.json
 SLICE_SDC      := constraints/cfe_slice.sdc
@@ -174,10 +177,10 @@ runs/cfe_slice_routed.png: $(SLICE)/6_final.odb flow/common/image.tcl
 slice-routed-image: runs/cfe_slice_routed.png
 
 slice-early: $(SLICE)/synth.v
-	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE)/synth.v --out build/signoff_early_slice
+	$(SIGNOFF) run $(SLICE_CONFIG) --early $(SLICE)/synth.v --out $(BUILD)/signoff_early_slice
 
 slice-early-placed: $(SLICE)/3_4_spares.odb
-	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE)/3_4_spares.def --out build/signoff_early_slice_placed
+	$(SIGNOFF) run $(SLICE_CONFIG) --early $(SLICE)/3_4_spares.def --out $(BUILD)/signoff_early_slice_placed
 
 # A script of one's own in the slice's setting: make slice-run SCRIPT=FILE
 .PHONY: slice-run

@@ -9,11 +9,14 @@ endif
 ifndef PLATFORM_DIR
 include flow/common/platform.mk
 endif
+ifndef CORE_PERIOD_PS
+include flow/common/grade.mk
+endif
 ifndef run_layout
 include flow/common/stages.mk
 endif
 
-TOP          := build/top
+TOP          := $(BUILD)/top
 TOP_DESIGN   := cfe_top
 TOP_JSON     := designs/cfe_top.json
 TOP_SDC      := constraints/cfe_top.sdc
@@ -25,7 +28,7 @@ TOP_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # The slice comes as its layout views. Until its flow has written them, a
 # placeholder LEF of the planned size can be given: make top-floorplan
 # SLICE_LEF=FILE.
-SLICE_VIEWS  := build/slice/views
+SLICE_VIEWS  := $(SLICE)/views
 SLICE_LEF    ?= $(SLICE_VIEWS)/cfe_slice.lef
 SLICE_LIBS_SLOW := $(wildcard $(SLICE_VIEWS)/cfe_slice_slow.lib)
 SLICE_LIBS_FAST := $(wildcard $(SLICE_VIEWS)/cfe_slice_fast.lib)
@@ -119,8 +122,8 @@ top-final:     $(TOP)/6_final.odb
 
 # Early static drop of the placed grid. The slice's cell power is estimated
 # on the slice's own routed layout, read but never made from here.
-SLICE_POWER_ENV = SLICE_DB=build/slice/6_final.odb SLICE_SDC=constraints/cfe_slice.sdc \
-  SLICE_SPEF=build/slice/final.spef SLICE_MACRO_LIBS='$(call macro_libs,fakeram_256x128)'
+SLICE_POWER_ENV = SLICE_DB=$(SLICE)/6_final.odb SLICE_SDC=constraints/cfe_slice.sdc \
+  SLICE_SPEF=$(SLICE)/final.spef SLICE_MACRO_LIBS='$(call macro_libs,fakeram_256x128)'
 
 $(TOP)/reports/ir_early.rpt: $(TOP)/3_3_place.odb flow/top/ir.tcl flow/top/slice_power.tcl $(COMMON_TCL)
 	$(call run_layout,$(TOP_ENV) $(SLICE_POWER_ENV),$(TOP),flow/top/slice_power.tcl,slice_power)
@@ -141,9 +144,9 @@ $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/top.mk
 # The slice's stream holds the standard cells it uses as well. Each cell is
 # taken once, from the kit, because reading both streams into one layout
 # added their shapes twice.
-$(TOP)/final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt build/slice/final.gds scripts/merge_gds.py
+$(TOP)/final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SLICE)/final.gds scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $(TOP)/final.def --tech $(TOP)/klayout.lyt --design $(TOP_DESIGN) \
-	  --cells $(CELL_GDS) --blocks build/slice/final.gds --allow-empty 'fakeram.*' \
+	  --cells $(CELL_GDS) --blocks $(SLICE)/final.gds --allow-empty 'fakeram.*' \
 	  --out $(TOP)/final.tmp.gds > $(TOP)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 	mv $(TOP)/final.tmp.gds $@
@@ -190,10 +193,10 @@ top-power-sources: $(TOP)/6_final.odb
 	  --config signoff/cfe_top_common.toml
 
 top-early: $(TOP)/synth.v
-	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/synth.v --out build/signoff_early_top
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP)/synth.v --out $(BUILD)/signoff_early_top
 
 top-early-placed: $(TOP)/3_4_spares.odb
-	$(SIGNOFF) run signoff/cfe_top.toml --early $(TOP)/3_4_spares.def --out build/signoff_early_top_placed
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP)/3_4_spares.def --out $(BUILD)/signoff_early_top_placed
 
 # A script of one's own in the top's setting: make top-run SCRIPT=FILE
 .PHONY: top-run
@@ -229,13 +232,13 @@ $(FLAT_SPEF_TOP): $(FLAT_LAYOUT_DB) flow/common/parasitics.tcl
 	$(TOP_ENV) BUILD_DIR=$(FLAT_LAYOUT) HANDOFF_SPEF=$@ $(STA) flow/common/parasitics.tcl > $(FLAT_DIR)/spef_top.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/spef_top.log; exit 1; }
 
-$(FLAT_SPEF_SLICE): build/slice/6_final.odb flow/common/parasitics.tcl
+$(FLAT_SPEF_SLICE): $(SLICE)/6_final.odb flow/common/parasitics.tcl
 	@mkdir -p $(FLAT_DIR)
 	$(SLICE_ENV) HANDOFF_SPEF=$@ $(STA) flow/common/parasitics.tcl > $(FLAT_DIR)/spef_slice.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/spef_slice.log; exit 1; }
 
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP_DESIGN) \
-  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='build/slice/final.v $(FLAT_LAYOUT)/final.v' \
+  FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(SLICE)/final.v $(FLAT_LAYOUT)/final.v' \
   FLAT_TOP_SPEF=$(FLAT_SPEF_TOP) FLAT_BLOCK_SPEF=$(FLAT_SPEF_SLICE) \
   FLAT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' FLAT_SDC='$(FLAT_SDC_$(1))'
 

@@ -6,16 +6,16 @@ include tools/sim.mk
 endif
 
 PYTHON             ?= python3
-GATE               := build/gate
+GATE               := $(BUILD)/gate
 GATE_SEED          ?= 1
 GATE_BENCH         := $(PYTHON) scripts/gate/run_bench.py
 
-GATE_SLICE_NETLIST ?= build/slice/final.v
-GATE_SLICE_SYNTH   ?= build/slice/synth.v
-GATE_SLICE_CHAINS  ?= build/slice/reports/scan_chains.txt
-GATE_TOP_NETLIST   ?= build/top/final.v
-GATE_TOP_SYNTH     ?= build/top/synth.v
-GATE_TOP_CHAINS    ?= build/top/reports/scan_chains.txt
+GATE_SLICE_NETLIST ?= $(SLICE)/final.v
+GATE_SLICE_SYNTH   ?= $(SLICE)/synth.v
+GATE_SLICE_CHAINS  ?= $(SLICE)/reports/scan_chains.txt
+GATE_TOP_NETLIST   ?= $(TOP)/final.v
+GATE_TOP_SYNTH     ?= $(TOP)/synth.v
+GATE_TOP_CHAINS    ?= $(TOP)/reports/scan_chains.txt
 GATE_SLICE_MODELS  := tb/models/fakeram_256x128.sv
 GATE_TOP_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
                       tb/models/fakeram7_2048x39.sv

@@ -6,11 +6,11 @@ include tools/sim.mk
 endif
 
 PYTHON                 ?= python3
-SCAN_OUT_TOP_NETLIST   ?= build/top/final.v
-SCAN_OUT_TOP_CHAINS    ?= build/top/reports/scan_chains.txt
-SCAN_OUT_SLICE_NETLIST ?= build/slice/final.v
-SCAN_OUT_SLICE_CHAINS  ?= build/slice/reports/scan_chains.txt
-SCAN_OUT_DIR           ?= build/gate/scan_out
+SCAN_OUT_TOP_NETLIST   ?= $(TOP)/final.v
+SCAN_OUT_TOP_CHAINS    ?= $(TOP)/reports/scan_chains.txt
+SCAN_OUT_SLICE_NETLIST ?= $(SLICE)/final.v
+SCAN_OUT_SLICE_CHAINS  ?= $(SLICE)/reports/scan_chains.txt
+SCAN_OUT_DIR           ?= $(BUILD)/gate/scan_out
 SCAN_OUT_NAME          ?= scan-out-sim
 SCAN_OUT_SEED          ?= 1
 SCAN_OUT_MODELS        := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
@@ -37,9 +37,9 @@ scan-out-sim:
 # ----------------------------------------------------------------------------
 # Reads the final top and the parasitics of its whole sign-off run, never
 # makes them.
-STROBE_DIR      ?= build/scan_strobe
-STROBE_NETLIST  ?= build/top/final.v
-STROBE_SPEF     ?= build/signoff/cfe_top/parasitics/SS.spef
+STROBE_DIR      ?= $(BUILD)/scan_strobe
+STROBE_NETLIST  ?= $(TOP)/final.v
+STROBE_SPEF     ?= $(SIGNOFF_TOP_DIR)/parasitics/SS.spef
 STROBE_LIMIT_NS ?= 5.0
 STROBE_LIBS      = $(SLOW_LIBS) $(call macro_libs,$(TOP_RAMS)) $(SLICE)/views/cfe_slice_slow.lib
 

@@ -2,11 +2,19 @@
 # cfe_top.toml : sign-off configuration of the top level
 # ============================================================================
 include = ["signoff/cfe_top.limits.toml", "signoff/cfe_top_common.toml"]
+design  = "designs/cfe_top.json"
 
 [files]
 synth = "build/top/synth.v"
 def   = "build/top/final.def"
 gds   = "build/top/final.gds"
+
+# Hardened slice
+[[macro]]
+name = "cfe_slice"
+lef  = "build/slice/views/cfe_slice.lef"
+gds  = "build/slice/final.gds"
+lib  = { slow = "build/slice/views/cfe_slice_slow.lib", fast = "build/slice/views/cfe_slice_fast.lib", typical = "build/slice/views/cfe_slice_typical.lib" }
 
 # Modes
 [[mode]]
@@ -22,13 +30,35 @@ name = "shift"
 sdc  = ["constraints/cfe_top_shift.sdc"]
 
 # Faults
+# The testbench sees only the scan outputs of slices 2 and 3, which the
+# slice RTL ties to 0. A missing clamp is found instead by the power-off run
+# on the top RTL and the slice netlist, which forces the slice outputs
+# unknown while VDD_P23 is off.
+[[fault]]
+patch   = "tests/faults/top_slice3_clamp_bypass.patch"
+needs   = ["build/slice/final.v"]
+command = "make power-off-rtl"
+says    = "always-on bits turned unknown"
+
+# The slice RTL ties scan_out low, so a clamp of a scan output with its
+# select inverted is found only by forcing the slice outputs in the RTL.
+# The bench's clamp check finds it; its port check wants the scan outputs
+# ungated (gate.mk).
+[[fault]]
+patch   = "tests/faults/top_scan_clamp_select.patch"
+command = "make clamp-force-clamps"
+says    = "1 of 340 clamps wrong"
+
+[[fault]]
+patch = "tests/faults/top_drain_early_idle.patch"
+fails = "bench:run/test=power"
+
 # Crossings are searched in the netlist of files.def, so the patched RTL is
 # synthesized and floorplanned and that database stands in for the layout.
 [[fault]]
 patch = "tests/faults/top_isolate_unsynchronized.patch"
 build = "make top-floorplan && cp build/top/2_1_floorplan.def build/top/final.def"
 fails = "crossings:synchroniser/pmc_p23_off_req"
-
 
 # Power
 # Release 1.5 takes 5% off the block's workload power of release 1.4

@@ -1,7 +1,6 @@
 # ============================================================================
-# cfe_top_common.toml : top sign-off settings of the released and ECO layouts
+# cfe_top_common.toml : top sign-off settings of every speed grade
 # ============================================================================
-design = "designs/cfe_top.json"
 
 # Macros
 [[macro]]
@@ -15,12 +14,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "cfe_slice"
-lef  = "build/slice/views/cfe_slice.lef"
-gds  = "build/slice/final.gds"
-lib  = { slow = "build/slice/views/cfe_slice_slow.lib", fast = "build/slice/views/cfe_slice_fast.lib", typical = "build/slice/views/cfe_slice_typical.lib" }
 
 # Structure
 [[allow]]
@@ -211,27 +204,3 @@ sources.VSS = [
   ["M9", 319.207, 155.167], ["M9", 319.207, 160.500], ["M9", 319.207, 165.833],
   ["M9", 325.503, 155.167], ["M9", 325.503, 160.500], ["M9", 325.503, 165.833],
 ]
-
-# Faults
-# The testbench sees only the scan outputs of slices 2 and 3, which the
-# slice RTL ties to 0. A missing clamp is found instead by the power-off run
-# on the top RTL and the slice netlist, which forces the slice outputs
-# unknown while VDD_P23 is off.
-[[fault]]
-patch   = "tests/faults/top_slice3_clamp_bypass.patch"
-needs   = ["build/slice/final.v"]
-command = "make power-off-rtl"
-says    = "always-on bits turned unknown"
-
-# The slice RTL ties scan_out low, so a clamp of a scan output with its
-# select inverted is found only by forcing the slice outputs in the RTL.
-# The bench's clamp check finds it; its port check wants the scan outputs
-# ungated (gate.mk).
-[[fault]]
-patch   = "tests/faults/top_scan_clamp_select.patch"
-command = "make clamp-force-clamps"
-says    = "1 of 340 clamps wrong"
-
-[[fault]]
-patch = "tests/faults/top_drain_early_idle.patch"
-fails = "bench:run/test=power"

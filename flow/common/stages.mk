@@ -9,11 +9,12 @@
 .PHONY: FORCE
 FORCE:
 
-# Prerequisites are the inputs; HASH_EXTRA adds settings that are no files
+# Prerequisites are the inputs; HASH_EXTRA adds settings that are no files,
+# and the speed grade's period and margin count for every stage
 define content_hash
 	@mkdir -p $(dir $@)
 	@new=$@.$$$$; \
-	{ printf '%s\n' '$(strip $(HASH_EXTRA))'; cat $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	{ printf '%s\n' 'period $(CORE_PERIOD_PS) margin $(SETUP_MARGIN_PS)' '$(strip $(HASH_EXTRA))'; cat $(filter-out FORCE,$^); } | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 

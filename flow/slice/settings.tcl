@@ -92,9 +92,9 @@ set spare_logic        {u_ingress* u_tracker* u_state_ram* u_accum* u_notify* u_
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# Setup keeps 5% of the 840 ps period at SS, the usual guard band for a
-# block of this kind.
-set eco_setup_margin   42
+# Setup keeps 5% of the speed grade's period at SS, the usual guard band
+# for a block of this kind (42 ps at 840 ps, 38.5 ps at 769 ps).
+set eco_setup_margin   $::env(CFE_SETUP_MARGIN_PS)
 # Hold keeps 6 ps because flat timing reads hold inside a slice 4 to 6 ps
 # worse than the slice alone.
 set eco_hold_margin    6

@@ -179,9 +179,9 @@ set spare_power           {u_p23_ctrl*}
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# Setup keeps 5% of the 840 ps period at SS, the usual guard band for a
-# block of this kind.
-set eco_setup_margin      42
+# Setup keeps 5% of the speed grade's period at SS, the usual guard band
+# for a block of this kind (42 ps at 840 ps, 38.5 ps at 769 ps).
+set eco_setup_margin      $::env(CFE_SETUP_MARGIN_PS)
 # Hold keeps the tree stage's margin, so the ECO pads no endpoint that the
 # earlier repairs left alone.
 set eco_hold_margin       $hold_margin
