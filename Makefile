@@ -19,7 +19,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -212,3 +212,19 @@ pins-release-selftest:
 	if [ $$status -eq 1 ] && echo "$$out" | grep -q "pin b has 2 shapes"; then \
 	  echo "pins-release-selftest: a pin with two shapes fails"; \
 	else echo "pins-release-selftest: FAIL, a pin with two shapes gave exit $$status: $$out"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Setup slack by path class
+# ----------------------------------------------------------------------------
+# Reads the grade's whole sign-off runs, or those named by PATH_CLASS_RUNS,
+# at SS in func; never makes them.
+PATH_CLASS_DIR   ?= $(BUILD)/path_classes
+PATH_CLASS_SLICE ?= $(SIGNOFF_SLICE_DIR)
+PATH_CLASS_TOP   ?= $(SIGNOFF_TOP_DIR)
+
+path-classes:
+	@mkdir -p $(PATH_CLASS_DIR)
+	@$(PYTHON) scripts/path_classes.py --level slice --margin-ps $(SETUP_MARGIN_PS) \
+	  --sta $(PATH_CLASS_SLICE)/timing/func/SS/sta.tsv --out $(PATH_CLASS_DIR)/slice.txt
+	@$(PYTHON) scripts/path_classes.py --level top --margin-ps $(SETUP_MARGIN_PS) \
+	  --sta $(PATH_CLASS_TOP)/timing/func/SS/sta.tsv --out $(PATH_CLASS_DIR)/top.txt
