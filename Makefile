@@ -200,7 +200,8 @@ utilization:
 # them. The self-test fails a pin with two shapes.
 PINS_RELEASE = tests/fixtures/release_1_4
 pins_from_lef = $(PYTHON) scripts/pins_from_lef.py --lef $(PINS_RELEASE)/$(1).lef --macro $(1) \
-  --source "release 1.4's hand-off LEF ($(PINS_RELEASE)/$(1).lef)" --out flow/$(2)/pins_release.tcl
+  --source "release 1.4's hand-off LEF ($(PINS_RELEASE)/$(1).lef)" --out flow/$(2)/pins_release.tcl \
+  --outline-out flow/$(2)/outline_release.tcl
 
 pins-release:
 	$(call pins_from_lef,cfe_slice,slice)

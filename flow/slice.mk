@@ -65,7 +65,7 @@ $(SLICE)/synth.v: $(SLICE)/hash/synth.sha
 # and .def.
 slice_stage = $(call run_layout,$(SLICE_ENV),$(SLICE),flow/slice/$(1).tcl,$(1))
 
-$(SLICE)/hash/floorplan.sha: FORCE $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/pins_release.tcl $(SLICE_SDC) $(COMMON_TCL)
+$(SLICE)/hash/floorplan.sha: FORCE $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/pins_release.tcl flow/slice/outline_release.tcl $(SLICE_SDC) $(COMMON_TCL)
 	$(content_hash)
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/hash/floorplan.sha
 	$(call slice_stage,floorplan)

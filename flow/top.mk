@@ -94,7 +94,7 @@ endef
 # The slice views are read, never made, from here: their checksum goes into
 # the hash, so the slice's own flow does not run from a top target.
 $(TOP)/hash/floorplan.sha: HASH_EXTRA = $(shell cat $(SLICE_LEF) $(SLICE_LIBS_SLOW) $(SLICE_LIBS_FAST) | sha256sum)
-$(eval $(call top_step,floorplan,2_1_floorplan,$(TOP)/synth.v))
+$(eval $(call top_step,floorplan,2_1_floorplan,$(TOP)/synth.v flow/top/outline_release.tcl))
 $(eval $(call top_step,scan,2_2_scan,$(TOP)/2_1_floorplan.odb,flow/scan/swap.tcl))
 $(eval $(call top_step,grid,2_3_grid,$(TOP)/2_2_scan.odb))
 $(eval $(call top_step,pins,2_4_pins,$(TOP)/2_3_grid.odb,flow/top/pins_release.tcl))

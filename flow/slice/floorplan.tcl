@@ -53,6 +53,19 @@ set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
+# Every speed grade keeps the released outline, so that each is a drop-in
+# for the others. The starting utilization above only checks the netlist
+# against it; the utilization that the outline gives is reported.
+source $::env(FLOW_DIR)/slice/outline_release.tcl
+set grade_die   [format "%.3f x %.3f" $die_width $die_height]
+set die_width   $release_die_width
+set die_height  $release_die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows        [expr {int(round($core_height / $row_height))}]
+set sites       [expr {int(round($core_width / $site_width))}]
+set outline_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
 set summary [open $build_dir/reports/floorplan_size.rpt w]
 puts $summary [format "%-22s %10.1f um2" "standard cells" $cell_area]
 puts $summary [format "%-22s %10.1f um2" "SRAMs ([llength $macros])" $macro_area]
@@ -60,6 +73,8 @@ puts $summary [format "%-22s %10.2f" "utilization" $core_utilization]
 puts $summary [format "%-22s %10.1f um2" "core needed" $core_area]
 puts $summary [format "%-22s %10.3f x %.3f um (%d rows, %d sites)" "core" $core_width $core_height $rows $sites]
 puts $summary [format "%-22s %10.3f x %.3f um" "die" $die_width $die_height]
+puts $summary [format "%-22s %10s um" "die at utilization" $grade_die]
+puts $summary [format "%-22s %10.4f" "outline utilization" $outline_utilization]
 close $summary
 
 initialize_floorplan -site $site_name \

@@ -75,6 +75,16 @@ set die_area     [expr {4 * $slice_w * $slice_h + $keepout_area + $top_area}]
 set die_h [expr {floor(sqrt($die_area / $aspect_ratio) / $row_h + 1e-9) * $row_h}]
 set die_w [expr {floor($aspect_ratio * $die_h / $site_w + 1e-9) * $site_w}]
 
+# Every speed grade keeps the released outline, so that each is a drop-in
+# for the others; the die that the utilization gives is only reported.
+source $::env(FLOW_DIR)/top/outline_release.tcl
+puts [format "floorplan: die at the starting utilization %.3f x %.3f um, released %.3f x %.3f um" \
+  $die_w $die_h $release_die_width $release_die_height]
+set die_w $release_die_width
+set die_h $release_die_height
+puts [format "floorplan: utilization of the top's own area %.4f" \
+  [expr {($cell_area + $ram_area) / ($die_w * $die_h - 4 * $slice_w * $slice_h - $keepout_area)}]]
+
 # ----------------------------------------------------------------------------
 # Strip, band and column
 # ----------------------------------------------------------------------------
