@@ -711,7 +711,13 @@ again. The changes that it sees are listed below.
 Change                 Effect at the chip
 =====================  ========================================================
 SRAM clock gates       each SRAM is clocked only in cycles that access it, or
-                       while ``scan_en`` is high; no port changes
+                       while ``scan_en`` is high; no port changes. The power
+                       gain is counted in the SRAM view, whose clock pin draws
+                       1.345 pJ an edge whatever the chip enable. With a
+                       memory that gates its own clock while disabled, about
+                       0.15 mW a slice and 1.0 mW of the block's 21.0 mW gain
+                       remain (Noatak-CFE Power and Area, Release 1.5,
+                       Section 3.1)
 Scan output gate in    ``scan_out`` is 0 while ``scan_en`` is low in the RTL as
 the RTL                in the netlist (Section 2.8 of the interface
                        specification); the ``func`` SDC has no bound on

@@ -553,6 +553,33 @@ slice 0.24% on VDD and 0.27% on VSS (0.31%). The top's hold buffers come
 from the tree and global-route stages, whose causes were not traced in
 this run; its ECO stage added one (V9-SO) where release 1.4's added 436.
 
+3.1 The SRAM view's clock power
+------------------------------------------------------------------------------
+
+The SRAM view charges its ``clk`` pin 1.345 pJ on every edge, whatever the
+chip enable, because the pin's internal power has no ``when`` condition.
+The clock gates of PR1 stop that clock in the cycles that do not access
+the SRAM, so nearly all of the release's gain is that pin's power as the
+view counts it. A compiled memory that gates its own clock while disabled
+would draw little of it in the first place, and the external gate would
+then save only the clock net's switching. The gain without the view's
+share is listed below, from the table above (V9-SO against PR0).
+
+==================================  ============  ============
+Figure                              Slice         Block
+==================================  ============  ============
+Workload power gain                 2.777 mW      20.987 mW
+SRAM Liberty power gain             2.623 mW      19.965 mW
+Gain without the SRAM clock share   0.154 mW      1.022 mW
+==================================  ============  ============
+
+The block's SRAM gain is the top's three SRAMs (9.473 mW) and four slices
+at 2.623 mW. The release's power goals (34.2 and 179.0 mW) are met against
+the view as it is; with such a memory the release would stand at about
+35.85 and 187.5 mW against release 1.4's figures in the same view. The
+1,300 MHz grade's power goals are derived from V9-SO's figures and rest on
+the same view.
+
 4 Left open
 ==============================================================================
 
