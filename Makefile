@@ -79,8 +79,7 @@ signoff-top: slice-views
 	$(SIGNOFF) run signoff/cfe_top.toml
 
 # The scan output bench and the strobe check read the final top, the
-# strobe check also the parasitics of its sign-off run. clamp-force-rtl
-# fails on the gated scan outputs and is listed in signoff/pending.
+# strobe check also the parasitics of its sign-off run.
 OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing clamp-force-rtl
 
 scan-out-checks:
@@ -107,8 +106,8 @@ handoff: slice-views
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
-            early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-clamps \
-            clamp-force-clamps-selftest scan-strobe-selftest pins-release-selftest
+            early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-rtl \
+            scan-strobe-selftest pins-release-selftest
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)

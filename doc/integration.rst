@@ -732,17 +732,26 @@ In the clean sign-off run V9-SO of release 1.5 (commit bea3d02) both
 ``cfe_slice`` and ``cfe_top`` gave SIGNOFF PASS. The top's leakage at SS is
 181.6 uW and no setup endpoint of either level is under 42 ps at SS, so the
 rows of the release's leakage and setup margin are closed. The pending list
-holds two rows of the project's own, which no sign-off check judges. They
-are listed below.
+holds one row of the project's own, which no sign-off check judges. It is
+listed below.
 
 ===========================  ===============================================  ==========================
 Item                         Figure                                           Reason
 ===========================  ===============================================  ==========================
-Clamp force bench ports      32 port faults, 0 of 340 clamps wrong            the locked bench wants
-                                                                              ``scan_out`` ungated
 Port reference of the        the slice's tree stage picks the register of     the change moved the top
 slice's layout stages        its port budgets before any wire                 (run A3)
 ===========================  ===============================================  ==========================
+
+V9-SO also failed ``make clamp-force-rtl`` with 32 port faults and 0 of 340
+clamps wrong, because the clamp force bench then wanted ``scan_out[15:8]``
+to show the slice scan outputs while ``scan_en`` was low. For release 1.6 the
+bench expects 0 there and the forced chain value while ``scan_en`` is high
+(Section 2.8 of the interface specification). Run CF1, ``make
+clamp-force-rtl`` on release 1.5's RTL, passes with 340 clamps checked at 31
+instants, and the row is closed. The sign-off faults
+``top_scan_clamp_select`` and ``top_scan_gate_missing`` hold the whole bench
+against a clamp with its select inverted and against a top without the scan
+gate.
 
 Known weaknesses that no check fails are listed in the README.
 

@@ -20,10 +20,10 @@ GATE_SLICE_MODELS  := tb/models/fakeram_256x128.sv
 GATE_TOP_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
                       tb/models/fakeram7_2048x39.sv
 
-.PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl clamp-force-clamps clamp-force-clamps-selftest \
+.PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl \
         scan-shift-top
 
-gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-clamps scan-shift-top
+gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl scan-shift-top
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -92,7 +92,8 @@ power-off-rtl:
 # ----------------------------------------------------------------------------
 # The top and slice RTL of designs/cfe_top.json with every output of slices
 # 2 and 3 forced. The slice RTL ties scan_out low, so only forcing shows a
-# clamp that passes or blocks the wrong way.
+# clamp that passes or blocks the wrong way, or a scan output that reaches
+# its pin while scan_en is low.
 FLOW_HOME          ?= /opt/orfs/flow
 GATE_KIT_MODELS    := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
                       asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
@@ -107,21 +108,6 @@ clamp-force-rtl:
 	@printf '%s\n' $(GATE_TOP_MODELS) tb/gate/clamp_force_tb.sv >> $(CLAMP_FORCE)/sim.f
 	@$(GATE_BENCH) --name clamp-force-rtl --log $(CLAMP_FORCE)/sim.log --note "top and slice RTL" \
 	  -- $(call gate_sim,$(CLAMP_FORCE)/sim.f,clamp_force_tb,$(GATE_SEED))
-
-# The bench's port check wants each scan output of slices 2 and 3 to show
-# its clamp while scan_en is low, as before release 1.5 gated it. Its clamp
-# check still judges the clamps: this verdict passes where no clamp is
-# wrong and every port fault printed is a gated scan output at 0.
-clamp-force-clamps:
-	@mkdir -p $(CLAMP_FORCE)
-	@$(MAKE) --no-print-directory clamp-force-rtl > $(CLAMP_FORCE)/make.log 2>&1; \
-	  $(PYTHON) scripts/gate/clamp_verdict.py --log $(CLAMP_FORCE)/sim.log
-
-clamp-force-clamps-selftest:
-	@for case in wrong_clamp ready; do \
-	  if $(PYTHON) scripts/gate/clamp_verdict.py --log tests/cases/clamp_force_$$case.log > /dev/null; then \
-	    echo "clamp-force-clamps-selftest: FAIL, tests/cases/clamp_force_$$case.log passed"; exit 1; fi; done
-	@echo "clamp-force-clamps-selftest: PASS, a wrong clamp and a wrong ready both fail"
 
 # ----------------------------------------------------------------------------
 # Scan shift of the top

@@ -224,13 +224,17 @@ command = "make power-off-rtl"
 says    = "always-on bits turned unknown"
 
 # The slice RTL ties scan_out low, so a clamp of a scan output with its
-# select inverted is found only by forcing the slice outputs in the RTL.
-# The bench's clamp check finds it; its port check wants the scan outputs
-# ungated (gate.mk).
+# select inverted, or a scan output left ungated, is found only by forcing
+# the slice outputs in the RTL.
 [[fault]]
 patch   = "tests/faults/top_scan_clamp_select.patch"
-command = "make clamp-force-clamps"
+command = "make clamp-force-rtl"
 says    = "1 of 340 clamps wrong"
+
+[[fault]]
+patch   = "tests/faults/top_scan_gate_missing.patch"
+command = "make clamp-force-rtl"
+says    = "0 of 340 clamps wrong, first scan_out[12] is 1 instead of 0"
 
 [[fault]]
 patch = "tests/faults/top_drain_early_idle.patch"

@@ -154,7 +154,8 @@ module clamp_force_tb;
   endfunction
 
   // Every clamp output and the top outputs that carry them. A clamp passes
-  // its input unless isolation is on and scan_en is low.
+  // its input unless isolation is on and scan_en is low. The top ANDs each
+  // scan output with scan_en, so scan_out[15:8] is 0 while scan_en is low.
   task automatic check_outputs(string phase, bit isolated, logic [CLAMPED-1:0] forced2,
                                logic [CLAMPED-1:0] forced3);
     logic [CLAMPED-1:0] want [2:3];
@@ -168,7 +169,7 @@ module clamp_force_tb;
     want[3]    = closed ? '0 : forced3;
     seen[2]    = dut.clamped_outputs[2];
     seen[3]    = dut.clamped_outputs[3];
-    scan_want  = {want[3][3:0], want[2][3:0]};
+    scan_want  = scan_en === 1'b1 ? {want[3][3:0], want[2][3:0]} : 8'h00;
     ready_want = isolated ? 2'b00 : {want[3][169], want[2][169]};
     checks++;
 
