@@ -304,3 +304,80 @@ The bench sets no least sample count per    open
 phase and lets an unknown pass where the
 last flop captured one
 ==========================================  ===================================
+
+4 Mutants that no test can catch
+==============================================================================
+
+Run M2 applied sign-off's coverage and mutant checks to both levels of
+release 1.5's RTL with the extra slice testbench of release 1.6. The slice
+caught 29 of 30 mutants and 18 of 20 control mutants, and the top 28 of 30
+and 20 of 20. These are the counts of run M1, made without the extra
+testbench, and of all mutants also those of run V9-SO. Run M1 is
+``make mutants-slice`` and ``make mutants-top`` on commit 1214b18, and run
+M2 the same on the commit that adds the extra testbench, each on four
+cores. Each of the five
+survivors changes no output
+of its level under any input that the interface specification allows, so
+no test can catch it. The proofs of the mutant check ended undecided,
+because each argument needs a bound that holds only over the reachable
+states, and the proofs start from zeros with instances cut out. The
+survivors are listed below with their arguments. The premise of each
+argument is checked over the whole workload by the testbench named in the
+last column.
+
+===  ==========================  ==============================  ========================
+No.  Mutant                      Why no output changes           Checked by
+===  ==========================  ==============================  ========================
+U1   Slice 23: the tracker slot  Slots 1 to 11 are taken in      bounds bench: at most
+     wraps to 1 instead of 0     turn instead of 0 to 11. An     4 events accepted in
+     (cfe_flow_tracker.sv line   entry is written in its         any 8 cycles, none in
+     162).                       event's S1 and read for the     two consecutive cycles
+                                 last time in its S8, and at
+                                 most four events are in that
+                                 span, so the events in flight
+                                 always hold different slots.
+
+U2   Slice 107: the slot moves   S1 takes an event at most       bounds bench, as U1
+     in cycles without an S1     every other cycle, so between
+     event and holds in cycles   two events less than eight
+     with one (line 161).        cycles apart the slot moves
+                                 one to six times, and no slot
+                                 repeats among the events in
+                                 flight.
+
+U3   Slice 108: the S3 history   The bit of an empty stage       bounds bench: fb_data
+     bit is also loaded in       moves only with that stage. A   changes only with
+     cycles without an S2 event  forwarding hit needs the older  fb_valid
+     (cfe_state_ram.sv line      event's valid bit, the tracker
+     154).                       entry, the state RAM and the
+                                 record queue are written only
+                                 for valid events, and the link
+                                 registers load only with a
+                                 beat.
+
+U4   Top 3: the empty flag of    The drain reads the flags only  slice testbench (fault
+     slice 3's record queue      while both slices showed idle   slice_idle_last_record),
+     ignores a beat on its       one cycle earlier. A slice      bounds bench: never
+     landing register            never shows idle in a cycle     idle with fb_valid
+     (cfe_record_queue.sv line   with fb_valid, and the landing
+     147).                       register holds the beat of the
+                                 previous cycle, so it is empty
+                                 whenever the drain reads the
+                                 flag.
+
+U5   Top 6: the clamp of slice   The slice RTL ties scan_out to  clamp force bench
+     2's scan_out[2] blocks      0, so the clamp gives 0 either  (fault
+     while the slice runs and    way. Forcing the slice outputs  top_scan_clamp_select)
+     passes while it is          in the clamp force bench shows
+     isolated (cfe_iso_clamp.sv  the inverted select.
+     line 15).
+===  ==========================  ==============================  ========================
+
+The bounds bench (``cfe_slice_bounds_tb``) is an extra sign-off testbench
+of the slice. Sign-off runs it under the coverage and mutant checks with
+seeds 1 and 2, and ``make slice-bounds-rtl`` runs it alone in the
+simulator. It drives bursts of events with the link stalled at times, and
+fails a run that never has four events within eight cycles, never shows
+idle or sends no record. The sign-off fault ``slice_link_data_unheld``
+shows it failing. Extra benches do not count at a release, so the release
+figures are those of the locked testbenches, which are the same.

@@ -21,7 +21,7 @@ GATE_TOP_MODELS    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
                       tb/models/fakeram7_2048x39.sv
 
 .PHONY: gate-sims scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl \
-        scan-shift-top
+        slice-bounds-rtl scan-shift-top
 
 gate-sims: scan-shift-slice reset-sim-slice reset-sim-top power-off-sim power-off-rtl clamp-force-rtl scan-shift-top
 
@@ -108,6 +108,23 @@ clamp-force-rtl:
 	@printf '%s\n' $(GATE_TOP_MODELS) tb/gate/clamp_force_tb.sv >> $(CLAMP_FORCE)/sim.f
 	@$(GATE_BENCH) --name clamp-force-rtl --log $(CLAMP_FORCE)/sim.log --note "top and slice RTL" \
 	  -- $(call gate_sim,$(CLAMP_FORCE)/sim.f,clamp_force_tb,$(GATE_SEED))
+
+# ----------------------------------------------------------------------------
+# Port bounds of the slice RTL
+# ----------------------------------------------------------------------------
+# The slice's extra sign-off bench, run alone so that a fault entry can show
+# its checks failing. Sign-off runs it only under coverage and mutants.
+SLICE_BOUNDS       := $(GATE)/slice_bounds
+
+slice-bounds-rtl:
+	@mkdir -p $(SLICE_BOUNDS)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/cfe_slice.json"))["files"]))' \
+	  > $(SLICE_BOUNDS)/rtl.f && test -s $(SLICE_BOUNDS)/rtl.f && ls $(GATE_KIT_MODELS) > /dev/null \
+	  || { echo "slice-bounds-rtl: FAIL, no design to run on"; exit 1; }
+	@printf '%s\n' $(GATE_KIT_MODELS) $(GATE_SLICE_MODELS) | cat - $(SLICE_BOUNDS)/rtl.f > $(SLICE_BOUNDS)/sim.f
+	@echo tests/benches/cfe_slice_bounds_tb.sv >> $(SLICE_BOUNDS)/sim.f
+	@$(GATE_BENCH) --name slice-bounds-rtl --log $(SLICE_BOUNDS)/sim.log --note "slice RTL, seed $(GATE_SEED)" \
+	  -- $(call gate_sim,$(SLICE_BOUNDS)/sim.f,cfe_slice_bounds_tb,$(GATE_SEED)) +seed=$(GATE_SEED)
 
 # ----------------------------------------------------------------------------
 # Scan shift of the top

@@ -82,10 +82,30 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+# Extra bench
+# Holds the port bounds that the design review's arguments for the tracker
+# slot order, the history capture and the top's queue empty flag rest on.
+[[extra_bench]]
+top      = "cfe_slice_bounds_tb"
+files    = ["tests/benches/cfe_slice_bounds_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Faults
 [[fault]]
 patch = "tests/faults/slice_late_forward_select.patch"
 fails = "bench"
+
+# The top's drain relies on idle never rising with a beat on the link
+[[fault]]
+patch = "tests/faults/slice_idle_last_record.patch"
+fails = "bench"
+
+# Sign-off runs the extra bench only under coverage and mutants, so its
+# checks are shown failing through make slice-bounds-rtl
+[[fault]]
+patch   = "tests/faults/slice_link_data_unheld.patch"
+command = "make slice-bounds-rtl"
+says    = "fb_data changed without fb_valid"
 
 # Power
 # Release 1.5 takes 5% off the slice's workload power of release 1.4
