@@ -14,6 +14,7 @@ ECO_TCL := flow/common/eco.tcl
 SLICE_MODE_SDC := constraints/cfe_slice.sdc constraints/cfe_slice_shift.sdc
 SLICE_ECO_IN   := flow/slice/eco.tcl $(ECO_TCL) $(SLICE_MODE_SDC) flow/common/setup.tcl \
                   flow/common/rc.tcl flow/common/platform.mk flow/common/stages.mk flow/common/parasitics.tcl $(SLICE_SETTINGS) \
+                  $(wildcard flow/slice/settings_$(GRADE).tcl) \
                   $(LAYOUT_HOOKS_FILE)
 
 $(SLICE)/hash/eco.sha: FORCE $(SLICE)/5_2_route.odb $(SLICE_ECO_IN)

@@ -25,7 +25,8 @@ SLICE_MACROS   := fakeram_256x128
 SLICE_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLICE_JSON)"))["files"]))')
 
 COMMON_TCL     := flow/common/setup.tcl flow/common/rc.tcl flow/common/platform.mk \
-                  flow/common/stages.mk flow/common/parasitics.tcl $(SLICE_SETTINGS) $(LAYOUT_HOOKS_FILE)
+                  flow/common/stages.mk flow/common/parasitics.tcl $(SLICE_SETTINGS) $(wildcard flow/slice/settings_$(GRADE).tcl) \
+                  $(LAYOUT_HOOKS_FILE)
 
 SLICE_ENV = BUILD_DIR=$(SLICE) DESIGN=$(SLICE_DESIGN) SDC=$(SLICE_SDC) \
   SETTINGS=$(SLICE_SETTINGS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \

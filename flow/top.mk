@@ -34,7 +34,8 @@ SLICE_LIBS_SLOW := $(wildcard $(SLICE_VIEWS)/cfe_slice_slow.lib)
 SLICE_LIBS_FAST := $(wildcard $(SLICE_VIEWS)/cfe_slice_fast.lib)
 
 COMMON_TCL   := flow/common/setup.tcl flow/common/rc.tcl flow/common/platform.mk \
-                flow/common/stages.mk flow/common/parasitics.tcl $(TOP_SETTINGS) $(LAYOUT_HOOKS_FILE)
+                flow/common/stages.mk flow/common/parasitics.tcl $(TOP_SETTINGS) $(wildcard flow/top/settings_$(GRADE).tcl) \
+                $(LAYOUT_HOOKS_FILE)
 
 TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
   SETTINGS=$(TOP_SETTINGS) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \

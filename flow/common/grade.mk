@@ -30,6 +30,7 @@ GRADE_SUFFIX := _$(GRADE)
 endif
 
 # The constraints and the layout settings read both from here
+export CFE_GRADE           := $(GRADE)
 export CFE_CORE_PERIOD_PS  := $(CORE_PERIOD_PS)
 export CFE_SETUP_MARGIN_PS := $(SETUP_MARGIN_PS)
 

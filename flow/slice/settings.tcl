@@ -112,3 +112,12 @@ set eco_hold_options   {}
 # 97 ps at SS when placed on them.
 set eco_setup_from_signoff 0
 set eco_recover_guard  10     ;# ps over the setup margin that a threshold swap leaves
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A grade's own settings, where it has any, follow the standard grade's
+set grade_settings [file join [file dirname [info script]] settings_$::env(CFE_GRADE).tcl]
+if {[file exists $grade_settings]} {
+  source $grade_settings
+}

@@ -197,3 +197,12 @@ set eco_setup_from_signoff 1   ;# setup repair to the margin as the sign-off tim
 set eco_setup_price       20     ;# percent of area that 1% of period is worth in the ECO
 set eco_recover_guard     10     ;# ps over the setup margin that a threshold swap leaves
 set eco_recover_hold_guard 5     ;# ps over the hold margin at FF within which a cell keeps its threshold voltage
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# A grade's own settings, where it has any, follow the standard grade's
+set grade_settings [file join [file dirname [info script]] settings_$::env(CFE_GRADE).tcl]
+if {[file exists $grade_settings]} {
+  source $grade_settings
+}

@@ -1,0 +1,14 @@
+# ============================================================================
+# settings_1300.tcl : slice settings of the 1,300 MHz grade
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# At the standard price the repair stopped 0.7 ps short of the margin
+# (run G1S), since 1% of the period was worth only 2.8% of area to it.
+set eco_setup_price    20
+set eco_passes         4
+# The event inputs' hold paths landed 1 ps under the hold margin after the
+# route (4.95 ps at FF in run G1S), so the repair aims 2 ps higher.
+set eco_hold_margin    8
