@@ -81,7 +81,7 @@ signoff-top: slice-views
 # The scan output bench and the strobe check read the final top, the
 # strobe check also the parasitics of its sign-off run. clamp-force-rtl
 # fails on the gated scan outputs and is listed in signoff/pending.
-OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing clamp-force-rtl
+OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing level-correlation clamp-force-rtl
 
 scan-out-checks:
 	$(MAKE) --no-print-directory scan-out-sim scan-strobe scan-strobe-selftest
@@ -108,7 +108,7 @@ handoff: slice-views
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
             early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-clamps \
-            clamp-force-clamps-selftest scan-strobe-selftest pins-release-selftest
+            clamp-force-clamps-selftest scan-strobe-selftest pins-release-selftest level-correlation-selftest
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)

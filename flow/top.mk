@@ -255,3 +255,64 @@ top-flat-timing: $(FLAT_LAYOUT_DB) $(FLAT_SPEF_TOP) $(FLAT_SPEF_SLICE)
 flat-session-%:
 	@$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*)) $(TIMER) scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/$*.log 2>&1 || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+# ============================================================================
+# Level correlation
+# ============================================================================
+# Each slice pin group's worst slack with the slice as its Liberty view, as
+# the top's sign-off times it, beside the flat reading, in func and shift.
+# Reads the whole sign-off runs in build/signoff and the slice's views,
+# never makes them.
+LC_DIR     ?= build/level_correlation
+LC_SIGNOFF ?= build/signoff
+LC_MODES   := func shift
+LC_SDC_func  := constraints/cfe_top.sdc
+LC_SDC_shift := constraints/cfe_top_shift.sdc
+lc_spef_corner = $(if $(filter slow,$(1)),SS,FF)
+
+# $(call lc_env,LEVEL,MODE,CORNER)
+lc_env = LC_LEVEL=$(1) LC_MODE=$(2) LC_CORNER=$(3) LC_OUT=$(LC_DIR) LC_TOP=$(TOP_DESIGN) \
+  LC_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' LC_SDC='$(LC_SDC_$(2))' \
+  LC_TOP_SPEF=$(LC_SIGNOFF)/cfe_top/parasitics/$(call lc_spef_corner,$(3)).spef \
+  LC_BLOCK_SPEF=$(LC_SIGNOFF)/cfe_slice/parasitics/$(call lc_spef_corner,$(3)).spef \
+  $(if $(filter view,$(1)), \
+    LC_LIBS='$(FLAT_LIBS_$(3)) $(SLICE_VIEWS)/cfe_slice_$(3).lib' \
+    LC_NETLISTS='$(LC_SIGNOFF)/cfe_top/layout/final.v', \
+    LC_LIBS='$(FLAT_LIBS_$(3))' \
+    LC_NETLISTS='$(LC_SIGNOFF)/cfe_slice/layout/final.v $(LC_SIGNOFF)/cfe_top/layout/final.v')
+
+LC_KNOWN   := flow/top/level_differences.tsv
+
+# The sessions run one at a time by default, each with the timer's threads
+LC_JOBS     ?= 1
+LC_SESSIONS := $(foreach level,view flat,$(foreach mode,$(LC_MODES),$(foreach corner,slow fast,$(level)-$(mode)-$(corner))))
+
+.PHONY: level-correlation
+level-correlation:
+	@mkdir -p $(LC_DIR)
+	@rm -f $(LC_DIR)/*.tsv $(LC_DIR)/*.txt
+	@$(MAKE) --no-print-directory -j$(LC_JOBS) $(addprefix lc-session-,$(LC_SESSIONS))
+	@status=0; for mode in $(LC_MODES); do \
+	  LC_LEVEL=table LC_MODE=$$mode LC_OUT=$(LC_DIR) LC_KNOWN=$(LC_KNOWN) $(TIMER) scripts/level_correlation.tcl \
+	    || status=1; \
+	done; exit $$status
+
+# The table fails on a group 8 ps apart, on an unparsed reading and on a
+# missing one, and passes the readings of run LC3
+lc_case = LC_LEVEL=table LC_MODE=case LC_IN=tests/cases/level_correlation/$(1) LC_OUT=$(LC_DIR)/case_$(1) \
+  LC_KNOWN=$(LC_KNOWN) $(TIMER) scripts/level_correlation.tcl > $(LC_DIR)/case_$(1).log 2>&1
+
+.PHONY: level-correlation-selftest
+level-correlation-selftest:
+	@mkdir -p $(LC_DIR)
+	@$(call lc_case,good) || { echo "level-correlation-selftest: agreeing readings failed"; exit 1; }
+	@$(call lc_case,offset); test $$? -eq 1 && grep -q "1 rows of mode case differ" $(LC_DIR)/case_offset.log \
+	  || { echo "level-correlation-selftest: a group 8 ps apart passed"; exit 1; }
+	@$(call lc_case,unparsed); test $$? -eq 1 && grep -q "unparsed line" $(LC_DIR)/case_unparsed.log \
+	  || { echo "level-correlation-selftest: an unparsed reading passed"; exit 1; }
+	@$(call lc_case,missing); test $$? -eq 1 && grep -q "is missing" $(LC_DIR)/case_missing.log \
+	  || { echo "level-correlation-selftest: a missing reading passed"; exit 1; }
+	@echo "level-correlation-selftest: every bad input fails"
+
+lc-session-%:
+	@$(call lc_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*))) \
+	  $(TIMER) scripts/level_correlation.tcl > $(LC_DIR)/$*.log 2>&1 || { tail -20 $(LC_DIR)/$*.log; exit 1; }
