@@ -173,8 +173,8 @@ if {$level eq "table"} {
     close $in
   }
   puts $text [format "flat endpoints under %.0f ps setup at SS or %.0f ps hold: %d" $margin_setup $margin_hold [llength $under]]
-  foreach row $under {
-    lassign $row corner check slack startpoint endpoint
+  foreach entry $under {
+    lassign $entry corner check slack startpoint endpoint
     puts $text [format "  %-5s %-5s %7.1f  %s -> %s" $corner $check $slack $startpoint $endpoint]
   }
   close $tsv
