@@ -49,11 +49,15 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # away from the active clock edge. Every path from an input or to an output
 # is bounded by a fifth of the period instead of a port budget, and hold at
 # the ports cannot fail, so it is not checked.
+# The bound to the outputs counts the launch clock's latency. A slice output
+# starts at a view arc that holds the slice's own clock insertion, which a
+# bound ignoring latency still counted at the top but not flat, and the
+# slices' output groups read up to 268 ps apart.
 set port_inputs  [get_ports {ev*_valid ev*_data[*] m_axis_tready scan_in[*] hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready rst_n hresetn pmc_p23_off_req pmc_p23_pwr_ok}]
 set port_outputs [all_outputs]
 set_max_delay -ignore_clock_latency 2000 -from $port_inputs
 set_false_path -hold -from $port_inputs
-set_max_delay -ignore_clock_latency 2000 -to $port_outputs
+set_max_delay 2000 -to $port_outputs
 set_false_path -hold -to $port_outputs
 
 # ----------------------------------------------------------------------------
