@@ -25,7 +25,8 @@ link_design $::env(FLAT_TOP)
 
 # Coupling capacitance is kept as extracted. Reduced to ground on reading,
 # a block's coupling at its port nodes was lost under -path, 3.1 of 5.4 fF
-# on the net of slice 3's fb_data[102] (Noatak-CFE Level Correlation).
+# on the net of slice 3's fb_data[102] (Noatak-CFE Level Correlation,
+# Release 1.6, Section 3.1).
 read_spef -keep_capacitive_coupling $::env(FLAT_TOP_SPEF)
 foreach instance $::env(FLAT_BLOCKS) {
   read_spef -keep_capacitive_coupling -path $instance $::env(FLAT_BLOCK_SPEF)
