@@ -211,7 +211,12 @@ It uses the platform's cell libraries at both levels, as the views and the
 flat timing do, and not sign-off's copies, which drop the ``when`` of the
 clock gates' checks. The slice's views were not rewritten, since no cause
 was found in them. The shift constraint enters the top's ECO stage, so
-the next full build reruns the top from that stage. The project's flat
-timing was rerun in ``func`` and ``shift`` with the coupling kept, but
-the whole ``make top-flat-timing`` was not, because it would have rebuilt
-the top's ECO stage from the changed constraint.
+the next full build reruns the top from that stage.
+
+The project's flat timing was rerun with the coupling kept, in ``func``
+and ``shift`` at both corners (``make flat-session-MODE_CORNER``), and
+passed: ``func`` +9.3 ps setup at SS and +5.0 ps hold at FF, ``shift``
++708.6 ps setup at SS (1,133.2 ps before the shift constraint) and +6.1 ps
+hold at FF. The whole ``make top-flat-timing`` and ``func_p23off`` were not
+run, because the target would have rebuilt the top's ECO stage from the
+changed constraint.
