@@ -81,7 +81,7 @@ signoff-top: slice-views $(TOP_DESIGN_JSON)
 
 # The scan output bench and the strobe check read the final top, the
 # strobe check also the parasitics of its sign-off run.
-OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing clamp-force-rtl
+OWN_CHECKS := floorplan-check top-check-final gate-sims scan-out-checks top-flat-timing level-correlation
 
 scan-out-checks:
 	$(MAKE) --no-print-directory scan-out-sim scan-strobe scan-strobe-selftest
@@ -116,7 +116,7 @@ handoff: slice-views
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
             early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-rtl \
-            scan-strobe-selftest pins-release-selftest
+            scan-strobe-selftest pins-release-selftest level-correlation-selftest
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)
