@@ -19,7 +19,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: sync-resolution path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -228,3 +228,18 @@ path-classes:
 	  --sta $(PATH_CLASS_SLICE)/timing/func/SS/sta.tsv --out $(PATH_CLASS_DIR)/slice.txt
 	@$(PYTHON) scripts/path_classes.py --level top --margin-ps $(SETUP_MARGIN_PS) \
 	  --sta $(PATH_CLASS_TOP)/timing/func/SS/sta.tsv --out $(PATH_CLASS_DIR)/top.txt
+
+# ----------------------------------------------------------------------------
+# Synchronizer resolution time
+# ----------------------------------------------------------------------------
+# Reads the grade's final top and its sign-off parasitics at SS
+SYNC_DIR := $(BUILD)/sync_resolution
+
+sync-resolution:
+	@mkdir -p $(SYNC_DIR)
+	@SYNC_OUT=$(SYNC_DIR) SYNC_TOP=$(TOP_DESIGN) SYNC_PATTERN='*sync*stage1*' SYNC_SDC=constraints/cfe_top.sdc \
+	  SYNC_LIBS='$(SLOW_LIBS) $(call macro_libs,$(TOP_RAMS)) $(SLICE)/views/cfe_slice_slow.lib' \
+	  SYNC_NETLISTS='$(TOP)/final.v' SYNC_SPEF=$(SIGNOFF_TOP_DIR)/parasitics/SS.spef \
+	  $(TIMER) scripts/sync_resolution.tcl > $(SYNC_DIR)/sta.log 2>&1 || { tail -5 $(SYNC_DIR)/sta.log; exit 1; }
+	@$(PYTHON) scripts/sync_resolution.py --stages $(SYNC_DIR)/stages.txt \
+	  --periods clk=$(CORE_PERIOD_PS),hclk=1333 --out $(SYNC_DIR)/resolution.txt

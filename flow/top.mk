@@ -259,15 +259,15 @@ top-flat-timing: $(FLAT_LAYOUT_DB) $(FLAT_SPEF_TOP) $(FLAT_SPEF_SLICE)
 flat-session-%:
 	@$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*)) $(TIMER) scripts/flat_timing.tcl \
 	  > $(FLAT_DIR)/$*.log 2>&1 || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
+
 # ============================================================================
 # Level correlation
 # ============================================================================
 # Each slice pin group's worst slack with the slice as its Liberty view, as
 # the top's sign-off times it, beside the flat reading, in func and shift.
-# Reads the whole sign-off runs in build/signoff and the slice's views,
+# Reads the grade's whole sign-off runs and the slice's views,
 # never makes them.
-LC_DIR     ?= build/level_correlation
-LC_SIGNOFF ?= build/signoff
+LC_DIR     ?= $(BUILD)/level_correlation
 LC_MODES   := func shift
 LC_SDC_func  := constraints/cfe_top.sdc
 LC_SDC_shift := constraints/cfe_top_shift.sdc
@@ -276,13 +276,13 @@ lc_spef_corner = $(if $(filter slow,$(1)),SS,FF)
 # $(call lc_env,LEVEL,MODE,CORNER)
 lc_env = LC_LEVEL=$(1) LC_MODE=$(2) LC_CORNER=$(3) LC_OUT=$(LC_DIR) LC_TOP=$(TOP_DESIGN) \
   LC_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' LC_SDC='$(LC_SDC_$(2))' \
-  LC_TOP_SPEF=$(LC_SIGNOFF)/cfe_top/parasitics/$(call lc_spef_corner,$(3)).spef \
-  LC_BLOCK_SPEF=$(LC_SIGNOFF)/cfe_slice/parasitics/$(call lc_spef_corner,$(3)).spef \
+  LC_TOP_SPEF=$(SIGNOFF_TOP_DIR)/parasitics/$(call lc_spef_corner,$(3)).spef \
+  LC_BLOCK_SPEF=$(SIGNOFF_SLICE_DIR)/parasitics/$(call lc_spef_corner,$(3)).spef \
   $(if $(filter view,$(1)), \
     LC_LIBS='$(FLAT_LIBS_$(3)) $(SLICE_VIEWS)/cfe_slice_$(3).lib' \
-    LC_NETLISTS='$(LC_SIGNOFF)/cfe_top/layout/final.v', \
+    LC_NETLISTS='$(SIGNOFF_TOP_DIR)/layout/final.v', \
     LC_LIBS='$(FLAT_LIBS_$(3))' \
-    LC_NETLISTS='$(LC_SIGNOFF)/cfe_slice/layout/final.v $(LC_SIGNOFF)/cfe_top/layout/final.v')
+    LC_NETLISTS='$(SIGNOFF_SLICE_DIR)/layout/final.v $(SIGNOFF_TOP_DIR)/layout/final.v')
 
 LC_KNOWN   := flow/top/level_differences.tsv
 

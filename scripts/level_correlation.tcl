@@ -48,7 +48,7 @@ set groups {
   scan_out       {scan_out[*]}
 }
 set clock_port clk
-set margin_setup 42.0
+set margin_setup [expr {[info exists ::env(CFE_SETUP_MARGIN_PS)] ? double($::env(CFE_SETUP_MARGIN_PS)) : 42.0}]
 set margin_hold  5.0
 set tolerance    5.0
 
