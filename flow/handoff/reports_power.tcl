@@ -51,4 +51,14 @@ if {$level eq "slice"} {
 } else {
   read_vcd -nets -scope $scope $vcd
   write_power $level
+
+  # Power of every instance, for the drop analysis's loads. The columns and
+  # names are those of sign-off's instance table, without the escapes.
+  set table [open $out_dir/${level}_instances.tsv w]
+  puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach inst [sta::network_leaf_instances] {
+    puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
+      {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+  }
+  close $table
 }
