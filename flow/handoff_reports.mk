@@ -154,7 +154,7 @@ $(REPORT_DIR)/power.rpt: $(REPORT_POWER)/top.json $(REPORT_POWER)/slice_u_slice3
                          signoff/cfe_top.limits.toml scripts/handoff/report_power.py
 	@mkdir -p $(REPORT_DIR)/power
 	$(PYTHON) scripts/handoff/report_power.py --power $(REPORT_POWER) --limits signoff/cfe_top.limits.toml \
-	  --activity $(REPORT_ACTIVITY)/window.txt --out $@ --loads $(REPORT_POWER)/loads.tcl \
+	  --activity $(REPORT_ACTIVITY)/window.txt --out $@ \
 	  --source "$(REPORT_TOP_DB) and $(REPORT_SLICE_DB) with their SPEF, slices in the top from $(REPORT_SLICE_VIEWS)"
 	cp $(REPORT_POWER)/top.rpt $(REPORT_POWER)/slice_u_slice*.rpt $(REPORT_DIR)/power/
 handoff-power: $(REPORT_DIR)/power.rpt
@@ -162,36 +162,101 @@ handoff-power: $(REPORT_DIR)/power.rpt
 # ============================================================================
 # Static drop
 # ============================================================================
-# The sign-off configuration's feed points, the workload's cell power and
-# the specified SRAM power, on the final top's grid.
+# The sign-off configuration's feed points on the final top's grid, with two
+# sets of loads. The peak's are the hand-off's own power at the sustained
+# workload, per instance. Sign-off's are those of its own drop check, from
+# the instance table of its power check and the slice's power, so that the
+# hand-off's solver is held against sign-off's figures at the same loads.
 REPORT_IR                = $(REPORT_WORK)/ir
+REPORT_IR_RUNS          := peak signoff
+REPORT_IR_AGREE         ?= 0.05
+REPORT_SLICES           := u_slice0 u_slice1 u_slice2 u_slice3
+REPORT_SIGNOFF_TOP       = $(HANDOFF_SIGNOFF_cfe_top)
+REPORT_SIGNOFF_SLICE     = $(HANDOFF_SIGNOFF_cfe_slice)
 
 $(REPORT_IR)/sources_VSS.vsrc: signoff/cfe_top_common.toml $(TOP)/bumps.csv $(TOP_SETTINGS) scripts/handoff/report_ir.py
 	@$(PYTHON) scripts/handoff/report_ir.py sources --settings $(TOP_SETTINGS) --bumps $(TOP)/bumps.csv \
 	  --config signoff/cfe_top_common.toml --out $(REPORT_IR)
 
-$(REPORT_IR)/ir_blocks.csv: $(REPORT_DIR)/power.rpt $(REPORT_IR)/sources_VSS.vsrc flow/handoff/reports_ir.tcl
-	$(if $(STA),,$(error handoff reports: STA, the sign-off timer's command, is not set))
-	@$(call report_require,$(REPORT_TOP)/final.def)
-	@rm -f $@
-	@echo "ir: drop of VDD, VDD_P23 and VSS"
-	@$(TOP_ENV) BUILD_DIR=$(REPORT_TOP) REPORT_OUT=$(REPORT_IR) REPORT_SOURCES=$(REPORT_IR) \
-	  REPORT_VCD=$(REPORT_ACTIVITY)/activity.vcd REPORT_SCOPE=cfe_top_tb/dut \
-	  REPORT_LIBS='$(REPORT_TOP_LIBS_TYPICAL)' REPORT_DEF=$(REPORT_TOP)/final.def REPORT_SPEF=$(REPORT_TOP)/final.spef \
-	  REPORT_SDC=$(REPORT_SDC_top_func) REPORT_LOADS=$(REPORT_POWER)/loads.tcl REPORT_POWER=$(REPORT_POWER) \
-	  $(STA) flow/handoff/reports_ir.tcl > $(REPORT_IR)/ir.log 2>&1 \
-	  || { tail -20 $(REPORT_IR)/ir.log; exit 1; }
-	@test -s $@ || { tail -20 $(REPORT_IR)/ir.log; echo "ir: FAIL, no result"; exit 1; }
+$(REPORT_IR)/loads_peak.tsv: $(REPORT_DIR)/power.rpt signoff/cfe_top.limits.toml scripts/handoff/report_ir.py
+	@mkdir -p $(REPORT_IR)
+	$(PYTHON) scripts/handoff/report_ir.py loads --instances $(REPORT_POWER)/top_instances.tsv \
+	  --limits signoff/cfe_top.limits.toml --activity $(REPORT_ACTIVITY)/window.txt \
+	  --block-macros $(REPORT_POWER)/slice_macros.txt \
+	  $(foreach name,$(REPORT_SLICES),--block $(name)=$(REPORT_POWER)/slice_$(name).json) --out $@
+
+$(REPORT_IR)/loads_signoff.tsv: $(REPORT_SIGNOFF_TOP)/power/instances.tsv $(REPORT_SIGNOFF_TOP)/report.json \
+                                $(REPORT_SIGNOFF_SLICE)/report.json signoff/cfe_top.limits.toml scripts/handoff/report_ir.py
+	@mkdir -p $(REPORT_IR)
+	$(PYTHON) scripts/handoff/report_ir.py loads --instances $(REPORT_SIGNOFF_TOP)/power/instances.tsv \
+	  --limits signoff/cfe_top.limits.toml --signoff-report $(REPORT_SIGNOFF_TOP)/report.json \
+	  $(foreach name,$(REPORT_SLICES),--block $(name)=$(REPORT_SIGNOFF_SLICE)/report.json) --out $@
+
+# The peak's check holds the solver's totals against the loads, and the
+# sign-off loads' check also holds each rail's drop against sign-off's.
+REPORT_IR_CHECK_peak    :=
+REPORT_IR_CHECK_signoff  = --signoff $(REPORT_SIGNOFF_TOP)/report.json --agree $(REPORT_IR_AGREE)
+
+# $(call report_ir_rule,RUN)
+define report_ir_rule
+$(REPORT_IR)/$(1)/ir_check.txt: $(REPORT_IR)/loads_$(1).tsv $(REPORT_IR)/sources_VSS.vsrc flow/handoff/reports_ir.tcl \
+    $(if $(filter signoff,$(1)),$(REPORT_SIGNOFF_TOP)/report.json)
+	$$(if $$(STA),,$$(error handoff reports: STA, the sign-off timer's command, is not set))
+	@$$(call report_require,$(REPORT_TOP)/final.def)
+	@mkdir -p $(REPORT_IR)/$(1)
+	@rm -f $$@
+	@echo "ir: drop of VDD, VDD_P23 and VSS at the $(1) loads"
+	@$$(TOP_ENV) REPORT_OUT=$(REPORT_IR)/$(1) REPORT_SOURCES=$(REPORT_IR) REPORT_DEF=$(REPORT_TOP)/final.def \
+	  REPORT_LOADS=$(REPORT_IR)/loads_$(1).tsv \
+	  $$(STA) flow/handoff/reports_ir.tcl > $(REPORT_IR)/$(1)/ir.log 2>&1 \
+	  || { tail -20 $(REPORT_IR)/$(1)/ir.log; exit 1; }
+	@test -s $(REPORT_IR)/$(1)/ir_blocks.csv || { tail -20 $(REPORT_IR)/$(1)/ir.log; echo "ir: FAIL, no result"; exit 1; }
+	$$(PYTHON) scripts/handoff/report_ir.py check --settings $(TOP_SETTINGS) --ir $(REPORT_IR)/$(1) \
+	  $$(REPORT_IR_CHECK_$(1)) --out $$@
+endef
+$(foreach run,$(REPORT_IR_RUNS),$(eval $(call report_ir_rule,$(run))))
 
 # The sign-off run's own drop figures stand beside the hand-off's, and are
 # the signed-off ones
-$(REPORT_DIR)/ir.rpt: $(REPORT_IR)/ir_blocks.csv signoff/cfe_top.limits.toml scripts/handoff/report_ir.py \
-                      scripts/handoff/report_png.py $(wildcard $(HANDOFF_SIGNOFF_cfe_top)/report.json)
+$(REPORT_DIR)/ir.rpt: $(foreach run,$(REPORT_IR_RUNS),$(REPORT_IR)/$(run)/ir_check.txt) signoff/cfe_top.limits.toml \
+                      scripts/handoff/report_ir.py scripts/handoff/report_png.py $(REPORT_SIGNOFF_TOP)/report.json
 	$(PYTHON) scripts/handoff/report_ir.py report --settings $(TOP_SETTINGS) --bumps $(TOP)/bumps.csv \
-	  --limits signoff/cfe_top.limits.toml --ir $(REPORT_IR) --out $@ \
-	  --signoff $(HANDOFF_SIGNOFF_cfe_top)/report.json \
-	  --source "$(REPORT_TOP)/final.def and $(REPORT_TOP)/final.spef" --power-source "$(REPORT_ACTIVITY)/activity.vcd"
+	  --limits signoff/cfe_top.limits.toml --ir $(REPORT_IR)/peak --signoff-ir $(REPORT_IR)/signoff --out $@ \
+	  --signoff $(REPORT_SIGNOFF_TOP)/report.json --agree $(REPORT_IR_AGREE) \
+	  --source "$(REPORT_TOP)/final.def" --loads $(REPORT_IR)/loads_peak.tsv \
+	  --signoff-loads $(REPORT_IR)/loads_signoff.tsv
 handoff-ir: $(REPORT_DIR)/ir.rpt
+
+# The solver-total and agreement checks on bad copies of a small analysis
+REPORT_IR_CASE = tests/cases/ir_check
+REPORT_IR_BAD  = $(HANDOFF)/bad/ir
+
+# $(call report_ir_must_fail,NAME,EXPECTED MESSAGE)
+define report_ir_must_fail
+	@if $(PYTHON) scripts/handoff/report_ir.py check --settings $(TOP_SETTINGS) --ir $(REPORT_IR_BAD)/$(1) \
+	  --signoff $(REPORT_IR_BAD)/$(1)/report.json > $(REPORT_IR_BAD)/$(1).log 2>&1; then \
+	  echo "handoff-ir-selftest: $(1): the check passed a bad input"; exit 1; \
+	fi; \
+	grep -m1 -e '$(2)' $(REPORT_IR_BAD)/$(1).log > /dev/null \
+	  || { tail -5 $(REPORT_IR_BAD)/$(1).log; echo "handoff-ir-selftest: $(1): failed, but not on '$(2)'"; exit 1; }; \
+	echo "handoff-ir-selftest: $(1): $$(grep -m1 -e '$(2)' $(REPORT_IR_BAD)/$(1).log)"
+endef
+
+.PHONY: handoff-ir-selftest
+handoff-ir-selftest: scripts/handoff/report_ir.py
+	@rm -rf $(REPORT_IR_BAD)
+	@for name in good total_low total_missing unmatched drop_high; do \
+	  mkdir -p $(REPORT_IR_BAD)/$$name; cp $(REPORT_IR_CASE)/* $(REPORT_IR_BAD)/$$name/; done
+	sed -i 's/^Total power      : 1.65e-02 W/Total power      : 1.62e-02 W/' $(REPORT_IR_BAD)/total_low/ir_VDD.solver.txt
+	sed -i '/^Total power/d' $(REPORT_IR_BAD)/total_missing/ir_VSS.solver.txt
+	sed -i 's/"1.0000 % (at most 2)/"0.9000 % (at most 2)/' $(REPORT_IR_BAD)/drop_high/report.json
+	sed -i 's/^VDD,3,16.5000,0,$$/VDD,3,16.5000,1,BUFx2_ASAP7_75t_R=1/' $(REPORT_IR_BAD)/unmatched/ir_loads.csv
+	$(PYTHON) scripts/handoff/report_ir.py check --settings $(TOP_SETTINGS) --ir $(REPORT_IR_BAD)/good \
+	  --signoff $(REPORT_IR_BAD)/good/report.json
+	$(call report_ir_must_fail,total_low,VDD solver total 16.200 mW against 16.500 mW)
+	$(call report_ir_must_fail,total_missing,VSS has no solver total)
+	$(call report_ir_must_fail,unmatched,VDD leaves out 1 loaded instances)
+	$(call report_ir_must_fail,drop_high,VDD drop 1.000% differs from sign-off)
 
 # ============================================================================
 # Scan chains

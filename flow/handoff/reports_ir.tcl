@@ -1,7 +1,7 @@
 # ============================================================================
-# reports_ir.tcl : static drop of the final top at the workload's power
+# reports_ir.tcl : static drop of the final top at given loads
 # ============================================================================
-# Make passes the libraries, layout, dump, loads and feed points in the
+# Make passes the layout, the loads table and the feed points in the
 # environment, with the top's layout settings for the supply and M8/M9.
 # The analysis runs in the sign-off timer's grid solver on the final DEF:
 # the router's own solver read VDD_P23 0.27 points higher with the same
@@ -12,92 +12,62 @@ set out_dir $::env(REPORT_OUT)
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
-# Design and activity
+# Layout
 # ----------------------------------------------------------------------------
+# No Liberty is read, so the solver draws the table's loads and nothing
+# else. With Liberty it draws an SRAM's own power on top of a given load.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(REPORT_LIBS) {
-  read_liberty $lib
-}
 read_def $::env(REPORT_DEF)
-read_spef $::env(REPORT_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
-
-# This timer matches the dump's ports and a few pins, not its inner net
-# names, so the top's own cells come out about 1.5 mW low.
-read_vcd -scope $::env(REPORT_SCOPE) $::env(REPORT_VCD)
 
 # ----------------------------------------------------------------------------
 # Loads
 # ----------------------------------------------------------------------------
-# The top's own cells draw their power at the dump's activity. Each SRAM is
-# given its specified power alone: the solver draws an SRAM's Liberty power
-# on top of a given load, though its printed total counts only the given
-# load. Giving the sum drew each top SRAM's Liberty power twice (3.3 mW),
-# which read VDD 0.49 points high at the MAC table. Each slice copy draws its
-# cells' power and its SRAMs' specified power from the loads file, plus its
-# SRAMs' Liberty power from its own power report. The loads file gives mW.
-package require json
-source $::env(REPORT_LOADS)
-set block [ord::get_db_block]
-set scene [sta::cmd_scene]
-set given_mw [dict create]
-set unprinted_mw [dict create]
-foreach inst [sta::network_leaf_instances] {
-  set db_inst [sta::sta_to_db_inst $inst]
-  set name [$db_inst getName]
-  set master [[$db_inst getMaster] getName]
-  if {[dict exists $instance_mw $name]} {
-    set file [open $::env(REPORT_POWER)/slice_$name.json]
-    set slice [json::json2dict [read $file]]
-    close $file
-    set power [expr {[dict get $instance_mw $name] + 1000.0 * [dict get $slice Macro total]}]
-  } elseif {[dict exists $master_mw $master]} {
-    set liberty_mw [expr {1000.0 * [lindex [sta::instance_power $inst $scene] 3]}]
-    set power [expr {$liberty_mw + [dict get $master_mw $master]}]
-    set_pdnsim_inst_power -inst $name -power [expr {[dict get $master_mw $master] / 1000.0}]
-    dict set given_mw $name $power
-    dict set unprinted_mw $name $liberty_mw
-    continue
-  } else {
+# The table names instances without the DEF's escapes, as sign-off does.
+set table [open $::env(REPORT_LOADS)]
+set loads_w [dict create]
+while {[gets $table line] >= 0} {
+  set fields [split $line \t]
+  if {[string match "#*" $line] || [lindex $fields 0] eq "instance"} {
     continue
   }
-  set_pdnsim_inst_power -inst $name -power [expr {$power / 1000.0}]
-  dict set given_mw $name $power
+  if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+    puts "ir: FAIL, $::env(REPORT_LOADS) has an unread line: $line"
+    exit 1
+  }
+  dict set loads_w [lindex $fields 0] [lindex $fields 2]
 }
-if {[dict size $given_mw] != [dict size $instance_mw] + $master_count} {
-  puts "ir: FAIL, loads for [dict keys $instance_mw] and $master_count macros, set on [dict keys $given_mw]"
+close $table
+
+set block [ord::get_db_block]
+set given_mw [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $loads_w $name]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $loads_w $name]
+    dict set given_mw [$inst getName] [expr {1000.0 * [dict get $loads_w $name]}]
+  }
+}
+if {[dict size $given_mw] != [dict size $loads_w]} {
+  puts "ir: FAIL, [expr {[dict size $loads_w] - [dict size $given_mw]}] of [dict size $loads_w] loads name no instance of $::env(REPORT_DEF)"
   exit 1
 }
 
 # Load of each rail
-# Every instance that draws power is put on the rails of its supply pins,
-# for the check of the solver's total and of the instances it attaches. It
-# must have a power and a ground pin on a rail, or it draws on one side only.
+# Every loaded instance is put on the rails of its supply pins. It must
+# have a power and a ground pin on a rail, or it draws on one side only.
 set rails {VDD VDD_P23 VSS}
 set rail_load [dict create]
 foreach net $rails {
   dict set rail_load $net [dict create]
 }
 set no_rail [dict create]
-foreach inst [sta::network_leaf_instances] {
-  set db_inst [sta::sta_to_db_inst $inst]
-  set name [$db_inst getName]
-  if {[dict exists $given_mw $name]} {
-    set power [dict get $given_mw $name]
-  } else {
-    set power [expr {1000.0 * [lindex [sta::instance_power $inst $scene] 3]}]
-  }
-  if {$power <= 0.0} {
-    continue
-  }
+dict for {name power} $given_mw {
+  set inst [$block findInst $name]
   set supplied {}
-  foreach iterm [$db_inst getITerms] {
+  foreach iterm [$inst getITerms] {
     set type [$iterm getSigType]
     set net [$iterm getNet]
     if {$type in {POWER GROUND} && $net ne "NULL" && [dict exists $rail_load [$net getName]]} {
@@ -106,8 +76,12 @@ foreach inst [sta::network_leaf_instances] {
     }
   }
   if {"POWER" ni $supplied || "GROUND" ni $supplied} {
-    dict set no_rail $name [[$db_inst getMaster] getName]
+    dict set no_rail $name [[$inst getMaster] getName]
   }
+}
+if {[dict size $no_rail]} {
+  puts "ir: FAIL, [dict size $no_rail] loaded instances lack a power or ground pin on a rail: [lrange $no_rail 0 19]"
+  exit 1
 }
 
 # Grid resistance
@@ -136,26 +110,20 @@ dict for {name value} $kohm_per_um {
 # ----------------------------------------------------------------------------
 # Drop per rail
 # ----------------------------------------------------------------------------
-# Each rail's total in the solver must be its load above less the SRAMs'
-# Liberty power, which the solver draws but leaves out of its total. Every
-# loaded instance on the rail must have a pin in the voltage file. An
-# instance that the solver leaves out draws nothing, so either fault fails
-# the report.
+# The solver's own report of each rail is kept, so that its total can be
+# held against the rail's load (report_ir.py check). An instance that the
+# solver leaves out of the voltage file draws nothing, and is counted here.
 set summary [open $out_dir/ir_loads.csv w]
-puts $summary "rail,instances,load_mw,solver_mw,expected_mw,unmatched,unmatched_masters"
-set faults {}
+puts $summary "rail,instances,load_mw,unmatched,unmatched_masters"
 foreach net $rails {
   set volts [expr {$net eq "VSS" ? 0.0 : $supply_voltage}]
   set_pdnsim_net_voltage -net $net -voltage $volts
   tee -variable solver_log [list analyze_power_grid -net $net -vsrc $::env(REPORT_SOURCES)/sources_$net.vsrc \
     -voltage_file $out_dir/ir_$net.csv]
+  set file [open $out_dir/ir_$net.solver.txt w]
+  puts -nonewline $file $solver_log
+  close $file
 
-  set solver_mw -1.0
-  regexp {Total power\s*:\s*(\S+)} $solver_log -> solver_w
-  if {[info exists solver_w]} {
-    set solver_mw [expr {1000.0 * $solver_w}]
-    unset solver_w
-  }
   set attached [dict create]
   set voltages [open $out_dir/ir_$net.csv]
   gets $voltages
@@ -166,43 +134,20 @@ foreach net $rails {
 
   set loads [dict get $rail_load $net]
   set load_mw 0.0
-  set expected_mw 0.0
   set unmatched [dict create]
   dict for {name power} $loads {
     set load_mw [expr {$load_mw + $power}]
-    set expected_mw [expr {$expected_mw + $power}]
-    if {[dict exists $unprinted_mw $name]} {
-      set expected_mw [expr {$expected_mw - [dict get $unprinted_mw $name]}]
-    }
     if {![dict exists $attached $name]} {
-      set master [[$block findInst $name] getMaster]
-      dict incr unmatched [$master getName]
+      dict incr unmatched [[[$block findInst $name] getMaster] getName]
     }
   }
   set missing [tcl::mathop::+ 0 {*}[dict values $unmatched]]
-  puts $summary [format "%s,%d,%.4f,%.4f,%.4f,%d,%s" $net [dict size $loads] $load_mw $solver_mw $expected_mw \
-    $missing [join [lmap {master count} $unmatched {string cat $master=$count}] " "]]
-  puts [format "ir: %s load %.2f mW on %d instances, solver %.2f mW of %.2f expected, unmatched %d %s" \
-    $net $load_mw [dict size $loads] $solver_mw $expected_mw $missing $unmatched]
-
-  # The solver prints its total to three digits
-  if {abs($solver_mw - $expected_mw) > 0.01 * $expected_mw} {
-    lappend faults "$net solver total $solver_mw mW against $expected_mw mW expected"
-  }
-  if {$missing} {
-    lappend faults "$net leaves out $missing loaded instances ($unmatched)"
-  }
+  puts $summary [format "%s,%d,%.4f,%d,%s" $net [dict size $loads] $load_mw $missing \
+    [join [lmap {master count} $unmatched {string cat $master=$count}] " "]]
+  puts [format "ir: %s load %.2f mW on %d instances, unmatched %d %s" $net $load_mw [dict size $loads] \
+    $missing $unmatched]
 }
 close $summary
-if {[dict size $no_rail]} {
-  lappend faults "[dict size $no_rail] loaded instances lack a power or ground pin on a rail: [lrange $no_rail 0 19]"
-}
-if {[llength $faults]} {
-  foreach fault $faults {
-    puts "ir: FAIL, $fault"
-  }
-  exit 1
-}
 
 # Block outlines and the die, for the maps
 set outlines [open $out_dir/ir_blocks.csv w]

@@ -70,6 +70,88 @@ def write_sources(args):
 
 
 # ----------------------------------------------------------------------------
+# Loads
+# ----------------------------------------------------------------------------
+# Every instance draws the total of its row in a power table in the format
+# of sign-off's instances.tsv. Each SRAM adds its specified power to that,
+# and each slice draws its whole power from its own report instead of its
+# row.
+def read_instances(path):
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file, delimiter="\t")
+        if not reader.fieldnames or not {"instance", "cell", "total_w"} <= set(reader.fieldnames):
+            raise ValueError(f"{path} has no instance, cell and total_w columns")
+        return [(row["instance"], row["cell"], float(row["total_w"])) for row in reader]
+
+
+def block_mw(path, signed, specified, macros):
+    """Power of one slice: sign-off's figure, or the hand-off's with its SRAMs' specified power."""
+    report = json.loads(Path(path).read_text())
+    if signed:
+        return float(report["figures"]["power_mw"])
+    return 1000.0 * float(report["Total"]["total"]) + sum(specified[master] for _, master in macros)
+
+
+def signoff_run(path):
+    """The run of sign-off's power check, as its report names it."""
+    report = json.loads(Path(path).read_text())
+    for item in report.get("checks", {}).get("power", {}).get("items", []):
+        found = re.search(r"on the (run .*)$", item.get("text", ""))
+        if item.get("name") == "total" and found:
+            return found.group(1)
+    raise ValueError(f"{path} names no run in its power check")
+
+
+def write_loads(args):
+    try:
+        specified = tomllib.loads(Path(args.limits).read_text())["power"]["macro_mw"]
+        rows = read_instances(args.instances)
+        macros = []
+        if args.block_macros:
+            macros = [line.split() for line in Path(args.block_macros).read_text().splitlines() if line.strip()]
+        blocks = {}
+        for pair in args.block:
+            name, path = pair.split("=", 1)
+            blocks[name] = block_mw(path, bool(args.signoff_report), specified, macros)
+        if args.signoff_report:
+            run = f"sign-off's power check, {signoff_run(args.signoff_report)} ({args.signoff_report})"
+        else:
+            window = Path(args.activity).read_text().splitlines()[0].split(" ", 1)[1]
+            run = f"the hand-off's power run, tb/cfe_top_tb.sv +test=workload, {window}"
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"ir: FAIL, loads: {error}")
+        return 1
+
+    unknown = sorted({master for _, master in macros if master not in specified})
+    found = {name for name, _, _ in rows}
+    absent = sorted(set(blocks) - found)
+    if unknown or absent or not blocks:
+        print(f"ir: FAIL, loads: SRAMs without a specified power {', '.join(unknown) or 'none'}, "
+              f"slices not in {args.instances}: {', '.join(absent) or 'none'}, slices given {len(blocks)}")
+        return 1
+
+    lines = [f"# {args.instances}, {run}", "instance\tcell\tload_w"]
+    counts = {"cells": 0, "SRAMs": 0, "slices": 0}
+    sums = {"cells": 0.0, "SRAMs": 0.0, "slices": 0.0}
+    for name, cell, watts in rows:
+        if name in blocks:
+            kind, watts = "slices", blocks[name] / 1000.0
+        elif cell in specified:
+            kind, watts = "SRAMs", watts + specified[cell] / 1000.0
+        else:
+            kind = "cells"
+        if watts <= 0.0:
+            continue
+        counts[kind] += 1
+        sums[kind] += 1000.0 * watts
+        lines.append(f"{name}\t{cell}\t{watts:.6e}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("ir: loads " + ", ".join(f"{kind} {counts[kind]} {sums[kind]:.2f} mW" for kind in counts)
+          + f", from {args.instances}")
+    return 0
+
+
+# ----------------------------------------------------------------------------
 # Drop of each rail
 # ----------------------------------------------------------------------------
 def read_voltages(path):
@@ -165,6 +247,81 @@ def signoff_drops(path):
     return drops
 
 
+# ----------------------------------------------------------------------------
+# Checks of one analysis
+# ----------------------------------------------------------------------------
+# The solver prints its total to three digits, so 1% is allowed.
+TOTAL_TOLERANCE = 0.01
+
+
+def worst_pct(path, net, supply):
+    rows, unread = read_voltages(path)
+    if unread or not rows:
+        raise ValueError(f"{path} has {len(unread)} unread lines and {len(rows)} voltages")
+    drops = [volts if net == "VSS" else supply - volts for _, _, _, volts in rows]
+    return 100.0 * max(drops) / supply
+
+
+def check_rails(args):
+    """Solver totals against the loads, attached instances and, if given, sign-off's drops."""
+    folder = Path(args.ir)
+    supply = float(settings(args.settings)["supply_voltage"])
+    faults = []
+    lines = []
+    try:
+        with open(folder / "ir_loads.csv", newline="") as file:
+            loads = {row["rail"]: row for row in csv.DictReader(file)}
+        signed = signoff_drops(args.signoff) if args.signoff else {}
+    except (OSError, ValueError, KeyError) as error:
+        print(f"ir: FAIL, {error}")
+        return 1
+    for net in NETS:
+        if net not in loads:
+            faults.append(f"{net} has no load in {folder / 'ir_loads.csv'}")
+            continue
+        load_mw = float(loads[net]["load_mw"])
+        path = folder / f"ir_{net}.solver.txt"
+        try:
+            found = re.search(r"^Total power\s*:\s*(\S+)\s*W", path.read_text(), re.M)
+            solver_mw = 1000.0 * float(found.group(1)) if found else None
+        except (OSError, ValueError) as error:
+            faults.append(f"{net} has no solver total ({error})")
+            continue
+        if solver_mw is None:
+            faults.append(f"{net} has no solver total, no 'Total power' line in {path}")
+            continue
+        line = f"{net:<8} load {load_mw:9.3f} mW  solver {solver_mw:9.3f} mW"
+        if abs(solver_mw - load_mw) > TOTAL_TOLERANCE * load_mw:
+            faults.append(f"{net} solver total {solver_mw:.3f} mW against {load_mw:.3f} mW of loads")
+        if int(loads[net]["unmatched"]):
+            faults.append(f"{net} leaves out {loads[net]['unmatched']} loaded instances "
+                          f"({loads[net]['unmatched_masters']})")
+        if args.signoff:
+            if net not in signed:
+                faults.append(f"{args.signoff} has no drop of {net}")
+                continue
+            try:
+                pct = worst_pct(folder / f"ir_{net}.csv", net, supply)
+            except (OSError, ValueError) as error:
+                faults.append(str(error))
+                continue
+            line += f"  drop {pct:.3f}%  sign-off {signed[net][0]:.3f}%  difference {pct - signed[net][0]:+.3f}"
+            if abs(pct - signed[net][0]) > args.agree:
+                faults.append(f"{net} drop {pct:.3f}% differs from sign-off's {signed[net][0]:.3f}% "
+                              f"by more than {args.agree} points")
+        lines.append(line)
+    for line in lines:
+        print(f"ir: {line}")
+    for fault in faults:
+        print(f"ir: FAIL, {fault}")
+    if faults:
+        return 1
+    if args.out:
+        Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"ir: PASS, {folder}")
+    return 0
+
+
 def write_report(args):
     try:
         signed = signoff_drops(args.signoff)
@@ -216,34 +373,36 @@ def write_report(args):
     top_mv = max(scaled_share_pct / 100 * supply * 1000,
                  max(pin[3] for pins in results.values() for pin in pins))
 
+    # The same solver at sign-off's loads, for the comparison
+    try:
+        at_signoff = {net: worst_pct(Path(args.signoff_ir) / f"ir_{net}.csv", net, supply) for net in NETS}
+        peak_source = Path(args.loads).read_text().splitlines()[0].lstrip("# ")
+        signoff_source = Path(args.signoff_loads).read_text().splitlines()[0].lstrip("# ")
+    except (OSError, ValueError, IndexError) as error:
+        print(f"ir: FAIL, {error}")
+        return 1
+
     lines = [
         "Hand-off static drop of cfe_top (ESTIMATE)",
         "",
-        f"Source: {args.source}.",
-        f"Activity: {args.power_source}.",
+        f"Layout: {args.source}.",
+        f"Loads at peak: {peak_source}.",
+        f"Loads of the comparison: {signoff_source}.",
         "",
-        "The load is the cells' power in the sustained workload (power.rpt) and each SRAM's specified",
-        "power on top of its Liberty power, as sign-off counts them. A given load replaces a cell's",
-        "Liberty power in the solver, so each slice is given the sum of its cells and SRAMs. An SRAM",
-        "is given its specified power alone, because the solver draws the SRAM's Liberty power on top",
-        "of a given load and leaves it out of its printed total. The printed total on each rail is",
-        "checked within 1% against the load less the SRAMs' Liberty power (ir_loads.csv).",
-        "The analysis runs at peak, and its drops are scaled by 1.25, which is exact",
-        "for a resistive grid with fixed currents. The feed points are those of the sign-off",
-        f"configuration, each checked to lie on a bump pad of its net in {args.bumps}.",
-        "Each feed point is a square of the M9 strap's width (m9_width), as sign-off takes it.",
-        "The analysis runs in the sign-off timer's grid solver, which matches the dump's ports and",
-        "only a few inner pins, so the top's own cells draw about a tenth less than in power.rpt.",
-        "The platform gives M8 and M9 no resistance, so they take ir_m8_m9_rc of flow/top/settings.tcl",
-        "(0.4 ohm a square). Each slice is one load on its supply pins, as at sign-off, so the drop inside",
-        "a slice's own grid (its own share of the budget) is not in these figures. The SRAMs have a",
-        "typical view only.",
-        "",
-        "Release 1.4's hand-off gave each SRAM the sum, so the solver drew its Liberty power twice",
-        "(3.3 mW more on each top SRAM, 10.0 mW on VDD). VDD then read 1.89% at peak at the MAC",
-        "table's SRAM against sign-off's 1.42%, and 1.40% without it, so the cause is 0.49 points.",
-        "It put 0.02 points on VSS as well, and none on VDD_P23, which feeds no SRAM. The worst point",
-        "of VSS and VDD_P23 is at a slice.",
+        "Every instance draws its own power from the table named above, as sign-off's drop check",
+        "loads it: the top's cells their power at the activity of every net, each SRAM its Liberty",
+        "power plus its specified power, and each slice its whole power. No Liberty is read in the",
+        "solver's session, so it draws these loads and nothing else, and its printed total on each",
+        f"rail is checked within {100 * TOTAL_TOLERANCE:.0f}% against the rail's loads (ir_loads.csv).",
+        "The peak is the sustained workload, in which all four slices accept one event every two",
+        "cycles, each event writing its record. The analysis runs at peak, and its drops are scaled",
+        "by 1.25, which is exact for a resistive grid with fixed currents. The feed points are those",
+        f"of the sign-off configuration, each checked to lie on a bump pad of its net in {args.bumps},",
+        "and each is a square of the M9 strap's width (m9_width), as sign-off takes it. The analysis",
+        "runs in the sign-off timer's grid solver. The platform gives M8 and M9 no resistance, so",
+        "they take ir_m8_m9_rc of flow/top/settings.tcl (0.4 ohm a square). Each slice is one load on",
+        "its supply pins, as at sign-off, so the drop inside a slice's own grid (its own share of the",
+        "budget) is not in these figures. The SRAMs have a typical view only.",
         "",
         f"The top's share of the limit is {share_pct:.1f}% at peak, which is {scaled_share_pct:.1f}% at 1.25 x peak,",
         "and the slice's share makes up 3% at 1.25 x peak. Each figure below is set against the share",
@@ -268,19 +427,20 @@ def write_report(args):
                  f"cfe_top {net} static drop, 1.25 x peak (ESTIMATE)", note[:110], f"From {args.source}")
     lines += [
         "",
-        f"The signed-off figures are those of the sign-off run ({args.signoff}). It loads each",
-        "slice with the power of the slice's own sign-off run and each SRAM with its Liberty power",
-        "plus its specified power, at peak. Its loads are not exactly the hand-off's, so the hand-off's",
-        "peak is the figure to set beside it:",
+        f"The signed-off figures are those of the sign-off run ({args.signoff}), at the power of its",
+        "workload run. The same solver as above, given that run's loads, must read each rail within",
+        f"{args.agree:.2f} points of sign-off. The hand-off's peak is given beside them:",
         "",
-        f"{'rail':<8} {'sign-off mV':>12} {'sign-off %':>11} {'hand-off peak %':>16} {'difference':>11}"
-        "  where (sign-off)",
-        "-" * 97,
+        f"{'rail':<8} {'sign-off mV':>12} {'sign-off %':>11} {'same loads %':>13} {'difference':>11} "
+        f"{'agreement':<10} {'peak %':>7}  where (sign-off)",
+        "-" * 104,
     ]
     for net in NETS:
         pct, mv, where = signed[net]
         peak_pct = 100.0 * max(pin[3] for pin in results[net]) / 1000.0 / supply / SCALE
-        lines.append(f"{net:<8} {mv:12.2f} {pct:11.2f} {peak_pct:16.2f} {peak_pct - pct:+11.2f}  {where}")
+        agreement = "within" if abs(at_signoff[net] - pct) <= args.agree else "OUTSIDE"
+        lines.append(f"{net:<8} {mv:12.2f} {pct:11.2f} {at_signoff[net]:13.2f} {at_signoff[net] - pct:+11.3f} "
+                     f"{agreement:<10} {peak_pct:7.2f}  {where}")
     lines += ["", "Maps: ir_VDD.png, ir_VDD_P23.png and ir_VSS.png, one colour scale for all three rails."]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if line.split(" ", 1)[0] in NETS))
@@ -289,18 +449,27 @@ def write_report(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["sources", "report"])
-    parser.add_argument("--settings", required=True, help="the top's layout settings")
-    parser.add_argument("--bumps", required=True)
+    parser.add_argument("step", choices=["sources", "loads", "check", "report"])
+    parser.add_argument("--settings", help="the top's layout settings")
+    parser.add_argument("--bumps")
+    parser.add_argument("--instances", help="power table of every instance, as sign-off's instances.tsv")
+    parser.add_argument("--block", action="append", default=[], help="slice=power report of that slice")
+    parser.add_argument("--block-macros", help="SRAMs of a slice, for the hand-off's slice reports")
+    parser.add_argument("--activity", help="window line of the hand-off's activity run")
+    parser.add_argument("--signoff-report", help="report.json of the sign-off run of the instance table")
     parser.add_argument("--config", help="sign-off configuration with [power] sources")
     parser.add_argument("--limits", help="limits file with ir_drop_pct")
     parser.add_argument("--ir", help="folder of the drop analysis")
-    parser.add_argument("--source", default="", help="database, for the title")
-    parser.add_argument("--power-source", default="", help="activity, for the title")
+    parser.add_argument("--source", default="", help="layout, for the title")
+    parser.add_argument("--loads", help="loads table at peak, whose first line names its source")
+    parser.add_argument("--signoff-loads", help="loads table of the sign-off run")
+    parser.add_argument("--signoff-ir", help="folder of the analysis at the sign-off run's loads")
     parser.add_argument("--signoff", help="report.json of the sign-off run, for its drop figures")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--agree", type=float, default=0.05, help="points of drop allowed against sign-off")
+    parser.add_argument("--out")
     args = parser.parse_args()
-    return write_sources(args) if args.step == "sources" else write_report(args)
+    steps = {"sources": write_sources, "loads": write_loads, "check": check_rails, "report": write_report}
+    return steps[args.step](args)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# report_power.py : workload power of the top and slices, drop loads
+# report_power.py : workload power of the top and slices
 # ============================================================================
 import argparse
 import json
@@ -27,7 +27,6 @@ def main():
     parser.add_argument("--activity", required=True, help="window line of the activity run")
     parser.add_argument("--source", required=True, help="databases and dump, for the title")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--loads", required=True, help="Tcl loads for the drop analysis")
     args = parser.parse_args()
 
     folder = Path(args.power)
@@ -59,13 +58,11 @@ def main():
     slice_sram_spec = sum(specified[master] for _, master in slice_macros)
 
     rows = [("cfe_top (own)", top, top_cells, top_sram_lib, top_sram_spec, "VDD")]
-    loads = {}
     for name in slices:
         report = json.loads((folder / f"slice_{name}.json").read_text())
         cells = sum(milliwatts(report, group) for group in CELL_GROUPS)
         rows.append((name, report, cells, milliwatts(report, "Macro"), slice_sram_spec,
                      "VDD_P23" if name in SWITCHED else "VDD"))
-        loads[name] = cells + slice_sram_spec
 
     window = Path(args.activity).read_text().splitlines()[0]
     lines = [
@@ -115,11 +112,6 @@ def main():
         lines.append(f"Pins without activity from the dump: {'; '.join(uncovered)}.")
     Path(args.out).write_text("\n".join(lines) + "\n")
 
-    tcl = ["# Drop loads in mW, from report_power.py",
-           "set instance_mw {" + " ".join(f"{name} {mw:.4f}" for name, mw in loads.items()) + "}",
-           "set master_mw {" + " ".join(f"{master} {mw}" for master, mw in specified.items()) + "}",
-           f"set master_count {sum(1 for _, master in top_macros if master in specified)}"]
-    Path(args.loads).write_text("\n".join(tcl) + "\n")
     print(f"power: {'FAIL' if uncovered else 'PASS'}, {sums[3] + sums[4]:.1f} mW by Liberty, "
           f"{sums[3] + sums[5]:.1f} mW with the specified SRAM power")
     return 1 if uncovered else 0
