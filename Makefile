@@ -108,7 +108,7 @@ handoff: slice-views
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
             early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-clamps \
-            clamp-force-clamps-selftest scan-strobe-selftest pins-release-selftest
+            clamp-force-clamps-selftest scan-strobe-selftest pins-release-selftest handoff-ir-selftest
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)

@@ -337,6 +337,7 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 # uncertainty, a port on two supplies, a bump moved off its straps, a UPF
 # without the supply of scan_out, a top stream with one slice too few, a
 # spare list without a cell and a top LEF with one pin moved by two tracks.
+# The drop analysis's own bad inputs are in handoff-ir-selftest.
 HANDOFF_BAD = $(HANDOFF)/bad
 
 # $(call handoff_must_fail,NAME,EXPECTED MESSAGE,COMMAND): the command must
@@ -355,7 +356,7 @@ HANDOFF_MOVED_BY  := 0 0.096
 
 handoff_bad_sdc = ( $(call handoff_sdc_check,cfe_slice,func,slow,$(HANDOFF_BAD)/$(1).sdc,$(HANDOFF_BAD)/$(1).rpt) )
 
-handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib
+handoff-selftest: handoff-views $(HANDOFF_WORK)/$(TOP_DESIGN)_slow.lib handoff-ir-selftest
 	@mkdir -p $(HANDOFF_BAD)
 	sed '/set_output_delay.*{ev_ready}/d' $(HANDOFF_SLICE)/$(SLICE_DESIGN)_func_slow.sdc > $(HANDOFF_BAD)/sdc_output_delay.sdc
 	sed 's/^set_clock_uncertainty -setup 25.0000 clk$$/set_clock_uncertainty -setup 27.0000 clk/' \
