@@ -114,8 +114,9 @@ Report                              Contents
                                     per mode at SS and FF, with the 20 worst endpoints of each
                                     check and their paths
 ``ir.rpt``, ``ir_VDD.png``,         static drop of each rail at peak and at 1.25 times peak,
-``ir_VDD_P23.png``, ``ir_VSS.png``  with a map of each rail, beside sign-off's figures, which
-                                    are the signed-off ones (estimate)
+``ir_VDD_P23.png``, ``ir_VSS.png``  with a map of each rail, and the same solver at sign-off's
+                                    loads beside sign-off's figures, which are the signed-off
+                                    ones (estimate)
 ``power.rpt``, ``power/``           power of the top and of each slice at TT with the sustained
                                     workload's activity (estimate)
 ``scan_chains.rpt``                 every chain traced in the final top netlist (Section 7)
@@ -130,14 +131,52 @@ Report                              Contents
 ==================================  ==========================================================
 
 ``ir.rpt`` sets the top's drop at peak against the top's share of 2.0% and
-its drop at 1.25 times peak against 2.5% (Section 5). The grid solver draws
-an SRAM's Liberty power on top of a load given to it, and leaves that power
-out of its printed total, so each SRAM is given its specified power alone.
-Release 1.4's first hand-off gave each SRAM both, which drew 3.3 mW more on
-each top SRAM and read VDD 0.49 points high at the MAC table's SRAM (1.89%
-at peak against 1.40% once corrected). The corrected hand-off agrees with
-sign-off within 0.03 points on every rail, as the table below gives at
-peak for release 1.4's layout.
+its drop at 1.25 times peak against 2.5% (Section 5). Peak is the sustained
+workload of the specification, in which all four slices accept one event
+every two cycles and every event writes its record. The analysis runs at
+peak, and the drop at 1.25 times peak is the drop at peak scaled by 1.25,
+which is exact for a resistive grid with fixed currents.
+
+Every instance is given its own load, in the way sign-off's drop check
+loads it. The loads at peak are listed below.
+
+================  ==============================================================
+Instances         Load at peak
+================  ==============================================================
+Top cells         power in the hand-off's own power session over the sustained
+                  window, with every net of the dump annotated
+                  (``top_instances.tsv`` of the power work folder)
+Top SRAMs         Liberty power from the same table, plus the specified power
+                  (9, 6 and 5 mW)
+Slices            the slice copy's whole power from its own session over the
+                  same window, plus its SRAMs' specified power
+================  ==============================================================
+
+The solver's session reads no Liberty and no dump, so the solver draws
+these loads and nothing else. The report fails when the solver's printed
+total on a rail differs by more than 1% from the rail's loads, or when a
+loaded instance is missing from the solver's voltage file.
+
+The same solver is also run at the loads of sign-off's drop check. These are
+the instance table of sign-off's power check of the top
+(``power/instances.tsv`` of the run in ``HANDOFF_SIGNOFF_cfe_top``), each SRAM's
+specified power added to its row, and each slice's power from the slice's
+sign-off report (``HANDOFF_SIGNOFF_cfe_slice``). Every rail must then read
+within 0.05 points of sign-off's figure, or the report fails. The report
+names the file and the run of both sets of loads. Both make variables point
+a second speed grade's hand-off at its own sign-off runs.
+``make handoff-ir-selftest``, which is part of ``make handoff-selftest`` and
+of CI, runs the checks on bad copies of a small case
+(``tests/cases/ir_check``). A solver total 2% low, a rail without its total,
+an unmatched instance and a drop 0.1 points off sign-off each fail, and the
+good copy passes.
+
+Release 1.4's first hand-off gave each SRAM its specified power on top of
+Liberty's in a session that also read Liberty, so the solver drew the
+SRAM's Liberty power twice. That was 3.3 mW more on each top SRAM, and VDD
+read 0.49 points high at the MAC table's SRAM (1.89% at peak against 1.40%
+once corrected). The table below gives the figures at peak for release
+1.4's layout.
 
 =======  ========  ===================  ================
 Rail     Sign-off  Hand-off, corrected  Hand-off, before
@@ -147,29 +186,44 @@ VDD_P23  1.44%     1.43%                1.43%
 VSS      1.27%     1.26%                1.28%
 =======  ========  ===================  ================
 
-On release 1.5's layout (run V9-SO) the hand-off reads VDD 0.96% at peak
-against sign-off's 1.17%, VDD_P23 1.29% against 1.33% and VSS 1.13%
-against 1.16%. Set point by point against sign-off's ``ir/VDD.voltage.csv``,
-the two solvers agree within 0.4 mV on the die but in the south strip
-under slices 2 and 3 (x from 160 to 280 um, below the slices), where
-sign-off reads up to 3.7 mV more drop: 8.17 mV at the event input buffers
-near x = 237 um against the hand-off's 4.51 mV there. Sign-off's
-per-segment currents (``ir/VDD.current.csv``) show that stretch of the
-strip fed along its M6 strap from the M8 and M9 grid beside the switched
-slices, with almost no M7 to M9 above it, so its drop follows the strip's
-own load closely. The layer and via resistances are the same in both
-solvers. The loads are not: per instance, sign-off gives the strip's cells
-in that stretch 0.190 mW and the hand-off 0.072 mW, and along the whole
-strip 0.468 against 0.167 mW, while above the strip the two agree within
-16% in every 40 um column.
-The cells that differ are the event input buffers, the hold buffers on
-event data and the ready gates of slices 2 and 3 with their output
-buffers (``output597`` 3.4 uW in sign-off, 0.04 uW in the hand-off): the
-hand-off's timer takes activity from the dump's ports and a few pins, not
-its inner nets, so the nets behind the event ports switch too little.
-The hand-off's VDD figure is therefore 0.21 points low, an artefact of
-its activity; sign-off's 1.17% is the figure that counts. The report
-(``ir.rpt``) sets both figures side by side but does not carry this cause.
+On release 1.5's layout (run V9-SO) release 1.5's hand-off read VDD 0.96%
+at peak against sign-off's 1.17%. Set point by point against sign-off's
+voltages, the two solvers agreed within 0.4 mV except in the south strip
+below slices 2 and 3, where sign-off read up to 3.7 mV more drop (8.17 mV
+at the event input buffers near x = 237 um). That stretch of the strip is
+fed along its M6 strap from the grid beside the switched slices, with
+almost no M7 to M9 above it, so its drop follows the strip's own load.
+
+Two differences of load were behind it. The hand-off's solver session took
+its activity from the dump in the sign-off timer, which matches the dump's
+ports and a few pins but not its inner nets. The larger one is the
+stimulus. Sign-off's power check counts toggles over the whole workload
+test, in which the testbench drives random data on every idle event port
+each cycle. The hand-off counts the sustained phase only, where every
+event port is valid and its data changes with each event. Sign-off's event
+data bits toggle 0.42 times a cycle on average, the hand-off window's 0.12
+times. Run H1-IR is ``make handoff`` of commit e9396f1, with the
+per-instance loads above, on V9-SO's layouts. Its power session annotates
+every net, and the 3,125 cells below the slices' lower edge (y under
+1.89 um) still draw 0.148 mW there against 0.449 mW in sign-off's instance
+table, and 0.068 against 0.193 mW for x from 160 to 280 um. Annotating the
+inner nets therefore does not close the gap, and the stimulus accounts
+for it.
+
+The figures of run H1-IR are given below. At sign-off's loads every rail
+agrees with sign-off within 0.003 points. At peak VDD reads 0.13 points
+lower than sign-off, and its worst point moves to the clock buffers beside
+the SRAMs. The south strip draws more in sign-off's run than at peak,
+because idle ports carry random data, so sign-off's 1.17% also covers the
+strip and is the figure that counts.
+
+=======  ========  ==================  ===================  ==================
+Rail     Sign-off  H1-IR, same loads   H1-IR, peak          Release 1.5, peak
+=======  ========  ==================  ===================  ==================
+VDD      1.168%    1.165%              1.04%                0.96%
+VDD_P23  1.325%    1.323%              1.29%                1.29%
+VSS      1.163%    1.159%              1.13%                1.13%
+=======  ========  ==================  ===================  ==================
 
 2 Pins
 ==============================================================================
