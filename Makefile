@@ -107,9 +107,17 @@ signoff-grade-%:
 # The timing sessions of the views run side by side.
 HANDOFF_JOBS ?= 4
 
-handoff: slice-views
+# Each speed grade's views go to its own build folder, the standard
+# grade's to build/handoff.
+handoff-grade: slice-views
 	$(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views handoff-reports
+
+handoff:
+	$(PYTHON) scripts/run_steps.py $(addprefix handoff-grade-,$(GRADES))
+
+handoff-grade-%:
+	$(MAKE) --no-print-directory GRADE=$* handoff-grade
 
 # ----------------------------------------------------------------------------
 # Continuous integration

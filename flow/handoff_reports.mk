@@ -104,13 +104,13 @@ REPORT_ACTIVITY_CYCLES  ?= 600
 REPORT_ACTIVITY_SOURCES := tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv \
   tb/models/fakeram_256x64.sv tb/cfe_tb_pkg.sv tb/cfe_top_tb.sv scripts/handoff/report_activity.sv
 
-$(REPORT_ACTIVITY)/window.txt: $(REPORT_TOP)/final.v $(SLICE)/final.v $(REPORT_ACTIVITY_SOURCES) scripts/handoff/report_activity.py
+$(REPORT_ACTIVITY)/window.txt: flow/common/grade.mk $(REPORT_TOP)/final.v $(SLICE)/final.v $(REPORT_ACTIVITY_SOURCES) scripts/handoff/report_activity.py
 	@rm -f $@ $(REPORT_ACTIVITY)/activity.vcd
 	@$(PYTHON) scripts/handoff/report_activity.py --out $(REPORT_ACTIVITY) \
 	  --netlist $(REPORT_TOP)/final.v --netlist $(SLICE)/final.v $(addprefix --source ,$(REPORT_ACTIVITY_SOURCES))
 	@echo "activity: workload on $(REPORT_TOP)/final.v and $(SLICE)/final.v"
 	@$(SIM_TOOL) sim -f $(REPORT_ACTIVITY)/sim.f --top cfe_top_tb --top report_activity --seed 1 \
-	  $(GATE_SIM_FLAGS) +test=workload +activity_vcd=$(REPORT_ACTIVITY)/activity.vcd \
+	  $(GATE_SIM_FLAGS) +test=workload +period_ns=$(CORE_PERIOD_NS) +activity_vcd=$(REPORT_ACTIVITY)/activity.vcd \
 	  +activity_cycles=$(REPORT_ACTIVITY_CYCLES) > $(REPORT_ACTIVITY)/sim.log 2>&1; \
 	$(PYTHON) scripts/handoff/report_activity.py --log $(REPORT_ACTIVITY)/sim.log --summary $@ \
 	  --netlist $(REPORT_TOP)/final.v --netlist $(SLICE)/final.v

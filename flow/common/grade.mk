@@ -16,6 +16,7 @@ grade_period_1300 := 769
 grade_margin_1300 := 38.5
 
 CORE_PERIOD_PS  := $(grade_period_$(GRADE))
+CORE_PERIOD_NS  := $(shell python3 -c 'print($(CORE_PERIOD_PS) / 1000)')
 SETUP_MARGIN_PS := $(grade_margin_$(GRADE))
 ifeq ($(CORE_PERIOD_PS),)
 $(error unknown speed grade '$(GRADE)', the grades are $(GRADES))
