@@ -19,7 +19,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: sync-resolution path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: grade-designs sync-resolution path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -37,6 +37,16 @@ bench-slice:
 
 bench-top:
 	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench --out build/signoff_bench_top
+
+# The faster grade's design descriptions and configurations, read by
+# sign-off's lock and design checks without a build
+grade-designs:
+	@for grade in $(filter-out 1190,$(GRADES)); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade build/grade_$$grade/designs/cfe_slice.json build/grade_$$grade/designs/cfe_top.json \
+	    && $(SIGNOFF) run signoff/cfe_slice_$$grade.toml --only lock,design --out build/signoff_design_slice_$$grade \
+	    && $(SIGNOFF) run signoff/cfe_top_$$grade.toml --only lock,design --out build/signoff_design_top_$$grade \
+	    || exit 1; \
+	done
 
 mutants-slice:
 	$(SIGNOFF) run signoff/cfe_slice.toml --only coverage,mutants --out build/signoff_mutants_slice
@@ -124,7 +134,8 @@ handoff-grade-%:
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
             early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-rtl \
-            scan-strobe-selftest pins-release-selftest level-correlation-selftest handoff-ir-selftest
+            scan-strobe-selftest pins-release-selftest level-correlation-selftest handoff-ir-selftest \
+            grade-designs
 
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)
