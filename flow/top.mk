@@ -93,8 +93,9 @@ $(TOP)/$(2).odb: $(TOP)/hash/$(1).sha
 endef
 
 # The slice views are read, never made, from here: their checksum goes into
-# the hash, so the slice's own flow does not run from a top target.
-$(TOP)/hash/floorplan.sha: HASH_EXTRA = $(shell cat $(SLICE_LEF) $(SLICE_LIBS_SLOW) $(SLICE_LIBS_FAST) | sha256sum)
+# the hash of every stage, so the slice's own flow does not run from a top
+# target, and a new slice timing view times the placement and repairs again.
+$(TOP)/hash/%.sha: HASH_EXTRA = $(shell cat $(SLICE_LEF) $(SLICE_LIBS_SLOW) $(SLICE_LIBS_FAST) | sha256sum)
 $(eval $(call top_step,floorplan,2_1_floorplan,$(TOP)/synth.v flow/top/outline_release.tcl))
 $(eval $(call top_step,scan,2_2_scan,$(TOP)/2_1_floorplan.odb,flow/scan/swap.tcl))
 $(eval $(call top_step,grid,2_3_grid,$(TOP)/2_2_scan.odb))
