@@ -171,11 +171,11 @@ $(SLICE)/final.png: $(SLICE)/6_final.odb flow/common/image.tcl
 	  > $(SLICE)/logs/image_final.log 2>&1 || { tail -20 $(SLICE)/logs/image_final.log; exit 1; }
 
 # Routed layout for the run record, small enough to commit
-runs/cfe_slice_routed.png: $(SLICE)/6_final.odb flow/common/image.tcl
+runs/cfe_slice$(GRADE_SUFFIX)_routed.png: $(SLICE)/6_final.odb flow/common/image.tcl
 	$(SLICE_ENV) IMAGE_DEF=$(SLICE)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.4 $(DRAW) \
 	  flow/common/image.tcl > $(SLICE)/logs/image_routed.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/image_routed.log; exit 1; }
-slice-routed-image: runs/cfe_slice_routed.png
+slice-routed-image: runs/cfe_slice$(GRADE_SUFFIX)_routed.png
 
 slice-early: $(SLICE)/synth.v
 	$(SIGNOFF) run $(SLICE_CONFIG) --early $(SLICE)/synth.v --out $(BUILD)/signoff_early_slice

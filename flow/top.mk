@@ -163,10 +163,10 @@ $(TOP)/placed.png: $(TOP)/3_3_place.odb flow/common/image.tcl
 top-image: $(TOP)/placed.png
 
 # Routed layout for the run record, small enough to commit
-runs/cfe_top_routed.png: $(TOP)/6_final.odb flow/top/image.tcl
+runs/cfe_top$(GRADE_SUFFIX)_routed.png: $(TOP)/6_final.odb flow/top/image.tcl
 	$(TOP_ENV) IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=560 $(DRAW) flow/top/image.tcl \
 	  > $(TOP)/logs/image_routed.log 2>&1 || { tail -20 $(TOP)/logs/image_routed.log; exit 1; }
-top-routed-image: runs/cfe_top_routed.png
+top-routed-image: runs/cfe_top$(GRADE_SUFFIX)_routed.png
 
 # Picture of any stage's DEF for a run record:
 # make top-picture PICTURE_DEF=FILE.def PICTURE=runs/NAME.png

@@ -87,3 +87,59 @@ endpoints fall under the margin. The lookup, CRC and register fabric
 classes hold the worst paths, from the register fabric's configuration
 registers into the lookup's MAC stage and into the CRC's sums. The event
 inputs, the AHB side and the scan inputs keep their margin.
+
+2 Attempts
+==============================================================================
+
+2.1 Flow for the grade
+------------------------------------------------------------------------------
+
+Both levels run the standard grade's flow from synthesis, with the grade's
+constraints (``make GRADE=1300``, build folder ``build/grade_1300``). The
+outline of each level is taken from the released LEF, so the faster
+netlist, which would have made the slice one site wider at 54%, lands at
+54.08% in the slice and 54.22% at the top, against 54.03% and 54.14% in
+the standard grade. The difference is the synthesized area (2,233.3 against
+2,228.6 um2 in the slice, 3,389.0 against 3,376.7 um2 at the top), well
+under a point.
+
+2.2 Slice
+------------------------------------------------------------------------------
+
+The slice closed in layout alone, with no RTL change. Its runs are listed
+below with the ECO stage's reading at SS (setup) and FF (hold), which for
+the slice equals sign-off's where both were read.
+
+=====  =====================================================  ==========  ========
+Run    Change                                                 Setup       Hold
+=====  =====================================================  ==========  ========
+G1     standard flow at 769 ps, outline from the netlist      +38.5       +6.5
+G2     released outline; sign-off read                        +37.8       +4.95
+G3     ECO price 20% of area per 1% of period, four passes,   +38.0       +5.6
+       hold aimed at 8 ps
+G4     ECO setup aimed at 40.5 ps                             +39.8       +5.5
+=====  =====================================================  ==========  ========
+
+At the standard price the ECO's setup repair stopped short of its aim,
+since 1% of the period was worth only 2.8% of area to it, and the event
+inputs' hold paths (``ev_data`` to the ingress registers, with 64 ps of
+setup room) landed a picosecond under the repair's aim after the route.
+The repair stops within a picosecond above its aim and the routed result
+lands up to 0.5 ps lower, so G4 aims 2 ps above the margin. These settings
+stand in ``flow/slice/settings_1300.tcl`` and leave the standard grade's
+slice as it was.
+
+2.3 Top
+------------------------------------------------------------------------------
+
+The top's timed placement reads the slice's timing views, and small
+changes in them moved it far. On G2's views its global-route stage read
+-82.7 ps (the register fabric's read path, 253 um long for 20 um apart,
+and the configuration writes into the lookup, 406 um), on G3's -13.5 ps,
+and on G4's -35.4 ps. The ECO stage closed each that it reached: on G3's
+views +39.7 ps and +5.5 ps, on G4's (run G5) +48.3 ps of setup and +5.2 ps
+of hold, after it had moved 7,146 cells to a higher threshold voltage.
+
+G4 first left the top as G3 had built it, because only the floorplan's
+hash held the slice views' checksum. Every top stage's hash now holds it,
+and G5 placed the top again on G4's views.
