@@ -104,11 +104,18 @@ own-checks:
 signoff-grade:
 	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top $(OWN_CHECKS)
 
+# Both grades' layouts are built side by side first; a layout that fails
+# here fails again, and is counted, in its grade's sign-off step.
 signoff:
+	-$(MAKE) --no-print-directory -j2 $(addprefix layouts-grade-,$(GRADES))
 	$(PYTHON) scripts/run_steps.py $(addprefix signoff-grade-,$(GRADES))
 
 signoff-grade-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-grade
+
+layouts-grade-%:
+	$(MAKE) --no-print-directory GRADE=$* slice-views slice-gds
+	$(MAKE) --no-print-directory GRADE=$* top-gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views and reports

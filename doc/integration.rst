@@ -785,7 +785,46 @@ Pins                   every signal pin of both levels fixed at its place in
                        for byte
 =====================  ========================================================
 
-14 Open items
+14 Speed grades
+==============================================================================
+
+Release 1.6 adds a 1,300 MHz grade beside the standard 1,190 MHz grade.
+Both are built from one commit and one RTL, with the same outlines, pins,
+pin order and bump map, so either drops into the same place on the chip.
+The differences that the chip sees are listed below.
+
+=====================  =============================  =============================
+Item                   1,190 MHz (standard)           1,300 MHz
+=====================  =============================  =============================
+Core clock ``clk``     840 ps                         769 ps
+``hclk``, scan shift   1,333 ps, 10 ns                1,333 ps, 10 ns
+Port budgets at the    events 380 ps, notifications   the same, in absolute terms
+top's pins             420 ps, AHB 530 ps
+Slice record link and  420 ps each side               384.5 ps each side
+register bus
+Setup margin at SS     42 ps                          38.5 ps
+Synthesis, layout      ``build/``                     ``build/grade_1300/``
+Hand-off folder        ``build/handoff/``             ``build/grade_1300/handoff/``
+Sign-off               ``cfe_slice``, ``cfe_top``     ``cfe_slice_1300``,
+                                                      ``cfe_top_1300``
+=====================  =============================  =============================
+
+The chip takes from each grade's hand-off folder the GDS, the netlists,
+the SPEF, the SDC of every mode and corner (written at that grade's
+clock), the slice's Liberty views, the static drop of both top rails at
+that grade's peak, and the power-off simulation. A grade's netlists,
+parasitics and timing views belong to its own GDS and must not be mixed
+with the other grade's. The LEF of each level is the same in both grades,
+byte for byte, and ``make handoff`` holds both grades' LEFs against release
+1.4's. The UPF, the power states and the power controller's handshake are
+the same.
+
+The peak of the faster grade is one event every two 1,300 MHz cycles in
+every slice, each writing state, with the SRAMs at the specification's
+powers. The hand-off's activity run takes the workload at the grade's
+period, so its power and drop scale with the clock.
+
+15 Open items
 ==============================================================================
 
 In the clean sign-off run V9-SO of release 1.5 (commit bea3d02) both
@@ -815,7 +854,7 @@ gate.
 
 Known weaknesses that no check fails are listed in the README.
 
-15 What is not provided
+16 What is not provided
 ==============================================================================
 
 The following are not part of the block, and the reasons are given with
