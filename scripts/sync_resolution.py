@@ -31,8 +31,10 @@ if not entries:
 
 rows = []
 for name, path in entries:
+    # The timer's warnings may come ahead of the report in the same file
     try:
-        paths = json.load(open(path))["checks"]
+        text = open(path).read()
+        paths = json.loads(text[text.index('{"checks"'):])["checks"]
     except (OSError, ValueError, KeyError) as error:
         fail(f"{path}: {error}")
     if len(paths) != 1:

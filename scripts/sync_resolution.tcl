@@ -20,7 +20,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SYNC_SDC)
 set_propagated_clock [all_clocks]
 
-set firsts [get_cells -hierarchical $::env(SYNC_PATTERN)]
+# Flops only: the pattern also meets the tie cells of their set and reset
+# pins, which have no clock pin
+set firsts {}
+foreach cell [get_cells -hierarchical $::env(SYNC_PATTERN)] {
+  if {[llength [get_pins -quiet [get_full_name $cell]/CLK]] > 0} {
+    lappend firsts $cell
+  }
+}
 if {[llength $firsts] == 0} {
   error "sync_resolution: no cell matches $::env(SYNC_PATTERN)"
 }
