@@ -28,19 +28,19 @@ cfe_slice_1300,synth_cells,14617
 cfe_slice_1300,timed_endpoints,27048
 cfe_slice_1300,wire_length_um,109576
 cfe_top,bench_event_interval_cycles,2
-cfe_top,cell_area_um2,4876.43
+cfe_top,cell_area_um2,4794.85
 cfe_top,core_area_um2,58236
 cfe_top,die_area_um2,58236
 cfe_top,excepted_endpoints,3762
 cfe_top,exceptions,22
-cfe_top,hold_slack_ns,0.003622
+cfe_top,hold_slack_ns,0.005017
 cfe_top,max_delays_ns,2.84
 cfe_top,period_ns,0.84
-cfe_top,power_mw,167.929
-cfe_top,setup_slack_ns,0.032474
+cfe_top,power_mw,167.559
+cfe_top,setup_slack_ns,0.042379
 cfe_top,synth_cells,20700
 cfe_top,timed_endpoints,39546
-cfe_top,wire_length_um,409076
+cfe_top,wire_length_um,407344
 cfe_top_1300,bench_event_interval_cycles,2
 cfe_top_1300,cell_area_um2,4992.51
 cfe_top_1300,core_area_um2,58236
