@@ -19,7 +19,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: grade-designs sync-resolution path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: signoff-levels signoff-grade grade-designs sync-resolution path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -99,19 +99,32 @@ scan-out-checks:
 own-checks:
 	$(PYTHON) scripts/run_steps.py $(OWN_CHECKS)
 
-# Each speed grade is built and signed off in its own folder, one after
-# the other; a grade's failure does not stop the next.
+# Each speed grade is built and signed off in its own folder. Both grades'
+# layouts are built side by side first, then every level is signed off,
+# one run at a time, and then both grades' own checks run side by side. A
+# layout that fails here fails again, and is counted, in its sign-off step.
 signoff-grade:
 	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top $(OWN_CHECKS)
 
-# Both grades' layouts are built side by side first; a layout that fails
-# here fails again, and is counted, in its grade's sign-off step.
+signoff-levels:
+	$(PYTHON) scripts/run_steps.py signoff-slice signoff-top
+
 signoff:
 	-$(MAKE) --no-print-directory -j2 $(addprefix layouts-grade-,$(GRADES))
-	$(PYTHON) scripts/run_steps.py $(addprefix signoff-grade-,$(GRADES))
+	@status=0; \
+	$(PYTHON) scripts/run_steps.py $(addprefix signoff-levels-,$(GRADES)) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k $(addprefix own-checks-,$(GRADES)) || status=1; \
+	exit $$status
 
 signoff-grade-%:
 	$(MAKE) --no-print-directory GRADE=$* signoff-grade
+
+signoff-levels-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-levels
+
+own-checks-%:
+	$(MAKE) --no-print-directory GRADE=$* own-checks > $(BUILD)/own_checks_$*.log 2>&1; \
+	status=$$?; grep -h "^===\|passed, " $(BUILD)/own_checks_$*.log | sed 's/^/[$*] /'; exit $$status
 
 layouts-grade-%:
 	$(MAKE) --no-print-directory GRADE=$* slice-views slice-gds

@@ -285,7 +285,7 @@ lc_env = LC_LEVEL=$(1) LC_MODE=$(2) LC_CORNER=$(3) LC_OUT=$(LC_DIR) LC_TOP=$(TOP
     LC_LIBS='$(FLAT_LIBS_$(3))' \
     LC_NETLISTS='$(SIGNOFF_SLICE_DIR)/layout/final.v $(SIGNOFF_TOP_DIR)/layout/final.v')
 
-LC_KNOWN   := flow/top/level_differences.tsv
+LC_KNOWN   := flow/top/level_differences$(GRADE_SUFFIX).tsv
 
 # The sessions run one at a time by default, each with the timer's threads
 LC_JOBS     ?= 1
