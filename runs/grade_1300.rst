@@ -143,3 +143,128 @@ of hold, after it had moved 7,146 cells to a higher threshold voltage.
 G4 first left the top as G3 had built it, because only the floorplan's
 hash held the slice views' checksum. Every top stage's hash now holds it,
 and G5 placed the top again on G4's views.
+
+3 Sign-off
+==============================================================================
+
+The grade's whole sign-off runs on the layouts of G4 (slice) and G5 (top)
+gave SIGNOFF PASS, ``cfe_slice_1300`` with 29 checks passed and
+``cfe_top_1300`` with 30, in ``func``, ``func_p23off`` and ``shift`` at
+SS, TT and FF. Each recorded its figures (``--record``), so its record
+check had nothing to judge. The figures are listed below beside release
+1.5's (V9-SO) and the standard grade of this release, which rebuilt
+release 1.5's layouts to the same figures.
+
+==================================  ============  ============  ============  ============
+Figure                              Slice 1,190   Slice 1,300   Top 1,190     Top 1,300
+==================================  ============  ============  ============  ============
+Core period                         840 ps        769 ps        840 ps        769 ps
+Setup at SS                         +42.2 ps      +39.8 ps      +42.4 ps      +48.3 ps
+Setup margin                        42 ps         38.5 ps       42 ps         38.5 ps
+Hold at FF                          +6.0 ps       +5.5 ps       +5.0 ps       +5.2 ps
+Hold at SS                          +26.7 ps      +22.2 ps      +16.6 ps      +20.4 ps
+Workload power                      33.23 mW      34.72 mW      167.56 mW     174.98 mW
+Power goal                          34.2 mW       37.4 mW       179.0 mW      188.5 mW
+Static drop, worst rail             0.27%         0.29%         1.33%         1.38%
+Leakage at SS                       48.5 uW       64.6 uW       181.6 uW      240.0 uW
+Cells, spares apart                 17,508        17,581        31,636        32,990
+Synthesized cells                   14,708        14,617        20,700        20,831
+Wire                                106,090 um    109,580 um    407,340 um    400,550 um
+Top clock skew at SS                --            --            16.3 ps       28.9 ps
+SLVT share, routed                  1.4%          2.3%          5.1%          5.1%
+Utilization at floorplan            54.03%        54.08%        54.14%        54.22%
+==================================  ============  ============  ============  ============
+
+The faster grade's power is 4.5% above the standard grade's at both
+levels, against 9.2% for the clock ratio alone, because most of the block's
+power is the SRAMs' specified share, which does not scale with the clock.
+The top's drop reads VDD 1.38%, VDD_P23 1.38% and VSS 1.22% at the
+workload's power.
+
+4 Synchronizers
+==============================================================================
+
+Each synchronizer has two stages. The resolution time of each first stage
+at SS, the period less its clock-to-output and the second stage's setup,
+is listed below from ``make sync-resolution`` on G5's top with its
+sign-off parasitics at SS. Slack is that of the path between the stages,
+with its wire, logic, skew and uncertainty.
+
+==========================================  =====  ======  =====  =====  ==========  =====
+First stage                                 Clock  Period  t_co   t_su   Resolution  Slack
+==========================================  =====  ======  =====  =====  ==========  =====
+``u_core_reset_sync.stage1``                clk    769     85.9   18.9   664.2       610.6
+``u_p23_ctrl.u_off_req_sync.stage1``        clk    769     94.9   43.9   630.2       320.5
+``u_p23_ctrl.u_pwr_ok_sync.stage1``         clk    769     99.5   37.8   631.7       548.8
+``u_reg_bridge.u_ahb_run_sync.stage1``      clk    769     98.4   33.3   637.3       583.5
+``u_reg_bridge.u_req_sync.stage1``          clk    769     96.0   34.5   638.5       590.7
+``u_ahb_reset_sync.stage1``                 hclk   1,333   91.1   25.0   1,216.9     1,158.0
+``u_reg_bridge.u_ack_sync.stage1``          hclk   1,333   93.4   36.7   1,202.9     1,133.0
+``u_reg_bridge.u_core_down_sync.stage1``    hclk   1,333   93.1   36.4   1,203.5     1,135.0
+``u_reg_bridge.u_core_pin_sync.stage1``     hclk   1,333   92.0   36.2   1,204.8     1,137.0
+``u_reg_bridge.u_core_run_sync.stage1``     hclk   1,333   92.8   36.2   1,204.0     1,136.0
+==========================================  =====  ======  =====  =====  ==========  =====
+
+Times are in ps. The faster clock takes 71 ps from the resolution time of
+each ``clk`` synchronizer, which keeps 630 ps or more. The kit gives no
+metastability time constant. For a time constant of 10 ps, a generous
+figure for a 7 nm flop, even the 320 ps of slack left between the stages
+of ``u_off_req_sync`` gives a mean time between failures of
+e^32 / (T0 x 1.3 GHz x f_data) with T0 of 100 ps, over 10^8 s at a million
+data edges a second, and the power controller's request changes a few
+times a second at most. Two stages therefore still suffice. The first
+stage of ``u_off_req_sync`` drives the second through its synchronous
+reset gate and three repair buffers (230 ps), which the flow put there for
+the stage's load; that is listed as a weakness in the README.
+
+5 Flat timing and level correlation
+==============================================================================
+
+Flat timing of G4 and G5 (``make top-flat-timing``, both netlists with
+their sign-off parasitics, coupling kept) read the setup and hold slacks
+below at SS and FF.
+
+==============  ==========  =========
+Mode            Setup, SS   Hold, FF
+==============  ==========  =========
+``func``        +31.5 ps    +5.2 ps
+``func_p23off`` +36.9 ps    +5.2 ps
+``shift``       +845.2 ps   +5.2 ps
+==============  ==========  =========
+
+The level correlation (``make level-correlation``) set each slice pin
+group's reading by the view beside the flat reading. In ``func`` the event
+inputs and the ready outputs differed by 16.6 and 17.4 ps in setup, and by
+5.4 and 5.1 ps in hold, where the standard grade's differ by 3.8 and 4.5
+ps. Both readings count the port budgets from the mean clock arrival over
+the registers that they see, and the flat reading takes in the slices'
+flops, whose clock arrives about 17 ps after the top's at SS in this grade
+(its reference pin is a flop of slice 2, against a top register in the
+top's sign-off). Input and output budgets move that far in opposite
+directions. The four rows are listed as known differences of the grade
+(``flow/top/level_differences_1300.tsv``), beside the standard grade's
+three rows of bounds from unclocked ports. The first clean run, V10-SO,
+was stopped once the working tree's own checks had found them.
+
+The same reference moves the stream's ready input. Flat timing reads 194
+endpoints under 38.5 ps at SS in ``func``, every one from
+``m_axis_tready`` to the stream buffer's output registers, the worst at
++31.5 ps, where the top's sign-off reads +48.3 ps for the top and no
+endpoint under the margin. They are listed in the level correlation's
+report and stand as a weakness in the README. No flat endpoint is under
+5 ps of hold.
+
+6 Left open
+==============================================================================
+
+- The stream ready's 194 endpoints under 38.5 ps in flat timing (Section 5)
+  were not repaired. A repair would aim the top's ECO stage at the flat
+  reference, or register ``m_axis_tready``, and needs a new build of the
+  top.
+- The top's timed placement follows the slice's views (Section 2.3). No
+  attempt at the placement itself was made, since the ECO stage closed
+  every top it reached.
+- The synchronizers' metastability time constant is not in the kit, so
+  the stage count rests on an assumed value (Section 4).
+- No RTL change was needed, so the design review table has no new row for
+  the grade.

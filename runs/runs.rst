@@ -76,6 +76,19 @@ V9-C      cfe_slice   eco      +42.2       --    +6.0       --        --   5,626
 V9-C      cfe_top     eco      +42.4       --    +5.0       --        --   10,289  power.rst
 V9-SO     cfe_slice   signoff  +42.2       0     +6.0       --        0    5,626   release.rst
 V9-SO     cfe_top     signoff  +42.4       0     +5.0       --        0    10,289  release.rst
+G0        slice 1300  signoff  -28.3       --    +6.0       --        --   5,626   grade_1300.rst
+G0        top 1300    signoff  -28.6       --    +5.0       --        --   10,289  grade_1300.rst
+G1        slice 1300  eco      +38.5       --    +6.5       --        --   --      grade_1300.rst
+G2        slice 1300  signoff  +37.8       0     +4.95      --        0    --      grade_1300.rst
+G2        top 1300    grt      -82.7 (grt) --    --         --        --   --      grade_1300.rst
+G3        slice 1300  eco      +38.0       --    +5.6       --        --   --      grade_1300.rst
+G3        top 1300    eco      +39.7       --    +5.5       --        --   --      grade_1300.rst
+G4        slice 1300  signoff  +39.8       0     +5.5       --        0    5,652   grade_1300.rst
+G5        top 1300    signoff  +48.3       0     +5.2       --        0    10,486  grade_1300.rst
+V11-SO    cfe_slice   signoff  +42.2       0     +6.0       --        0    5,626   release.rst
+V11-SO    cfe_top     signoff  +42.4       0     +5.0       --        0    10,289  release.rst
+V11-SO    slice 1300  signoff  +39.8       0     +5.5       --        0    5,652   release.rst
+V11-SO    top 1300    signoff  +48.3       0     +5.2       --        0    10,486  release.rst
 ========  ==========  =======  ==========  ====  =========  ========  ===  ======  ================================
 
 S1 is the square slice of the first floorplan (98.55 x 98.82 um). S2 is the
@@ -158,3 +171,14 @@ V8-SO is ``make signoff`` of commit 17f9bfa. V9-A to V9-C built both levels
 on release 1.4's pins, with the ECO's pass changes of Noatak-CFE Power and
 Area, Release 1.5, Section 2.11, and V9-SO is ``make signoff`` of commit
 bea3d02, release 1.5.
+
+G0 is sign-off's timing of release 1.5's layouts (V9-SO) at the 1,300 MHz
+grade's clock, with nothing rebuilt. G1 to G5 are the faster grade's
+builds in the working tree (Noatak-CFE 1,300 MHz Speed Grade, Release 1.6,
+Section 2): G2's top stopped in its ECO stage on a flow error, and G4 and
+G5 are the layouts that release 1.6 signs off. V10-SO, ``make signoff`` of
+commit 2948b55 in a fresh clone, built all four layouts byte for byte as
+the working tree's and was stopped in its standard top's sign-off, once
+the working tree's own checks had found the faster grade's level
+correlation failing (Noatak-CFE 1,300 MHz Speed Grade, Release 1.6,
+Section 5). V11-SO is ``make signoff`` of release 1.6 in a fresh clone.
