@@ -827,12 +827,11 @@ period, so its power and drop scale with the clock.
 15 Open items
 ==============================================================================
 
-In the clean sign-off run V9-SO of release 1.5 (commit bea3d02) both
-``cfe_slice`` and ``cfe_top`` gave SIGNOFF PASS. The top's leakage at SS is
-181.6 uW and no setup endpoint of either level is under 42 ps at SS, so the
-rows of the release's leakage and setup margin are closed. The pending list
-holds one row of the project's own, which no sign-off check judges. It is
-listed below.
+In the clean sign-off run V11-SO of release 1.6 ``cfe_slice``,
+``cfe_top``, ``cfe_slice_1300`` and ``cfe_top_1300`` gave SIGNOFF PASS,
+with no setup endpoint of any level under its grade's margin at SS and no
+hold endpoint under 5 ps. The pending list holds one row of the project's
+own, which no sign-off check judges. It is listed below.
 
 ===========================  ===============================================  ==========================
 Item                         Figure                                           Reason
@@ -852,7 +851,10 @@ instants, and the row is closed. The sign-off faults
 against a clamp with its select inverted and against a top without the scan
 gate.
 
-Known weaknesses that no check fails are listed in the README.
+Flat timing lists two groups under the setup margin, the standard grade's
+scan input bound and the faster grade's stream ready input, with their
+causes in the README's known weaknesses. Known weaknesses that no check
+fails are listed in the README.
 
 16 What is not provided
 ==============================================================================
