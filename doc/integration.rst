@@ -822,7 +822,10 @@ the same.
 The peak of the faster grade is one event every two 1,300 MHz cycles in
 every slice, each writing state, with the SRAMs at the specification's
 powers. The hand-off's activity run takes the workload at the grade's
-period, so its power and drop scale with the clock.
+period, so its power and drop scale with the clock. In V11-SO's hand-off
+the top's drop at 1.25 times that peak reads VDD 1.32%, VDD_P23 1.69% and
+VSS 1.48% (1.30%, 1.61% and 1.42% in the standard grade), under the top's
+share of 2.5%.
 
 15 Open items
 ==============================================================================

@@ -147,8 +147,9 @@ and G5 placed the top again on G4's views.
 3 Sign-off
 ==============================================================================
 
-The grade's whole sign-off runs on the layouts of G4 (slice) and G5 (top)
-gave SIGNOFF PASS, ``cfe_slice_1300`` with 29 checks passed and
+The grade's whole sign-off runs on the layouts of G4 (slice) and G5 (top),
+and again in the clean run V11-SO, which built them byte for byte, gave
+SIGNOFF PASS, ``cfe_slice_1300`` with 29 checks passed and
 ``cfe_top_1300`` with 30, in ``func``, ``func_p23off`` and ``shift`` at
 SS, TT and FF. Each recorded its figures (``--record``), so its record
 check had nothing to judge. The figures are listed below beside release
@@ -180,6 +181,13 @@ levels, against 9.2% for the clock ratio alone, because most of the block's
 power is the SRAMs' specified share, which does not scale with the clock.
 The top's drop reads VDD 1.38%, VDD_P23 1.38% and VSS 1.22% at the
 workload's power.
+
+The hand-off of V11-SO (``make handoff``) reads the top's drop at the
+grade's peak, one event every two 769 ps cycles in every slice, at VDD
+1.05%, VDD_P23 1.35% and VSS 1.18%, and at 1.25 times that peak at 1.32%,
+1.69% and 1.48%, against the top's share of 2.5% (1.30%, 1.61% and 1.42%
+in the standard grade). Its activity run takes the workload at 769 ps (a
+window of 600 cycles over 461.4 ns).
 
 4 Synchronizers
 ==============================================================================
@@ -250,7 +258,8 @@ The same reference moves the stream's ready input. Flat timing reads 194
 endpoints under 38.5 ps at SS in ``func``, every one from
 ``m_axis_tready`` to the stream buffer's output registers, the worst at
 +31.5 ps, where the top's sign-off reads +48.3 ps for the top and no
-endpoint under the margin. They are listed in the level correlation's
+endpoint under the margin. In ``func_p23off`` the same paths read +36.9 ps
+at worst, since fewer slice flops move the mean. They are listed in the level correlation's
 report and stand as a weakness in the README. No flat endpoint is under
 5 ps of hold.
 
