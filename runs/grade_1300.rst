@@ -232,13 +232,13 @@ Flat timing of G4 and G5 (``make top-flat-timing``, both netlists with
 their sign-off parasitics, coupling kept) read the setup and hold slacks
 below at SS and FF.
 
-==============  ==========  =========
-Mode            Setup, SS   Hold, FF
-==============  ==========  =========
-``func``        +31.5 ps    +5.2 ps
-``func_p23off`` +36.9 ps    +5.2 ps
-``shift``       +845.2 ps   +5.2 ps
-==============  ==========  =========
+===============  ==========  =========
+Mode             Setup, SS   Hold, FF
+===============  ==========  =========
+``func``         +31.5 ps    +5.2 ps
+``func_p23off``  +36.9 ps    +5.2 ps
+``shift``        +845.2 ps   +5.2 ps
+===============  ==========  =========
 
 The level correlation (``make level-correlation``) set each slice pin
 group's reading by the view beside the flat reading. In ``func`` the event

@@ -540,7 +540,7 @@ Hold at SS                          --            +26.7 ps      --            +2
 Static IR at peak, worst rail       0.31%         0.27%         1.44%         1.33%         1.33%
 Top clock skew at SS                --            --            44.5 ps       22.6 ps       16.3 ps
 Utilization at floorplan            54.02%        54.03%        54.15%        54.14%        54.14%
-Spares                              228           228           551 (42 used) 532           532
+Spares                              228           228           551, 42 used  532           532
 ==================================  ============  ============  ============  ============  ============
 
 The SRAM clock gates give nearly all of the power gain. The state RAM's

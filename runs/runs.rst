@@ -80,7 +80,7 @@ G0        slice 1300  signoff  -28.3       --    +6.0       --        --   5,626
 G0        top 1300    signoff  -28.6       --    +5.0       --        --   10,289  grade_1300.rst
 G1        slice 1300  eco      +38.5       --    +6.5       --        --   --      grade_1300.rst
 G2        slice 1300  signoff  +37.8       0     +4.95      --        0    --      grade_1300.rst
-G2        top 1300    grt      -82.7 (grt) --    --         --        --   --      grade_1300.rst
+G2        top 1300    grt      -82.7       --    --         --        --   --      grade_1300.rst
 G3        slice 1300  eco      +38.0       --    +5.6       --        --   --      grade_1300.rst
 G3        top 1300    eco      +39.7       --    +5.5       --        --   --      grade_1300.rst
 G4        slice 1300  signoff  +39.8       0     +5.5       --        0    5,652   grade_1300.rst
