@@ -16,7 +16,7 @@ ifndef run_layout
 include flow/common/stages.mk
 endif
 
-TOP          := $(BUILD)/top
+TOP          := $(BUILD)/top$(OUTLINE_SUFFIX)
 TOP_DESIGN   := cfe_top
 TOP_JSON     := designs/cfe_top.json
 TOP_SDC      := constraints/cfe_top.sdc
@@ -35,6 +35,7 @@ SLICE_LIBS_FAST := $(wildcard $(SLICE_VIEWS)/cfe_slice_fast.lib)
 
 COMMON_TCL   := flow/common/setup.tcl flow/common/rc.tcl flow/common/platform.mk \
                 flow/common/stages.mk flow/common/parasitics.tcl $(TOP_SETTINGS) $(wildcard flow/top/settings_$(GRADE).tcl) \
+                $(wildcard flow/top/settings_$(OUTLINE).tcl) \
                 $(LAYOUT_HOOKS_FILE)
 
 TOP_ENV = BUILD_DIR=$(TOP) DESIGN=$(TOP_DESIGN) SDC=$(TOP_SDC) \
@@ -99,8 +100,8 @@ $(TOP)/hash/%.sha: HASH_EXTRA = $(shell cat $(SLICE_LEF) $(SLICE_LIBS_SLOW) $(SL
 $(eval $(call top_step,floorplan,2_1_floorplan,$(TOP)/synth.v flow/top/outline_release.tcl))
 $(eval $(call top_step,scan,2_2_scan,$(TOP)/2_1_floorplan.odb,flow/scan/swap.tcl))
 $(eval $(call top_step,grid,2_3_grid,$(TOP)/2_2_scan.odb))
-$(eval $(call top_step,pins,2_4_pins,$(TOP)/2_3_grid.odb,flow/top/pins_release.tcl))
-$(eval $(call top_step,gplace,3_1_gplace,$(TOP)/2_4_pins.odb,$(TOP_SDC)))
+$(eval $(call top_step,pins,2_4_pins,$(TOP)/2_3_grid.odb,flow/top/pins_release.tcl flow/top/pins_query.tcl))
+$(eval $(call top_step,gplace,3_1_gplace,$(TOP)/2_4_pins.odb,$(TOP_SDC) flow/common/spares.tcl))
 $(eval $(call top_step,stitch,3_2_stitch,$(TOP)/3_1_gplace.odb,flow/scan/swap.tcl flow/scan/stitch.tcl))
 $(eval $(call top_step,place,3_3_place,$(TOP)/3_2_stitch.odb,$(TOP_SDC)))
 $(eval $(call top_step,spares,3_4_spares,$(TOP)/3_3_place.odb,flow/common/spares.tcl))

@@ -36,10 +36,29 @@ export CFE_CORE_PERIOD_PS  := $(CORE_PERIOD_PS)
 export CFE_SETUP_MARGIN_PS := $(SETUP_MARGIN_PS)
 
 
+# Outlines of the top: the specification's 2:1 rectangle, and a derivative
+# for a narrow region with the slices in two rows of two. The derivative
+# takes the standard grade's slice and builds only its own top, in a folder
+# of its own.
+OUTLINES ?= 2x1 2x2
+OUTLINE  ?= 2x1
+
+ifeq ($(OUTLINE),2x1)
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),2x2)
+OUTLINE_SUFFIX := _2x2
+ifneq ($(GRADE),1190)
+$(error the $(OUTLINE) outline is built at the standard grade only)
+endif
+else
+$(error unknown outline '$(OUTLINE)', the outlines are $(OUTLINES))
+endif
+export CFE_OUTLINE := $(OUTLINE)
+
 SLICE_CONFIG      := signoff/cfe_slice$(GRADE_SUFFIX).toml
-TOP_CONFIG        := signoff/cfe_top$(GRADE_SUFFIX).toml
+TOP_CONFIG        := signoff/cfe_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml
 SIGNOFF_SLICE_DIR := build/signoff/cfe_slice$(GRADE_SUFFIX)
-SIGNOFF_TOP_DIR   := build/signoff/cfe_top$(GRADE_SUFFIX)
+SIGNOFF_TOP_DIR   := build/signoff/cfe_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 
 # Design descriptions: the standard grade's are committed, another grade's
 # are written from them with its core period

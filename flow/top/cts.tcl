@@ -262,7 +262,7 @@ read_constraints
 estimate_parasitics -placement
 
 report_clock_skew -digits 1
-repair_design
+repair_design {*}[expr {$repair_wire_length eq "" ? {} : [list -max_wire_length $repair_wire_length]}]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_hold_misses $hold_margin
 detailed_placement

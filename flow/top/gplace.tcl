@@ -2,6 +2,7 @@
 # gplace.tcl : top port buffers and first global placement
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 load_stage 2_4_pins
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer_min-$clock_layer_max
@@ -16,6 +17,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # every port and its logic. Timed global placement takes some out again,
 # which the ECO stage puts back.
 set added [buffer_bare_inputs]
+
 
 # The clamps of slices 2 and 3 are kept from repair, so buffer_ports leaves
 # the scan outputs that they drive. Those get their buffer here, with the
@@ -117,6 +119,56 @@ dict for {key pins} $branches {
 }
 
 # ----------------------------------------------------------------------------
+# North row events
+# ----------------------------------------------------------------------------
+# A north row's events and ready cross the south row on M7, with no room
+# for a repeater over the slice. Each input's port buffer stands at its pin
+# and drives the whole wire, and each ready's gate and port buffer stand at
+# the slice's pin, the buffer driving the wire to the port. The wires are
+# kept from repair.
+set north_held {}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+if {[llength $slice_rows] > 1 && $pin_north_event_buffer ne ""} {
+  set north_row [lindex $slice_rows end]
+  set long_nets {}
+  foreach port [$block getBTerms] {
+    if {![regexp {^ev(\d+)_} [$port getName] - index]} continue
+    set slice [lindex $slice_instances $index]
+    if {$slice ni $north_row} continue
+    if {[$port getIoType] eq "INPUT"} {
+      set buffer ""
+      foreach term [[$port getNet] getITerms] {
+        if {[string match BUF* [[[$term getInst] getMaster] getName]]} { set buffer [$term getInst] }
+      }
+      if {$buffer eq ""} { error "place: no port buffer on [$port getName]" }
+      set pin_x [[$port getBBox] xMin]
+      $buffer setLocation $pin_x [expr {round($row_h_um * $dbu)}]
+      lappend north_held $buffer
+    } else {
+      set buffer [driver_term [$port getNet]]
+      if {$buffer eq ""} { error "place: no driver on [$port getName]" }
+      set buffer [$buffer getInst]
+      set gate [[driver_term [[lindex [signal_inputs $buffer] 0] getNet]] getInst]
+      set pin [[$block findInst $slice] findITerm ev_ready]
+      set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+      set floor [[[$block findInst $slice] getBBox] yMin]
+      $gate setLocation $pin_x [expr {$floor - round(3 * $row_h_um * $dbu)}]
+      $buffer setLocation $pin_x [expr {$floor - round(5 * $row_h_um * $dbu)}]
+      lappend north_held $gate $buffer
+    }
+    replace_cell [get_cells [$buffer getName]] $pin_north_event_buffer
+    lappend long_nets [expr {[$port getIoType] eq "INPUT" ? [[$buffer findITerm Y] getNet] : [$port getNet]}]
+  }
+  foreach inst $north_held {
+    $inst setPlacementStatus FIRM
+  }
+  foreach net $long_nets {
+    set_dont_touch [get_nets [$net getName]]
+  }
+  puts "place: [llength $long_nets] north row event wires driven by $pin_north_event_buffer and kept from repair"
+}
+
+# ----------------------------------------------------------------------------
 # Stream output registers at their pins
 # ----------------------------------------------------------------------------
 # Each register that drives a stream output, through its port buffer, is
@@ -159,14 +211,21 @@ puts "place: [llength $held] stream output registers held at their pins"
 
 # The isolation register drives the clamps on both edges of slices 2 and 3.
 # Its ready clamps on the south edge carry the tightest budget, so it is
-# held in the strip between the two slices.
+# held in the strip between the two slices. Where the slices stand in
+# rows, most of its clamps stand on the switched slices' north edge, a
+# whole slice away from the strip, and it is held in the channel between
+# them instead.
 set isolation [$block findInst $isolation_register]
 if {$isolation eq "NULL"} {
   error "place: no isolation register $isolation_register"
 }
 set west [[[$block findInst [lindex $switched_slices 0]] getBBox] xMax]
 set east [[[$block findInst [lindex $switched_slices 1]] getBBox] xMin]
-$isolation setLocation [expr {($west + $east) / 2}] [expr {round($row_h_um * $dbu)}]
+set isolation_y [expr {round($row_h_um * $dbu)}]
+if {[llength $slice_rows] > 1} {
+  set isolation_y [expr {[[[$block findInst [lindex $switched_slices 0]] getBBox] yMax] + round($row_h_um * $dbu)}]
+}
+$isolation setLocation [expr {($west + $east) / 2}] $isolation_y
 $isolation setPlacementStatus FIRM
 lappend held $isolation
 
@@ -204,9 +263,233 @@ foreach clamp [get_cells $clamp_pattern] {
 }
 puts "place: $clamp_count_held clamps held at their slice pins"
 
-global_placement -timing_driven -density $place_density
+# With the register in the channel, the ready clamps' enable gates hang on
+# a buffer of their own in the strip, fed straight from the register's
+# net, so that they stay off the tree that repair builds for the others.
+if {[llength $slice_rows] > 1} {
+  set ready_gates {}
+  foreach slice $switched_slices {
+    set term [[$block findInst $slice] findITerm ev_ready]
+    foreach load [[$term getNet] getITerms] {
+      set clamp [$load getInst]
+      if {![string match $clamp_pattern [$clamp getName]]} continue
+      set gate [[driver_term [[$clamp findITerm B] getNet]] getInst]
+      foreach pin [signal_inputs $gate] {
+        dict lappend ready_gates [[$pin getNet] getName] [get_pins [get_full_name [get_cells [$gate getName]]]/[[$pin getMTerm] getName]]
+      }
+    }
+  }
+  set count 0
+  dict for {net pins} $ready_gates {
+    set location [list [expr {double($west + $east) / 2 / $dbu}] $row_h_um]
+    set buffer [insert_buffer -buffer_cell $clamp_enable_buffer -load_pins $pins -location $location \
+      -buffer_name ready_enable_buffer_$count -net_name ready_enable_net_$count]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    puts "place: [llength $pins] ready clamp enables from $net through [get_full_name $buffer] in the strip"
+    incr count
+  }
+}
 
-foreach inst $held {
+# ----------------------------------------------------------------------------
+# Regions by data flow
+# ----------------------------------------------------------------------------
+# Each region takes a share of a macro's side, across it, and a share of
+# the free span beyond that side, up to the next macro or the die's edge.
+# It holds the cells that its patterns name for the global placement only.
+# The free span from a macro's side, across the given range, up to the
+# next macro or the die's edge
+proc free_span {box side low high} {
+  set die [[ord::get_db_block] getDieArea]
+  set limit [dict get [list north [$die yMax] south [$die yMin] east [$die xMax] west [$die xMin]] $side]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![[$other getMaster] isBlock]} continue
+    set next [$other getBBox]
+    if {[$next xMin] >= [$box xMin] && [$next xMax] <= [$box xMax] && [$next yMin] >= [$box yMin] && [$next yMax] <= [$box yMax]} continue
+    switch $side {
+      north {
+        if {[$next xMax] <= $low || [$next xMin] >= $high || [$next yMin] < [$box yMax]} continue
+        set limit [expr {min($limit, [$next yMin])}]
+      }
+      south {
+        if {[$next xMax] <= $low || [$next xMin] >= $high || [$next yMax] > [$box yMin]} continue
+        set limit [expr {max($limit, [$next yMax])}]
+      }
+      east {
+        if {[$next yMax] <= $low || [$next yMin] >= $high || [$next xMin] < [$box xMax]} continue
+        set limit [expr {min($limit, [$next xMin])}]
+      }
+      west {
+        if {[$next yMax] <= $low || [$next yMin] >= $high || [$next xMax] > [$box xMin]} continue
+        set limit [expr {max($limit, [$next xMax])}]
+      }
+    }
+  }
+  return $limit
+}
+
+# The logic where two or more of the merge sources meet: each source's
+# outputs are followed through combinational cells for a few stages, and a
+# cell reached from two sources is taken. The logic after such a cell
+# belongs to whatever reads the merged result, so the search stops there.
+proc merge_cells {} {
+  set reached {}
+  set stops {}
+  set index 0
+  foreach pattern $::place_merge_sources {
+    set front [region_members [list $pattern]]
+    set own {}
+    foreach inst $front { dict set own [$inst getName] 1 }
+    for {set depth 0} {$depth <= $::place_region_depth} {incr depth} {
+      set next {}
+      foreach inst $front {
+        foreach term [$inst getITerms] {
+          if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+          foreach load [[$term getNet] getITerms] {
+            set cell [$load getInst]
+            set name [$cell getName]
+            if {![$load isInputSignal] || ![logic_cell $cell] || [[$cell getMaster] isSequential]} continue
+            if {[dict exists $own $name]} continue
+            dict set own $name 1
+            dict lappend reached $name $index
+            if {![dict exists $stops $name]} { lappend next $cell }
+          }
+        }
+      }
+      set front $next
+    }
+    dict for {name sources} $reached {
+      if {[llength [lsort -unique $sources]] > 1} { dict set stops $name 1 }
+    }
+    incr index
+  }
+  set block [ord::get_db_block]
+  set merged {}
+  dict for {name sources} $reached {
+    if {[llength [lsort -unique $sources]] > 1} { lappend merged [$block findInst $name] }
+  }
+  return $merged
+}
+
+# Cells that patterns name, and for port:PATTERN the cells on each port's
+# net with the combinational cells one stage behind them
+proc region_cells {patterns} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach pattern $patterns {
+    if {$pattern eq "merge"} {
+      foreach inst [merge_cells] { dict set cells [$inst getName] $inst }
+      continue
+    }
+    if {![string match port:* $pattern]} {
+      foreach inst [region_members [list $pattern]] { dict set cells [$inst getName] $inst }
+      continue
+    }
+    foreach bterm [$block getBTerms] {
+      if {![string match [string range $pattern 5 end] [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+      foreach term [[$bterm getNet] getITerms] {
+        set inst [$term getInst]
+        if {![logic_cell $inst]} continue
+        dict set cells [$inst getName] $inst
+        if {[[$inst getMaster] isSequential]} continue
+        foreach input [signal_inputs $inst] {
+          set source [driver_term [$input getNet]]
+          if {$source ne "" && [logic_cell [$source getInst]] && ![[[$source getInst] getMaster] isSequential]} {
+            dict set cells [[$source getInst] getName] [$source getInst]
+          }
+        }
+      }
+    }
+  }
+
+  # The logic in front of each register goes with it, a few stages deep
+  set front [dict values $cells]
+  for {set depth 0} {$depth < $::place_region_depth} {incr depth} {
+    set next {}
+    foreach inst $front {
+      foreach input [signal_inputs $inst] {
+        if {[[$input getMTerm] getSigType] eq "CLOCK" || [$input getNet] eq "NULL"} continue
+        set source [driver_term [$input getNet]]
+        if {$source eq ""} continue
+        set driver [$source getInst]
+        if {![logic_cell $driver] || [[$driver getMaster] isSequential] || [dict exists $cells [$driver getName]]} continue
+        dict set cells [$driver getName] $driver
+        lappend next $driver
+      }
+    }
+    set front $next
+  }
+  dict values $cells
+}
+
+set regions {}
+set die_box [$block getDieArea]
+foreach {name anchors side from to along patterns} $place_regions {
+  set xs {}
+  set ys {}
+  foreach anchor $anchors {
+    set inst [$block findInst $anchor]
+    if {$inst eq "NULL"} { error "place: region $name names no instance $anchor" }
+    set anchor_box [$inst getBBox]
+    lappend xs [$anchor_box xMin] [$anchor_box xMax]
+    lappend ys [$anchor_box yMin] [$anchor_box yMax]
+  }
+  set box [odb::Rect x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                       [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  set gap 0
+  if {$side in {north south}} {
+    set span [expr {[$box xMax] - [$box xMin]}]
+    set low  [expr {[$box xMin] + round($from * $span)}]
+    set high [expr {min([$die_box xMax], [$box xMin] + round($to * $span))}]
+    set limit [free_span $box $side $low $high]
+    if {$side eq "north"} {
+      set floor [expr {[$box yMax] + $gap}]
+      set area [list $low $floor $high [expr {$floor + round($along * ($limit - $gap - $floor))}]]
+    } else {
+      set ceiling [expr {[$box yMin] - $gap}]
+      set area [list $low [expr {$ceiling - round($along * ($ceiling - $limit))}] $high $ceiling]
+    }
+  } else {
+    set span [expr {[$box yMax] - [$box yMin]}]
+    set low  [expr {[$box yMin] + round($from * $span)}]
+    set high [expr {min([$die_box yMax], [$box yMin] + round($to * $span))}]
+    set limit [free_span $box $side $low $high]
+    if {$side eq "east"} {
+      set wall [expr {[$box xMax] + $gap}]
+      set area [list $wall $low [expr {$wall + round($along * ($limit - $gap - $wall))}] $high]
+    } else {
+      set wall [expr {[$box xMin] - $gap}]
+      set area [list [expr {$wall - round($along * ($wall - $limit - $gap))}] $low $wall $high]
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$area
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [region_cells $patterns] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    incr count
+  }
+  if {$count == 0 && [llength $patterns] > 0} { error "place: region $name holds no cell of $patterns" }
+  puts [format "place: region %s (%.2f %.2f %.2f %.2f um) holds %d cells" $name \
+    {*}[lmap value $area { expr {double($value) / $dbu} }] $count]
+  lappend regions $region $group
+}
+
+global_placement -timing_driven -density $place_density {*}$place_options
+
+foreach {region group} $regions {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+foreach inst [concat $held $north_held] {
   $inst setPlacementStatus PLACED
 }
 

@@ -51,11 +51,12 @@ puts "grid: $moved slice supply pins on VDD_P23"
 # Switched region
 # ----------------------------------------------------------------------------
 # The region covers slices 2 and 3 and the channel between them, from the
-# middle of the channels beside them, and exactly their height.
+# middle of the channels beside them or the die's edge, and exactly their
+# height.
 lassign [inst_box [lindex $switched_slices 0]] p23_x0 p23_y0
 lassign [inst_box [lindex $switched_slices end]] - - p23_x1 p23_y1
-set p23_x0 [expr {$p23_x0 - $channel_width / 2}]
-set p23_x1 [expr {$p23_x1 + $channel_width / 2}]
+set p23_x0 [expr {max(0.0, $p23_x0 - $channel_width / 2)}]
+set p23_x1 [expr {min($die_w, $p23_x1 + $channel_width / 2)}]
 create_voltage_domain P23 -area [list $p23_x0 $p23_y0 $p23_x1 $p23_y1]
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ global_route -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 read_constraints
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}[expr {$repair_wire_length eq "" ? {} : [list -max_wire_length $repair_wire_length]}]
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_hold_misses $hold_margin
 detailed_placement

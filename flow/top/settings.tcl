@@ -24,6 +24,12 @@ set clamp_rows            3
 # ----------------------------------------------------------------------------
 set site_name             asap7sc7p5t
 set aspect_ratio          2.0
+set die_width             {}     ;# empty: the released outline
+set die_width_most        {}
+set slice_rows            {{u_slice0 u_slice1 u_slice2 u_slice3}}   ;# south row first, each west to east
+set row_channel_rows      0
+set channel_most          12.0
+set column_plan           west   ;# west: return-path SRAM against the slices, or east: against the east edge
 set top_utilization       0.54   ;# starting utilization of the synthesized netlist
 set strip_rows            7      ;# 7% used at 12 rows, run R1; holds the M6 strap at 1.5 um
 set channel_width         0.702  ;# one or two nets cross a channel, run R1
@@ -46,6 +52,8 @@ set tap_distance          25
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
 set pin_clock_span        10.0
+set pin_source            release   ;# release: release 1.4's pins, or query: by interface and edge
+set pin_north_event_buffer {}     ;# port buffer of a north row's events, where the slices stand in rows
 
 # ----------------------------------------------------------------------------
 # Power grid and bumps
@@ -88,9 +96,17 @@ set scan_out_gate         AND2x2_ASAP7_75t_R
 set min_routing_layer     M2
 set max_routing_layer     M7
 set place_density         0.62
+set place_options         {}     ;# further options of the global placement
+set place_regions         {}     ;# name, macro, side, shares across it and beyond it, cell patterns
+set place_region_depth    3      ;# stages of logic in front of a region's registers that join it
+set place_merge_sources   {}     ;# groups whose meeting logic a region takes with the pattern merge
+set repair_wire_length    {}     ;# um: longest wire that repair leaves unbuffered, or the tool's own
+set row_crossing_fanout   8      ;# loads of a net across a row of slices that repair still buffers above
+set row_crossing_buffer   BUFx6f_ASAP7_75t_R
 set port_buffer           BUFx2_ASAP7_75t_R
 set reset_branch_inverter INVx4_ASAP7_75t_R
 set reset_branch_buffer   BUFx4_ASAP7_75t_R
+set clamp_enable_buffer   BUFx8_ASAP7_75t_R
 set row_h_um              0.27
 set stream_lanes          3
 set stream_lane_width     1.5
@@ -205,4 +221,15 @@ set eco_recover_hold_guard 5     ;# ps over the hold margin at FF within which a
 set grade_settings [file join [file dirname [info script]] settings_$::env(CFE_GRADE).tcl]
 if {[file exists $grade_settings]} {
   source $grade_settings
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# A derivative outline's own settings follow the grade's
+if {[info exists ::env(CFE_OUTLINE)]} {
+  set outline_settings [file join [file dirname [info script]] settings_$::env(CFE_OUTLINE).tcl]
+  if {[file exists $outline_settings]} {
+    source $outline_settings
+  }
 }
