@@ -239,10 +239,16 @@ $(FLAT_SPEF_SLICE): $(SLICE)/6_final.odb flow/common/parasitics.tcl
 	$(SLICE_ENV) HANDOFF_SPEF=$@ $(STA) flow/common/parasitics.tcl > $(FLAT_DIR)/spef_slice.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/spef_slice.log; exit 1; }
 
+# Port budgets count from the reference pins of the top's sign-off run, in
+# its constraints as read at that mode and corner. The same pins are named in
+# the hand-off constraints.
+flat_references = $(SIGNOFF_TOP_DIR)/timing/$(1)/$(if $(filter slow,$(2)),SS,FF)/effective.sdc
+
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TOP=$(TOP_DESIGN) \
   FLAT_LIBS='$(FLAT_LIBS_$(2))' FLAT_NETLISTS='$(SLICE)/final.v $(FLAT_LAYOUT)/final.v' \
   FLAT_TOP_SPEF=$(FLAT_SPEF_TOP) FLAT_BLOCK_SPEF=$(FLAT_SPEF_SLICE) \
-  FLAT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' FLAT_SDC='$(FLAT_SDC_$(1))'
+  FLAT_BLOCKS='u_slice0 u_slice1 u_slice2 u_slice3' FLAT_SDC='$(FLAT_SDC_$(1))' \
+  FLAT_REFERENCES=$(call flat_references,$(1),$(2))
 
 # The sessions run side by side, FLAT_JOBS at a time, each with the timer's
 # share of threads; a session that fails or writes no report fails the check.
@@ -283,7 +289,8 @@ lc_env = LC_LEVEL=$(1) LC_MODE=$(2) LC_CORNER=$(3) LC_OUT=$(LC_DIR) LC_TOP=$(TOP
     LC_LIBS='$(FLAT_LIBS_$(3)) $(SLICE_VIEWS)/cfe_slice_$(3).lib' \
     LC_NETLISTS='$(SIGNOFF_TOP_DIR)/layout/final.v', \
     LC_LIBS='$(FLAT_LIBS_$(3))' \
-    LC_NETLISTS='$(SIGNOFF_SLICE_DIR)/layout/final.v $(SIGNOFF_TOP_DIR)/layout/final.v')
+    LC_NETLISTS='$(SIGNOFF_SLICE_DIR)/layout/final.v $(SIGNOFF_TOP_DIR)/layout/final.v' \
+    LC_REFERENCES=$(call flat_references,$(2),$(3)))
 
 LC_KNOWN   := flow/top/level_differences$(GRADE_SUFFIX).tsv
 

@@ -3,8 +3,7 @@
 # ============================================================================
 # Make passes the libraries, netlists, parasitics, mode and corner in the
 # environment: one session times one mode at one corner. It runs in the
-# timing engine of the sign-off command, without a layout database, so that
-# port budgets count from the same reference register as at sign-off.
+# timing engine of the sign-off command, without a layout database.
 
 set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
@@ -36,6 +35,8 @@ foreach instance $::env(FLAT_BLOCKS) {
 # Constraints
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] budget_reference.tcl]
+count_budgets_from $::env(FLAT_REFERENCES)
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }

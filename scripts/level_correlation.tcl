@@ -13,7 +13,9 @@
 # the flops, clock gates and outputs behind a slice input and start at the
 # flops behind a slice output. Both sessions count every path from the top
 # startpoint to the final endpoint, so the two slacks are directly
-# comparable. Setup is read at the slow corner and hold at the fast one.
+# comparable. The flat session counts the port budgets from the reference
+# pins that the top's sign-off read, so the slices' flops do not move them.
+# Setup is read at the slow corner and hold at the fast one.
 
 set level   $::env(LC_LEVEL)
 set mode    $::env(LC_MODE)
@@ -197,7 +199,7 @@ need_files $::env(LC_NETLISTS)
 need_files [list $::env(LC_TOP_SPEF)]
 need_files $::env(LC_SDC)
 if {$level eq "flat"} {
-  need_files [list $::env(LC_BLOCK_SPEF)]
+  need_files [list $::env(LC_BLOCK_SPEF) $::env(LC_REFERENCES)]
 } elseif {$level ne "view"} {
   fail "LC_LEVEL is $level, not view, flat or table"
 }
@@ -239,6 +241,10 @@ foreach instance $blocks {
 # Constraints
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
+if {$level eq "flat"} {
+  source [file join [file dirname [info script]] budget_reference.tcl]
+  count_budgets_from $::env(LC_REFERENCES)
+}
 foreach sdc $::env(LC_SDC) {
   read_sdc $sdc
 }
