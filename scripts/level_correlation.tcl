@@ -174,7 +174,7 @@ if {$level eq "table"} {
     }
     close $in
   }
-  puts $text [format "flat endpoints under %.0f ps setup at SS or %.0f ps hold: %d" $margin_setup $margin_hold [llength $under]]
+  puts $text [format "flat endpoints under %g ps setup at SS or %g ps hold: %d" $margin_setup $margin_hold [llength $under]]
   foreach entry $under {
     lassign $entry corner check slack startpoint endpoint
     puts $text [format "  %-5s %-5s %7.1f  %s -> %s" $corner $check $slack $startpoint $endpoint]
