@@ -282,8 +282,11 @@ the budget, and the chip's register at the other end of each path is taken
 to be clocked at that mean arrival. The block's constraints pick the
 register whose clock pin is nearest the mean at every corner, and the
 standalone hand-off SDC names that pin as the ``-reference_pin`` of every
-port budget. The Liberty models count their arcs from the clock pin, so
-they include the insertion delay.
+port budget. Flat timing (``make top-flat-timing``) and the flat side of
+the level correlation hold the slices' flops as well, and count the
+budgets from the same named pin, taken from the top's sign-off run of the
+mode and corner. The Liberty models count their arcs from the clock pin,
+so they include the insertion delay.
 
 The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and
 5 fF on every output. The event inputs run through the top's buffers and
@@ -854,10 +857,9 @@ instants, and the row is closed. The sign-off faults
 against a clamp with its select inverted and against a top without the scan
 gate.
 
-Flat timing lists two groups under the setup margin, the standard grade's
-scan input bound and the faster grade's stream ready input, with their
-causes in the README's known weaknesses. Known weaknesses that no check
-fails are listed in the README.
+Flat timing lists one group under the setup margin, the standard grade's
+scan input bound, with its cause in the README's known weaknesses. Known
+weaknesses that no check fails are listed in the README.
 
 16 What is not provided
 ==============================================================================
