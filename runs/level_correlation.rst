@@ -6,10 +6,10 @@ The top's sign-off times each slice by the slice's Liberty view
 (``cfe_slice_slow.lib`` and ``cfe_slice_fast.lib``), and the project's
 flat timing reads both netlists and their parasitics. This record puts the
 two readings side by side for every group of slice pins, gives the cause
-of each difference over 5 ps, and lists the changes made. All runs read
+of each difference over 5 ps, and lists the changes made. LC1 to LC4 read
 the layouts, parasitics and views of run V9-SO (release 1.5, commit
-bea3d02). No layout was rebuilt. Slack is in ps, setup at SS and hold at
-FF.
+bea3d02), and LC5 those of run V11-SO (release 1.6) in both speed grades.
+No layout was rebuilt. Slack is in ps, setup at SS and hold at FF.
 
 1 Method
 ==============================================================================
@@ -48,9 +48,10 @@ scan_out       ``scan_out[3:0]``
 =============  =============================================================
 
 The table fails on a group more than 5 ps apart unless the difference is
-listed with its cause in ``flow/top/level_differences.tsv``, and on a
-listed row that agrees again. The flat sessions also list every endpoint
-under 42 ps of setup at SS or 5 ps of hold. ``make
+listed with its cause in ``flow/top/level_differences.tsv``
+(``level_differences_1300.tsv`` at 1,300 MHz), and on a listed row that
+agrees again. The flat sessions also list every endpoint
+under 42 ps of setup at SS (38.5 ps at 1,300 MHz) or 5 ps of hold. ``make
 level-correlation-selftest`` shows the table failing on a group 8 ps
 apart, on an unparsed reading and on a missing one (``tests/cases``), and
 runs in CI in under a second.
@@ -72,6 +73,8 @@ LC3    func scan inputs clocked at the edge of ``clk``;       --
        shift inputs that end in a slice clocked on ``clk``
 LC4    LC2's flat reading, and shift outputs counting         yes
        latency
+LC5    flat port budgets count from the top sign-off's        yes
+       reference pins, both grades (Section 6)
 =====  =====================================================  =============
 
 The readings of ``func`` before (LC1) and after (LC4) are listed below.
@@ -184,6 +187,7 @@ clock's mean arrival. The flat session takes the slice flops into that
 mean and picks ``u_lookup.peer_record[122]``, the view session picks
 ``u_fb_ingress.gen_queue[0].u_queue.second_half[0][19]``, and sign-off
 itself picks ``u_fb_ingress.gen_queue[2].u_queue.first_half[0][88]``.
+From LC5 on, the flat sessions take sign-off's pin (Section 6).
 
 4 Margins
 ==============================================================================
@@ -220,3 +224,128 @@ passed: ``func`` +9.3 ps setup at SS and +5.0 ps hold at FF, ``shift``
 hold at FF. The whole ``make top-flat-timing`` and ``func_p23off`` were not
 run, because the target would have rebuilt the top's ECO stage from the
 changed constraint.
+
+6 Run LC5, reference pins from the top's sign-off
+==============================================================================
+
+``cfe_top.sdc`` counts every port budget from ``at_mean_arrival``, the
+register clock pin nearest the clock's mean arrival over the registers
+that the session sees. The top's sign-off sees its own registers, and the
+hand-off SDC names the pin that it picks. A flat session sees the slices'
+flops too and picked its own pin, at 1,300 MHz a flop of slice 2, whose
+clock arrives about 17 ps after the top's mean at SS. Every input then
+arrived about 17 ps later and every output was required about 17 ps
+later, so the event inputs and the ready outputs stood 16.6 and 17.4 ps
+apart in setup, and flat timing read the stream ready input at +31.5 ps
+against sign-off's +48.4 ps.
+
+Flat timing and the flat sessions of the level correlation now take each
+clock's pin from the top's sign-off run of the grade, from its constraints
+as read at the mode and corner (``timing/MODE/SS`` or ``FF``,
+``effective.sdc``), and ``at_mean_arrival`` returns that pin once the
+constraints have sourced the sign-off's ``sdc.tcl``
+(``scripts/budget_reference.tcl``). A missing file, a clock without a pin
+or a pin not in the netlist fails the session. The constraints, the layout
+stages and their hashes are unchanged. The stage hashes of both levels
+and grades, recomputed before the runs, held V11-SO's content, no file
+outside the flat timing and level correlation folders was written, and
+the view sessions wrote the same pins and readings as in V11-SO. The
+clock pins of ``clk`` are listed below. ``hclk`` kept the same pin flat, and
+``shift`` has no reference pin.
+
+=====  ======  ===========================  ==============================================
+Grade  Corner  Flat pick, V11-SO            LC5, sign-off and hand-off SDC
+=====  ======  ===========================  ==============================================
+1,190  SS      ``u_lookup.peer_record``     ``u_fb_ingress.gen_queue[2].u_queue``
+               ``[122]``                    ``.first_half[0][88]``
+1,190  FF      ``u_slice3/u_notify``        ``u_fb_ingress.gen_queue[2].u_queue``
+               ``.s8_entry[0]``             ``.second_half[0][28]``
+1,300  SS      ``u_slice2/u_notify``        ``u_fb_ingress.gen_queue[0].u_queue``
+               ``.s3_psn[7]``               ``.first_half[2][71]``
+1,300  FF      ``u_slice3/u_accum``         ``u_fb_ingress.gen_queue[1].u_queue``
+               ``.s2_arrival[31]``          ``.first_half[3][91]``
+=====  ======  ===========================  ==============================================
+
+6.1 Level correlation
+------------------------------------------------------------------------------
+
+The groups that moved are listed below, all in ``func``, with the flat
+reading of V11-SO's own check before LC5. The view readings are those of
+V11-SO. Every other group and every ``shift`` reading is unchanged.
+
+=======  =============  =====  ======  ======  ======  ======  ======
+Grade    Group          Check  View    Flat    Diff.   Flat    Diff.
+                                       V11-SO  V11-SO  LC5     LC5
+=======  =============  =====  ======  ======  ======  ======  ======
+1,190    events_in      setup  135.4   131.7   -3.8    134.9   -0.5
+1,190    events_in      hold   13.9    14.9    +1.0    13.6    -0.3
+1,190    ready_out      setup  107.1   111.6   +4.5    108.3   +1.2
+1,190    ready_out      hold   123.4   121.8   -1.6    123.1   -0.3
+1,300    events_in      setup  66.3    49.8    -16.6   66.6    +0.3
+1,300    events_in      hold   8.3     13.6    +5.4    8.5     +0.2
+1,300    ready_out      setup  101.4   118.8   +17.4   101.9   +0.5
+1,300    ready_out      hold   92.3    87.2    -5.1    92.4    +0.0
+=======  =============  =====  ======  ======  ======  ======  ======
+
+Both grades pass. The four rows of the 1,300 MHz grade whose only cause
+was the reference are taken out of its known differences, which now hold
+the same three rows as the standard grade's, the bounds from unclocked
+ports of Section 3.2. Apart from those, the largest difference is 1.2 ps
+at 1,190 MHz (``ready_out`` setup) and 0.6 ps at 1,300 MHz
+(``power_control`` setup). The table of ``func`` at 1,300 MHz ends as
+follows:
+
+.. code-block:: text
+
+   largest difference 226.3 ps, 0 rows over 5.0 ps or constrained at one level only and not known
+   flat endpoints under 38.5 ps setup at SS or 5 ps hold: 0
+
+6.2 Flat timing
+------------------------------------------------------------------------------
+
+``make top-flat-timing`` gave the worst slacks below in each grade, before
+(V11-SO's own check) and in LC5.
+
+=======  ===============  ======  ========  ========  ========  ========
+Grade    Mode             Corner  Setup     Setup     Hold      Hold
+                                  V11-SO    LC5       V11-SO    LC5
+=======  ===============  ======  ========  ========  ========  ========
+1,190    ``func``         SS      +9.3      +9.3      +19.6     +16.6
+1,190    ``func``         FF      +189.2    +194.5    +5.0      +5.0
+1,190    ``func_p23off``  SS      +42.4     +42.4     +18.6     +16.6
+1,190    ``func_p23off``  FF      +188.6    +194.5    +5.0      +5.0
+1,190    ``shift``        SS      +708.6    +708.6    +22.5     +22.5
+1,190    ``shift``        FF      +1,344.7  +1,344.7  +6.1      +6.1
+1,300    ``func``         SS      +31.5     +42.0     +20.4     +20.4
+1,300    ``func``         FF      +150.0    +150.0    +5.2      +5.2
+1,300    ``func_p23off``  SS      +36.9     +42.0     +20.4     +20.4
+1,300    ``func_p23off``  FF      +150.0    +150.0    +5.2      +5.2
+1,300    ``shift``        SS      +845.2    +845.2    +20.4     +20.4
+1,300    ``shift``        FF      +1,404.2  +1,404.2  +5.2      +5.2
+=======  ===============  ======  ========  ========  ========  ========
+
+At 1,300 MHz the 194 endpoints from ``m_axis_tready`` under 38.5 ps are
+gone. The input reads +48.4 ps flat to
+``u_pkt_build.u_axis_out.gen_bit[286].gen_held.output_bit``, as in the top's
+sign-off, and +50.7 ps at 1,190 MHz, also as in sign-off. The worst setup
+of both functional modes at 1,300 MHz is now +42.0 ps inside the slices
+(``u_accum.s5_marked_step[15]`` to ``u_accum.s4_marked_avg[15]``). At
+1,190 MHz one flat endpoint is still under the margin, ``scan_in[14]`` at
++9.3 ps, with the cause of Section 4. No flat endpoint is under 5 ps of
+hold.
+
+Each grade's flat timing took about 5 minutes with its parasitics
+extracted again, one session at a time with 4 threads, and each level
+correlation 4.5 minutes. ``make level-correlation-selftest`` still fails
+every bad input in both grades.
+
+6.3 Not checked
+------------------------------------------------------------------------------
+
+The view sessions keep their own pick, a top register that differs from
+sign-off's pin for ``clk`` in both grades. Their readings agree with the
+flat ones within the figures above. The flat rows of the hand-off's timing
+report (``make handoff``) still pick their own pin, which reads +33.6 ps
+of setup in ``func`` at SS at 1,300 MHz, and were not rerun. Flat timing
+now needs the grade's sign-off run of the top, which ``make signoff`` makes
+before the own checks.
