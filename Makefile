@@ -19,7 +19,7 @@ include model/murphi/Makefile.inc
 
 PYTHON ?= python3
 
-.PHONY: signoff-levels signoff-grade grade-designs sync-resolution path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
+.PHONY: signoff-levels signoff-grade grade-designs sync-resolution sync-resolution-selftest path-classes ci slice-check signoff-slice signoff-top own-checks scan-out-checks handoff utilization correlation correlation-selftest leakage model-test bench-slice bench-top mutants-slice mutants-top \
         early-slice early-top floorplan-check signoff signoff-slice signoff-top eco-margin
 
 # ----------------------------------------------------------------------------
@@ -154,7 +154,7 @@ handoff-grade-%:
 # ----------------------------------------------------------------------------
 CI_STEPS ?= model-test bench-slice bench-top mutants-slice mutants-top \
             early-slice early-top slice-equiv top-equiv-placed floorplan-check clamp-force-rtl \
-            scan-strobe-selftest pins-release-selftest level-correlation-selftest handoff-ir-selftest \
+            scan-strobe-selftest pins-release-selftest level-correlation-selftest handoff-ir-selftest sync-resolution-selftest \
             grade-designs
 
 ci:
@@ -271,14 +271,40 @@ path-classes:
 # ----------------------------------------------------------------------------
 # Synchronizer resolution time
 # ----------------------------------------------------------------------------
-# Reads the grade's final top and its sign-off parasitics at SS
-SYNC_DIR := $(BUILD)/sync_resolution
+# Reads each level's final netlist, DEF and sign-off parasitics at SS of
+# the grade; never makes them
+SYNC_DIR     := $(BUILD)/sync_resolution
+SYNC_PERIODS := clk=$(CORE_PERIOD_PS),hclk=1333
+
+# $(call sync_level,LEVEL,RTL,NETLIST,SPEF,SDC,LIBS,DEF)
+define sync_level
+	@mkdir -p $(SYNC_DIR)/$(1)
+	@SYNC_OUT=$(SYNC_DIR)/$(1) SYNC_TOP=$(1) SYNC_RTL='$(2)' SYNC_NETLISTS='$(3)' SYNC_SPEF=$(4) SYNC_SDC=$(5) \
+	  SYNC_LIBS='$(SLOW_LIBS) $(6)' $(TIMER) scripts/sync_resolution.tcl > $(SYNC_DIR)/$(1)/sta.log 2>&1 \
+	  || { tail -5 $(SYNC_DIR)/$(1)/sta.log; exit 1; }
+	@$(PYTHON) scripts/sync_resolution.py --stages $(SYNC_DIR)/$(1)/stages.txt --def $(7) \
+	  --periods $(SYNC_PERIODS) --out $(SYNC_DIR)/$(1).txt
+endef
 
 sync-resolution:
+	@rm -f $(SYNC_DIR)/resolution.txt $(SYNC_DIR)/cfe_slice.txt $(SYNC_DIR)/cfe_top.txt
+	$(call sync_level,cfe_slice,$(SLICE_RTL),$(SLICE)/final.v,$(SIGNOFF_SLICE_DIR)/parasitics/SS.spef,$(SLICE_SDC),$(call macro_libs,$(SLICE_MACROS)),$(SLICE)/final.def)
+	$(call sync_level,cfe_top,$(TOP_RTL),$(TOP)/final.v,$(SIGNOFF_TOP_DIR)/parasitics/SS.spef,$(TOP_SDC),$(call macro_libs,$(TOP_RAMS)) $(SLICE)/views/cfe_slice_slow.lib,$(TOP)/final.def)
+	@cat $(SYNC_DIR)/cfe_slice.txt $(SYNC_DIR)/cfe_top.txt > $(SYNC_DIR)/resolution.txt
+
+# The report fails on a synchronizer without its path report, on an
+# unparsed line and on a stage missing from the DEF
+SYNC_CASES := tests/cases/sync_resolution
+sync_case = $(PYTHON) scripts/sync_resolution.py --stages $(SYNC_CASES)/$(1)/stages.txt --def $(SYNC_CASES)/$(1)/final.def \
+  --periods clk=840,hclk=1333 --out $(SYNC_DIR)/case_$(1).txt > $(SYNC_DIR)/case_$(1).log 2>&1
+
+sync-resolution-selftest:
 	@mkdir -p $(SYNC_DIR)
-	@SYNC_OUT=$(SYNC_DIR) SYNC_TOP=$(TOP_DESIGN) SYNC_PATTERN='*sync*stage1*' SYNC_SDC=constraints/cfe_top.sdc \
-	  SYNC_LIBS='$(SLOW_LIBS) $(call macro_libs,$(TOP_RAMS)) $(SLICE)/views/cfe_slice_slow.lib' \
-	  SYNC_NETLISTS='$(TOP)/final.v' SYNC_SPEF=$(SIGNOFF_TOP_DIR)/parasitics/SS.spef \
-	  $(TIMER) scripts/sync_resolution.tcl > $(SYNC_DIR)/sta.log 2>&1 || { tail -5 $(SYNC_DIR)/sta.log; exit 1; }
-	@$(PYTHON) scripts/sync_resolution.py --stages $(SYNC_DIR)/stages.txt \
-	  --periods clk=$(CORE_PERIOD_PS),hclk=1333 --out $(SYNC_DIR)/resolution.txt
+	@$(call sync_case,good) || { cat $(SYNC_DIR)/case_good.log; echo "sync-resolution-selftest: the good case failed"; exit 1; }
+	@$(call sync_case,missing); test $$? -eq 2 && grep -q "holds links of" $(SYNC_DIR)/case_missing.log \
+	  || { echo "sync-resolution-selftest: a synchronizer without its path passed"; exit 1; }
+	@$(call sync_case,unparsed); test $$? -eq 2 && grep -q "unparsed line" $(SYNC_DIR)/case_unparsed.log \
+	  || { echo "sync-resolution-selftest: an unparsed line passed"; exit 1; }
+	@$(call sync_case,placement); test $$? -eq 2 && grep -q "not placed in" $(SYNC_DIR)/case_placement.log \
+	  || { echo "sync-resolution-selftest: a stage missing from the DEF passed"; exit 1; }
+	@echo "sync-resolution-selftest: every bad input fails"

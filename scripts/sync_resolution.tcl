@@ -1,11 +1,15 @@
 # ============================================================================
 # sync_resolution.tcl : synchronizer stage paths at the slow corner
 # ============================================================================
-# One JSON path report for each synchronizer's first stage to its second,
-# for sync_resolution.py to read.
+# One JSON path report for each link between two stages, for
+# sync_resolution.py to read with the level's DEF.
+
+source [file join [file dirname [info script]] .. flow common sync_stages.tcl]
 
 set out_dir $::env(SYNC_OUT)
+set top     $::env(SYNC_TOP)
 file mkdir $out_dir
+file delete {*}[glob -nocomplain -directory $out_dir *.json] $out_dir/stages.txt
 
 foreach lib $::env(SYNC_LIBS) {
   read_liberty $lib
@@ -13,36 +17,42 @@ foreach lib $::env(SYNC_LIBS) {
 foreach netlist $::env(SYNC_NETLISTS) {
   read_verilog $netlist
 }
-link_design $::env(SYNC_TOP)
+link_design $top
 read_spef $::env(SYNC_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SYNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Flops only: the pattern also meets the tie cells of their set and reset
-# pins, which have no clock pin
-set firsts {}
-foreach cell [get_cells -hierarchical $::env(SYNC_PATTERN)] {
-  if {[llength [get_pins -quiet [get_full_name $cell]/CLK]] > 0} {
-    lappend firsts $cell
-  }
+# Synchronizers from the wrappers in the level's RTL
+set sync_rtl_files $::env(SYNC_RTL)
+set syncs [sync::find $top]
+set strays [sync::strays $syncs]
+if {[llength $strays] > 0} {
+  error "sync_resolution: [llength $strays] flops named as a synchronizer stage belong to no wrapper found, first [lindex $strays 0]"
 }
-if {[llength $firsts] == 0} {
-  error "sync_resolution: no cell matches $::env(SYNC_PATTERN)"
-}
+
+# One line for each link: synchronizer, link, both stages, the cells on
+# the link and the path report
 set list [open $out_dir/stages.txt w]
-foreach first $firsts {
-  set name   [get_full_name $first]
-  set second [string map {stage1 stage2} $name]
-  set clock_pin [get_pins -quiet "$name/CLK"]
-  set data_pin  [get_pins -quiet "$second/D"]
-  if {[llength $clock_pin] == 0 || [llength $data_pin] == 0} {
-    error "sync_resolution: no second stage for $name"
+puts $list [join [list level $top synchronizers [llength $syncs]] \t]
+foreach sync $syncs {
+  set name   [dict get $sync name]
+  set stages [dict get $sync stages]
+  set index 0
+  foreach link [dict get $sync links] {
+    set from [lindex $stages $index]
+    set to   [lindex $stages [incr index]]
+    set clock_pin [get_pins -of_objects $from -filter "is_register_clock"]
+    set data_pin  [get_pins -of_objects $to -filter "name == [sync::setting sync_data_pin]"]
+    if {[llength $clock_pin] != 1 || [llength $data_pin] != 1} {
+      error "sync_resolution: no clock pin on [get_full_name $from] or data pin on [get_full_name $to]"
+    }
+    set cells [lmap cell [lindex $link 1] { format "%s:%s" [get_full_name $cell] [get_property $cell ref_name] }]
+    set file [regsub -all {[^A-Za-z0-9_.]} ${name}_$index _].json
+    report_checks -path_delay max -from $clock_pin -to $data_pin -format json > $out_dir/$file
+    puts $list [join [list link $name $index [get_full_name $from] [get_full_name $to] [join $cells ,] $file] \t]
   }
-  set file $out_dir/[regsub -all {[^A-Za-z0-9_.]} $name _].json
-  report_checks -path_delay max -from $clock_pin -to $data_pin -format json > $file
-  puts $list "$name\t$file"
 }
 close $list
-puts "sync_resolution: [llength $firsts] synchronizers written to $out_dir"
+puts "sync_resolution: [llength $syncs] synchronizers of $top written to $out_dir"
