@@ -192,6 +192,9 @@ window of 600 cycles over 461.4 ns).
 4 Synchronizers
 ==============================================================================
 
+4.1 Resolution
+------------------------------------------------------------------------------
+
 Each synchronizer has two stages. The resolution time of each first stage
 at SS, the period less its clock-to-output and the second stage's setup,
 is listed below from ``make sync-resolution`` on G5's top with its
@@ -224,6 +227,99 @@ times a second at most. Two stages therefore still suffice. The first
 stage of ``u_off_req_sync`` drives the second through its synchronous
 reset gate and three repair buffers (230 ps), which the flow put there for
 the stage's load; that is listed as a weakness in the README.
+
+4.2 Links and stage spacing
+------------------------------------------------------------------------------
+
+A synchronizer's link runs from its first stage's output to its second
+stage's data pin. ``make sync-resolution`` times each link at SS on the
+sign-off parasitics, clock-to-output excluded and every wire and cell on
+the link included, and gives the distance between the stages from the
+final DEF, Manhattan between the cells' lower left corners. It finds the
+synchronizers from the instances of ``cfe_sync`` and ``cfe_reset_sync`` in
+each level's RTL and from the wrapper's own registers. The slice holds no
+synchronizer, and its netlist holds no flop named as a stage. A wrapper
+without its stages, an unparsed line or a stage missing from the DEF fails
+the report (``make sync-resolution-selftest`` shows three such inputs
+failing).
+
+The top's links in the layouts of V11-SO, release 1.6, are listed below
+for both grades.
+
+==========================================  =====  ===============  =====  ========  ============================  =====  ========
+Synchronizer                                Clock  Cells at 840 ps  Link   Distance  Cells at 769 ps               Link   Distance
+==========================================  =====  ===============  =====  ========  ============================  =====  ========
+``u_core_reset_sync``                       clk    INVx1            51.3   13.12     INVx1                         22.0   4.27
+``u_p23_ctrl.u_off_req_sync``               clk    NOR2x1, BUFx2    184.9  70.96     BUFx2, NOR2x1, BUFx2, BUFx3   232.4  102.01
+``u_p23_ctrl.u_pwr_ok_sync``                clk    NOR2x1, BUFx2    153.1  69.28     NOR2x1                        38.9   10.15
+``u_reg_bridge.u_ahb_run_sync``             clk    NAND2x1          28.3   1.19      NAND2x1                       28.4   0.81
+``u_reg_bridge.u_req_sync``                 clk    NOR2x1           23.1   1.08      NOR2x1                        22.6   0.65
+``u_ahb_reset_sync``                        hclk   INVx1            18.6   0.70      INVx1                         18.7   0.59
+``u_reg_bridge.u_ack_sync``                 hclk   NOR2x1           23.4   0.65      NOR2x1                        24.1   1.35
+``u_reg_bridge.u_core_down_sync``           hclk   NAND2x1          30.1   1.62      NAND2x1                       28.9   0.54
+``u_reg_bridge.u_core_pin_sync``            hclk   NAND2x1          29.4   1.13      NAND2x1                       27.1   1.03
+``u_reg_bridge.u_core_run_sync``            hclk   NAND2x1          28.3   1.40      NAND2x1                       27.9   1.84
+==========================================  =====  ===============  =====  ========  ============================  =====  ========
+
+Link delays are in ps and distances in um. The cells are listed in link
+order. A reset synchronizer's link holds the inverter behind its first
+stage, whose flop has only an inverted output, and a ``cfe_sync`` link its
+synchronous reset gate. Eight synchronizers keep their stages within
+13.2 um in both grades with nothing else on the link. The two of the power
+controller do not: in the standard grade their stages lie 69 to 71 um
+apart with a repair buffer on each link, and in the 1,300 MHz grade the
+stages of ``u_off_req_sync`` lie 102 um apart with three repair buffers
+around the gate. That 230 ps link (232.4 ps above) is the longest of the
+released layouts and is listed as a weakness of the released 2:1 layouts,
+beside the 185 ps and 153 ps links of the standard grade. The resolution
+times of Section 4.1 still hold, but a production layout keeps every
+synchronizer's stages side by side, with nothing on the link but its gate.
+
+4.3 Stages side by side
+------------------------------------------------------------------------------
+
+The layout procs of ``flow/common/sync_stages.tcl`` find the synchronizers
+as the report does, keep each link's nets, its stages and its gate from
+repair with a don't-touch, and put each synchronizer's cells abutting in
+one row at its first stage after global placement, on the site grid and
+clear of macros and fixed cells, for detailed placement to legalize. No
+stage calls them, so no released layout changes.
+
+They were tried on copies of V11-SO's standard top. From its global
+placement (``3_1_gplace``) the trial ran the placement stage's repair and
+legalization without the scan stitch, and then the global-route stage's
+repair on global-route wires with ideal clocks. The distances are listed
+below beside the released placement (``3_3_place``) in um.
+
+==========================================  ========  ==============  =================
+Synchronizer                                Released  Trial, placed   Trial, after route
+==========================================  ========  ==============  =================
+``u_core_reset_sync``                       13.12     1.57            1.40
+``u_p23_ctrl.u_off_req_sync``               70.96     1.89            1.89
+``u_p23_ctrl.u_pwr_ok_sync``                69.28     1.67            1.67
+``u_reg_bridge.u_ahb_run_sync``             1.19      1.67            1.67
+``u_reg_bridge.u_req_sync``                 1.08      1.67            1.67
+``u_ahb_reset_sync``                        0.70      1.57            1.57
+``u_reg_bridge.u_ack_sync``                 0.65      1.67            1.67
+``u_reg_bridge.u_core_down_sync``           1.62      1.62            1.62
+``u_reg_bridge.u_core_pin_sync``            1.13      1.67            1.67
+``u_reg_bridge.u_core_run_sync``            1.40      1.67            1.67
+==========================================  ========  ==============  =================
+
+A distance of 1.67 um is a stage's width and its gate's, the three cells
+abutting. Legalization moved two gates into the next row: the inverter of
+``u_core_reset_sync``, whose stages then abut, and the gate of
+``u_core_down_sync``, whose stages stand five sites apart. The bridge's
+synchronizers, already close, end slightly farther apart because the gate
+now sits between the stages. The global-route repair buffered both
+power-controller links of the released placement (a BUFx5 and a BUFx2), as
+V11-SO's own global-route stage had, and those of the trial placed without
+the procs. With the procs it put nothing on any link, even where the links
+were held and not moved.
+
+The trial did not stitch the scan chains, build the clock tree, route or
+run the ECO stage, so hold on the abutting links, the first stage's scan
+connection and sign-off of such a layout were not checked.
 
 5 Flat timing and level correlation
 ==============================================================================
@@ -275,5 +371,11 @@ report and stand as a weakness in the README. No flat endpoint is under
   every top it reached.
 - The synchronizers' metastability time constant is not in the kit, so
   the stage count rests on an assumed value (Section 4).
+- The power controller's synchronizers keep their stages 69 to 71 um
+  apart in the standard grade, and those of ``u_off_req_sync`` 102 um
+  apart at 1,300 MHz, with repair buffers on the links (230 ps of link in
+  ``u_off_req_sync``, Section 4.2). The procs that place stages side by
+  side were tried on a copy of the standard top's placement only, and no
+  layout is built with them (Section 4.3).
 - No RTL change was needed, so the design review table has no new row for
   the grade.
