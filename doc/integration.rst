@@ -356,9 +356,10 @@ Top chain heads, SI (5)         endpoints      first flop of chains 16 to 20, fe
 ==============================  =============  ==========================================  ==========================================
 
 Only ``core_pin_sample`` is a functional path in ``func``. It samples
-``rst_n`` once on ``hclk``, so that an AHB access in the first cycle after
-the core reset is released waits for the bridge instead of ending with
-ERROR, and the two-flop synchronizer ``u_core_pin_sync``
+``rst_n`` once on ``hclk``, so that the AHB access taken at the second
+``hclk`` edge after the core reset is released waits for the bridge instead
+of ending with ERROR (Noatak-CFE Interface Specification, Section 2.7), and
+the two-flop synchronizer ``u_core_pin_sync``
 (``cfe_reg_bridge.sv`` lines 124 to 131) holds the flag after that. Because
 ``rst_n`` is asynchronous the path can have no budget, and ``cfe_top.sdc``
 line 89 bounds it with +533.8 ps of slack at SS. No constraint is missing, but note that this
@@ -416,7 +417,9 @@ the effect of each alone is given in the Noatak-CFE Interface Specification,
 Section 2.7. After ``rst_n`` rises, ``ev0_ready`` and ``ev1_ready`` first
 rise on the 260th rising edge of ``clk``, counting the first edge at which
 ``rst_n`` is high, and a release close to a clock edge can add one cycle.
-Slices 2 and 3 follow the power sequence (Section 4.3).
+Slices 2 and 3 follow the power sequence (Section 4.3). ``hclk`` may stop,
+or stay idle from power-up, while no AHB transfer is in progress, and the
+core runs on.
 
 4 Power
 ==============================================================================
@@ -450,9 +453,9 @@ VDD and VSS, and the chip's logic at the ports is taken to run on them.
 The chip's power controller and the block follow a four-phase handshake on
 ``pmc_p23_off_req``, ``pmc_p23_pwr_ok`` and ``pmc_p23_off_ack``. The block
 synchronizes both inputs, so the controller may drive them from any clock.
-The controller may cut VDD_P23 only while ``pmc_p23_off_ack`` is high, may
-raise the request only while the acknowledge is low, and may lower it only
-while the acknowledge is high. It raises ``pmc_p23_pwr_ok`` once VDD_P23 is
+The controller may cut VDD_P23 only while ``pmc_p23_off_req`` and
+``pmc_p23_off_ack`` are both high, may raise the request only while the
+acknowledge is low, and may lower it only while the acknowledge is high. It raises ``pmc_p23_pwr_ok`` once VDD_P23 is
 within its range, and the block starts slices 2 and 3 only after the request
 is low and power is good. After a chip reset the acknowledge is high until
 then, whatever the supply. While slices 2 and 3 are off or in a sequence,
@@ -494,8 +497,8 @@ show ``init_done``. DRAIN holds the events of slices 2 and 3 and waits until
 both slices are idle, their record queues in the top are empty and no
 register access to them is outstanding. Queued records must leave as
 packets, so a stalled ``m_axis_tready`` delays the acknowledge. A request
-that falls during DRAIN or rises during WAKE is acted on when the sequence
-ends, and ``pmc_p23_pwr_ok`` is sampled only in OFF.
+that rises during WAKE enters DRAIN after one cycle of RUN, and
+``pmc_p23_pwr_ok`` is sampled only in OFF.
 
 5 Bumps and power grid
 ==============================================================================
@@ -593,16 +596,15 @@ chain 18, so a pattern that loads it with 1 reads 0 from every output
 of slices 2 and 3. ``scan_en`` is low in functional operation and whenever
 VDD_P23 is off (Section 4.2).
 
-From release 1.4 each ``scan_out`` bit is its chain's output ANDed with
-``scan_en`` by spare cells in the always-on rows, after the clamps, so
-``scan_out`` is 0 whenever ``scan_en`` is low, from the end of reset and in
-every power state (interface specification, Section 2.8). The first bit of
-an unload appears once ``scan_en`` is high, before the first shift edge;
-the delay from ``scan_en`` to ``scan_out`` is at most 1.80 ns at SS in the
-layout's timer, and a tester may strobe from 5 ns after ``scan_en`` rises.
-The RTL still passes the chains to the ports ungated, so an RTL simulation
-of the chip sees the chains' values at ``scan_out``; the gates are in the
-netlist, the SPEF and the GDS of the top.
+Each ``scan_out`` bit is its chain's output ANDed with ``scan_en`` after the
+clamps, and the rules that follow from it, the strobe included, are given in
+the Noatak-CFE Interface Specification, Section 2.8. Bits 15 to 0 are gated
+in the RTL (``cfe_top.sv``) and bits 20 to 16 by the gates that scan
+stitching adds behind the top's chains; the RTL drives bits 20 to 16 at 0.
+So an RTL simulation of the chip sees 0 at ``scan_out`` while ``scan_en`` is
+low, as the netlist does. The worst delay from ``scan_en`` to ``scan_out``
+at SS is 1,701 ps at 1,190 MHz and 2,410 ps at 1,300 MHz (run V11-SO,
+Noatak-CFE Releases, Section 8.1), within the 5 ns before the strobe.
 
 8 Spare cells and metal-only fixes
 ==============================================================================

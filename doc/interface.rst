@@ -229,7 +229,8 @@ limit is 12.
 An access is one cycle of ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata``. The slice answers each access with one cycle of ``reg_ack``
 exactly two cycles later, with ``reg_rdata`` (0 for a write). The requester
-keeps at most one access outstanding. Word indices that are not listed read 0
+keeps at most one access outstanding. The next request may come in the cycle
+of the previous access's ``reg_ack``. Word indices that are not listed read 0
 and ignore writes. The registers are listed below.
 
 =====  ===============  ====  =========  =======================================
@@ -251,9 +252,9 @@ link are empty; unlike the ``idle`` port it leaves register accesses out.
 Unused bits of rw registers read 0. Counters wrap at 2^32 and are cleared only
 by reset. A counter read while events are in flight returns its value in some
 cycle between the request and the acknowledge. A write to ``CONTROL``,
-``SHIFTS`` or ``MIN_INTERVAL`` while events are in flight takes effect for
-every event that reaches the stage using it after the write; which of the
-events in flight see the new value is free.
+``SHIFTS`` or ``MIN_INTERVAL`` takes effect for every event accepted from the
+cycle of its ``reg_ack`` on, and at the top for every event accepted after
+the write's AHB answer; which earlier events see it is free.
 
 1.7 Reset and initialization
 ------------------------------------------------------------------------------
@@ -312,7 +313,7 @@ Port                       Dir   Width  Function
 ``hresp``                  out   1      OKAY (0) or ERROR (1)
 ``pmc_p23_off_req``        in    1      power controller asks to cut VDD_P23
 ``pmc_p23_pwr_ok``         in    1      VDD_P23 is up
-``pmc_p23_off_ack``        out   1      slices 2 and 3 isolated, safe to cut
+``pmc_p23_off_ack``        out   1      slices 2 and 3 in OFF (Section 2.6)
 ``scan_en``                in    1      scan shift enable
 ``scan_in``                in    21     chain 4N+k is slice N's chain k,
                                         16 to 19 top on ``clk``, 20 on ``hclk``
@@ -413,7 +414,10 @@ address with its first byte in [127:120]. A peer MAC row holds the address in
 The tables have no write mask, so writes to all but the last word of a row
 (the highest word index) go to a staging register of that table, and a write
 to the last word writes the row from the staging register and the new word.
-A read returns the row from the SRAM, never the staging register. Table
+A read returns the row from the SRAM, never the staging register. The
+tables and their staging registers are not reset. Their contents are
+undefined after power-up and kept through either reset, so a flow's return
+path row must be written before its events arrive. Table
 accesses use the SRAM's odd-phase cycles and the builder its even-phase ones,
 so neither waits for the other beyond one cycle. A lookup of a row that is
 written at the same time returns the whole old row or the whole new row;
@@ -450,14 +454,14 @@ the request bit added.
 2.6 Power sequences of slices 2 and 3
 ------------------------------------------------------------------------------
 
-The power controller and the top follow a four-phase handshake. Slices 2 and
-3 are usable only in state RUN. ``pmc_p23_off_ack`` is high only while both
-slices are isolated, held in reset and unclocked, so VDD_P23 may be cut
-exactly while it is high. The controller may raise ``pmc_p23_off_req`` only
-while the acknowledge is low, and lower it only while the acknowledge is
-high. Isolation clamps every output of slices 2 and 3 to 0, except while
-``scan_en`` is high, so ``scan_en`` must stay low while VDD_P23 is off. The
-states are listed below.
+The power controller and the top follow a four-phase handshake. Slices 2 and 3
+are usable only in state RUN. ``pmc_p23_off_ack`` is high only while both
+slices are isolated, held in reset and unclocked. VDD_P23 may be cut only
+while ``pmc_p23_off_req`` and ``pmc_p23_off_ack`` are both high. The
+controller may raise ``pmc_p23_off_req`` only while the acknowledge is low,
+and lower it only while the acknowledge is high. Isolation clamps every output
+of slices 2 and 3 to 0, except while ``scan_en`` is high, so ``scan_en`` must
+stay low while VDD_P23 is off. The states are listed below.
 
 =========  ===================================================================
 State      Outputs
@@ -481,15 +485,14 @@ before isolation is released. RUN is entered when both slices show
 In RUN a synchronized request high enters DRAIN. The event hold gates both
 ``evN_valid`` into the slice and the slice's ready out to ``evN_ready``. From
 the first cycle of DRAIN new register accesses to the two slices end with
-ERROR. From its fourth cycle on, DRAIN waits until both slices are idle,
-their record queues at the top are empty and no register access to them is
+ERROR. From its fourth cycle on, DRAIN waits until both slices are idle, their
+record queues at the top are empty and no register access to them is
 outstanding. It then asserts isolation, then the slices' reset, then stops
 their clocks, and then raises the acknowledge and enters OFF. A request that
-falls during DRAIN or rises during WAKE is acted on when the sequence ends.
-``pmc_p23_pwr_ok`` is sampled only in OFF, since the handshake forbids cutting
-the supply while the acknowledge is low. Isolation
-clamps every output of slices 2 and 3 to 0. Slices 0 and 1, the builder and
-the top registers run on through every sequence.
+rises during WAKE enters DRAIN after one cycle of RUN. ``pmc_p23_pwr_ok`` is
+sampled only in OFF, since the handshake forbids cutting the supply once the
+request has fallen. Slices 0 and 1, the builder and the top registers run on
+through every sequence.
 
 2.7 Resets of one domain
 ------------------------------------------------------------------------------
@@ -498,20 +501,34 @@ the top registers run on through every sequence.
 The AHB slave also takes ``hresetn`` directly as the synchronous reset of its
 own state, so ``hresetn`` must be released after a rising edge of ``hclk``
 with no transfer on the bus, as AHB-Lite requires.
-A core reset alone resets the slices, the builder, the core half of the
-register bridge and, through a synchronized copy, its AHB half. While the core
-is in reset the AHB slave ends every access with ERROR at once, and an access
-that was waiting for the core ends with ERROR. An AHB reset alone resets the
-AHB slave and both halves of the bridge, and the core runs on; a core-side
-access that was in progress completes there and its answer is discarded.
-While ``hresetn`` is asserted ``hreadyout`` is high and ``hresp`` is OKAY. No
-``evN_ready`` is high while the core is in reset. After ``rst_n`` rises, ``ev0_ready`` and
-``ev1_ready`` first rise on the 260th rising edge of ``clk``, counting the
-first edge at which ``rst_n`` is high: two edges of the reset synchronizer,
-one for the slice's reset register, 256 for the initialization walker and
-one for the ready register. A release close to a clock edge can add one
-cycle in silicon. Slices 2 and 3 follow the power sequencer. The first access after
-either reset ends is served normally.
+
+A core reset alone resets the slices, the builder, the top registers, the core
+half of the register bridge and, through a synchronized copy, its AHB half.
+While the core is in reset the AHB slave ends every access with ERROR. An
+access taken at one of the first four rising edges of ``hclk`` after ``rst_n``
+falls or ``hresetn`` rises may wait up to four cycles before it, and later
+ones get it at once. An access in progress when a core reset begins ends with
+ERROR, or with the answer that the core gave before the reset, or is sent
+again and served once the core has left reset; which one is free. Any access
+can be repeated without effect.
+
+An AHB reset alone resets the AHB slave and both halves of the bridge, and the
+core runs on; a core-side access that was in progress completes there and its
+answer is discarded. While ``hresetn`` is asserted ``hreadyout`` is high and
+``hresp`` is OKAY.
+
+No ``evN_ready`` is high while the core is in reset. After ``rst_n`` rises,
+``ev0_ready`` and ``ev1_ready`` first rise on the 260th rising edge of
+``clk``, counting the first edge at which ``rst_n`` is high: two edges of the
+reset synchronizer, one for the slice's reset register, 256 for the
+initialization walker and one for the ready register. A release close to a
+clock edge can add one cycle in silicon. Slices 2 and 3 follow the power
+sequencer.
+
+An access taken at the first rising edge of ``hclk`` after ``rst_n`` rises
+ends with ERROR, and the first access taken at a later edge is served
+normally. A release close to that edge can add one edge. The first transfer
+after ``hresetn`` rises is served normally.
 
 2.8 Scan outputs
 ------------------------------------------------------------------------------

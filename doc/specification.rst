@@ -201,8 +201,8 @@ Use             all four slices     slices 0 and 1      scan shift
 ==============  ==================  ==================  =======
 
 ``rst_n`` and ``hresetn`` are asynchronous, each with its own reset
-synchronizer. Every other register has a synchronous reset, because the
-kit's scan flops have no reset pin, and each slice takes a synchronous
+synchronizer. Every other reset is synchronous, because the kit's scan
+flops have no reset pin, and each slice takes a synchronous
 ``rst_n`` from the top. A reset of one domain alone is given in the
 Noatak-CFE Interface Specification, Section 2.7.
 
