@@ -598,13 +598,13 @@ VDD_P23 is off (Section 4.2).
 
 Each ``scan_out`` bit is its chain's output ANDed with ``scan_en`` after the
 clamps, and the rules that follow from it, the strobe included, are given in
-the Noatak-CFE Interface Specification, Section 2.8. Bits 15 to 0 are gated
-in the RTL (``cfe_top.sv``) and bits 20 to 16 by the gates that scan
-stitching adds behind the top's chains; the RTL drives bits 20 to 16 at 0.
-So an RTL simulation of the chip sees 0 at ``scan_out`` while ``scan_en`` is
-low, as the netlist does. The worst delay from ``scan_en`` to ``scan_out``
-at SS is 1,701 ps at 1,190 MHz and 2,410 ps at 1,300 MHz (run V11-SO,
-Noatak-CFE Releases, Section 8.1), within the 5 ns before the strobe.
+the Noatak-CFE Interface Specification, Section 2.8. Bits 15 to 0 are gated in
+the RTL (``cfe_top.sv``) and bits 20 to 16 by the gates that scan stitching
+adds behind the top's chains, and the RTL drives bits 20 to 16 at 0. An RTL
+simulation of the chip therefore sees 0 at ``scan_out`` while ``scan_en`` is
+low, as the netlist does. The worst delay from ``scan_en`` to ``scan_out`` at
+SS is 1,701 ps at 1,190 MHz and 2,410 ps at 1,300 MHz (run V11-SO, Noatak-CFE
+Releases, Section 8.1), within the 5 ns before the strobe.
 
 8 Spare cells and metal-only fixes
 ==============================================================================
