@@ -48,10 +48,10 @@ R4   A core reset alone clears   serious   Each reset also resets  top
      the acknowledge toggle and            the other half of the   core_reset,
      replays the last write. An            bridge through a        top ahb_reset
      AHB reset alone during an             synchronized copy, and
-     access leaves every later             the slave answers
-     access one behind.                    ERROR while the core
-                                           is in reset (Section
-                                           2.7).
+     access leaves every later             the slave ends an
+     access one behind.                    access that meets a
+                                           core reset as Section
+                                           2.7 gives.
 
 R5   Shifting ones sets the      serious   The clamps pass while   scan shift
      isolation register, so the            scan_en is high (clamp  simulation

@@ -384,9 +384,9 @@ packet whose first beat has been offered is always completed.
 The slave decodes ``haddr[16:0]``. It accepts NONSEQ and SEQ transfers of one
 aligned 32-bit word (``hsize`` = 2, ``haddr[1:0]`` = 0), each as a single
 access. ``hburst`` and ``hprot`` are ignored. Any other size, an unaligned
-address, an unmapped address, an access to a slice that is off or in its
-power sequence (Section 2.6), and any access while the core is in reset end
-with the two-cycle ERROR response. Accesses cross to ``clk`` through a
+address, an unmapped address, an access to a slice that is off or in its power
+sequence (Section 2.6), and an access during a core reset as Section 2.7 gives
+end with the two-cycle ERROR response. Accesses cross to ``clk`` through a
 request/acknowledge bridge, so every access has wait states.
 
 2.4 Address map
@@ -503,14 +503,17 @@ own state, so ``hresetn`` must be released after a rising edge of ``hclk``
 with no transfer on the bus, as AHB-Lite requires.
 
 A core reset alone resets the slices, the builder, the top registers, the core
-half of the register bridge and, through a synchronized copy, its AHB half.
-While the core is in reset the AHB slave ends every access with ERROR. An
-access taken at one of the first four rising edges of ``hclk`` after ``rst_n``
-falls or ``hresetn`` rises may wait up to four cycles before it, and later
-ones get it at once. An access in progress when a core reset begins ends with
-ERROR, or with the answer that the core gave before the reset, or is sent
-again and served once the core has left reset; which one is free. Any access
-can be repeated without effect.
+half of the register bridge and, through a synchronized copy, its AHB half. An
+access taken at a rising edge of ``hclk`` ends with ERROR at once if ``rst_n``
+was low at each of the two edges before it, unless the edge is one of the
+first four after ``rst_n`` falls or ``hresetn`` rises. Any other access that
+meets a core reset ends with ERROR, or with the answer that the core gave
+before the reset, or is held and served once the core has left reset; which
+one is free. Such accesses are one in progress when the reset begins, one
+taken at those first four edges, which may wait up to four cycles for an
+ERROR, and one that meets a low of ``rst_n`` at fewer than two successive
+edges. A write that ends with ERROR at a core reset may have taken effect. Any
+access can be repeated without effect.
 
 An AHB reset alone resets the AHB slave and both halves of the bridge, and the
 core runs on; a core-side access that was in progress completes there and its
@@ -525,10 +528,9 @@ initialization walker and one for the ready register. A release close to a
 clock edge can add one cycle in silicon. Slices 2 and 3 follow the power
 sequencer.
 
-An access taken at the first rising edge of ``hclk`` after ``rst_n`` rises
-ends with ERROR, and the first access taken at a later edge is served
-normally. A release close to that edge can add one edge. The first transfer
-after ``hresetn`` rises is served normally.
+The first access taken at the second or a later rising edge of ``hclk`` after
+``rst_n`` rises is served normally, and a release close to an edge can add one
+edge. The first transfer after ``hresetn`` rises is served normally.
 
 2.8 Scan outputs
 ------------------------------------------------------------------------------
